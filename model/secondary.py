@@ -1,0 +1,411 @@
+"""Bit-exact model of the secondary step (read-back, FFT, channel estimate, SSS match)."""
+
+import math
+
+SAMPLE_RATE = 3840000
+COUNT_MASK = (1 << 24) - 1
+MIN_PERIOD = 2048
+LEAD = 64
+SSS_OFFSET = 274
+FREEZE_OFFSET = 456
+SEARCH_SPAN = 4
+PHASE_BITS = 20
+INC_SCALE = 17896
+CORDIC_STEPS = 14
+
+
+# Number helpers
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def saturate(value, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top - 1, min(top, value))
+
+
+def round_shift(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def bit_length_index(value):
+    return value.bit_length() - 1 if value > 0 else 0
+
+
+def bitrev7(value):
+    return int(format(value, "07b")[::-1], 2)
+
+
+# Sine table, 2 pi m / 256 in Q1.14
+
+SINE = [int(math.floor(16384 * math.sin(2 * math.pi * r / 256) + 0.5)) for r in range(65)]
+
+
+def cos_sin(index):
+    quadrant = (index >> 6) & 3
+    r = index & 63
+    if quadrant == 0:
+        return SINE[64 - r], SINE[r]
+    if quadrant == 1:
+        return -SINE[r], SINE[64 - r]
+    if quadrant == 2:
+        return -SINE[64 - r], -SINE[r]
+    return SINE[r], -SINE[64 - r]
+
+
+def rotate(x, index):
+    """x times exp(-j 2 pi index / 256), Q1.14 coefficients, rounded."""
+    c, s = cos_sin(index)
+    wr, wi = c, -s
+    pi = x[0] * wr - x[1] * wi
+    pq = x[0] * wi + x[1] * wr
+    return (pi + 8192) >> 14, (pq + 8192) >> 14
+
+
+# Oscillator
+
+def nco_increment(freq_hz):
+    return (freq_hz * INC_SCALE + 32768) >> 16
+
+
+def nco_index(phase):
+    return ((phase + 2048) >> 12) & 255
+
+
+# Sequences of TS 38.211, 7.4.2
+
+def m_sequence(taps):
+    x = [0, 1, 1, 0, 1, 1, 1] if taps == "pss" else [1, 0, 0, 0, 0, 0, 0]
+    while len(x) < 127:
+        i = len(x) - 7
+        if taps == "x1":
+            x.append((x[i + 1] + x[i]) % 2)
+        else:
+            x.append((x[i + 4] + x[i]) % 2)
+    return x
+
+
+X_PSS = m_sequence("pss")
+X0 = m_sequence("x0")
+X1 = m_sequence("x1")
+
+
+def d_pss(n, seq):
+    return 1 - 2 * X_PSS[(n + 43 * seq) % 127]
+
+
+def d_sss(n, nid1, seq):
+    m0 = 15 * (nid1 // 112) + 5 * seq
+    m1 = nid1 % 112
+    return (1 - 2 * X0[(n + m0) % 127]) * (1 - 2 * X1[(n + m1) % 127])
+
+
+def pss_coefficients(seq):
+    coeff = []
+    for t in range(128):
+        re = 0.0
+        im = 0.0
+        for n in range(127):
+            angle = 2 * math.pi * (n - 64) * t / 128
+            re += d_pss(n, seq) * math.cos(angle)
+            im += d_pss(n, seq) * math.sin(angle)
+        # Parts that are zero in theory come out as tiny floats, so round before the sign
+        coeff.append((1 if round(re, 9) >= 0 else -1, 1 if round(im, 9) >= 0 else -1))
+    return coeff
+
+
+PSS_COEFF = [pss_coefficients(q) for q in range(3)]
+
+
+def half_bias(seq):
+    """Angle between the two half correlations of the clean PSS, 65536 per turn."""
+    halves = [0j, 0j]
+    for t in range(128):
+        value = sum(d_pss(n, seq) * complex(math.cos(2 * math.pi * (n - 64) * t / 128),
+                                            math.sin(2 * math.pi * (n - 64) * t / 128)) for n in range(127))
+        halves[t >> 6] += value * complex(PSS_COEFF[seq][t][0], -PSS_COEFF[seq][t][1])
+    angle = math.atan2((halves[0].conjugate() * halves[1]).imag, (halves[0].conjugate() * halves[1]).real)
+    return int(math.floor(angle * 65536 / (2 * math.pi) + 0.5))
+
+
+PSS_BIAS = [half_bias(q) for q in range(3)]
+
+
+# Ring access
+
+def ring_sample(rings, antenna, count):
+    word = rings[antenna][count % 512]
+    return signed(word >> 14, 14), signed(word, 14)
+
+
+# Burst prediction
+
+def predict(pos, hyp, now, period, carrier_mhz):
+    period = max(period, MIN_PERIOD)
+    elapsed = period
+    while signed(pos + elapsed - now, 24) < LEAD:
+        elapsed += period
+    h = hyp - 2
+    correction = 0
+    if h != 0 and carrier_mhz != 0:
+        numerator = elapsed * abs(h)
+        denominator = 100 * carrier_mhz
+        correction = (2 * numerator + denominator) // (2 * denominator)
+        if h < 0:
+            correction = -correction
+    return (pos + elapsed - correction) & COUNT_MASK, elapsed
+
+
+# Pass 1
+
+def correlate(z, seq, offset):
+    """Half sums of z[offset + t] conj(c[t]) over t < 64 and t >= 64."""
+    halves = [[0, 0], [0, 0]]
+    for t in range(128):
+        cr, ci = PSS_COEFF[seq][t]
+        zi, zq = z[offset + t]
+        half = halves[t >> 6]
+        half[0] += zi * cr + zq * ci
+        half[1] += zq * cr - zi * ci
+    return halves
+
+
+def derotated(rings, antenna, start, length, increment, first=0):
+    out = []
+    phase = (increment * first) & ((1 << PHASE_BITS) - 1)
+    for m in range(length):
+        out.append(rotate(ring_sample(rings, antenna, start + m), nco_index(phase)))
+        phase = (phase + increment) & ((1 << PHASE_BITS) - 1)
+    return out
+
+
+def fine_fraction(minus, centre, plus):
+    numerator = 16 * (plus - minus)
+    denominator = 2 * (2 * centre - minus - plus)
+    if denominator == 0:
+        return 0
+    magnitude = min(abs(numerator) // denominator, 8)
+    return -magnitude if numerator < 0 else magnitude
+
+
+CORDIC_ATAN = [int(math.floor(math.atan(2.0 ** -i) * 65536 / (2 * math.pi) + 0.5)) for i in range(CORDIC_STEPS)]
+
+
+def cordic_angle(x, y):
+    """Angle of x + jy, 65536 per turn, 16-bit signed."""
+    angle = 0
+    if x < 0:
+        x, y = -x, -y
+        angle = 32768
+    for i in range(CORDIC_STEPS):
+        if y >= 0:
+            x, y, angle = x + (y >> i), y - (x >> i), angle + CORDIC_ATAN[i]
+        else:
+            x, y, angle = x - (y >> i), y + (x >> i), angle - CORDIC_ATAN[i]
+    return signed(angle, 16)
+
+
+def pass_one(rings, position, seq, freq_hz):
+    increment = nco_increment(freq_hz)
+    start = position - SEARCH_SPAN
+    level = 0
+    for antenna in range(4):
+        for m in range(136):
+            i, q = ring_sample(rings, antenna, start + m)
+            level = max(level, abs(i), abs(q))
+    metric = [0] * 9
+    for j in range(9):
+        for antenna in range(4):
+            z = derotated(rings, antenna, start + j, 128, increment)
+            halves = correlate(z, seq, 0)
+            ci = (halves[0][0] + halves[1][0]) >> 8
+            cq = (halves[0][1] + halves[1][1]) >> 8
+            metric[j] += ci * ci + cq * cq
+    best = 0
+    for j in range(1, 9):
+        if metric[j] > metric[best]:
+            best = j
+    frac = 0
+    if 0 < best < 8:
+        frac = fine_fraction(metric[best - 1], metric[best], metric[best + 1])
+    found = (start + best) & COUNT_MASK
+
+    zi = 0
+    zq = 0
+    for antenna in range(4):
+        z = derotated(rings, antenna, found, 128, increment)
+        halves = correlate(z, seq, 0)
+        ai, aq = halves[0][0] >> 7, halves[0][1] >> 7
+        bi, bq = halves[1][0] >> 7, halves[1][1] >> 7
+        zi += ai * bi + aq * bq
+        zq += ai * bq - aq * bi
+    angle = signed(cordic_angle(zi, zq) - PSS_BIAS[seq], 16)
+    residual = (angle * 30000 + 16384) >> 15
+    return {
+        "metric": metric,
+        "best": best,
+        "pos": found,
+        "frac": frac,
+        "level": level.bit_length(),
+        "z": (zi, zq),
+        "angle": angle,
+        "residual_hz": residual,
+        "freq_hz": saturate(freq_hz + residual, 16),
+    }
+
+
+# FFT
+
+def twiddle_index(stage, butterfly):
+    half = 1 << stage
+    return ((butterfly & (half - 1)) << (6 - stage)) * 2
+
+
+def butterfly_addresses(stage, butterfly):
+    half = 1 << stage
+    a = ((butterfly >> stage) << (stage + 1)) | (butterfly & (half - 1))
+    return a, a + half
+
+
+def fft128(buffer):
+    """In place on a 128-entry list loaded in bit-reversed order."""
+    for stage in range(7):
+        for k in range(64):
+            a, b = butterfly_addresses(stage, k)
+            ti, tq = rotate(buffer[b], twiddle_index(stage, k))
+            xi, xq = buffer[a]
+            buffer[a] = (saturate((xi + ti + 1) >> 1, 16), saturate((xq + tq + 1) >> 1, 16))
+            buffer[b] = (saturate((xi - ti + 1) >> 1, 16), saturate((xq - tq + 1) >> 1, 16))
+    return buffer
+
+
+def load_and_fft(rings, antenna, start, increment, first):
+    z = derotated(rings, antenna, start, 128, increment, first)
+    buffer = [None] * 128
+    for t in range(128):
+        buffer[bitrev7(t)] = z[t]
+    return fft128(buffer)
+
+
+def pack_iq(value, bits):
+    mask = (1 << bits) - 1
+    return ((value[0] & mask) << bits) | (value[1] & mask)
+
+
+# Whole step
+
+def channel_shift(level):
+    return max(0, level - 10)
+
+
+def pass_two(rings, found, seq, freq_hz, level, fft_image, chan_image):
+    increment = nco_increment(freq_hz)
+    shift = channel_shift(level)
+    channel = []
+    for antenna in range(4):
+        y = load_and_fft(rings, antenna, found, increment, 0)
+        h = []
+        for n in range(128):
+            if n == 127:
+                h.append((0, 0))
+                continue
+            d = d_pss(n, seq)
+            yi, yq = y[n ^ 64]
+            h.append((saturate(round_shift(yi * d, shift), 8), saturate(round_shift(yq * d, shift), 8)))
+        for w in range(64):
+            chan_image[antenna * 64 + w] = (pack_iq(h[2 * w + 1], 8) << 16) | pack_iq(h[2 * w], 8)
+        channel.append(h)
+        fft_image[0:128] = [pack_iq(v, 16) for v in y]
+
+    u = [(0, 0)] * 128
+    for antenna in range(4):
+        y = load_and_fft(rings, antenna, found + SSS_OFFSET, increment, SSS_OFFSET)
+        for n in range(128):
+            hi, hq = channel[antenna][n]
+            yi, yq = y[n ^ 64]
+            pi = round_shift(hi * yi + hq * yq, shift + 2)
+            pq = round_shift(hi * yq - hq * yi, shift + 2)
+            u[n] = (saturate(u[n][0] + pi, 16), saturate(u[n][1] + pq, 16))
+        fft_image[0:128] = [pack_iq(v, 16) for v in y]
+    fft_image[128:256] = [pack_iq(v, 16) for v in u]
+    return u, shift
+
+
+def sss_match(u, seq):
+    best_score = -1
+    best_nid1 = 0
+    for nid1 in range(336):
+        zi = 0
+        zq = 0
+        for n in range(127):
+            d = d_sss(n, nid1, seq)
+            zi += u[n][0] * d
+            zq += u[n][1] * d
+        si = zi >> 7
+        sq = zq >> 7
+        score = si * si + sq * sq
+        if score > best_score:
+            best_score = score
+            best_nid1 = nid1
+    return best_nid1, best_score
+
+
+def report_word(result):
+    return ((result["kind"] & 3) << 62
+            | (result["pci"] & 0x3FF) << 52
+            | (result["pos"] & COUNT_MASK) << 28
+            | (result["frac"] & 0x1F) << 23
+            | (result["freq_hz"] & 0xFFFF) << 7
+            | (result["quality"] & 0x7F))
+
+
+def identify(rings, position, seq, hyp, fft_image=None, chan_image=None):
+    """One candidate whose burst has been captured at the predicted position."""
+    fft_image = fft_image if fft_image is not None else [0] * 256
+    chan_image = chan_image if chan_image is not None else [0] * 256
+    first = pass_one(rings, position, seq, (hyp - 2) * 10000)
+    u, shift = pass_two(rings, first["pos"], seq, first["freq_hz"], first["level"], fft_image, chan_image)
+    nid1, score = sss_match(u, seq)
+    result = {
+        "kind": 1,
+        "pci": 3 * nid1 + seq,
+        "pos": first["pos"],
+        "frac": first["frac"],
+        "freq_hz": first["freq_hz"],
+        "quality": min(bit_length_index(score), 127),
+        "score": score,
+        "nid1": nid1,
+        "shift": shift,
+        "pass_one": first,
+    }
+    result["word"] = report_word(result)
+    return result, fft_image, chan_image
+
+
+def track(rings, position, freq_hz, pci):
+    first = pass_one(rings, position, pci % 3, freq_hz)
+    result = {
+        "kind": 2,
+        "pci": pci,
+        "pos": first["pos"],
+        "frac": first["frac"],
+        "freq_hz": first["freq_hz"],
+        "quality": min(bit_length_index(first["metric"][first["best"]]), 127),
+        "residual_hz": saturate(first["residual_hz"], 16),
+        "pass_one": first,
+    }
+    result["word"] = report_word(result)
+    return result
+
+
+def secondary_step(rings, candidate, now, period, carrier_mhz, fft_image=None, chan_image=None):
+    """Candidate is a dict with pos, seq, hyp, frac, metric; rings as captured for the predicted burst."""
+    position, _ = predict(candidate["pos"], candidate["hyp"], now, period, carrier_mhz)
+    result, fft_image, chan_image = identify(rings, position, candidate["seq"], candidate["hyp"], fft_image, chan_image)
+    result["predicted"] = position
+    result["cap_count"] = (position + FREEZE_OFFSET) & COUNT_MASK
+    return result, fft_image, chan_image
