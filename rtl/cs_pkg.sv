@@ -2,7 +2,7 @@
 package cs_pkg;
 
   // Correlator lanes, set from the first synthesis (14 to 20)
-  localparam int LANES = 16;
+  localparam int LANES = 14;
 
   localparam int ANT = 4;
   localparam int HYPS = 5;
