@@ -1,0 +1,129 @@
+# Livorno-CS build: synthesis, layout, checks and sign-off of the antenna partition and the top
+
+THREADS ?= 4
+BUILD := build
+SHELL := /bin/bash
+PARTITION := cs_antenna
+TOP := livorno_cs
+
+include tools/tools.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+# Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+EQUIVALENCE_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# RTL of each level, as its design description lists it
+PARTITION_JSON ?= designs/$(PARTITION).json
+TOP_JSON ?= designs/$(TOP).json
+rtl_of = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+PARTITION_RTL := $(call rtl_of,$(PARTITION_JSON))
+TOP_RTL := $(call rtl_of,$(TOP_JSON))
+
+.PHONY: all ci synth place place-$(PARTITION) early early-$(PARTITION) early-$(TOP) check bench equiv signoff clean FORCE
+all: place
+
+# Content stamps: a stamp is rewritten only when the hash of its inputs changes, so a stage reruns
+# on a change of content and never on a touched file.
+STAMPS := $(BUILD)/stamps
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(HASHED_$*)) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Synthesis
+PARTITION_SYNTH := $(BUILD)/$(PARTITION)/synth
+HASHED_partition_synth = $(PARTITION_RTL) constraints/$(PARTITION).sdc tools/synth.tcl tools/tools.mk
+$(PARTITION_SYNTH)/$(PARTITION).v: $(STAMPS)/partition_synth.hash
+	@test -n "$(PARTITION_RTL)" || { echo "no RTL listed in $(PARTITION_JSON)"; false; }
+	rm -rf $(PARTITION_SYNTH) && mkdir -p $(PARTITION_SYNTH)
+	$(call synthesize,$(PARTITION),$(PARTITION_SYNTH),constraints/$(PARTITION).sdc,$(PARTITION_RTL))
+
+TOP_SYNTH := $(BUILD)/$(TOP)/synth
+$(TOP_SYNTH)/$(TOP).v: export SYNTH_BLACKBOXES = $(PARTITION)
+$(TOP_SYNTH)/$(TOP).v: export SYNTH_BLOCK_LIBERTY = $(wildcard $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib)
+$(TOP_SYNTH)/$(TOP).v: export SYNTH_BLOCK_LEF = $(wildcard $(BUILD)/$(PARTITION)/views/$(PARTITION).lef)
+HASHED_top_synth = $(TOP_RTL) $(wildcard constraints/$(TOP).sdc) tools/synth.tcl tools/tools.mk \
+  $(wildcard $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib $(BUILD)/$(PARTITION)/views/$(PARTITION).lef)
+$(STAMPS)/top_synth.hash: $(if $(wildcard flow/$(TOP)/top.mk),$(BUILD)/$(PARTITION)/views/$(PARTITION).lef)
+$(TOP_SYNTH)/$(TOP).v: $(STAMPS)/top_synth.hash
+	@test -n "$(TOP_RTL)" || { echo "no RTL listed in $(TOP_JSON)"; false; }
+	@test -f constraints/$(TOP).sdc || { echo "constraints/$(TOP).sdc is missing"; false; }
+	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
+	$(call synthesize,$(TOP),$(TOP_SYNTH),constraints/$(TOP).sdc,$(TOP_RTL))
+
+synth: $(PARTITION_SYNTH)/$(PARTITION).v $(if $(wildcard constraints/$(TOP).sdc),$(TOP_SYNTH)/$(TOP).v)
+
+# Partition layout through detailed placement, on the OpenROAD flow's stages
+PARTITION_FLOW := $(BUILD)/$(PARTITION)/flow
+PARTITION_RESULTS := $(PARTITION_FLOW)/results/ihp-sg13g2/$(PARTITION)/base
+PARTITION_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+                    3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(PARTITION)/config.mk) WORK_HOME=$(abspath $(PARTITION_FLOW)) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+  -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.v -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.sdc
+HASHED_partition_place = $(PARTITION_SYNTH)/$(PARTITION).v constraints/$(PARTITION).sdc $(wildcard flow/$(PARTITION)/* flow/scripts/*)
+$(STAMPS)/partition_place.hash: $(PARTITION_SYNTH)/$(PARTITION).v
+$(PARTITION_RESULTS)/3_place.def: $(STAMPS)/partition_place.hash
+	rm -rf $(PARTITION_FLOW) && mkdir -p $(PARTITION_RESULTS)
+	cp $(PARTITION_SYNTH)/$(PARTITION).v $(PARTITION_RESULTS)/1_2_yosys.v
+	cp constraints/$(PARTITION).sdc $(PARTITION_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) $(abspath $(PARTITION_RESULTS))/3_place.odb
+	@! grep -h -E 'not found|matches nothing|does nothing|no objects' $(PARTITION_FLOW)/logs/ihp-sg13g2/$(PARTITION)/base/*.log \
+	  || { echo "layout: a constraint matched nothing"; false; }
+	for stage in $(PARTITION_STAGES); do \
+	  DATABASE=$(PARTITION_RESULTS)/$$stage.odb DEF=$(PARTITION_RESULTS)/$$stage.def \
+	    $(call layout_run,flow/scripts/write_views.tcl) > $(PARTITION_RESULTS)/$$stage.views.log 2>&1 || exit 1; \
+	done
+	DATABASE=$(PARTITION_RESULTS)/3_place.odb DEF=$(PARTITION_RESULTS)/3_place.def NETLIST=$(PARTITION_RESULTS)/3_place.v \
+	  $(call layout_run,flow/scripts/write_views.tcl) > $(PARTITION_RESULTS)/3_place.views.log 2>&1 || (tail $(PARTITION_RESULTS)/3_place.views.log; false)
+
+place-$(PARTITION): $(PARTITION_RESULTS)/3_place.def
+
+# Partition views and the top's layout
+-include flow/$(TOP)/top.mk
+
+place: place-$(PARTITION) $(if $(wildcard flow/$(TOP)/top.mk),place-top)
+
+# Equivalence of the placed partition's netlist with its RTL
+$(BUILD)/$(PARTITION)/equivalence/passed: $(PARTITION_RESULTS)/3_place.def
+	$(call prove_equal,$(PARTITION),$(BUILD)/$(PARTITION)/equivalence,$(PARTITION_RESULTS)/3_place.v,$(PARTITION_RTL),$(PARTITION_SYNTH)/stages)
+	touch $@
+
+equiv: $(BUILD)/$(PARTITION)/equivalence/passed
+
+# Floorplan and scan targets on the placed partition, then the check's own self-test on damaged copies
+CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py --def $(PARTITION_RESULTS)/3_place.def \
+  --config flow/$(PARTITION)/config.mk --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+check: $(PARTITION_RESULTS)/3_place.def
+	$(CHECK_FLOORPLAN) 2>&1 | grep -v -E '^\[INFO|^\[WARNING ORD-0039|^OpenROAD|^Features|licen' ; test $${PIPESTATUS[0]} -eq 0
+	$(CHECK_FLOORPLAN) --self-test 2>&1 | grep -v -E '^\[INFO|^\[WARNING ORD-0039|^OpenROAD|^Features|licen' ; test $${PIPESTATUS[0]} -eq 0
+
+# Sign-off: the bench at both levels, and the constraints before routing, each level on its own
+bench: bench-$(PARTITION) bench-$(TOP)
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/$*.bench
+
+early: early-$(PARTITION) early-$(TOP)
+early-$(PARTITION): $(PARTITION_RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/$(PARTITION).early
+early-$(TOP): $(TOP_SYNTH)/$(TOP).v
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/$(TOP).early
+
+signoff: place
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS)
+
+# Everything that CI runs on a landing
+ci: bench place-$(PARTITION) equiv early check
+
+FORCE:
+
+clean:
+	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(STAMPS) $(BUILD)/signoff

@@ -1,0 +1,52 @@
+# Antenna partition (cs_antenna) layout settings
+
+PARTITION_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(PARTITION_DIR)/../..)
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Design
+export DESIGN_NAME = cs_antenna
+export DESIGN_NICKNAME = cs_antenna
+export PLATFORM = ihp-sg13g2
+export SDC_FILE = $(PROJECT_DIR)/constraints/cs_antenna.sdc
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef
+
+# Corners: slow for setup, fast for hold, each with the SRAM's own view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan: core from the netlist's area, SRAMs on the outer edge, pins on the spine edge
+export CORE_UTILIZATION_TARGET = 52
+export CORE_AREA_FACTOR = 1.2
+export CORE_ASPECT = 1.025
+export CORE_EDGE_MARGIN = 10.08
+export PRE_FLOORPLAN_TCL = $(PARTITION_DIR)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
+export MACRO_PLACE_HALO = 40 40
+export POST_MACRO_PLACE_TCL = $(PARTITION_DIR)/macros.tcl
+export PRE_IO_PLACEMENT_TCL = $(PARTITION_DIR)/pins.tcl
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3
+export TAPCELL_TCL = $(PARTITION_DIR)/tapcell.tcl
+export PDN_TCL = $(PARTITION_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 6
+export SCAN_MAX_LENGTH = 1500
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_timing.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_timing.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_checks.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,82 @@
+# Livorno-CS top level (livorno_cs), with the four hardened antenna partitions
+include = "signoff/livorno_cs.limits.toml"
+design = "designs/livorno_cs.json"
+
+[files]
+synth = "build/livorno_cs/synth/livorno_cs.v"
+def = "build/livorno_cs/flow/results/ihp-sg13g2/livorno_cs/base/6_final.def"
+gds = "build/livorno_cs/flow/results/ihp-sg13g2/livorno_cs/base/6_final.gds"
+
+# Modes: the constraints pick their case analysis from the mode's name
+[[mode]]
+name = "func"
+sdc = ["constraints/livorno_cs.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/livorno_cs.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/livorno_cs.sdc"]
+
+# FFT buffer, channel estimate and result SRAMs, and the partitions' rings
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The antenna partition, from its own layout
+[[macro]]
+name = "cs_antenna"
+lef = "build/cs_antenna/views/cs_antenna.lef"
+gds = "build/cs_antenna/flow/results/ihp-sg13g2/cs_antenna/base/6_final.gds"
+lib = { slow = "build/cs_antenna/views/cs_antenna_slow.lib", typical = "build/cs_antenna/views/cs_antenna_typ.lib", fast = "build/cs_antenna/views/cs_antenna_fast.lib" }
+
+# Scan chains of the top's own flops are stitched after the first global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place; the RTL ties the top's own scan_out bits low"
+
+# Resets: asynchronous assert, released through each domain's reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn", "fwd_rst_n"]
+modes = ["func", "mbist"]
+reason = "outside pins, each released through cs_reset_sync in its own domain"
+
+# The TAP takes trst_n straight, as IEEE 1149.1 has it, and leaves reset with tck stopped
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["func", "mbist"]
+reason = "TAP reset per IEEE 1149.1: asserted and released while tck is stopped, so no release synchronizer"
+
+# In scan shift test_mode bypasses every reset synchronizer and the tester holds the resets released
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "fwd_rst_n", "trst_n"]
+modes = ["shift"]
+reason = "test_mode routes the resets straight to the flops, static while the chains shift"
+
+# APB to core: four-phase request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req_p", "u_apb_regs.ack_c", "u_apb_regs.ready_c"]
+reason = "request and acknowledge of the APB handshake, each through cs_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.req_*", "u_apb_regs.resp_*"]
+reason = "address, write data and response are held from the request until the acknowledge returns"
+
+# TAP and MBIST controller: start request, acknowledge and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["tap_start_req", "tap_start_ack"]
+reason = "MBIST start from the TAP and its acknowledge, level signals through cs_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_refused", "mbist_busy", "mbist_done", "mbist_fail"]
+reason = "MBIST status into the tck domain, quasi-static: the fail bits settle before done changes"
