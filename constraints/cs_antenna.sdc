@@ -1,6 +1,6 @@
 # Antenna partition (cs_antenna) constraints for the modes func, shift and mbist
 
-# Sign-off names the mode. The layout flow gives none and leaves scan_en and test_mode free, so
+# Sign-off names the mode. The layout flow gives none, holds test_mode and leaves scan_en free, so
 # that shift paths are timed at the core period and get their hold repair with the rest.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -38,6 +38,10 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
   # Scan shift: flop resets come straight from rst_n, so the tester holds them released
   set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "layout"} {
+  # Layout: test_mode only bypasses the reset synchronizer, a path that is live in scan shift alone
+  # (40 ns), so the flow times it functional and leaves scan_en free for the shift hold repair
+  set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "mbist"} {
   # March test: scan muxes pass D, as in functional capture
   set_case_analysis 0 [get_ports scan_en]

@@ -1,7 +1,7 @@
 # Livorno-CS top level, modes func, shift and mbist
 
 # Mode
-# Sign-off names the mode. The flow runs without one and then leaves scan_en and test_mode free, so that
+# Sign-off names the mode. The flow runs without one and then leaves scan_en free, so that
 # placement and hold repair see the shift paths beside the functional ones.
 set mode func
 set held 0
@@ -42,6 +42,10 @@ if {$held} {
     # Scan enable and test mode are held by the tester, so each mode times only its own paths
     set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
     set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
+} else {
+    # test_mode only bypasses the reset synchronizers, which matters in scan shift alone (40 ns), so the
+    # flow times it functional and leaves scan_en free
+    set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "mbist"} {
     # The BIST engine owns the SRAMs' BIST port for the whole run, so its select register is held at 1

@@ -14,7 +14,7 @@ INC_SCALE = 17896
 CORDIC_STEPS = 14
 
 
-# Number helpers
+# Number utilities
 
 def signed(value, bits):
     value &= (1 << bits) - 1
