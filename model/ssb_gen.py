@@ -1,0 +1,400 @@
+#!/usr/bin/env python3
+"""NR SS burst test signals for the top-level testbench."""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+SAMPLE_RATE = 3.84e6
+SYMBOL = 128
+CP = 9
+CYCLES_PER_SAMPLE = 36
+IQ_MAX = (1 << 13) - 1
+
+# Case file layout: 64-bit words addressed by $readmemh
+CONFIG_BASE = 0x000
+TRUTH_BASE = 0x040
+CAND_BASE = 0x080
+COUNT_BASE = 0x0A0
+REPORT_BASE = 0x0C0
+REPORT_MAX = 0x140
+FFT_BASE = 0x200
+CHAN_BASE = 0x300
+CASE_WORDS = 0x400
+MAX_CELLS = 12
+MAX_DROPS = 4
+
+CONFIG_FIELDS = [
+    "lanes", "loop", "run", "window", "burst_period", "threshold", "qshift", "carrier_mhz",
+    "skew0", "skew1", "skew2", "skew3", "drops", "drop0", "drop1", "drop2", "drop3",
+    "cells", "model", "seed",
+]
+COUNT_FIELDS = [
+    "miss0", "miss1", "miss2", "miss3", "overrun", "list_drop", "burst_skip", "report_drop", "cell_count",
+]
+
+
+# Sequences of 3GPP TS 38.211, 7.4.2.2 and 7.4.2.3
+
+def m_sequence(taps, start):
+    x = list(start)
+    for i in range(127 - 7):
+        x.append(sum(x[i + t] for t in taps) % 2)
+    return x
+
+
+def d_pss(nid2):
+    x = m_sequence((4, 0), [0, 1, 1, 0, 1, 1, 1])
+    return np.array([1 - 2 * x[(n + 43 * nid2) % 127] for n in range(127)], dtype=float)
+
+
+def d_sss(nid1, nid2):
+    x0 = m_sequence((4, 0), [1, 0, 0, 0, 0, 0, 0])
+    x1 = m_sequence((1, 0), [1, 0, 0, 0, 0, 0, 0])
+    m0 = 15 * (nid1 // 112) + 5 * nid2
+    m1 = nid1 % 112
+    return np.array([(1 - 2 * x0[(n + m0) % 127]) * (1 - 2 * x1[(n + m1) % 127]) for n in range(127)],
+                    dtype=float)
+
+
+def ofdm_symbol(bins):
+    """128 time samples of a symbol from bins -64..63 (index 0 is bin -64), CP in front."""
+    spectrum = np.zeros(SYMBOL, dtype=complex)
+    for k, value in enumerate(bins):
+        spectrum[(k - 64) % SYMBOL] = value
+    body = np.fft.ifft(spectrum) * SYMBOL
+    return np.concatenate([body[-CP:], body])
+
+
+def ssb(pci, rng):
+    """Four SSB symbols: PSS, PBCH, SSS, PBCH, with PBCH as random QPSK over the whole band."""
+    nid1, nid2 = divmod(pci, 3)
+    pss = np.append(d_pss(nid2), 0.0)
+    sss = np.append(d_sss(nid1, nid2), 0.0)
+    qpsk = lambda: (rng.choice([-1.0, 1.0], SYMBOL) + 1j * rng.choice([-1.0, 1.0], SYMBOL)) / math.sqrt(2)
+    return np.concatenate([ofdm_symbol(pss), ofdm_symbol(qpsk()), ofdm_symbol(sss), ofdm_symbol(qpsk())])
+
+
+# Channel
+
+def delayed(signal, delay):
+    """Circular delay by a real number of samples, exact for a signal that repeats every loop."""
+    n = len(signal)
+    freqs = np.fft.fftfreq(n)
+    return np.fft.ifft(np.fft.fft(signal) * np.exp(-2j * np.pi * freqs * delay))
+
+
+def cell_waveform(cell, loop, rng):
+    """One cell as received before the antenna channels: SSBs at integer positions, unit RMS."""
+    burst = ssb(cell["pci"], rng)
+    burst = burst / np.sqrt(np.mean(np.abs(burst) ** 2))
+    x = np.zeros(loop, dtype=complex)
+    whole = int(math.floor(cell["pos"]))
+    for start in range(whole, whole + loop, cell.get("every", loop)):
+        for k, value in enumerate(burst):
+            x[(start - CP + k) % loop] += value
+    return x, cell["pos"] - whole
+
+
+def antenna_streams(case, rng):
+    loop = case["loop"]
+    k = np.arange(loop)
+    out = np.zeros((4, loop), dtype=complex)
+    for cell in case["cells"]:
+        x, frac = cell_waveform(cell, loop, rng)
+        amplitude = 10 ** (cell.get("power_db", 0.0) / 20)
+        rotation = np.exp(2j * np.pi * cell.get("freq_hz", 0.0) * k / SAMPLE_RATE)
+        for a in range(4):
+            gain = cell["gains"][a] if "gains" in cell else np.exp(2j * np.pi * rng.random())
+            spread = cell["spread"][a] if "spread" in cell else 0.3 * rng.random()
+            out[a] += amplitude * gain * delayed(x, frac + spread) * rotation
+    noise_db = case.get("noise_db")
+    if noise_db is not None:
+        sigma = 10 ** (noise_db / 20) / math.sqrt(2)
+        out += sigma * (rng.standard_normal((4, loop)) + 1j * rng.standard_normal((4, loop)))
+    return out
+
+
+def to_words(streams, scale):
+    i = np.clip(np.round(streams.real * scale), -IQ_MAX - 1, IQ_MAX).astype(np.int64)
+    q = np.clip(np.round(streams.imag * scale), -IQ_MAX - 1, IQ_MAX).astype(np.int64)
+    return ((i & 0x3FFF) << 14) | (q & 0x3FFF)
+
+
+# Port timing
+
+def valid_cycles(case):
+    """Port cycles of every antenna's valids, relative to the first sample period."""
+    drops = set(tuple(d) for d in case.get("drop", []))
+    cycles = []
+    for a in range(4):
+        skew = case.get("skew", [0, 0, 0, 0])[a]
+        cycles.append([n * CYCLES_PER_SAMPLE + skew for n in range(case["run"]) if (n, a) not in drops])
+    return cycles
+
+
+def presented(words, case):
+    """Per antenna, the sample that each strobe carries: the loop played over the run, zero for a drop."""
+    n = np.arange(case["run"]) % case["loop"]
+    streams = words[:, n].copy()
+    for sample, antenna in case.get("drop", []):
+        streams[antenna, sample] = 0
+    return streams
+
+
+# Cases
+
+def lanes_of_package():
+    text = open(os.path.join(ROOT, "rtl", "cs_pkg.sv")).read()
+    return int(re.search(r"LANES\s*=\s*(\d+)", text).group(1))
+
+
+def random_pci(rng, nid2):
+    return 3 * int(rng.integers(0, 336)) + nid2
+
+
+def build_cases(lanes):
+    """Cases in run order. A loop of 2048 samples turns a 15 kHz offset by whole cycles, so only
+    cells at +-15 kHz may have an SSB across the loop's end; the others keep clear of it."""
+    rng = np.random.default_rng(2024)
+    cases = {}
+
+    # Peak load: two cells identified back to back at +-20 kHz
+    cases["workload"] = dict(
+        loop=2048, run=4150, window=1616, burst_period=2048, noise_db=-6.0,
+        cells=[dict(pci=random_pci(rng, 0), pos=150.0, freq_hz=-20000.0),
+               dict(pci=random_pci(rng, 2), pos=1600.5, freq_hz=20000.0, power_db=-3.0)])
+
+    # R1: cell A with two SSBs at a half-sample offset, B 2 dB and C 6 dB weaker on the other
+    # sequences. The slots are 1,450 samples apart and are given in list order, so that every
+    # capture takes the burst right after the previous step.
+    pci_a = random_pci(rng, 1)
+    cases["multicell"] = dict(
+        loop=2048, run=7020, window=1616, burst_period=2048, noise_db=-10.0,
+        slots=[150, 1600, 1002, 404],
+        cells=[dict(pci=pci_a, frac=0.5, freq_hz=5000.0),
+               dict(pci=pci_a, frac=0.5, freq_hz=5000.0, power_db=-1.0),
+               dict(pci=random_pci(rng, 2), freq_hz=-5000.0, power_db=-2.0),
+               dict(pci=random_pci(rng, 0), freq_hz=15000.0, power_db=-6.0)])
+
+    # Exact tie: two identical noiseless SSBs of one cell give equal metrics
+    cases["tie"] = dict(
+        loop=2048, run=2400, window=2048, burst_period=2048, noise_db=None,
+        cells=[dict(pci=random_pci(rng, 0), pos=150.0, freq_hz=0.0, every=1024,
+                    gains=[1, 1j, -1, -1j], spread=[0, 0, 0, 0])])
+
+    # R3: antennas 1 to 3 late by 1, 3 and 17 cycles, antenna 2 drops a valid inside the PSS
+    cases["skew"] = dict(
+        loop=2048, run=1350, window=1024, burst_period=2048, noise_db=-8.0,
+        skew=[0, 1, 3, 17], drop=[(650, 2)],
+        cells=[dict(pci=random_pci(rng, 2), pos=600.0, freq_hz=1000.0)])
+
+    # R6: the PSS at lane offsets LANES-4 .. LANES-1 of a batch
+    cases["lanes"] = dict(
+        loop=2048, run=2400, window=2048, burst_period=2048, noise_db=-8.0,
+        cells=[dict(pci=random_pci(rng, k % 3), pos=float(lanes * (4 + 30 * k) + lanes - 4 + k),
+                    freq_hz=2000.0 * (k - 1.5))
+               for k in range(4)])
+
+    # R7 and R4: one cell tracked at the shortest burst period
+    cases["track"] = dict(
+        loop=2048, run=12900, window=128, burst_period=2048, noise_db=-8.0,
+        cells=[dict(pci=random_pci(rng, 1), pos=60.25, freq_hz=-15000.0)])
+
+    # Restart after a core reset: one cell in the first window
+    cases["restart"] = dict(
+        loop=2048, run=1400, window=1024, burst_period=2048, noise_db=-8.0,
+        cells=[dict(pci=random_pci(rng, 0), pos=500.0, freq_hz=0.0)])
+
+    for seed, (name, case) in enumerate(cases.items()):
+        case["name"] = name
+        case["seed"] = 100 + seed
+        case.setdefault("skew", [0, 0, 0, 0])
+        case.setdefault("drop", [])
+        case.setdefault("carrier_mhz", 3500)
+    return cases
+
+
+# Expected values
+
+def model_expectation(case, streams, lanes):
+    """Results of the whole-chain model, or None when it cannot run."""
+    try:
+        import chain
+    except ImportError as error:
+        print(f"  {case['name']}: no chain model ({error}), expected results not written")
+        return None
+    runner = getattr(chain, "run_bench_case", None)
+    if runner is None:
+        print(f"  {case['name']}: chain model has no run_bench_case(), expected results not written")
+        return None
+    return runner(streams=streams, valid_cycles=valid_cycles(case), lanes=lanes, qshift=case["qshift"],
+                  window=case["window"], threshold=case["threshold"], burst_period=case["burst_period"],
+                  carrier_mhz=case["carrier_mhz"])
+
+
+def cell_peaks(case, streams, lanes):
+    """Each cell's best combined metric near its position, and the largest metric away from every
+    cell, from the partition model. None without the model."""
+    try:
+        import partition
+    except ImportError:
+        return None, None
+    loop = case["loop"]
+    span = streams[:, np.arange(loop + SYMBOL + lanes) % loop]
+    combined = {}
+    for a in range(4):
+        for pos, seq, values in partition.correlate(span[a], case["qshift"], lanes):
+            key = (pos, seq)
+            combined[key] = [c + v for c, v in zip(combined.get(key, [0] * 5), values)]
+    best = {key: max(values) for key, values in combined.items()}
+    peaks = []
+    for cell in case["cells"]:
+        seq = cell["pci"] % 3
+        centre = int(round(cell["pos"])) % loop
+        peaks.append(max(best.get(((centre + d) % loop, seq), 0) for d in (-1, 0, 1)))
+    near = {(int(round(c["pos"])) + e + d) % loop for c in case["cells"] for d in range(-3, 4)
+            for e in range(0, loop, c.get("every", loop))}
+    off_peak = max((v for (pos, seq), v in best.items() if pos not in near), default=0)
+    return peaks, off_peak
+
+
+def estimate_threshold(case, streams, lanes):
+    """Half the weakest cell's combined peak, or a fixed guess without the partition model."""
+    peaks, off_peak = cell_peaks(case, streams, lanes)
+    if peaks is None:
+        return 2000
+    threshold = min(peaks) // 2
+    if threshold <= off_peak:
+        print(f"  {case['name']}: warning, threshold {threshold} not above off-peak metric {off_peak}")
+    return min(threshold, (1 << 18) - 1)
+
+
+def hex_line(value, digits):
+    return format(int(value) & ((1 << (4 * digits)) - 1), f"0{digits}x")
+
+
+def sampled(case):
+    rng = np.random.default_rng(case["seed"])
+    analog = antenna_streams(case, rng)
+    rms = np.sqrt(np.mean(np.abs(analog) ** 2) / 2)
+    return to_words(analog, 600.0 / rms)
+
+
+def place_in_list_order(case, lanes):
+    """Give the cells the case's slots in the order the candidate list will hold them (largest
+    metric first), so that the secondary step meets each next burst in time."""
+    order = list(range(len(case["cells"])))
+    for _ in range(4):
+        for slot, index in zip(case["slots"], order):
+            cell = case["cells"][index]
+            cell["pos"] = slot + cell.get("frac", 0.0)
+        peaks, _ = cell_peaks(case, sampled(case), lanes)
+        if peaks is None:
+            return
+        ranked = sorted(order, key=lambda index: -peaks[index])
+        if ranked == order:
+            return
+        order = ranked
+    print(f"  {case['name']}: warning, list order did not settle")
+
+
+def write_case(case, lanes, command, out_root):
+    case["qshift"] = 8
+    if "slots" in case:
+        place_in_list_order(case, lanes)
+    words = sampled(case)
+    case["threshold"] = estimate_threshold(case, words, lanes)
+    streams = presented(words, case)
+    expected = model_expectation(case, streams, lanes)
+
+    folder = os.path.join(out_root, case["name"])
+    os.makedirs(folder, exist_ok=True)
+    header = f"// Generated by {command}, do not edit\n"
+
+    with open(os.path.join(folder, "samples.hex"), "w") as f:
+        f.write(header)
+        for n in range(case["loop"]):
+            f.write("".join(hex_line(words[a, n], 7) for a in (3, 2, 1, 0)) + "\n")
+
+    image = [0] * CASE_WORDS
+    config = dict(lanes=lanes, loop=case["loop"], run=case["run"], window=case["window"],
+                  burst_period=case["burst_period"], threshold=case["threshold"], qshift=case["qshift"],
+                  carrier_mhz=case["carrier_mhz"], drops=len(case["drop"]), cells=len(case["cells"]),
+                  model=0 if expected is None else 1, seed=case["seed"])
+    for a in range(4):
+        config[f"skew{a}"] = case["skew"][a]
+    for k, (sample, antenna) in enumerate(case["drop"][:MAX_DROPS]):
+        config[f"drop{k}"] = (antenna << 24) | sample
+    for k, field in enumerate(CONFIG_FIELDS):
+        image[CONFIG_BASE + k] = config.get(field, 0)
+
+    for k, cell in enumerate(case["cells"][:MAX_CELLS]):
+        freq = int(round(cell.get("freq_hz", 0.0)))
+        position = int(round(cell["pos"] * 16))
+        image[TRUTH_BASE + 4 * k] = cell["pci"]
+        image[TRUTH_BASE + 4 * k + 1] = position & 0xFFFFFFFF
+        image[TRUTH_BASE + 4 * k + 2] = freq & 0xFFFFFFFF
+        image[TRUTH_BASE + 4 * k + 3] = cell.get("every", case["loop"])
+
+    if expected is not None:
+        copies = expected.get("copies") or [expected.get("candidates", [])]
+        for k, entry in enumerate(copies[0][:8]):
+            image[CAND_BASE + 3 * k] = entry["metric"]
+            image[CAND_BASE + 3 * k + 1] = entry["pos"]
+            image[CAND_BASE + 3 * k + 2] = ((1 << 31) | ((entry["frac"] & 0x1F) << 5)
+                                            | (entry["hyp"] << 2) | entry["seq"])
+        for k, field in enumerate(COUNT_FIELDS):
+            image[COUNT_BASE + k] = expected.get("counters", {}).get(field, 0)
+        reports = expected.get("reports", [])[:REPORT_MAX - 1]
+        image[REPORT_BASE] = len(reports)
+        for k, word in enumerate(reports):
+            image[REPORT_BASE + 1 + k] = word
+        for k, word in enumerate(expected.get("fft_image", [])[:256]):
+            image[FFT_BASE + k] = word
+        for k, word in enumerate(expected.get("chan_image", [])[:256]):
+            image[CHAN_BASE + k] = word
+
+    with open(os.path.join(folder, "case.hex"), "w") as f:
+        f.write(header)
+        for k, value in enumerate(image):
+            f.write(hex_line(value, 16) + "\n")
+
+    cells = ", ".join(f"pci {c['pci']} at {c['pos']} {c.get('freq_hz', 0.0):+.0f} Hz" for c in case["cells"])
+    print(f"  {case['name']}: {case['loop']} samples, threshold {case['threshold']}, {cells}")
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description=__doc__,
+        epilog="Each case is one loop of samples that the testbench plays over and over. Expected results "
+               "come from the whole-chain model when it can be imported.")
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--list", action="store_true", help="list the cases and stop")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    args = parser.parse_args()
+
+    lanes = lanes_of_package()
+    cases = build_cases(lanes)
+    if args.list:
+        print("\n".join(cases))
+        return
+    chosen = args.cases or list(cases)
+    for name in chosen:
+        if name not in cases:
+            parser.error(f"unknown case {name}")
+    command = "model/ssb_gen.py" + ("" if not args.cases else " " + " ".join(args.cases))
+    print(f"LANES {lanes}")
+    for name in chosen:
+        write_case(cases[name], lanes, command, args.out)
+
+
+if __name__ == "__main__":
+    main()
