@@ -52,6 +52,10 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Aim at 90% of the period: by default every path's spare time goes to area, and the placed design
+# then starts with no margin for scan muxes, OCV and spine-length wires
+set_layout_estimate -figures {aim 0.9}
+
 synthesize -effort medium -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
