@@ -1,7 +1,8 @@
 // Quantized sample history, batch scheduler and sample broadcast to the lanes.
 // The history shifts in every quantized sample, newest first, and holds the last 128+2*LANES.
-// A batch starts when the last sample of its LANES positions arrives, and reads the history oldest
-// first, once per sequence, while new samples keep shifting in, so the read index follows both.
+// A batch starts in the cycle after the last sample of its LANES positions arrives, and reads the
+// history oldest first, once per sequence, while new samples keep shifting in, so the read index
+// follows both.
 // The read takes two register stages and ends in one broadcast copy per group of four lanes.
 module cs_history
   import cs_pkg::*;
@@ -87,26 +88,46 @@ module cs_history
   logic grid_valid;
   logic [SCOUNT_W-1:0] grid_p0;
   logic [SCOUNT_W-1:0] grid_next;
+  logic [SCOUNT_W/2:0] grid_low;
   logic [IDX_W-1:0] fill;
   logic [IDX_W-1:0] fill_next;
+  logic fill_last;
   logic ready;
+  logic advance;
+  logic launch;
   logic run;
   logic [1:0] seq;
   logic [STEP_W-1:0] step;
   logic [IDX_W-1:0] base;
   logic [IDX_W-1:0] base_next;
 
-  // Fill counts the samples from the batch's first position to the newest one
+  // The next grid start is added in two halves and settles two cycles after grid_p0 changes,
+  // which is long before the next batch can be ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grid_low <= '0;
+      grid_next <= '0;
+    end else begin
+      grid_low <= (SCOUNT_W/2+1)'(grid_p0[SCOUNT_W/2-1:0]) + (SCOUNT_W/2+1)'(BATCH_STEP);
+      grid_next <= {grid_p0[SCOUNT_W-1:SCOUNT_W/2] + (SCOUNT_W/2)'(grid_low[SCOUNT_W/2]),
+                    grid_low[SCOUNT_W/2-1:0]};
+    end
+  end
+
+  // Fill counts the samples from the batch's first position to the newest one. fill_last flags
+  // the count before START_INDEX, so that ready comes straight from flops.
   assign fill_next = fill + 1'b1;
-  assign ready = grid_valid && search_en && shift && (fill_next == START_INDEX);
+  assign ready = grid_valid && search_en && shift && fill_last;
   assign base_next = base + IDX_W'(shift);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grid_valid <= 1'b0;
       grid_p0 <= '0;
-      grid_next <= '0;
       fill <= '0;
+      fill_last <= 1'b0;
+      advance <= 1'b0;
+      launch <= 1'b0;
       batch_p0 <= '0;
       batch_start <= 1'b0;
       busy <= 1'b0;
@@ -118,6 +139,8 @@ module cs_history
       read_index <= '0;
     end else if (clear) begin
       grid_valid <= 1'b0;
+      advance <= 1'b0;
+      launch <= 1'b0;
       batch_start <= 1'b0;
       busy <= 1'b0;
       overrun <= 1'b0;
@@ -125,7 +148,14 @@ module cs_history
     end else begin
       batch_start <= 1'b0;
       overrun <= 1'b0;
-      grid_next <= grid_p0 + BATCH_STEP;
+
+      // A ready batch starts in the next cycle, so that ready drives only a few flops. The grid
+      // moves on in that cycle too, also past a dropped batch.
+      advance <= ready;
+      launch <= ready && !busy;
+      if (advance) begin
+        grid_p0 <= grid_next;
+      end
 
       if (!search_en) begin
         grid_valid <= 1'b0;
@@ -133,11 +163,13 @@ module cs_history
         grid_valid <= 1'b1;
         grid_p0 <= shift_count;
         fill <= '0;
+        fill_last <= 1'b0;
       end else if (ready) begin
-        grid_p0 <= grid_next;
         fill <= fill_next - IDX_W'(LANES);
+        fill_last <= 1'b0;
       end else if (shift) begin
         fill <= fill_next;
+        fill_last <= (fill == START_INDEX - IDX_W'(2));
       end
 
       if (batch_done) begin
@@ -149,15 +181,16 @@ module cs_history
         overrun <= 1'b1;
       end
 
-      if (ready && !busy) begin
+      // The batch's first sample is at START_INDEX, one further if a sample came in since ready
+      if (launch) begin
         batch_p0 <= grid_p0;
         batch_start <= 1'b1;
         busy <= 1'b1;
         run <= 1'b1;
         seq <= '0;
         step <= '0;
-        base <= START_INDEX;
-        read_index <= START_INDEX;
+        base <= START_INDEX + IDX_W'(shift);
+        read_index <= START_INDEX + IDX_W'(shift);
       end else if (run) begin
         base <= base_next;
         if (step == LAST_STEP) begin

@@ -143,36 +143,39 @@ module cs_mbist #(
   assign bist_bm = 32'hFFFF_FFFF;
 
   // Read check pipeline
+  // The expected bit pair (odd, even) is registered beside the read data, so the compare starts
+  // from flops and not from a decode that fans out to every data bit.
   logic [1:0] check_valid;
-  logic [1:0] check_invert;
-  logic [1:0] check_checkerboard;
-  logic [1:0] check_odd;
+  logic check_invert;
+  logic check_checkerboard;
+  logic check_odd;
   logic [32*N-1:0] read_data;
+  logic [1:0] expected_pair;
   logic [31:0] expected;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 2'b00;
-      check_invert <= 2'b00;
-      check_checkerboard <= 2'b00;
-      check_odd <= 2'b00;
+      check_invert <= 1'b0;
+      check_checkerboard <= 1'b0;
+      check_odd <= 1'b0;
       read_data <= '0;
+      expected_pair <= 2'b00;
     end else begin
       check_valid <= {check_valid[0], bist_ren};
-      check_invert <= {check_invert[0], op_invert};
-      check_checkerboard <= {check_checkerboard[0], op_checkerboard};
-      check_odd <= {check_odd[0], bist_addr[0]};
+      check_invert <= op_invert;
+      check_checkerboard <= op_checkerboard;
+      check_odd <= bist_addr[0];
       read_data <= bist_dout;
+      if (check_checkerboard) begin
+        expected_pair <= (check_odd ? 2'b10 : 2'b01) ^ {2{check_invert}};
+      end else begin
+        expected_pair <= {2{check_invert}};
+      end
     end
   end
 
-  always_comb begin
-    expected = 32'h0000_0000;
-    if (check_checkerboard[1]) begin
-      expected = check_odd[1] ? 32'hAAAA_AAAA : 32'h5555_5555;
-    end
-    expected = expected ^ {32{check_invert[1]}};
-  end
+  assign expected = {16{expected_pair}};
 
   // Fail flags
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,8 @@
 // Squared magnitude of the five hypothesis totals and the metric record of each position.
-// The 12-bit magnitudes are squared in two halves of six bits, so that each register stage holds
-// only small products or one adder tree. Sequence and position are attached at the ends.
+// The 12-bit magnitudes are squared in halves of six bits, with the cross product in two parts of
+// three bits, so that each register stage holds only small products or one short adder tree. The
+// squares keep their upper 16 bits and the carry out of their summed low bytes. Sequence and
+// position are attached at the ends.
 module cs_metric
   import cs_pkg::*;
 (
@@ -23,7 +25,6 @@ module cs_metric
   localparam int LANE_W = $clog2(LANES);
   localparam int MAG_W = ACC_W - 1;
   localparam int HALF_W = MAG_W / 2;
-  localparam int SUM_W = 2 * MAG_W + 1;
   localparam logic [LANE_W-1:0] LAST_LANE = LANE_W'(LANES - 1);
 
   // A square is held without its bit 1, which is always 0
@@ -87,14 +88,15 @@ module cs_metric
     end
   end
 
-  // Stage 2: half-width products
+  // Stage 2: half-width products, the cross product in two parts of three bits
   logic part_clk;
   logic part_valid;
   logic part_last;
   logic [1:0] part_seq;
   logic [LANE_W-1:0] part_lane;
   logic [HYPS-1:0][1:0][2*HALF_W-2:0] high_high;
-  logic [HYPS-1:0][1:0][2*HALF_W-1:0] high_low;
+  logic [HYPS-1:0][1:0][HALF_W+2:0] high_upper;
+  logic [HYPS-1:0][1:0][HALF_W+2:0] high_lower;
   logic [HYPS-1:0][1:0][2*HALF_W-2:0] low_low;
 
   cs_clock_gate u_part_gate (
@@ -110,7 +112,8 @@ module cs_metric
       part_seq <= '0;
       part_lane <= '0;
       high_high <= '0;
-      high_low <= '0;
+      high_upper <= '0;
+      high_lower <= '0;
       low_low <= '0;
     end else begin
       part_last <= mag_last;
@@ -119,45 +122,53 @@ module cs_metric
       for (int h = 0; h < HYPS; h++) begin
         for (int c = 0; c < 2; c++) begin
           high_high[h][c] <= held_square(mag[h][c][MAG_W-1:HALF_W]);
-          high_low[h][c] <= mag[h][c][MAG_W-1:HALF_W] * mag[h][c][HALF_W-1:0];
+          high_upper[h][c] <= mag[h][c][MAG_W-1:HALF_W] * mag[h][c][HALF_W-1:3];
+          high_lower[h][c] <= mag[h][c][MAG_W-1:HALF_W] * mag[h][c][2:0];
           low_low[h][c] <= held_square(mag[h][c][HALF_W-1:0]);
         end
       end
     end
   end
 
-  // Stage 3: sum of squares
-  logic power_clk;
-  logic power_valid;
-  logic power_last;
-  logic [1:0] power_seq;
-  logic [LANE_W-1:0] power_lane;
-  logic [HYPS-1:0][SUM_W-1:0] power;
+  // Stage 3: upper bytes of the squares and the carry out of the sum of their low bytes
+  // The position is added in two halves too. batch_p0 stays put until the batch's last record
+  // has left, so it is the same in both stages.
+  logic square_clk;
+  logic square_valid;
+  logic square_last;
+  logic [1:0] square_seq;
+  logic [SCOUNT_W/2:0] square_pos;
+  logic [HYPS-1:0][1:0][METRIC_W-1:0] square;
+  logic [HYPS-1:0] square_carry;
 
-  cs_clock_gate u_power_gate (
+  cs_clock_gate u_square_gate (
     .clk         (clk),
     .enable      (part_valid),
     .test_enable (scan_en),
-    .gated_clk   (power_clk)
+    .gated_clk   (square_clk)
   );
 
-  always_ff @(posedge power_clk or negedge rst_n) begin
+  always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
-      power_last <= 1'b0;
-      power_seq <= '0;
-      power_lane <= '0;
-      power <= '0;
+      square_last <= 1'b0;
+      square_seq <= '0;
+      square_pos <= '0;
+      square <= '0;
+      square_carry <= '0;
     end else begin
-      power_last <= part_last;
-      power_seq <= part_seq;
-      power_lane <= part_lane;
+      square_last <= part_last;
+      square_seq <= part_seq;
+      square_pos <= (SCOUNT_W/2+1)'(batch_p0[SCOUNT_W/2-1:0]) + (SCOUNT_W/2+1)'(part_lane);
       for (int h = 0; h < HYPS; h++) begin
-        power[h] <= (SUM_W'(add_bit1(high_high[h][0])) << (2 * HALF_W))
-                  + (SUM_W'(add_bit1(high_high[h][1])) << (2 * HALF_W))
-                  + (SUM_W'(high_low[h][0]) << (HALF_W + 1))
-                  + (SUM_W'(high_low[h][1]) << (HALF_W + 1))
-                  + SUM_W'(add_bit1(low_low[h][0]))
-                  + SUM_W'(add_bit1(low_low[h][1]));
+        logic [1:0][2*MAG_W-1:0] full;
+        for (int c = 0; c < 2; c++) begin
+          full[c] = ((2*MAG_W)'(add_bit1(high_high[h][c])) << (2 * HALF_W))
+                  + ((2*MAG_W)'(high_upper[h][c]) << (HALF_W + 4))
+                  + ((2*MAG_W)'(high_lower[h][c]) << (HALF_W + 1))
+                  + (2*MAG_W)'(add_bit1(low_low[h][c]));
+          square[h][c] <= full[c][8 +: METRIC_W];
+        end
+        square_carry[h] <= 1'((9'(full[0][7:0]) + 9'(full[1][7:0])) >> 8);
       end
     end
   end
@@ -169,7 +180,7 @@ module cs_metric
 
   cs_clock_gate u_rec_gate (
     .clk         (clk),
-    .enable      (power_valid),
+    .enable      (square_valid),
     .test_enable (scan_en),
     .gated_clk   (rec_clk)
   );
@@ -181,11 +192,13 @@ module cs_metric
       rec_seq <= '0;
       rec_value <= '0;
     end else begin
-      rec_last <= power_last;
-      rec_pos <= batch_p0 + SCOUNT_W'(power_lane);
-      rec_seq <= power_seq;
+      rec_last <= square_last;
+      rec_pos <= {batch_p0[SCOUNT_W-1:SCOUNT_W/2] + (SCOUNT_W/2)'(square_pos[SCOUNT_W/2]),
+                  square_pos[SCOUNT_W/2-1:0]};
+      rec_seq <= square_seq;
       for (int h = 0; h < HYPS; h++) begin
-        rec_value[h*METRIC_W +: METRIC_W] <= power[h][8 +: METRIC_W];
+        rec_value[h*METRIC_W +: METRIC_W] <= square[h][0] + square[h][1]
+                                             + METRIC_W'(square_carry[h]);
       end
     end
   end
@@ -195,13 +208,13 @@ module cs_metric
     if (!rst_n) begin
       mag_valid <= 1'b0;
       part_valid <= 1'b0;
-      power_valid <= 1'b0;
+      square_valid <= 1'b0;
       rec_valid <= 1'b0;
     end else begin
       mag_valid <= total_valid && !clear;
       part_valid <= mag_valid && !clear;
-      power_valid <= part_valid && !clear;
-      rec_valid <= power_valid && !clear;
+      square_valid <= part_valid && !clear;
+      rec_valid <= square_valid && !clear;
     end
   end
 

@@ -18,6 +18,7 @@ module cs_sample_in
   localparam logic signed [IQ_W-1:0] QUANT_MIN = -(1 <<< (QUANT_W - 1));
 
   logic counting;
+  logic low_full;
   logic signed [IQ_W-1:0] in_i;
   logic signed [IQ_W-1:0] in_q;
   logic signed [IQ_W-1:0] shifted_i;
@@ -49,9 +50,14 @@ module cs_sample_in
   end
 
   // Count and output register
+  // The count goes up in two halves, and low_full marks a lower half that the next strobe will
+  // carry out of, so no carry runs through all 24 bits.
+  localparam int LOW_W = SCOUNT_W / 2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counting <= 1'b0;
+      low_full <= 1'b0;
       quant_valid <= 1'b0;
       quant_i <= '0;
       quant_q <= '0;
@@ -63,7 +69,15 @@ module cs_sample_in
         counting <= 1'b1;
         quant_i <= sat_i;
         quant_q <= sat_q;
-        quant_count <= counting ? quant_count + 1'b1 : '0;
+        if (counting) begin
+          quant_count[LOW_W-1:0] <= quant_count[LOW_W-1:0] + 1'b1;
+          quant_count[SCOUNT_W-1:LOW_W] <= quant_count[SCOUNT_W-1:LOW_W]
+                                           + (SCOUNT_W-LOW_W)'(low_full);
+          low_full <= (quant_count[LOW_W-1:0] == LOW_W'(2 ** LOW_W - 2));
+        end else begin
+          quant_count <= '0;
+          low_full <= 1'b0;
+        end
         ring_sample <= sample_iq;
       end
     end

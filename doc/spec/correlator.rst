@@ -119,21 +119,21 @@ lane's tap index and coefficient travel from lane to lane one cycle apart.
      - Arrival cycles, 36 LANES
      - Load
      - ``metric_busy`` cycles per batch
-   * - 14
+   * - 14 (built)
      - 426
      - 504
      - 84.5%
-     - 438
-   * - 16 (built)
+     - 440
+   * - 16
      - 432
      - 576
      - 75.0%
-     - 444
+     - 446
    * - 20
      - 444
      - 720
      - 61.7%
-     - 456
+     - 458
 
 Segment sums
 ------------
@@ -213,8 +213,10 @@ For ``h`` = 2 the weights are 256 and 0, so ``R = S``. Hypotheses ``4 - h`` take
 
 Lanes finish their segments in turn, at most one per cycle for each group of 16 lanes, so ``cs_rotator`` has
 ceil(LANES/16) ports that each take one segment sum per cycle. A port forms the multiples 66, 181, 222 and 247 of
-``S_I`` and ``S_Q`` by constant multipliers, picks and signs the four products of each pair, and rounds, in three
-register stages.
+``S_I`` and ``S_Q`` by constant multipliers, picks and signs the four products of each pair, and rounds, in five
+register stages. The multiples are built from sums of two terms, one sum per stage (181 as 4 x 45 + 1 and 45 as
+5 x 9). The rounding adder is split at bit 8. One stage keeps the carry out of the low byte, and the next adds it to
+the upper bits, which form the result.
 
 Accumulation and metric
 -----------------------
@@ -235,18 +237,18 @@ sequence 2. Records of one sequence leave in consecutive cycles. Let ``n`` be th
 sample ``P0 + LANES + 126`` is high at the pins. The record of lane ``i`` and sequence ``q`` then has
 ``metric_valid`` high in cycle
 
-    n + 144 + q (128 + LANES) + i
+    n + 147 + q (128 + LANES) + i
 
-``metric_busy`` is high from cycle ``n + 4`` through the cycle of the batch's last record, 3 (128 + LANES) + 12
+``metric_busy`` is high from cycle ``n + 5`` through the cycle of the batch's last record, 3 (128 + LANES) + 14
 cycles in all.
 
 Example: with LANES = 16 and the search running from count 0, the first batch covers positions 0 to 15 and needs
 samples 0 to 142. If the strobe of sample 142 is in cycle 5,200, positions 0 to 15 of sequence 0 leave in cycles
-5,344 to 5,359, sequence 1 in 5,488 to 5,503 and sequence 2 in 5,632 to 5,647, and ``metric_busy`` is high from
-5,204 to 5,647.
+5,347 to 5,362, sequence 1 in 5,491 to 5,506 and sequence 2 in 5,635 to 5,650, and ``metric_busy`` is high from
+5,205 to 5,650.
 
 A batch overruns when its last sample arrives while the previous batch is still busy, that is when its starting
-strobe follows the previous batch's starting strobe by 3 (128 + LANES) + 12 cycles or less. At the nominal 36
+strobe follows the previous batch's starting strobe by 3 (128 + LANES) + 15 cycles or less. At the nominal 36
 cycles per sample this never happens. An overrun batch is dropped, its positions are never computed,
 ``metric_overrun`` pulses once, and the grid goes on with the next batch. ``cs_peak`` sees the gap in positions.
 
