@@ -31,7 +31,8 @@ set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
 set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
 
 set west_x [snap [expr {$core_x0 + $side_corridor}] $core_x0 0.48]
-set east_x [snap [expr {$west_x + $partition_width + $::env(PARTITION_CHANNEL)}] $core_x0 0.48]
+# Round the east column down to the site, so the channel never exceeds its plan
+set east_x [expr {$core_x0 + floor(($west_x + $partition_width + $::env(PARTITION_CHANNEL) - $core_x0) / 0.48) * 0.48}]
 set south_y [snap [expr {$core_y0 + $end_corridor}] $core_y0 3.78]
 set north_y [snap [expr {$core_y1 - $end_corridor - $partition_height}] $core_y0 3.78]
 
@@ -40,7 +41,7 @@ set spine_y0 [expr {$south_y + $partition_height}]
 set spine_y1 $north_y
 set spine_height [expr {$spine_y1 - $spine_y0}]
 puts "floorplan: partition $partition_width x $partition_height um, channel $channel um, spine $spine_height um"
-if {abs($channel - $::env(PARTITION_CHANNEL)) > 1.0} {
+if {$channel > $::env(PARTITION_CHANNEL) + 0.001 || $channel < $::env(PARTITION_CHANNEL) - 1.0} {
     error "floorplan: the channel between partitions is $channel um, planned $::env(PARTITION_CHANNEL) um"
 }
 
