@@ -1,0 +1,30 @@
+# Flat timing of the top with every partition as its own netlist, in one mode at one corner
+
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# Parasitics of each level, the partitions' by instance path
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $::env(FLAT_PARTITIONS) {
+    read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+}
+
+# The mode comes from SIGNOFF_MODE, as in sign-off
+read_sdc $::env(FLAT_SDC)
+if {$::env(FLAT_PROPAGATED)} {
+    set_propagated_clock [all_clocks]
+}
+
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_checks -path_delay max -digits 3 -fields {slew capacitance fanout}
+report_checks -path_delay min -digits 3
