@@ -53,7 +53,9 @@
    "tb/livorno_cs_tb.sv"
   ],
   "inc": [],
-  "data": [],
+  "data": [
+   "tests/cases"
+  ],
   "seconds": 40,
   "instance": "dut.u_antenna0",
   "plusargs": [
@@ -64,7 +66,7 @@
    "+test=track",
    "+test=tap",
    "+test=resets",
-   "+test=queue"
+   "+test=registers"
   ]
  },
  "spec": "doc/specification.rst",

@@ -85,7 +85,9 @@
    "tb/livorno_cs_tb.sv"
   ],
   "inc": [],
-  "data": [],
+  "data": [
+   "tests/cases"
+  ],
   "seconds": 40,
   "plusargs": [
    "+test=workload",
@@ -95,7 +97,7 @@
    "+test=track",
    "+test=tap",
    "+test=resets",
-   "+test=queue"
+   "+test=registers"
   ]
  },
  "spec": "doc/specification.rst",
