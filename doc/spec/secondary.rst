@@ -71,7 +71,7 @@ The angle of ``Z`` is the phase turned in 64 samples, plus a fixed angle that th
    residual_hz = floor((theta 30000 + 16384) / 32768)        (-30,000 to +30,000)
    f_2         = sat16(f_h + residual_hz)
 
-The largest raw sample part seen in pass 1 over the four antennas sets the channel scaling. ``L`` is its bit length (0 to 14, with |-8192| giving 14).
+The largest raw sample part seen in pass 1 over the four antennas sets the channel scaling. ``L`` is its bit length (0 to 14, where the part -8192 gives 14).
 
 Pass 2 and the FFT
 ------------------

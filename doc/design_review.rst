@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
+A second reading of the plan against the requirements added the cases S1 to S5. Each row names the testbench run
+(``+test=NAME`` of the top-level testbench) or the flow run that covers it. The test plan in the testbench's own
+README says which checks of a run are still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The peak list kept the eight largest metrics. One strong cell then fills it with its own neighbouring
+       positions and hypotheses (a 10 kHz error costs only 1.6 dB), and a second cell 2 to 6 dB weaker with
+       another N_ID2 is never listed. There was no tie rule.
+     - high
+     - ``cs_peak`` lists local maxima per sequence within two samples over all five hypotheses. Ties go to the
+       earlier position, then the lower hypothesis.
+     - ``multicell`` (two cells 2 and 6 dB apart, exact-tie case)
+   * - R2
+     - Without frequency correction before the FFT, up to 5 kHz left after the hypothesis turns the phase by
+       128 degrees between PSS and SSS and breaks a channel estimate taken from the PSS.
+     - high
+     - ``cs_readback`` measures the residual frequency from the two PSS halves and derotates PSS and SSS by
+       hypothesis plus residual from one phase origin. The SSS match is scored by squared magnitude.
+     - ``freq`` (-20, -15, -5, +5, +15, +20 kHz, random N_ID1)
+   * - R3
+     - With one sample counter per partition, one missing or late valid put an antenna a sample behind for good.
+     - high
+     - ``cs_sample_stage`` sends one common strobe. A missing antenna gives a zero sample, counted and flagged.
+     - ``skew`` (skew of 1, 3 and 17 cycles, a dropped valid)
+   * - R4
+     - MBIST could start while searching or tracking, overwrite queued reports and send March words as cell
+       reports.
+     - high
+     - MBIST starts only from idle, otherwise it is refused with a status bit. ``report_valid`` and
+       ``fcw_strobe`` stay low during a run, and the state is cleared after it.
+     - ``track`` (refused from APB and TAP while tracking with reports queued), ``tap`` and ``resets`` (pass from
+       idle on all 11 SRAMs), MBIST simulation on the final netlist
+   * - R5
+     - A registered ``scan_en`` at the partition drops the enable every other shift cycle, and a registered
+       ``rst_n`` cannot assert with the clock stopped.
+     - high
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan ports are not registered. ``rst_n`` enters
+       each partition through its own reset synchronizer.
+     - scan shift simulation of every chain (0101 and all-zero), four-state run with ``clk`` stopped in reset
+   * - R6
+     - A rotator taking one segment sum per cycle overruns above 16 lanes.
+     - medium
+     - ``cs_rotator`` takes ceil(LANES/16) sums per cycle.
+     - ``lanes`` (PSS at lane offsets LANES-4 to LANES-1, overrun counter zero)
+   * - R7
+     - A burst period of a few hundred samples holds neither an SSB nor a whole secondary step.
+     - medium
+     - The shortest burst period is 2,048 samples, and the specification states the step's cycle count.
+     - ``track`` (every burst measured at 2,048 samples, one ``fcw_strobe`` per burst)
+   * - R8
+     - The TAP had no TDO enable and no access to a boundary register.
+     - medium
+     - ``tdo_en`` high only in Shift-IR and Shift-DR, ``tdo`` on the falling edge, mandatory instructions,
+       boundary register control through the ``bsr_`` ports.
+     - ``tap``, TAP simulation on the final netlist
+   * - R9
+     - Sizing from synthesized area routes the partition at 58 to 60% instead of 52%.
+     - medium
+     - Both levels are sized from 1.2 times the synthesized area, and the outline is fixed after a partition has
+       run through the clock tree and repair.
+     - floorplan check at placement, routed utilization check
+   * - R10
+     - A valid/ready read-back registered at both ends loses or repeats the three or four words in flight when the
+       top drops ready.
+     - medium
+     - Read-back is request and response with credits and a fixed latency of 3 cycles at the partition.
+     - ``readback`` (back-to-back captures against a busy FFT buffer, symbols read over APB)
+   * - R11
+     - The ``cells`` ceilings were read as above sign-off's 1.5 times the estimate.
+     - none
+     - No fault: ``cells`` is twice the estimate and sign-off allows 1.5 times that.
+     - sign-off size check at both levels
+   * - S1
+     - A 35-cycle slot can lock one antenna a full sample off. Antenna 0 valid at 0, 36, 72, the others at 10, 46,
+       82, core reset ending at cycle 5: the slot opened at 10 takes antenna 0's sample of 36, and every later
+       slot repeats the pairing with nothing counted.
+     - high
+     - The slot closes 17 cycles after its first valid, and the interface specification requires the four valids
+       of one sample period to lie within 17 cycles.
+     - ``skew`` (this exact case)
+   * - S2
+     - A new candidate list overwrote the working copy that the secondary step was still using, so with aligned
+       cells and a window equal to the burst period the second candidate is never identified.
+     - high
+     - The list is copied only when every entry of the previous copy has been processed. Otherwise that window's
+       list is dropped and counted in LIST_DROP_COUNT.
+     - ``multicell`` (two windows, second list dropped and counted)
+   * - S3
+     - The sample clock shares the reference's error, so a capture several bursts after the search lies samples off
+       the listed position and pass 1 measures noise.
+     - high
+     - The predicted position is corrected by hypothesis over carrier times the elapsed samples, and pass 1
+       correlates the PSS over plus and minus 4 samples and uses the strongest.
+     - ``freq`` (drifted bursts at 700 MHz carrier)
+   * - S4
+     - A release synchronizer on ``trst_n`` holds the TAP in reset for the first two TCK edges, so TMS = 0, 1, 0, 0
+       after release ends in Run-Test/Idle instead of Shift-DR.
+     - medium
+     - The TAP is reset straight from ``trst_n``.
+     - ``tap`` (release with TCK stopped, then 0, 1, 0, 0 and IDCODE)
+   * - S5
+     - Tracking and candidate identification need the ring for overlapping bursts, and the plan did not say which
+       wins.
+     - medium
+     - Conflicting bursts alternate between tracking and identification. The tracker holds its frequency word and
+       predicts timing across a skipped burst.
+     - ``track`` (search during tracking, burst skip counted)

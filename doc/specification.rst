@@ -1,0 +1,194 @@
+Livorno-CS specification
+========================
+
+Livorno-CS is the NR network-listen cell searcher of the repeater sync chip. It takes four decimated antenna
+streams at 3.84 Msps, finds the NR cells around the repeater, reports each cell's identity, timing and frequency
+offset, and then follows the chosen cell's SS bursts to steer the repeater's reference clock through a 24-bit
+frequency control word. The repeater's 136-bit forward IQ bus passes through the block on its own clock. The
+design is built in IHP SG13G2 and runs at 138.24 MHz, which is 36 core cycles per sample.
+
+The ports and registers are specified in the interface specification. This document gives the architecture, the
+clocking, the floorplan and the arithmetic of every unit, exactly enough for the reference model in ``model/`` to
+follow it bit for bit.
+
+Structure
+---------
+
+The design is a top level (``livorno_cs``) and one hardened partition (``cs_antenna``) that is placed four times.
+Each partition serves one antenna: it quantizes the stream, correlates it with the three PSS sequences under five
+frequency hypotheses, and keeps a 512-sample ring of full-resolution samples for the secondary step. The top
+combines the four metric streams, keeps a list of candidate cells, identifies each candidate from its captured
+PSS and SSS, reports it, and tracks one cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Job
+   * - partition
+     - ``cs_sample_in``
+     - port registers, sample count, quantizer, ring write
+   * - partition
+     - ``cs_history``, ``cs_pss_coeff``, ``cs_lane``
+     - quantized history, PSS sign table and the LANES correlator lanes
+   * - partition
+     - ``cs_rotator``, ``cs_metric``
+     - rotation of the segment sums under five hypotheses, squared magnitude
+   * - partition
+     - ``cs_ring``, ``cs_mbist``
+     - 512-sample ring in two SRAMs, March engine for them
+   * - top
+     - ``cs_sample_stage``, ``cs_combine``, ``cs_peak``, ``cs_fine_timing``
+     - common sample strobe, combining, candidate list, interpolation
+   * - top
+     - ``cs_readback``, ``cs_fft128``, ``cs_chan_est``, ``cs_sss_gen``, ``cs_sss_match``
+     - the secondary step: capture, read-back, FFT, channel estimate and SSS match
+   * - top
+     - ``cs_track``, ``cs_report``
+     - tracking loop and frequency control word, report queue
+   * - top
+     - ``cs_apb_regs``, ``cs_mbist_ctrl``, ``cs_tap``, ``cs_fwd_pipe``
+     - registers, memory BIST, 1149.1 TAP, forward bus
+
+All eleven memories are ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind ``cs_sram_256x32``: two ring halves in each
+partition, and the FFT buffer, the channel estimate and the result memory in the top. Clock gates are
+``cs_clock_gate`` around ``sg13g2_slgcp_1``, and the synchronizers are ``cs_sync`` and ``cs_reset_sync``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - ``clk``
+     - 7.233 ns (138.24 MHz)
+     - everything but the three below
+   * - APB
+     - ``pclk``
+     - 20 ns
+     - APB side of the register block
+   * - forward
+     - ``fwd_clk``
+     - 8.138 ns (122.88 MHz)
+     - the forward bus
+   * - JTAG
+     - ``tck``
+     - 40 ns
+     - the TAP
+
+The four clocks are asynchronous to each other, and there are no divided or generated clocks besides the clock
+gates. Every crossing uses one of three schemes: a two-flop synchronizer on a single control bit, a
+request/acknowledge handshake around held data (APB to core, TAP to core), or a reset synchronizer. The minimum
+reset lengths and what a reset of one domain alone does are given in the interface specification, section Resets.
+The TAP is reset straight from ``trst_n``, without a release synchronizer, so that it leaves Test-Logic-Reset at
+the first TCK edge that 1149.1 expects. This is safe because TMS is held high while ``trst_n`` is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Set by
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - as above
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - every scan clock at 40 ns (25 MHz)
+   * - ``mbist``
+     - ``scan_en`` = 0, ``test_mode`` = 0, SRAM BIST select = 1
+     - as ``func``, SRAMs on their BIST ports at the core clock
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - sample port to spine register
+     - 7.233 - 2.9 - 0.2 = 4.1 ns, over about 1 mm of channel
+   * - report and fcw register to port
+     - 7.233 - 3.6 - 0.2 = 3.4 ns
+   * - APB
+     - 8 ns each way in 20 ns
+   * - forward bus port to stage 1, stage 2 to port
+     - 8.138 - 4.0 - 0.2 = 3.9 ns
+   * - forward bus stage 1 to stage 2
+     - one 8.138 ns cycle over about 2 mm
+   * - partition boundary
+     - flop to flop, inputs and outputs each at most half the period (3.6 ns)
+   * - every crossing between clocks
+     - set_max_delay of at most 7.2 ns, hold not checked
+
+Every partition data and control port is registered next to its pin, and every top-side end is registered in the
+spine, so no combinational path crosses the boundary. The exceptions are ``clk``, ``rst_n``, ``scan_en``,
+``test_mode`` and the scan ports.
+
+Main sizes and margins
+----------------------
+
+Throughput. A correlator batch covers LANES positions. One sequence takes 128 + LANES broadcast cycles, so the three
+sequences take 3 (128 + LANES) cycles, against the 36 LANES cycles in which the batch's samples arrive. At the built
+LANES = 16 that is 432 of 576 cycles (75%). The workload run measures this share at the ports as
+``search_load_pct``, which must stay at or below 100.
+
+Secondary step. The secondary step section below derives its cycle count, about 700 samples, which is a third of the
+shortest burst period of 2,048 samples (73,728 core cycles). The burst period is programmable down to 2,048 samples
+and never below, because PSS start to SSS end is 402 samples and one whole step has to fit between bursts.
+
+Partition area. The partition is sized so that its routed utilization (cells and SRAMs over the core, without
+fill) is 52%. The clock tree and repair add 15 to 20% on this kit, so the core is sized from 1.2 times the
+synthesized cell area:
+
+    core = (1.2 A_synth + 2 x 49,488 um2) / 0.52
+
+With the plan's first estimate of A_synth = 360,000 um2 this gives about 1,025,000 um2 (1,000 x 1,025 um). The
+figure from the first synthesis of the built RTL is in the floorplan section.
+
+Spine. 1.2 times 300,000 um2 of top cells at 55% plus the three SRAMs with 40 um halos (3 x 496.6 x 198.8 um2),
+spread over a spine about 2,050 um wide, gives a spine about 450 um high.
+
+Die. Two partitions, a 30 um central channel and two 40 um side corridors give about 2,110 um of width. Two
+partition rows, the spine and two 30 um corridors to the core ring give about 2,580 um of height. The outline is
+fixed only after a partition has been run through the clock tree and repair.
+
+Channels. A 30 um channel gives about 120 vertical tracks on Metal2 and Metal4 together (0.48 um pitch). Each
+channel or corridor is planned to carry at most 70% of that, about 84 signals.
+
+Power. The static drop limit is 2% per rail at 1.25 times the peak power. The drops of the two levels add, so at
+the peak workload itself, which is what sign-off simulates, the budget is 1.6%: 1.0% for the top and 0.6% for the
+partition. Current density on every strap, via and tap stays within 70% of the technology LEF's DC limit at 1.25
+times the peak power. The peak workload is acquisition with all four partitions searching, the FFT and SSS match
+running, and random data on the forward bus.
+
+.. include:: spec/correlator.rst
+
+.. include:: spec/search.rst
+
+.. include:: spec/secondary.rst
+
+Tracking
+--------
+
+Once a cell is identified and tracking is enabled, ``cs_track`` asks the secondary step for one pass-1
+measurement per burst at the predicted position, which is the last measured position plus the burst period. Each
+answer gives the measured position and the residual frequency, and the tracker folds the residual into its
+frequency estimate through a proportional and integral loop with shifts from TRACK_LOOP. It then writes
+``fcw_word`` with one ``fcw_strobe``. A burst that identification takes, or that passes before it can be
+captured, is skipped: the word is held, the position is predicted one period on, and BURST_SKIP_COUNT counts it.
+The loop arithmetic and its order are given in the interface specification, section Frequency control word, and
+``model/track.py`` follows it bit for bit.
+
+.. include:: spec/test.rst
+
+.. include:: spec/floorplan.rst
+
+.. include:: spec/floorplan_partition.rst
