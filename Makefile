@@ -63,7 +63,8 @@ PARTITION_FLOW := $(BUILD)/$(PARTITION)/flow
 PARTITION_RESULTS := $(PARTITION_FLOW)/results/ihp-sg13g2/$(PARTITION)/base
 PARTITION_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
                     3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stages write some files as side effects, so they run one after the other
+FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(PARTITION)/config.mk) WORK_HOME=$(abspath $(PARTITION_FLOW)) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
   -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.v -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.sdc

@@ -27,7 +27,7 @@ $(PARTITION_VIEWS)/$(PARTITION).lef: $(PARTITION_RESULTS)/3_place.def
 partition-views: $(PARTITION_VIEWS)/$(PARTITION).lef
 
 # Top layout through detailed placement, on the OpenROAD flow's stages
-TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(TOP)/config.mk) WORK_HOME=$(abspath $(TOP_FLOW)) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
