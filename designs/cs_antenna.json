@@ -63,6 +63,7 @@
    "+test=multicell",
    "+test=skew",
    "+test=lanes",
+   "+test=aligned",
    "+test=track",
    "+test=tap",
    "+test=resets",

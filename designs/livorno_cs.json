@@ -94,6 +94,7 @@
    "+test=multicell",
    "+test=skew",
    "+test=lanes",
+   "+test=aligned",
    "+test=track",
    "+test=tap",
    "+test=resets",

@@ -30,7 +30,7 @@ README says which checks of a run are still open.
      - high
      - ``cs_readback`` measures the residual frequency from the two PSS halves and derotates PSS and SSS by
        hypothesis plus residual from one phase origin. The SSS match is scored by squared magnitude.
-     - ``freq`` (-20, -15, -5, +5, +15, +20 kHz, random N_ID1)
+     - ``workload`` (-20 and +20 kHz), ``multicell`` (+5, -5 and +15 kHz), ``track`` (-15 kHz)
    * - R3
      - With one sample counter per partition, one missing or late valid put an antenna a sample behind for good.
      - high
@@ -42,8 +42,8 @@ README says which checks of a run are still open.
      - high
      - MBIST starts only from idle, otherwise it is refused with a status bit. ``report_valid`` and
        ``fcw_strobe`` stay low during a run, and the state is cleared after it.
-     - ``track`` (refused from APB and TAP while tracking with reports queued), ``tap`` and ``resets`` (pass from
-       idle on all 11 SRAMs), MBIST simulation on the final netlist
+     - ``track`` (refused from APB and TAP while tracking with reports queued, then passing from idle on all 11
+       SRAMs), ``registers`` (starts from both interfaces), MBIST simulation on the netlist
    * - R5
      - A registered ``scan_en`` at the partition drops the enable every other shift cycle, and a registered
        ``rst_n`` cannot assert with the clock stopped.
@@ -78,7 +78,8 @@ README says which checks of a run are still open.
        top drops ready.
      - medium
      - Read-back is request and response with credits and a fixed latency of 3 cycles at the partition.
-     - ``readback`` (back-to-back captures against a busy FFT buffer, symbols read over APB)
+     - ``workload`` (FFT and channel buffer reads refused while the step runs, both SRAM images equal the model's
+       after it), assertions on the credit rule in ``cs_readback``
    * - R11
      - The ``cells`` ceilings were read as above sign-off's 1.5 times the estimate.
      - none
@@ -91,21 +92,22 @@ README says which checks of a run are still open.
      - high
      - The slot closes 17 cycles after its first valid, and the interface specification requires the four valids
        of one sample period to lie within 17 cycles.
-     - ``skew`` (this exact case)
+     - ``aligned`` (this exact case)
    * - S2
      - A new candidate list overwrote the working copy that the secondary step was still using, so with aligned
        cells and a window equal to the burst period the second candidate is never identified.
      - high
      - The list is copied only when every entry of the previous copy has been processed. Otherwise that window's
        list is dropped and counted in LIST_DROP_COUNT.
-     - ``multicell`` (two windows, second list dropped and counted)
+     - ``aligned`` (window equal to the burst period, second list dropped and counted, copy unchanged)
    * - S3
      - The sample clock shares the reference's error, so a capture several bursts after the search lies samples off
        the listed position and pass 1 measures noise.
      - high
      - The predicted position is corrected by hypothesis over carrier times the elapsed samples, and pass 1
        correlates the PSS over plus and minus 4 samples and uses the strongest.
-     - ``freq`` (drifted bursts at 700 MHz carrier)
+     - ``aligned`` (a +20 kHz cell drifting 5.85 samples by its capture, at a 14 MHz carrier setting so that a
+       short run drifts as far as a real carrier does over many bursts)
    * - S4
      - A release synchronizer on ``trst_n`` holds the TAP in reset for the first two TCK edges, so TMS = 0, 1, 0, 0
        after release ends in Run-Test/Idle instead of Shift-DR.

@@ -34,7 +34,7 @@ MAX_DROPS = 4
 CONFIG_FIELDS = [
     "lanes", "loop", "run", "window", "burst_period", "threshold", "qshift", "carrier_mhz",
     "skew0", "skew1", "skew2", "skew3", "drops", "drop0", "drop1", "drop2", "drop3",
-    "cells", "model", "seed",
+    "cells", "model", "seed", "reset_end", "drift",
 ]
 COUNT_FIELDS = [
     "miss0", "miss1", "miss2", "miss3", "overrun", "list_drop", "burst_skip", "report_drop", "cell_count",
@@ -73,13 +73,17 @@ def ofdm_symbol(bins):
     return np.concatenate([body[-CP:], body])
 
 
-def ssb(pci, rng):
-    """Four SSB symbols: PSS, PBCH, SSS, PBCH, with PBCH as random QPSK over the whole band."""
+def ssb_bins(pci, rng):
+    """Bins -64..63 of the four SSB symbols: PSS, PBCH, SSS, PBCH, with PBCH as random QPSK over the whole band."""
     nid1, nid2 = divmod(pci, 3)
     pss = np.append(d_pss(nid2), 0.0)
     sss = np.append(d_sss(nid1, nid2), 0.0)
     qpsk = lambda: (rng.choice([-1.0, 1.0], SYMBOL) + 1j * rng.choice([-1.0, 1.0], SYMBOL)) / math.sqrt(2)
-    return np.concatenate([ofdm_symbol(pss), ofdm_symbol(qpsk()), ofdm_symbol(sss), ofdm_symbol(qpsk())])
+    return [pss, qpsk(), sss, qpsk()]
+
+
+def ssb(pci, rng):
+    return np.concatenate([ofdm_symbol(bins) for bins in ssb_bins(pci, rng)])
 
 
 # Channel
@@ -103,18 +107,65 @@ def cell_waveform(cell, loop, rng):
     return x, cell["pos"] - whole
 
 
+def clock_rate(cell, case):
+    """Our sample clock against the cell's, when it drifts with the cell's offset."""
+    if not case.get("drift"):
+        return 1.0
+    return 1.0 - cell.get("freq_hz", 0.0) / (case["carrier_mhz"] * 1e6)
+
+
+def burst_positions(cell, case):
+    """First useful PSS sample of every burst of the cell inside the loop, as we count samples."""
+    every = cell.get("every", case["loop"])
+    if not case.get("drift"):
+        return [cell["pos"] + e for e in range(0, case["loop"], every)]
+    rate = clock_rate(cell, case)
+    positions = []
+    nominal = 0
+    while cell["pos"] + nominal * rate < case["loop"]:
+        positions.append(cell["pos"] + nominal * rate)
+        nominal += every
+    return positions
+
+
+def drifting_waveform(cell, case, bins, delay):
+    """One cell with its bursts drawn at any real time, stretched by the clock rate. Nothing wraps
+    around the loop's end, so the loop is played once."""
+    loop = case["loop"]
+    rate = clock_rate(cell, case)
+    scale = np.sqrt(np.mean(np.abs(np.concatenate([ofdm_symbol(b) for b in bins])) ** 2))
+    offsets = np.arange(SYMBOL) - 64
+    n = np.arange(loop)
+    x = np.zeros(loop, dtype=complex)
+    for start in burst_positions(cell, case):
+        elapsed = (n - start - delay) / rate
+        for symbol, spectrum in enumerate(bins):
+            t = elapsed - symbol * (SYMBOL + CP)
+            inside = (t >= -CP) & (t < SYMBOL)
+            phases = np.exp(2j * np.pi * np.outer(t[inside], offsets) / SYMBOL)
+            x[inside] += phases @ spectrum
+    return x / scale
+
+
 def antenna_streams(case, rng):
     loop = case["loop"]
     k = np.arange(loop)
     out = np.zeros((4, loop), dtype=complex)
     for cell in case["cells"]:
-        x, frac = cell_waveform(cell, loop, rng)
+        if case.get("drift"):
+            bins = ssb_bins(cell["pci"], rng)
+        else:
+            x, frac = cell_waveform(cell, loop, rng)
         amplitude = 10 ** (cell.get("power_db", 0.0) / 20)
         rotation = np.exp(2j * np.pi * cell.get("freq_hz", 0.0) * k / SAMPLE_RATE)
         for a in range(4):
             gain = cell["gains"][a] if "gains" in cell else np.exp(2j * np.pi * rng.random())
             spread = cell["spread"][a] if "spread" in cell else 0.3 * rng.random()
-            out[a] += amplitude * gain * delayed(x, frac + spread) * rotation
+            if case.get("drift"):
+                received = drifting_waveform(cell, case, bins, spread)
+            else:
+                received = delayed(x, frac + spread)
+            out[a] += amplitude * gain * received * rotation
     noise_db = case.get("noise_db")
     if noise_db is not None:
         sigma = 10 ** (noise_db / 20) / math.sqrt(2)
@@ -130,21 +181,34 @@ def to_words(streams, scale):
 
 # Port timing
 
+def lost_valids(case):
+    """Valids the core never sees: the case's drops, and those driven before the core reset ends."""
+    lost = set(tuple(d) for d in case.get("drop", []))
+    skew = case.get("skew", [0, 0, 0, 0])
+    for a in range(4):
+        n = 0
+        while n * CYCLES_PER_SAMPLE + skew[a] < case.get("reset_end", 0):
+            lost.add((n, a))
+            n += 1
+    return lost
+
+
 def valid_cycles(case):
     """Port cycles of every antenna's valids, relative to the first sample period."""
-    drops = set(tuple(d) for d in case.get("drop", []))
+    lost = lost_valids(case)
     cycles = []
     for a in range(4):
         skew = case.get("skew", [0, 0, 0, 0])[a]
-        cycles.append([n * CYCLES_PER_SAMPLE + skew for n in range(case["run"]) if (n, a) not in drops])
+        cycles.append([n * CYCLES_PER_SAMPLE + skew for n in range(case["run"]) if (n, a) not in lost])
     return cycles
 
 
 def presented(words, case):
-    """Per antenna, the sample that each strobe carries: the loop played over the run, zero for a drop."""
+    """Per antenna, the sample that each strobe carries: the loop played over the run, zero for a lost valid.
+    A valid lost in reset does not shift the others, because the antenna's next valid opens the next slot."""
     n = np.arange(case["run"]) % case["loop"]
     streams = words[:, n].copy()
-    for sample, antenna in case.get("drop", []):
+    for sample, antenna in lost_valids(case):
         streams[antenna, sample] = 0
     return streams
 
@@ -213,6 +277,17 @@ def build_cases(lanes):
         loop=2048, run=1400, window=1024, burst_period=2048, noise_db=-8.0,
         cells=[dict(pci=random_pci(rng, 0), pos=500.0, freq_hz=0.0)])
 
+    # Review cases S1 to S3 in one run. Antenna 0 leads the others by 10 cycles and its first valid
+    # falls into the core reset. Two cells about 3 samples apart share every window of one burst
+    # period, so the second window ends while the copy is still in process. The sample clock drifts
+    # with each cell's offset at a 14 MHz carrier, so the +20 kHz cell's capture 4,096 samples on
+    # moves 5.9 samples, beyond the 4-sample span of pass 1.
+    cases["aligned"] = dict(
+        loop=4870, run=4870, window=2048, burst_period=2048, noise_db=-8.0, carrier_mhz=14, drift=True,
+        skew=[0, 10, 10, 10], reset_end=5,
+        cells=[dict(pci=random_pci(rng, 0), pos=300.0, freq_hz=-10000.0, every=2048),
+               dict(pci=random_pci(rng, 1), pos=303.0, freq_hz=20000.0, every=2048, power_db=-2.0)])
+
     for seed, (name, case) in enumerate(cases.items()):
         case["name"] = name
         case["seed"] = 100 + seed
@@ -260,8 +335,8 @@ def cell_peaks(case, streams, lanes):
         seq = cell["pci"] % 3
         centre = int(round(cell["pos"])) % loop
         peaks.append(max(best.get(((centre + d) % loop, seq), 0) for d in (-1, 0, 1)))
-    near = {(int(round(c["pos"])) + e + d) % loop for c in case["cells"] for d in range(-3, 4)
-            for e in range(0, loop, c.get("every", loop))}
+    near = {(int(round(p)) + d) % loop for c in case["cells"] for d in range(-3, 4)
+            for p in burst_positions(c, case)}
     off_peak = max((v for (pos, seq), v in best.items() if pos not in near), default=0)
     return peaks, off_peak
 
@@ -328,7 +403,8 @@ def write_case(case, lanes, command, out_root):
     config = dict(lanes=lanes, loop=case["loop"], run=case["run"], window=case["window"],
                   burst_period=case["burst_period"], threshold=case["threshold"], qshift=case["qshift"],
                   carrier_mhz=case["carrier_mhz"], drops=len(case["drop"]), cells=len(case["cells"]),
-                  model=0 if expected is None else 1, seed=case["seed"])
+                  model=0 if expected is None else 1, seed=case["seed"], reset_end=case.get("reset_end", 0),
+                  drift=int(case.get("drift", False)))
     for a in range(4):
         config[f"skew{a}"] = case["skew"][a]
     for k, (sample, antenna) in enumerate(case["drop"][:MAX_DROPS]):

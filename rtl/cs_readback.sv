@@ -1382,4 +1382,10 @@ module cs_readback
     end
   end
 
+  // Read-back credit rule
+  credit_taken: assert property (@(posedge clk) disable iff (!rst_n) !(|rb_valid) || in_flight > 4'(response_valid))
+    else $error("read-back response with no request in flight");
+  credit_limit: assert property (@(posedge clk) disable iff (!rst_n) in_flight <= 4'(CREDITS))
+    else $error("%0d read-back requests in flight, %0d credits", in_flight, CREDITS);
+
 endmodule
