@@ -128,3 +128,6 @@ FORCE:
 
 clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(STAMPS) $(BUILD)/signoff
+
+# Checks of our own beside sign-off
+include flow/checks.mk
