@@ -80,8 +80,8 @@ set_output_delay {*}$outside -max $half_period [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Reset input
-# rst_n is asynchronous to clk. It is bounded to one core period from the pin to every reset it
+# rst_n is asynchronous to clk. It is bounded to 7.2 ns, a core period, from the pin to every reset it
 # reaches, and carries no hold check because its release is retimed by the reset synchronizer.
-set_max_delay 7.233 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 7.2 -ignore_clock_latency -from [get_ports rst_n]
 # Release is retimed inside the partition, so no hold relation to clk exists at the pin
 set_false_path -hold -from [get_ports rst_n]
