@@ -144,6 +144,16 @@ Secondary step. The secondary step section below derives its cycle count, about 
 shortest burst period of 2,048 samples (73,728 core cycles). The burst period is programmable down to 2,048 samples
 and never below, because PSS start to SSS end is 402 samples and one whole step has to fit between bursts.
 
+Size. The plan estimated 16,000 placed instances for the partition and 15,000 cells of the top's own. The first
+synthesis (run synth-1 in the table of runs) gave 18,354 cells at LANES = 14, 18,895 at 16 and 25,813 at 20, so LANES
+is set to 14, the setting nearest the estimate. The fixed parts dominate: each lane below 16 is worth only about 270
+cells, and above 16 the rotator needs a second port of about 7,000 cells. After pipelining for the clock the partition
+synthesizes to 18,916 cells (18,318 logic cells, buffers and ties aside, and 6,207 registers), and it places at
+21,889 instances. The top's own logic synthesizes to 42,731 logic cells and 7,243 registers, 2.8 times its estimate,
+because the secondary step alone takes about 26,000 cells and the candidate list 6,500. We therefore correct the
+planned sizes to 22,000 placed instances for the partition and 45,000 cells for the top's own logic. The top stays
+under sign-off's ceiling of 1.5 times 30,000 logic cells, with about 2,300 to spare.
+
 Partition area. The partition is sized so that its routed utilization (cells and SRAMs over the core, without
 fill) is 52%. The clock tree and repair add 15 to 20% on this kit, so the core is sized from 1.2 times the
 synthesized cell area:
@@ -151,14 +161,19 @@ synthesized cell area:
     core = (1.2 A_synth + 2 x 49,488 um2) / 0.52
 
 With the plan's first estimate of A_synth = 360,000 um2 this gives about 1,025,000 um2 (1,000 x 1,025 um). The
-figure from the first synthesis of the built RTL is in the floorplan section.
+built RTL has about 512,000 um2 of cells with the flops counted as scan flops, which gives a core of 1,157.8 x
+1,186.9 um (1.374 mm2), as the partition floorplan section derives.
 
-Spine. 1.2 times 300,000 um2 of top cells at 55% plus the three SRAMs with 40 um halos (3 x 496.6 x 198.8 um2),
-spread over a spine about 2,050 um wide, gives a spine about 450 um high.
+Spine. The plan's 1.2 times 300,000 um2 of top cells at 55%, plus the three SRAMs with 40 um halos (3 x 496.6 x
+198.8 um2), over a spine about 2,050 um wide, gave a spine about 450 um high. The built top has about 700,000 um2 of
+its own cells, which makes the spine about 860 um high.
 
-Die. Two partitions, a 30 um central channel and two 40 um side corridors give about 2,110 um of width. Two
-partition rows, the spine and two 30 um corridors to the core ring give about 2,580 um of height. The outline is
-fixed only after a partition has been run through the clock tree and repair.
+Die. Two partitions, a 30 um central channel and two 40 um side corridors give the width, and two partition rows, the
+spine and two 30 um corridors to the core ring give the height. The plan's estimate was 2,110 x 2,580 um. With the
+built partition (1,183 x 1,217 um with its margins) and spine the die estimate is about 2,490 x 3,380 um, which the top
+floorplan section derives. The side corridors are 40 um because the south edge needs 261 signals and three 30 um
+channels give only 252 usable tracks. The outline is fixed only after a partition has been run through the clock tree
+and repair.
 
 Channels. A 30 um channel gives about 120 vertical tracks on Metal2 and Metal4 together (0.48 um pitch). Each
 channel or corridor is planned to carry at most 70% of that, about 84 signals.
