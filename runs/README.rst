@@ -1,0 +1,98 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off, on the commit given. WNS and TNS are setup figures at the slow corner,
+hold is the worst hold slack at the fast corner, area is the standard-cell area without fill. A record of each run that
+decided something is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - 398cb48
+     - both
+     - synthesis
+     - -0.39 (partition, report)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 380,000 and 680,000
+     - first_synthesis.rst
+   * - place-1
+     - d35ad00
+     - partition
+     - detailed placement
+     - -0.367
+     - -0.697
+     - -0.396 (not repaired yet)
+     - n/a
+     - n/a
+     - 512,577
+     - partition_placement.rst
+   * - place-2
+     - 617a40f
+     - partition
+     - detailed placement
+     - +0.504
+     - 0
+     - -0.428 (not repaired yet)
+     - n/a
+     - n/a
+     - 527,103 (synthesis)
+     - partition_placement.rst
+   * - top-place-1
+     - f0ee46e
+     - top
+     - detailed placement
+     - -1.255
+     - -82.4
+     - -0.340
+     - n/a
+     - n/a
+     - 820,000 (synthesis)
+     - top_placement.rst
+   * - ci-1
+     - 922b9dc
+     - both
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst
+   * - top-place-2
+     - 86a2bb5
+     - top
+     - detailed placement
+     - -0.799
+     - -8.662
+     - -0.393
+     - n/a
+     - n/a
+     - 847,097 (synthesis)
+     - top_placement.rst
+   * - ci-2
+     - 8316e43
+     - both
+     - CI, passed in 26 min 44 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst

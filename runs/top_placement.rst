@@ -1,0 +1,54 @@
+Top placement
+=============
+
+The first placement of ``livorno_cs`` (commit f0ee46e) used abstracts written from the placed partition, one
+session per corner. The die came out at 2,487 x 3,376 um rather than the plan's 2,110 x 2,580 um, because the top's
+own logic synthesized to about 43,900 cells and 820,000 um2 (plan: 15,000 cells and 300,000 um2), which makes the
+spine 863 um high instead of 450. The side corridors are 40 um, not 30, because the south edge needs 261 signals and
+three 30 um channels give only 252 usable tracks.
+
+At the slow corner, before the clock tree and repair, the worst setup slack was -1.255 ns (TNS -82.4 ns) and the
+worst hold -0.340 ns. The worst paths ran inside the secondary step, from its job sequencer into the FFT's operand
+registers and accumulators, and a forward-bus reset path swung between -0.66 and +1.47 ns from run to run. Every
+port interface had positive slack (samples +1.405, reports +0.769, forward bus inputs +3.383, stage 1 to stage 2
++5.053 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Worst setup slack (ns)
+   * - samples
+     - 1.405
+   * - reports
+     - 0.769
+   * - APB inputs and outputs
+     - 10.220 and 9.738
+   * - forward bus inputs and outputs
+     - 3.383 and 2.651
+   * - forward bus stage 1 to stage 2
+     - 5.053
+   * - JTAG inputs and outputs
+     - 8.220 and 8.313
+
+Reading the synthesis of the same units showed the cause: by default synthesis aims at the whole period and spends
+every path's spare time on area, so every unit arrived at placement with 0.0 to 0.2 ns. Pipelining the search units
+was tried and reverted, because at a tighter aim it raised their attainable clock little or not at all. Synthesis
+now aims at 90% of the period (commit f255e6a), which gives the top's units 0.78 to 1.6 ns by synthesis's estimate
+for 1.1% more cells. The top has to be placed again on that netlist.
+
+Second placement
+----------------
+
+The second placement (run top-place-2, commit 86a2bb5), on the netlist synthesized for 90% of the period and the
+pipelined partition, gave a die of 2,546.9 x 3,398.2 um with 49,417 placed instances. The worst setup slack improved
+from -1.255 to -0.799 ns (TNS -8.66 ns) and the secondary step no longer appears among the worst paths. Two paths
+remain, both through wide fan-out that synthesis could not see:
+
+.. code-block:: text
+
+   -0.799  u_apb_regs.c_word[2] -> u_apb_regs.resp_rdata[6]        core-side register read multiplexer, 17 levels
+   -0.580  u_sample_stage.input_valid[2] -> u_sample_stage.part_iq[108]   slot-close decision enabling 112 bits
+
+The APB handshake already takes several pclk wait states, so a register stage in the read multiplexer costs nothing
+at the ports, and the slot-close decision can be registered a cycle earlier. Both are RTL changes.

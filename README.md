@@ -1,0 +1,74 @@
+# Livorno-CS
+
+Livorno-CS is the NR network-listen cell searcher of the repeater sync chip. It correlates four decimated antenna
+streams (3.84 Msps) against the three primary sync sequences under five frequency hypotheses, lists the strongest
+cells, identifies each one from its secondary sync sequence, reports its PCI, timing and frequency offset, and then
+tracks one cell to steer the repeater's reference clock through a 24-bit frequency control word. The repeater's
+136-bit forward IQ bus passes through it in exactly two register stages. It is built in IHP SG13G2 at 138.24 MHz as a
+top level (`livorno_cs`) with four copies of one hardened antenna partition (`cs_antenna`) and eleven 256x32 SRAMs.
+
+![Placed top level](doc/images/livorno_cs_placed.png)
+
+The picture is the placed top level of run top-place-2 (commit 86a2bb5), drawn by `flow/scripts/layout_image.tcl`. The four partitions sit two by two around the
+spine, which holds the top's logic and its three SRAMs.
+
+**Status: not signed off.** The design is taken through placement at both levels and through routing at the
+partition. The table gives what is measured, and `signoff/pending` lists every open item.
+
+## Targets and results
+
+Figures are from the commit named in each row (runs in `runs/README.rst`). "Placed" timing is at the slow corner
+with ideal clocks, 5% derates and 0.2 ns of setup uncertainty, before the clock tree.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Testbench at both levels | BENCH PASS in every run | nine runs pass (27 s at the top) | sign-off bench, 62e1b73 |
+| Mutants caught, all modules / control | 85% / 70% | partition 83.3% / pass, top 73.3% / pass (open) | CI, 922b9dc |
+| Search load (`search_load_pct`) | at most 100 | 87.3 | workload run, 62e1b73 |
+| LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 |
+| Partition size | 16,000 placed instances (estimate) | 18,916 cells synthesized, 21,889 placed | place-2, 617a40f |
+| Top's own size, logic cells | at most 45,000 (estimate 15,000) | 42,731 | synthesis, 617a40f |
+| Partition placed WNS | no worse than -0.36 ns | +0.504 ns | place-2, 617a40f |
+| Top placed WNS | no worse than -0.36 ns | -0.799 ns (open) | top-place-2, 86a2bb5 |
+| Partition utilization | 52% routed | 46.5% placed | place-2, 617a40f |
+| Channels between partitions | at most 30 um | 30 um by construction (30.24 um before 4120963) | top-place-2, 86a2bb5 |
+| Die | estimate 2,110 x 2,580 um | 2,546.9 x 3,398.2 um | top-place-2, 86a2bb5 |
+| Partition placed netlist equal to RTL | proved | proved (scan held off) | CI, 922b9dc |
+| Early sign-off, both levels | no failure | PARTIAL, nothing failed | CI, 922b9dc |
+| Setup and hold clean in every mode, slow and fast | no negative slack | not run at sign-off yet | |
+| Static IR drop at 1.25 times peak | 2% (1.0% top and 0.6% partition at peak) | not run at sign-off yet | |
+| Current density | 70% of the LEF's DC limit | not run at sign-off yet | |
+| DRC and LVS | clean | not run yet | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file (`cs_pkg.sv` holds the sizes, LANES among them) |
+| `tb/`, `tests/cases/` | the self-checking top-level testbench, its test plan, and the generated NR test signals |
+| `model/` | the bit-exact reference model and the SSB signal generator |
+| `constraints/` | the SDC of each level, one file for the modes `func`, `shift` and `mbist` |
+| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for each level, and the own checks' make include |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, reset values, MBIST and TAP on the netlist, utilization, channels, flat timing, grid current) |
+| `signoff/`, `designs/` | sign-off configuration of each level, the locked limits and the pending list |
+| `doc/` | the specification, the interface specification and the design review |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
+
+## Building and testing
+
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, OpenROAD, and
+the `signoff` command, which is the project's sign-off. The tools that synthesize, place and route, simulate and check
+equivalence are named in `tools/README.rst`, with their versions and the step that each one runs.
+
+The test command, which CI runs on every landing through `.ci/run`, is:
+
+    make ci
+
+It runs sign-off's lock, design, bench and mutant checks at both levels, takes the partition through placement (the
+flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
+proves the placed netlist equal to the RTL, runs `signoff run --early` at both levels (the partition on its placed
+DEF, the top on its synthesized netlist), and holds the placed partition to its floorplan and scan targets.
+
+Other targets: `make synth`, `make place` (both levels), `make route-cs_antenna` and `make gds-cs_antenna`,
+`make own-checks`, and `make signoff`, which rebuilds every level and runs the whole sign-off and the own checks.
