@@ -19,8 +19,8 @@ module cs_reset_sync (
     end
   end
 
-  // In test mode the pin drives the reset directly. This is an AND-OR rather than a mux because
-  // release_n is low whenever rst_n_in is, and the form cannot glitch when test_mode changes.
-  assign rst_n_out = rst_n_in && (test_mode || release_n);
+  // Outside test mode only the last stage drives the flops' resets, so the raw pin reaches no flop but the two
+  // stages here. test_mode is static, and the tester changes it only while the reset is held.
+  assign rst_n_out = test_mode ? rst_n_in : release_n;
 
 endmodule
