@@ -18,7 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 14.0 -spacings 3.0 -core_offsets 3.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 20.0 -offset 10.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 20.0 -offset 10.5 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 16.0 -spacing 9.0 -pitch 50.0 -offset 10.0 -extend_to_core_ring
 # A full-width stack from the rails would close 12 Metal2 to Metal5 tracks under every strap at every row.
 # Four cuts carry a rail's current and leave most of those tracks to signals.
