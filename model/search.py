@@ -61,7 +61,7 @@ def sample_stage(valid_cycles, samples=None, reset_end=0):
             for antenna in range(ANT):
                 if not got[antenna]:
                     miss_count[antenna] = min(miss_count[antenna] + 1, COUNT_MAX)
-            slots.append((cycle + 2, list(words)))
+            slots.append((cycle + 3, list(words)))
             slot_open = False
 
     return slots, miss_count

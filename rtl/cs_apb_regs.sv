@@ -326,12 +326,6 @@ module cs_apb_regs
   assign c_sram_result = (c_word >= 10'h300);
   assign reg_index = c_word[4:2];
 
-  // Byte-masked write value of a register
-  function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] new_value,
-                                        input logic [31:0] mask);
-    merge = (old_value & ~mask) | (new_value & mask);
-  endfunction
-
   // Read mux
   logic [31:0] read_value;
   logic [31:0] status_value;
@@ -350,37 +344,76 @@ module cs_apb_regs
     endcase
   end
 
+  // The address decode is registered in C_DECODE, so C_READ only selects among the register values and
+  // enables one register write
+  localparam int HIT_COUNT = 23;
+  localparam int HIT_CAND = HIT_COUNT - 1;
+  localparam int HIT_CTRL = 0;
+  localparam int HIT_WINDOW = 2;
+  localparam int HIT_BURST_PERIOD = 3;
+  localparam int HIT_THRESHOLD = 4;
+  localparam int HIT_QSHIFT = 5;
+  localparam int HIT_CARRIER = 6;
+  localparam int HIT_TRACK_LOOP = 7;
+  localparam int HIT_FCW_INIT = 8;
+  localparam int HIT_TRACK_PCI = 9;
+  localparam logic [9:0] HIT_ADDR [HIT_CAND] = '{
+    A_CTRL, A_STATUS, A_WINDOW, A_BURST_PERIOD, A_THRESHOLD, A_QSHIFT, A_CARRIER, A_TRACK_LOOP, A_FCW_INIT,
+    A_TRACK_PCI, A_MBIST_RESULT, A_MISS0, A_MISS1, A_MISS2, A_MISS3, A_OVERRUN, A_BUSY_MAX, A_LIST_DROP,
+    A_BURST_SKIP, A_REPORT_DROP, A_CELL_COUNT, A_RESIDUAL
+  };
+
+  logic [HIT_COUNT-1:0] reg_hit;
+  logic [HIT_COUNT-1:0] reg_hit_q;
+  logic [31:0]          read_word [HIT_COUNT];
+
+  always_comb begin
+    for (int i = 0; i < HIT_CAND; i++) begin
+      reg_hit[i] = (c_word == HIT_ADDR[i]);
+    end
+    reg_hit[HIT_CAND] = (c_word[9:5] == 5'b00001);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_hit_q <= '0;
+    end else begin
+      reg_hit_q <= reg_hit;
+    end
+  end
+
+  // Register values in HIT_ADDR order
+  always_comb begin
+    read_word[HIT_CTRL] = {29'd0, cfg_track_pci_en, ctrl_track_en, ctrl_search_en};
+    read_word[1] = status_value;
+    read_word[HIT_WINDOW] = {8'd0, window_reg};
+    read_word[HIT_BURST_PERIOD] = {8'd0, burst_period_reg};
+    read_word[HIT_THRESHOLD] = {14'd0, threshold_reg};
+    read_word[HIT_QSHIFT] = {28'd0, qshift_reg};
+    read_word[HIT_CARRIER] = {16'd0, carrier_reg};
+    read_word[HIT_TRACK_LOOP] = {24'd0, track_loop_reg};
+    read_word[HIT_FCW_INIT] = {8'd0, fcw_init_reg};
+    read_word[HIT_TRACK_PCI] = {22'd0, track_pci_reg};
+    read_word[10] = {13'd0, mbist_refused, mbist_busy, mbist_done, 5'd0, mbist_fail};
+    read_word[11] = {16'd0, miss_count[15:0]};
+    read_word[12] = {16'd0, miss_count[31:16]};
+    read_word[13] = {16'd0, miss_count[47:32]};
+    read_word[14] = {16'd0, miss_count[63:48]};
+    read_word[15] = {16'd0, overrun_count};
+    read_word[16] = {16'd0, busy_max};
+    read_word[17] = {16'd0, list_drop_count};
+    read_word[18] = {16'd0, burst_skip_count};
+    read_word[19] = {16'd0, report_drop_count};
+    read_word[20] = {16'd0, cell_count};
+    read_word[21] = {16'd0, residual_hz};
+    read_word[HIT_CAND] = cand_value_q;
+  end
+
   always_comb begin
     read_value = '0;
-    case (c_word)
-      A_CTRL: read_value = {29'd0, cfg_track_pci_en, ctrl_track_en, ctrl_search_en};
-      A_STATUS: read_value = status_value;
-      A_WINDOW: read_value = {8'd0, window_reg};
-      A_BURST_PERIOD: read_value = {8'd0, burst_period_reg};
-      A_THRESHOLD: read_value = {14'd0, threshold_reg};
-      A_QSHIFT: read_value = {28'd0, qshift_reg};
-      A_CARRIER: read_value = {16'd0, carrier_reg};
-      A_TRACK_LOOP: read_value = {24'd0, track_loop_reg};
-      A_FCW_INIT: read_value = {8'd0, fcw_init_reg};
-      A_TRACK_PCI: read_value = {22'd0, track_pci_reg};
-      A_MBIST_RESULT: read_value = {13'd0, mbist_refused, mbist_busy, mbist_done, 5'd0, mbist_fail};
-      A_MISS0: read_value = {16'd0, miss_count[15:0]};
-      A_MISS1: read_value = {16'd0, miss_count[31:16]};
-      A_MISS2: read_value = {16'd0, miss_count[47:32]};
-      A_MISS3: read_value = {16'd0, miss_count[63:48]};
-      A_OVERRUN: read_value = {16'd0, overrun_count};
-      A_BUSY_MAX: read_value = {16'd0, busy_max};
-      A_LIST_DROP: read_value = {16'd0, list_drop_count};
-      A_BURST_SKIP: read_value = {16'd0, burst_skip_count};
-      A_REPORT_DROP: read_value = {16'd0, report_drop_count};
-      A_CELL_COUNT: read_value = {16'd0, cell_count};
-      A_RESIDUAL: read_value = {16'd0, residual_hz};
-      default: begin
-        if (c_word[9:5] == 5'b00001) begin
-          read_value = cand_value_q;
-        end
-      end
-    endcase
+    for (int i = 0; i < HIT_COUNT; i++) begin
+      read_value = read_value | (read_word[i] & {32{reg_hit_q[i]}});
+    end
   end
 
   // Candidate words come through cs_peak's read mux, so they get their own cycle
@@ -395,7 +428,7 @@ module cs_apb_regs
   // Core access sequence
   logic write_ctrl;
 
-  assign write_ctrl = (cstate == C_READ) && c_write && (c_word == A_CTRL);
+  assign write_ctrl = (cstate == C_READ) && c_write && reg_hit_q[HIT_CTRL];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -478,23 +511,6 @@ module cs_apb_regs
   end
 
   // Register writes
-  logic [31:0] write_value;
-
-  always_comb begin
-    case (c_word)
-      A_CTRL: write_value = merge({29'd0, cfg_track_pci_en, ctrl_track_en, ctrl_search_en}, c_wdata, c_mask);
-      A_WINDOW: write_value = merge({8'd0, window_reg}, c_wdata, c_mask);
-      A_BURST_PERIOD: write_value = merge({8'd0, burst_period_reg}, c_wdata, c_mask);
-      A_THRESHOLD: write_value = merge({14'd0, threshold_reg}, c_wdata, c_mask);
-      A_QSHIFT: write_value = merge({28'd0, qshift_reg}, c_wdata, c_mask);
-      A_CARRIER: write_value = merge({16'd0, carrier_reg}, c_wdata, c_mask);
-      A_TRACK_LOOP: write_value = merge({24'd0, track_loop_reg}, c_wdata, c_mask);
-      A_FCW_INIT: write_value = merge({8'd0, fcw_init_reg}, c_wdata, c_mask);
-      A_TRACK_PCI: write_value = merge({22'd0, track_pci_reg}, c_wdata, c_mask);
-      default: write_value = '0;
-    endcase
-  end
-
   logic config_write;
   logic config_clk;
 
@@ -531,22 +547,35 @@ module cs_apb_regs
       fcw_init_reg <= 24'h80_0000;
       track_pci_reg <= '0;
     end else begin
-      case (c_word)
-        A_CTRL: begin
-          ctrl_search_en <= write_value[0];
-          ctrl_track_en <= write_value[1];
-          cfg_track_pci_en <= write_value[2];
-        end
-        A_WINDOW: window_reg <= write_value[23:0];
-        A_BURST_PERIOD: burst_period_reg <= write_value[23:0];
-        A_THRESHOLD: threshold_reg <= write_value[17:0];
-        A_QSHIFT: qshift_reg <= write_value[3:0];
-        A_CARRIER: carrier_reg <= write_value[15:0];
-        A_TRACK_LOOP: track_loop_reg <= write_value[7:0];
-        A_FCW_INIT: fcw_init_reg <= write_value[23:0];
-        A_TRACK_PCI: track_pci_reg <= write_value[9:0];
-        default: ;
-      endcase
+      if (reg_hit_q[HIT_CTRL] && c_strb[0]) begin
+        ctrl_search_en <= c_wdata[0];
+        ctrl_track_en <= c_wdata[1];
+        cfg_track_pci_en <= c_wdata[2];
+      end
+      if (reg_hit_q[HIT_WINDOW]) begin
+        window_reg <= (window_reg & ~c_mask[23:0]) | (c_wdata[23:0] & c_mask[23:0]);
+      end
+      if (reg_hit_q[HIT_BURST_PERIOD]) begin
+        burst_period_reg <= (burst_period_reg & ~c_mask[23:0]) | (c_wdata[23:0] & c_mask[23:0]);
+      end
+      if (reg_hit_q[HIT_THRESHOLD]) begin
+        threshold_reg <= (threshold_reg & ~c_mask[17:0]) | (c_wdata[17:0] & c_mask[17:0]);
+      end
+      if (reg_hit_q[HIT_QSHIFT]) begin
+        qshift_reg <= (qshift_reg & ~c_mask[3:0]) | (c_wdata[3:0] & c_mask[3:0]);
+      end
+      if (reg_hit_q[HIT_CARRIER]) begin
+        carrier_reg <= (carrier_reg & ~c_mask[15:0]) | (c_wdata[15:0] & c_mask[15:0]);
+      end
+      if (reg_hit_q[HIT_TRACK_LOOP]) begin
+        track_loop_reg <= (track_loop_reg & ~c_mask[7:0]) | (c_wdata[7:0] & c_mask[7:0]);
+      end
+      if (reg_hit_q[HIT_FCW_INIT]) begin
+        fcw_init_reg <= (fcw_init_reg & ~c_mask[23:0]) | (c_wdata[23:0] & c_mask[23:0]);
+      end
+      if (reg_hit_q[HIT_TRACK_PCI]) begin
+        track_pci_reg <= (track_pci_reg & ~c_mask[9:0]) | (c_wdata[9:0] & c_mask[9:0]);
+      end
     end
   end
 

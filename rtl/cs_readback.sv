@@ -530,6 +530,18 @@ module cs_readback
   assign hyp_zero = (job_hyp == 3'd2);
   assign hyp_negative = (job_hyp < 3'd2);
 
+  // Drift-free burst position, registered for S_POSITION, which follows the 28 divide steps with job_pos and
+  // elapsed held
+  logic [23:0] position_base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_base <= '0;
+    end else begin
+      position_base <= job_pos + elapsed[23:0];
+    end
+  end
+
   // Read engine
   logic [23:0] read_base;
   logic [7:0]  read_length;
@@ -643,8 +655,29 @@ module cs_readback
     endcase
   end
 
-  assign coeff_re = re_negative[sample_index[6:0]];
-  assign coeff_im = im_negative[sample_index[6:0]];
+  // The coefficient signs are looked up a cycle ahead from the index's next value, which keeps the table off the
+  // accumulator path. job_seq changes only in S_IDLE, so the lookup never uses a stale sequence during a read.
+  logic [7:0] index_next;
+
+  always_comb begin
+    if (!read_active) begin
+      index_next = '0;
+    end else if (z_valid) begin
+      index_next = sample_index + 8'd1;
+    end else begin
+      index_next = sample_index;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coeff_re <= PSS_RE_NEG0[0];
+      coeff_im <= PSS_IM_NEG0[0];
+    end else begin
+      coeff_re <= re_negative[index_next[6:0]];
+      coeff_im <= im_negative[index_next[6:0]];
+    end
+  end
 
   logic signed [16:0] term_i;
   logic signed [16:0] term_q;
@@ -693,10 +726,8 @@ module cs_readback
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_index <= '0;
-    end else if (!read_active) begin
-      sample_index <= '0;
-    end else if (z_valid) begin
-      sample_index <= sample_index + 8'd1;
+    end else begin
+      sample_index <= index_next;
     end
   end
 
@@ -744,15 +775,20 @@ module cs_readback
   logic signed [15:0] residual;
   logic [15:0]        freq2;
 
-  // The sign coefficients turn the two halves of a clean PSS against each other, so we remove that angle
+  // The sign coefficients turn the two halves of a clean PSS against each other, so we remove that angle.
+  // It is registered to keep the job_seq decode off the residual step, which comes long after job_seq is set.
   logic [15:0] phase_bias;
 
-  always_comb begin
-    case (job_seq)
-      2'd1: phase_bias = 16'd515;
-      2'd2: phase_bias = -16'd2750;
-      default: phase_bias = 16'd1419;
-    endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_bias <= 16'd1419;
+    end else begin
+      case (job_seq)
+        2'd1: phase_bias <= 16'd515;
+        2'd2: phase_bias <= -16'd2750;
+        default: phase_bias <= 16'd1419;
+      endcase
+    end
   end
 
   // Arithmetic of the sequencer steps
@@ -1030,8 +1066,7 @@ module cs_readback
 
         S_POSITION: begin
           if (!job_track && !hyp_zero && (cfg_carrier_mhz != 16'd0)) begin
-            predicted <= hyp_negative ? (job_pos + elapsed[23:0] + quotient[23:0])
-                                      : (job_pos + elapsed[23:0] - quotient[23:0]);
+            predicted <= hyp_negative ? (position_base + quotient[23:0]) : (position_base - quotient[23:0]);
           end
           state <= S_ARM;
         end

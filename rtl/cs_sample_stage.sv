@@ -1,9 +1,10 @@
 // Sample stage: port registers and the common sample strobe.
 // A slot opens at the first valid of any antenna and takes every antenna's
 // valid for 18 cycles. It closes once all four have delivered or at the end
-// of that span, and one cycle later the four samples go to the partitions
-// with a common strobe. An antenna that missed the slot gives a zero sample
-// and a counted miss, so the partitions' sample counts never drift apart.
+// of that span. The close decision is registered, and one cycle later the four
+// samples go to the partitions with a common strobe. An antenna that missed the
+// slot gives a zero sample and a counted miss, so the partitions' sample counts
+// never drift apart.
 module cs_sample_stage
   import cs_pkg::*;
 (
@@ -36,6 +37,11 @@ module cs_sample_stage
   logic [ANT-1:0] miss;
   logic           slot_active;
   logic           slot_close;
+
+  logic           close_q;
+  logic [ANT-1:0] close_got;
+  logic [ANT-1:0] miss_q;
+  logic           count_clear_q;
 
   // Port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,6 +95,22 @@ module cs_sample_stage
     end
   end
 
+  // The close decision settles late in the cycle, so it is registered before it drives the 112 sample enables,
+  // the count and the miss counters.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_q <= 1'b0;
+      close_got <= '0;
+      miss_q <= '0;
+      count_clear_q <= 1'b0;
+    end else begin
+      close_q <= slot_close;
+      close_got <= got_next;
+      miss_q <= miss;
+      count_clear_q <= count_clear;
+    end
+  end
+
   // Samples held in the open slot
   for (genvar a = 0; a < ANT; a++) begin : g_hold
     always_ff @(posedge clk or negedge rst_n) begin
@@ -99,17 +121,12 @@ module cs_sample_stage
       end
     end
 
+    // A new slot can load held_iq at this same edge, and the copy still takes the closed slot's value
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         part_iq[a*SAMPLE_W +: SAMPLE_W] <= '0;
-      end else if (slot_close) begin
-        if (input_valid[a] & ~repeat_valid[a]) begin
-          part_iq[a*SAMPLE_W +: SAMPLE_W] <= input_iq[a];
-        end else if (slot_got[a] & slot_open) begin
-          part_iq[a*SAMPLE_W +: SAMPLE_W] <= held_iq[a];
-        end else begin
-          part_iq[a*SAMPLE_W +: SAMPLE_W] <= '0;
-        end
+      end else if (close_q) begin
+        part_iq[a*SAMPLE_W +: SAMPLE_W] <= close_got[a] ? held_iq[a] : '0;
       end
     end
   end
@@ -119,7 +136,7 @@ module cs_sample_stage
     if (!rst_n) begin
       part_strobe <= '0;
     end else begin
-      part_strobe <= {ANT{slot_close}};
+      part_strobe <= {ANT{close_q}};
     end
   end
 
@@ -127,7 +144,7 @@ module cs_sample_stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= '1;
-    end else if (slot_close) begin
+    end else if (close_q) begin
       sample_count <= sample_count + 1'b1;
     end
   end
@@ -139,9 +156,9 @@ module cs_sample_stage
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
-      end else if (count_clear) begin
-        count <= {15'd0, miss[a]};
-      end else if (miss[a] & (count != 16'hFFFF)) begin
+      end else if (count_clear_q) begin
+        count <= {15'd0, miss_q[a]};
+      end else if (miss_q[a] & (count != 16'hFFFF)) begin
         count <= count + 16'd1;
       end
     end
@@ -152,9 +169,9 @@ module cs_sample_stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       miss_sticky <= 1'b0;
-    end else if (count_clear) begin
-      miss_sticky <= |miss;
-    end else if (|miss) begin
+    end else if (count_clear_q) begin
+      miss_sticky <= |miss_q;
+    end else if (|miss_q) begin
       miss_sticky <= 1'b1;
     end
   end

@@ -13,7 +13,7 @@ Each antenna's ``sampleA_iq`` and ``sampleA_valid`` go into a port register. The
 * A slot opens at the first valid of any antenna while no slot is open. Call that cycle ``t0``.
 * Valids in cycles ``t0`` to ``t0 + 17`` join the slot.
 * The slot closes in the cycle in which the last of the four antennas delivers, or in cycle ``t0 + 17`` if one is still missing.
-* The four samples leave on ``part_iq`` with ``part_strobe`` in cycle ``tc + 2``, where ``tc`` is the closing cycle. One cycle goes to the port register and one to the strobe register.
+* The four samples leave on ``part_iq`` with ``part_strobe`` in cycle ``tc + 3``, where ``tc`` is the closing cycle. One cycle goes to the port register, one to the registered close decision and one to the strobe register.
 
 An antenna that has not delivered when the slot closes gives a zero sample for that slot. Its 16-bit miss counter increments (saturating at 65,535) and the sticky miss flag sets. A second valid of an antenna that already delivered into the open slot is discarded and also counted as a miss of that antenna. Its sample is lost, while the slot keeps the first one.
 
@@ -44,7 +44,7 @@ Antenna 0 drives its valid in cycles 0, 36 and 72, and antennas 1 to 3 drive the
      - 10
      - 1, 2, 3 in 10
      - 27 (time-out)
-     - 29
+     - 30
      - 0
      - zero
      - antenna 0
@@ -52,7 +52,7 @@ Antenna 0 drives its valid in cycles 0, 36 and 72, and antennas 1 to 3 drive the
      - 36
      - 0 in 36, 1 to 3 in 46
      - 46
-     - 48
+     - 49
      - 1
      - its second sample
      - none
@@ -60,7 +60,7 @@ Antenna 0 drives its valid in cycles 0, 36 and 72, and antennas 1 to 3 drive the
      - 72
      - 0 in 72, 1 to 3 in 82
      - 82
-     - 84
+     - 85
      - 2
      - its third sample
      - none
