@@ -96,3 +96,14 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ci.rst
+   * - top-place-3
+     - 9033b79
+     - top
+     - detailed placement
+     - -0.403
+     - -7.55
+     - not read
+     - n/a
+     - n/a
+     - not read
+     - top_placement.rst

@@ -52,3 +52,37 @@ remain, both through wide fan-out that synthesis could not see:
 
 The APB handshake already takes several pclk wait states, so a register stage in the read multiplexer costs nothing
 at the ports, and the slot-close decision can be registered a cycle earlier. Both are RTL changes.
+
+Third placement
+---------------
+
+The APB decode is now registered in the existing decode cycle, the slot-close decision is registered before it
+enables the 112 sample bits (the strobe leaves one cycle later), and three values that stay fixed during a read-back
+job are registered (commit 9033b79). Placed at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - WNS (ns)
+     - TNS (ns)
+     - Violating endpoints
+   * - before the change
+     - -0.537
+     - -6.87
+     - 54 (APB 6, sample stage 20, candidate list 14, secondary step 12, reports 2)
+   * - APB and sample stage only
+     - -0.870
+     - -26.8
+     - 96, all in the secondary step and the candidate list
+   * - all three changes
+     - -0.403
+     - -7.55
+     - 57
+
+No endpoint of the APB block or the sample stage fails any more. The remaining paths are pass 1's 34-bit metric add
+and compare in the secondary step (-0.403 ns, ``minus_metric`` and ``best_metric``) and the candidate list's
+one-cycle insertion (-0.345 ns, ``entry_q``). The same secondary RTL placed at -0.09, -1.48 and -0.87 ns in three
+runs with other netlists around it, so these paths need margin in the RTL, not one lucky placement. A setup repair
+of the placed database reached WNS 0, but the flow does not repair setup before the clock tree, and the figure that
+counts here is the unrepaired one. The top misses the placed target of -0.36 ns by 0.04 ns on this commit.
