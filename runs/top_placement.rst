@@ -58,7 +58,9 @@ Third placement
 
 The APB decode is now registered in the existing decode cycle, the slot-close decision is registered before it
 enables the 112 sample bits (the strobe leaves one cycle later), and three values that stay fixed during a read-back
-job are registered (commit 9033b79). Placed at the slow corner:
+job are registered (commit 9033b79). The run used that RTL with the reset synchronizer of the commit before
+23187d1, because at 23187d1 the top's grid stopped with PDN-0179 until b64743e moved its TopMetal1 straps. Placed at
+the slow corner:
 
 .. list-table::
    :header-rows: 1
