@@ -202,6 +202,17 @@ module cs_fft128 (
 
   assign issue_butterfly = running && (phase == 2'd3) && !slot[6];
 
+  // Slot and stage hold through a slot, so the twiddle index can come from a register
+  logic [7:0] twiddle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      twiddle_q <= '0;
+    end else begin
+      twiddle_q <= twiddle;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a <= '0;
@@ -231,7 +242,7 @@ module cs_fft128 (
     if (running) begin
       select_valid = issue_butterfly;
       select_table = 1'b1;
-      select_index = twiddle;
+      select_index = twiddle_q;
       select_x_i = {sram_rdata[31], sram_rdata[31:16]};
       select_x_q = {sram_rdata[15], sram_rdata[15:0]};
       select_w_i = '0;
@@ -251,9 +262,9 @@ module cs_fft128 (
     end
   end
 
-  // Table lookup, w = cos - j sin
+  // Table lookup, w = cos - j sin, with the sign of the sine folded into each quadrant
   logic signed [16:0] table_cos;
-  logic signed [16:0] table_sin;
+  logic signed [16:0] table_minus_sin;
 
   always_comb begin
     logic [6:0] low;
@@ -263,19 +274,19 @@ module cs_fft128 (
     case (select_index[7:6])
       2'd0: begin
         table_cos = 17'(sine_value(high));
-        table_sin = 17'(sine_value(low));
+        table_minus_sin = -17'(sine_value(low));
       end
       2'd1: begin
         table_cos = -17'(sine_value(low));
-        table_sin = 17'(sine_value(high));
+        table_minus_sin = -17'(sine_value(high));
       end
       2'd2: begin
         table_cos = -17'(sine_value(high));
-        table_sin = -17'(sine_value(low));
+        table_minus_sin = 17'(sine_value(low));
       end
       default: begin
         table_cos = 17'(sine_value(low));
-        table_sin = -17'(sine_value(high));
+        table_minus_sin = 17'(sine_value(high));
       end
     endcase
   end
@@ -309,7 +320,7 @@ module cs_fft128 (
         op_x_i <= select_x_i;
         op_x_q <= select_x_q;
         op_w_i <= select_table ? table_cos : select_w_i;
-        op_w_q <= select_table ? -table_sin : select_w_q;
+        op_w_q <= select_table ? table_minus_sin : select_w_q;
       end
     end
   end

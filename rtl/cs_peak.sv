@@ -1,10 +1,11 @@
 // Peak search: best hypothesis per position, local maxima, sorted list.
 // Three compare stages pick the best hypothesis of each combined record.
 // A position is judged when the record two positions later of the same
-// sequence arrives, against its four neighbours, and a listed position is
-// inserted into the eight-entry live list in one cycle. At the end of each
-// window the live list goes to the working copy if the previous copy has
-// been processed, fine timing then runs over the copy, and cand_ready rises.
+// sequence arrives, against its four neighbours. A listed position is
+// compared with the eight-entry live list in one cycle and inserted in the
+// next. At the end of each window the live list goes to the working copy if
+// the previous copy has been processed, fine timing then runs over the copy,
+// and cand_ready rises.
 module cs_peak
   import cs_pkg::*;
 (
@@ -287,7 +288,7 @@ module cs_peak
   logic [3:0] near_valid;
   metric_t    plus;
   metric_t    minus;
-  metric_t    minus2;
+  logic [SEQS-1:0] listed_seq;
   logic       listed;
 
   always_comb begin
@@ -311,14 +312,36 @@ module cs_peak
 
     plus = near_valid[0] ? near_metric[0] : '0;
     minus = near_valid[2] ? near_metric[2] : '0;
-    minus2 = near_valid[3] ? near_metric[3] : '0;
+  end
 
-    listed = near_valid[1];
-    listed = listed & (near_metric[1] >= cfg_threshold);
-    listed = listed & (near_metric[1] > minus);
-    listed = listed & (near_metric[1] > minus2);
-    listed = listed & (near_metric[1] >= plus);
-    listed = listed & (near_metric[1] >= best_metric);
+  // Each sequence judges its own centre, and best_seq picks one result, which keeps the history
+  // multiplexer off the path to the list's enables.
+  always_comb begin
+    for (int q = 0; q < SEQS; q++) begin
+      metric_t centre;
+      metric_t later;
+      metric_t earlier;
+      metric_t earliest;
+      logic [3:0] valid;
+      valid = history_valid[q];
+      centre = history_metric[q][1];
+      later = valid[0] ? history_metric[q][0] : '0;
+      earlier = valid[2] ? history_metric[q][2] : '0;
+      earliest = valid[3] ? history_metric[q][3] : '0;
+      listed_seq[q] = valid[1];
+      listed_seq[q] = listed_seq[q] & (centre >= cfg_threshold);
+      listed_seq[q] = listed_seq[q] & (centre > earlier);
+      listed_seq[q] = listed_seq[q] & (centre > earliest);
+      listed_seq[q] = listed_seq[q] & (centre >= later);
+      listed_seq[q] = listed_seq[q] & (centre >= best_metric);
+    end
+    listed = 1'b0;
+    for (int q = 0; q < SEQS; q++) begin
+      if (best_seq == 2'(q)) begin
+        listed = listed_seq[q];
+      end
+    end
+    listed = listed & best_contiguous;
   end
 
   for (genvar q = 0; q < SEQS; q++) begin : g_history
@@ -417,20 +440,46 @@ module cs_peak
     end
   end
 
+  // Insertion stage
+  logic             insert_valid;
+  logic             insert_end;
+  entry_t           insert_entry;
+  logic [DEPTH-1:0] insert_above;
+  logic             insert_clk;
+
+  cs_clock_gate u_insert_gate (
+    .clk         (clk),
+    .enable      (new_valid),
+    .test_enable (scan_en),
+    .gated_clk   (insert_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_valid <= 1'b0;
+      insert_end <= 1'b0;
+    end else begin
+      insert_valid <= new_valid & search_en;
+      insert_end <= new_end & search_en;
+    end
+  end
+
+  always_ff @(posedge insert_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_entry <= '0;
+    end else begin
+      insert_entry <= new_entry;
+    end
+  end
+
   // Live list, sorted by falling metric
   entry_t           live [DEPTH];
   logic [DEPTH-1:0] live_valid;
   logic [3:0]       live_count;
-  logic [DEPTH-1:0] above;
-
-  // An equal metric does not pass an existing entry, so the earlier stays first
-  for (genvar i = 0; i < DEPTH; i++) begin : g_above
-    assign above[i] = ~live_valid[i] | (new_entry.metric > live[i].metric);
-  end
+  logic [DEPTH-1:0] take_new;
+  logic [DEPTH-1:0] take_previous;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_live
-    logic   take_new;
-    logic   take_previous;
     entry_t prior;
     logic   prior_valid;
     entry_t entry_q;
@@ -439,20 +488,20 @@ module cs_peak
 
     // Entry 0 is only ever written from the new position
     if (i == 0) begin : g_first
-      assign take_new = new_valid & (new_end | above[0]);
-      assign take_previous = 1'b0;
-      assign prior = new_entry;
+      assign take_new[i] = insert_valid & (insert_end | insert_above[0]);
+      assign take_previous[i] = 1'b0;
+      assign prior = insert_entry;
       assign prior_valid = 1'b1;
     end else begin : g_rest
-      assign take_new = new_valid & ~new_end & above[i] & ~above[i-1];
-      assign take_previous = new_valid & ~new_end & above[i-1];
+      assign take_new[i] = insert_valid & ~insert_end & insert_above[i] & ~insert_above[i-1];
+      assign take_previous[i] = insert_valid & ~insert_end & insert_above[i-1];
       assign prior = live[i-1];
       assign prior_valid = live_valid[i-1];
     end
 
     cs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (take_new | take_previous),
+      .enable      (take_new[i] | take_previous[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -460,8 +509,8 @@ module cs_peak
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_q <= '0;
-      end else if (take_new) begin
-        entry_q <= new_entry;
+      end else if (take_new[i]) begin
+        entry_q <= insert_entry;
       end else begin
         entry_q <= prior;
       end
@@ -472,11 +521,11 @@ module cs_peak
         valid_q <= 1'b0;
       end else if (!search_en) begin
         valid_q <= 1'b0;
-      end else if (take_new) begin
+      end else if (take_new[i]) begin
         valid_q <= 1'b1;
-      end else if (take_previous) begin
+      end else if (take_previous[i]) begin
         valid_q <= prior_valid;
-      end else if (new_end) begin
+      end else if (insert_end) begin
         valid_q <= 1'b0;
       end
     end
@@ -485,14 +534,49 @@ module cs_peak
     assign live_valid[i] = valid_q;
   end
 
+  // The new position is compared with the list as it stands after this cycle's insertion, so two
+  // positions listed in consecutive cycles still go in order. An equal metric does not pass an
+  // existing entry, so the earlier stays first.
+  logic             above_insert;
+  logic [DEPTH-1:0] above_live;
+  logic [DEPTH-1:0] above_next;
+
+  assign above_insert = new_entry.metric > insert_entry.metric;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_above
+    logic next_valid;
+    logic next_greater;
+
+    assign above_live[i] = new_entry.metric > live[i].metric;
+
+    if (i == 0) begin : g_first
+      assign next_valid = search_en & (take_new[i] | (~insert_end & live_valid[i]));
+      assign next_greater = take_new[i] ? above_insert : above_live[i];
+    end else begin : g_rest
+      assign next_valid = search_en & (take_new[i] | (take_previous[i] ? live_valid[i-1]
+                                                                        : (~insert_end & live_valid[i])));
+      assign next_greater = take_new[i] ? above_insert : (take_previous[i] ? above_live[i-1] : above_live[i]);
+    end
+
+    assign above_next[i] = ~next_valid | next_greater;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_above <= '0;
+    end else begin
+      insert_above <= above_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_count <= '0;
     end else if (!search_en) begin
       live_count <= '0;
-    end else if (new_end) begin
-      live_count <= {3'd0, new_valid};
-    end else if (new_valid & above[DEPTH-1] & (live_count != 4'(DEPTH))) begin
+    end else if (insert_end) begin
+      live_count <= {3'd0, insert_valid};
+    end else if (insert_valid & insert_above[DEPTH-1] & (live_count != 4'(DEPTH))) begin
       live_count <= live_count + 4'd1;
     end
   end
@@ -506,7 +590,7 @@ module cs_peak
   logic       take_copy;
   logic       copy_clk;
 
-  assign take_copy = new_end & live_valid[0] & list_done;
+  assign take_copy = insert_end & live_valid[0] & list_done;
 
   cs_clock_gate u_copy_gate (
     .clk         (clk),
@@ -529,13 +613,27 @@ module cs_peak
     end
   end
 
+  // cand_ready is a register of its own, equal to copy_ready & ~list_done, because it travels to the
+  // secondary step and into its job decision
+  logic list_done_next;
+  logic copy_ready_next;
+
+  always_comb begin
+    list_done_next = list_done;
+    if (take_copy) begin
+      list_done_next = 1'b0;
+    end else if (cand_done & cand_ready) begin
+      list_done_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_done <= 1'b1;
-    end else if (take_copy) begin
-      list_done <= 1'b0;
-    end else if (cand_done & cand_ready) begin
-      list_done <= 1'b1;
+      cand_ready <= 1'b0;
+    end else begin
+      list_done <= list_done_next;
+      cand_ready <= copy_ready_next & ~list_done_next;
     end
   end
 
@@ -544,7 +642,7 @@ module cs_peak
       drop_count <= '0;
     end else if (count_clear) begin
       drop_count <= '0;
-    end else if (new_end & live_valid[0] & ~list_done & (drop_count != 16'hFFFF)) begin
+    end else if (insert_end & live_valid[0] & ~list_done & (drop_count != 16'hFFFF)) begin
       drop_count <= drop_count + 16'd1;
     end
   end
@@ -555,16 +653,50 @@ module cs_peak
   logic       timing_done;
   logic [4:0] timing_frac;
 
+  // The next entry's operands are registered in the cycle before its start, so the copy's read
+  // multiplexer does not feed the interpolation's subtractions
+  metric_t    timing_metric;
+  metric_t    timing_minus;
+  metric_t    timing_plus;
+  logic [2:0] timing_next;
+
+  assign timing_next = timing_index + 3'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_metric <= '0;
+      timing_minus <= '0;
+      timing_plus <= '0;
+    end else if (take_copy) begin
+      timing_metric <= live[0].metric;
+      timing_minus <= live[0].minus;
+      timing_plus <= live[0].plus;
+    end else if (timing_done) begin
+      timing_metric <= copy[timing_next].metric;
+      timing_minus <= copy[timing_next].minus;
+      timing_plus <= copy[timing_next].plus;
+    end
+  end
+
   cs_fine_timing u_fine_timing (
     .clk     (clk),
     .rst_n   (rst_n),
     .start   (timing_start),
-    .metric  (copy[timing_index].metric),
-    .m_minus (copy[timing_index].minus),
-    .m_plus  (copy[timing_index].plus),
+    .metric  (timing_metric),
+    .m_minus (timing_minus),
+    .m_plus  (timing_plus),
     .done    (timing_done),
     .frac    (timing_frac)
   );
+
+  always_comb begin
+    copy_ready_next = copy_ready;
+    if (take_copy) begin
+      copy_ready_next = 1'b0;
+    end else if (timing_done && (4'(timing_index) + 4'd1 == copy_count)) begin
+      copy_ready_next = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -573,14 +705,12 @@ module cs_peak
       copy_ready <= 1'b0;
     end else begin
       timing_start <= 1'b0;
+      copy_ready <= copy_ready_next;
       if (take_copy) begin
         timing_start <= 1'b1;
         timing_index <= '0;
-        copy_ready <= 1'b0;
       end else if (timing_done) begin
-        if (4'(timing_index) + 4'd1 == copy_count) begin
-          copy_ready <= 1'b1;
-        end else begin
+        if (4'(timing_index) + 4'd1 != copy_count) begin
           timing_start <= 1'b1;
           timing_index <= timing_index + 3'd1;
         end
@@ -599,7 +729,6 @@ module cs_peak
   end
 
   // Read ports
-  assign cand_ready = copy_ready & ~list_done;
   assign cand_count = copy_count;
   assign cand_metric = copy[cand_index].metric;
   assign cand_pos = copy[cand_index].pos;

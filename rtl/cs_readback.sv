@@ -181,6 +181,11 @@ module cs_readback
   logic [16:0] arith_w_i;
   logic [16:0] arith_w_q;
   logic [3:0]  arith_shift;
+  logic [16:0] issue_x_i;
+  logic [16:0] issue_x_q;
+  logic [16:0] issue_w_i;
+  logic [16:0] issue_w_q;
+  logic [3:0]  issue_shift;
   logic        dbg_sel_held;
 
   // Sample count
@@ -459,7 +464,7 @@ module cs_readback
     .mul_w_i       (match_mul_w_i),
     .mul_w_q       (match_mul_w_q),
     .mul_out_valid (mul_out_valid),
-    .mul_out_i     (mul_out_i)
+    .mul_out_q     (mul_out_q)
   );
 
   // Job selection
@@ -479,10 +484,48 @@ module cs_readback
   logic        grant_ident;
   logic        list_empty;
 
-  assign cand_waiting = cand_ready && !list_finished && ({1'b0, cand_index} < cand_count);
-  assign list_empty = cand_ready && !list_finished && (cand_count == 4'd0);
-  assign grant_track = (state == S_IDLE) && trk_pending && (last_ident || !cand_waiting);
-  assign grant_ident = (state == S_IDLE) && !grant_track && cand_waiting && !(trk_active && last_ident);
+  // The candidate interface and the request's lead test are registered, and S_IDLE decides from its second
+  // cycle on, when the registers describe the current index and request. This keeps the search unit's read
+  // multiplexer and the 24-bit lead test off the job registers' enables. A request is taken only after its
+  // fields have been held for a cycle, and the lead test uses the count of the next cycle, so it sees the
+  // same count as the decision.
+  logic        cand_left_q;
+  logic        cand_none_q;
+  logic [23:0] cand_pos_q;
+  logic [1:0]  cand_seq_q;
+  logic [2:0]  cand_hyp_q;
+  logic        pending_seen;
+  logic        pending_late;
+  logic [23:0] now_next;
+  logic        idle_settled;
+
+  assign now_next = sample_strobe ? sample_count : now_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_left_q <= 1'b0;
+      cand_none_q <= 1'b0;
+      cand_pos_q <= '0;
+      cand_seq_q <= '0;
+      cand_hyp_q <= '0;
+      pending_seen <= 1'b0;
+      pending_late <= 1'b0;
+    end else begin
+      cand_left_q <= cand_ready && ({1'b0, cand_index} < cand_count);
+      cand_none_q <= cand_ready && (cand_count == 4'd0);
+      cand_pos_q <= cand_pos;
+      cand_seq_q <= cand_seq;
+      cand_hyp_q <= cand_hyp;
+      pending_seen <= trk_pending && !trk_req && !grant_track;
+      pending_late <= signed'(pending_pos - now_next) < signed'(LEAD);
+    end
+  end
+
+  assign idle_settled = (state == S_IDLE) && settled;
+  assign cand_waiting = cand_left_q && !list_finished;
+  assign list_empty = idle_settled && cand_none_q && !list_finished;
+  assign grant_track = idle_settled && pending_seen && (last_ident || !cand_waiting);
+  assign grant_ident = idle_settled && !grant_track && cand_waiting && !(trk_active && last_ident);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -503,7 +546,7 @@ module cs_readback
   logic [15:0] hyp_freq;
 
   always_comb begin
-    case (cand_hyp)
+    case (cand_hyp_q)
       3'd0: hyp_freq = -16'sd20000;
       3'd1: hyp_freq = -16'sd10000;
       3'd3: hyp_freq = 16'sd10000;
@@ -516,6 +559,7 @@ module cs_readback
   logic [25:0] elapsed;
   logic [23:0] period;
   logic [23:0] distance;
+  logic [23:0] lead_distance;
   logic [27:0] dividend;
   logic [23:0] divisor;
   logic [23:0] remainder;
@@ -551,17 +595,16 @@ module cs_readback
   logic        read_request;
   logic        response_valid;
   logic [31:0] response_word;
+  // The phase is kept half a table step (2048) ahead, so its top byte is the rounded table index
   logic [19:0] phase;
   logic [19:0] phase_start;
   logic [19:0] increment;
-  logic [19:0] phase_rounded;
   logic        load_mode;
 
   assign read_active = (state == S_P1A_READ) || (state == S_P1B_READ) || (state == S_PSS_LOAD)
                     || (state == S_SSS_LOAD);
   assign read_request = read_active && (read_issued < read_length) && (in_flight < 4'(CREDITS));
   assign load_mode = (state == S_PSS_LOAD) || (state == S_SSS_LOAD);
-  assign phase_rounded = phase + 20'd2048;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -605,18 +648,18 @@ module cs_readback
     if (response_valid && read_active) begin
       own_mul_valid = 1'b1;
       own_mul_table = 1'b1;
-      own_mul_index = phase_rounded[19:12];
+      own_mul_index = phase[19:12];
       own_mul_x_i = 17'(signed'(response_word[27:14]));
       own_mul_x_q = 17'(signed'(response_word[13:0]));
       own_mul_shift = 4'd14;
       own_mul_load = load_mode;
     end else if (wait_issue) begin
       own_mul_valid = 1'b1;
-      own_mul_shift = arith_shift;
-      own_mul_x_i = arith_x_i;
-      own_mul_x_q = arith_x_q;
-      own_mul_w_i = arith_w_i;
-      own_mul_w_q = arith_w_q;
+      own_mul_shift = issue_shift;
+      own_mul_x_i = issue_x_i;
+      own_mul_x_q = issue_x_q;
+      own_mul_w_i = issue_w_i;
+      own_mul_w_q = issue_w_q;
     end
   end
 
@@ -625,8 +668,6 @@ module cs_readback
   logic signed [15:0] z_i;
   logic signed [15:0] z_q;
   logic [7:0]         sample_index;
-  logic [127:0]       re_negative;
-  logic [127:0]       im_negative;
   logic               coeff_re;
   logic               coeff_im;
   logic signed [23:0] acc_i [2];
@@ -634,30 +675,35 @@ module cs_readback
   logic signed [23:0] whole_i;
   logic signed [23:0] whole_q;
 
-  assign z_valid = mul_out_valid && ((state == S_P1A_READ) || (state == S_P1B_READ));
+  // The state decode for z_valid is taken a cycle late. No product arrives in the first cycle of a read
+  // state or of the state after it, because a read's 128 products end with the transition.
+  logic correlating;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correlating <= 1'b0;
+    end else begin
+      correlating <= (state == S_P1A_READ) || (state == S_P1B_READ);
+    end
+  end
+
+  assign z_valid = mul_out_valid && correlating;
   assign z_i = 16'(mul_out_i);
   assign z_q = 16'(mul_out_q);
 
-  always_comb begin
-    case (job_seq)
-      2'd1: begin
-        re_negative = PSS_RE_NEG1;
-        im_negative = PSS_IM_NEG1;
-      end
-      2'd2: begin
-        re_negative = PSS_RE_NEG2;
-        im_negative = PSS_IM_NEG2;
-      end
-      default: begin
-        re_negative = PSS_RE_NEG0;
-        im_negative = PSS_IM_NEG0;
-      end
-    endcase
-  end
-
-  // The coefficient signs are looked up a cycle ahead from the index's next value, which keeps the table off the
-  // accumulator path. job_seq changes only in S_IDLE, so the lookup never uses a stale sequence during a read.
+  // The coefficient signs are looked up a cycle ahead, for the index and for its successor, in each
+  // sequence's table. The advance and a local copy of the sequence only pick among the results, which
+  // keeps the tables off the accumulator path and job_seq off the tables. job_seq changes only in
+  // S_IDLE, so the copy is never stale during a read.
   logic [7:0] index_next;
+  logic [6:0] index_plus;
+  logic [2:0] seq_select;
+  logic [2:0] re_same;
+  logic [2:0] im_same;
+  logic [2:0] re_plus;
+  logic [2:0] im_plus;
+  logic       look_re;
+  logic       look_im;
 
   always_comb begin
     if (!read_active) begin
@@ -671,11 +717,42 @@ module cs_readback
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      seq_select <= 3'b001;
+    end else begin
+      case (job_seq)
+        2'd1: seq_select <= 3'b010;
+        2'd2: seq_select <= 3'b100;
+        default: seq_select <= 3'b001;
+      endcase
+    end
+  end
+
+  assign index_plus = sample_index[6:0] + 7'd1;
+  assign re_same = {PSS_RE_NEG2[sample_index[6:0]], PSS_RE_NEG1[sample_index[6:0]], PSS_RE_NEG0[sample_index[6:0]]};
+  assign im_same = {PSS_IM_NEG2[sample_index[6:0]], PSS_IM_NEG1[sample_index[6:0]], PSS_IM_NEG0[sample_index[6:0]]};
+  assign re_plus = {PSS_RE_NEG2[index_plus], PSS_RE_NEG1[index_plus], PSS_RE_NEG0[index_plus]};
+  assign im_plus = {PSS_IM_NEG2[index_plus], PSS_IM_NEG1[index_plus], PSS_IM_NEG0[index_plus]};
+
+  always_comb begin
+    if (!read_active) begin
+      look_re = |(seq_select & {PSS_RE_NEG2[0], PSS_RE_NEG1[0], PSS_RE_NEG0[0]});
+      look_im = |(seq_select & {PSS_IM_NEG2[0], PSS_IM_NEG1[0], PSS_IM_NEG0[0]});
+    end else if (z_valid) begin
+      look_re = |(seq_select & re_plus);
+      look_im = |(seq_select & im_plus);
+    end else begin
+      look_re = |(seq_select & re_same);
+      look_im = |(seq_select & im_same);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       coeff_re <= PSS_RE_NEG0[0];
       coeff_im <= PSS_IM_NEG0[0];
     end else begin
-      coeff_re <= re_negative[index_next[6:0]];
-      coeff_im <= im_negative[index_next[6:0]];
+      coeff_re <= look_re;
+      coeff_im <= look_im;
     end
   end
 
@@ -758,6 +835,8 @@ module cs_readback
   logic [33:0] minus_metric;
   logic [33:0] plus_metric;
   logic        need_plus;
+  logic        pick_pending;
+  logic [3:0]  pick_offset;
   logic [37:0] fraction_numerator;
   logic [36:0] fraction_denominator;
   logic [37:0] fraction_remainder;
@@ -833,7 +912,7 @@ module cs_readback
         arith_w_i = 17'd274;
       end
       S_RESIDUAL: begin
-        arith_x_i = 17'(signed'(16'(cordic_angle - phase_bias)));
+        arith_x_i = 17'(signed'(cordic_angle));
         arith_w_i = 17'd30000;
         arith_shift = 4'd15;
       end
@@ -855,17 +934,44 @@ module cs_readback
     endcase
   end
 
-  always_comb begin
-    case (state)
-      S_INC1,
-      S_INC2,
-      S_SSS_PHASE,
-      S_RESIDUAL,
-      S_P1A_METRIC,
-      S_P1B_PRODUCT: wait_issue = settled && (issue_count == 4'd0);
-      default: wait_issue = 1'b0;
-    endcase
+  // A product is issued from the second cycle of its state, and its inputs are held from the state's first
+  // cycle on, so the operands can be registered without a cycle of delay
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_x_i <= '0;
+      issue_x_q <= '0;
+      issue_w_i <= '0;
+      issue_w_q <= '0;
+      issue_shift <= '0;
+    end else begin
+      issue_x_i <= arith_x_i;
+      issue_x_q <= arith_x_q;
+      issue_w_i <= arith_w_i;
+      issue_w_q <= arith_w_q;
+      issue_shift <= arith_shift;
+    end
   end
+
+  // While settled, the state equals last cycle's, so the decode can come from a register
+  logic issue_state;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_state <= 1'b0;
+    end else begin
+      case (state)
+        S_INC1,
+        S_INC2,
+        S_SSS_PHASE,
+        S_RESIDUAL,
+        S_P1A_METRIC,
+        S_P1B_PRODUCT: issue_state <= 1'b1;
+        default: issue_state <= 1'b0;
+      endcase
+    end
+  end
+
+  assign wait_issue = settled && issue_state && (issue_count == 4'd0);
 
   // Counters restart in the first cycle of every state, and products are issued from the second
   assign settled = (state == state_previous);
@@ -903,6 +1009,7 @@ module cs_readback
       cand_index <= '0;
       cand_done <= 1'b0;
       elapsed <= '0;
+      lead_distance <= '0;
       dividend <= '0;
       divisor <= '0;
       remainder <= '0;
@@ -917,7 +1024,7 @@ module cs_readback
       read_base <= '0;
       read_length <= '0;
       read_issued <= '0;
-      phase <= '0;
+      phase <= 20'd2048;
       phase_start <= '0;
       increment <= '0;
       load_start <= 1'b0;
@@ -933,6 +1040,8 @@ module cs_readback
       minus_metric <= '0;
       plus_metric <= '0;
       need_plus <= 1'b0;
+      pick_pending <= 1'b0;
+      pick_offset <= '0;
       step_count <= '0;
       fraction_numerator <= '0;
       fraction_denominator <= '0;
@@ -985,6 +1094,23 @@ module cs_readback
         read_issued <= read_issued + 8'd1;
       end
 
+      // Best offset so far, kept with its two neighbours for the fraction
+      if (pick_pending) begin
+        pick_pending <= 1'b0;
+        metric_sum <= '0;
+        previous_metric <= metric_sum;
+        if (need_plus) begin
+          plus_metric <= metric_sum;
+          need_plus <= 1'b0;
+        end
+        if ((pick_offset == 4'd0) || (metric_sum > best_metric)) begin
+          best_metric <= metric_sum;
+          best_offset <= pick_offset;
+          minus_metric <= previous_metric;
+          need_plus <= 1'b1;
+        end
+      end
+
       case (state)
         S_IDLE: begin
           step_count <= '0;
@@ -1000,7 +1126,7 @@ module cs_readback
             job_pci <= pending_pci;
             job_freq <= pending_freq;
             last_ident <= 1'b0;
-            if (signed'(pending_pos - now_count) < signed'(LEAD)) begin
+            if (pending_late) begin
               state <= S_SKIP;
             end else begin
               predicted <= pending_pos;
@@ -1008,9 +1134,9 @@ module cs_readback
             end
           end else if (grant_ident) begin
             job_track <= 1'b0;
-            job_pos <= cand_pos;
-            job_seq <= cand_seq;
-            job_hyp <= cand_hyp;
+            job_pos <= cand_pos_q;
+            job_seq <= cand_seq_q;
+            job_hyp <= cand_hyp_q;
             job_pci <= '0;
             job_freq <= hyp_freq;
             last_ident <= 1'b1;
@@ -1025,8 +1151,13 @@ module cs_readback
           state <= S_IDLE;
         end
 
+        // The distance to the burst is registered in the first cycle and then stepped with elapsed, so the
+        // lead test works on a register and not on the three-term sum
         S_PREDICT: begin
-          if (signed'(distance) < signed'(LEAD)) begin
+          if (!settled) begin
+            lead_distance <= distance;
+          end else if (signed'(lead_distance) < signed'(LEAD)) begin
+            lead_distance <= lead_distance + period;
             elapsed <= elapsed + {2'b0, period};
           end else begin
             state <= S_DIVIDE_SETUP;
@@ -1096,7 +1227,7 @@ module cs_readback
             read_base <= predicted - 24'd4;
             read_length <= 8'd128;
             read_issued <= '0;
-            phase <= '0;
+            phase <= 20'd2048;
             state <= S_P1A_READ;
           end
         end
@@ -1107,30 +1238,20 @@ module cs_readback
           end
         end
 
-        // The metric of an offset is complete after antenna 3, and the best offset so far is kept with its
-        // two neighbours for the fraction
+        // The metric of an offset is complete after antenna 3. It is compared in the next cycle (pick_pending),
+        // while the next offset's read already starts.
         S_P1A_METRIC: begin
           if (mul_out_valid) begin
             read_issued <= '0;
-            phase <= '0;
+            phase <= 20'd2048;
             state <= S_P1A_READ;
+            metric_sum <= metric_total;
             if (antenna != 2'd3) begin
-              metric_sum <= metric_total;
               antenna <= antenna + 2'd1;
             end else begin
-              metric_sum <= '0;
               antenna <= '0;
-              previous_metric <= metric_total;
-              if (need_plus) begin
-                plus_metric <= metric_total;
-                need_plus <= 1'b0;
-              end
-              if ((offset_index == 4'd0) || (metric_total > best_metric)) begin
-                best_metric <= metric_total;
-                best_offset <= offset_index;
-                minus_metric <= previous_metric;
-                need_plus <= 1'b1;
-              end
+              pick_pending <= 1'b1;
+              pick_offset <= offset_index;
               offset_index <= offset_index + 4'd1;
               read_base <= read_base + 24'd1;
               if (offset_index == 4'd8) begin
@@ -1140,14 +1261,17 @@ module cs_readback
           end
         end
 
+        // One cycle more after the last offset, for its pick
         S_FRAC_SETUP: begin
-          fraction_negative <= fraction_difference[38];
-          fraction_numerator <= fraction_difference[38] ? 38'(-fraction_difference) << 4 : 38'(fraction_difference) << 4;
-          fraction_denominator <= 37'({best_metric, 1'b0}) - 37'(minus_metric) - 37'(plus_metric);
-          fraction_magnitude <= '0;
-          fraction_step <= '0;
-          found_pos <= predicted - 24'd4 + 24'(best_offset);
-          state <= S_FRAC;
+          if (!pick_pending) begin
+            fraction_negative <= fraction_difference[38];
+            fraction_numerator <= fraction_difference[38] ? 38'(-fraction_difference) << 4 : 38'(fraction_difference) << 4;
+            fraction_denominator <= 37'({best_metric, 1'b0}) - 37'(minus_metric) - 37'(plus_metric);
+            fraction_magnitude <= '0;
+            fraction_step <= '0;
+            found_pos <= predicted - 24'd4 + 24'(best_offset);
+            state <= S_FRAC;
+          end
         end
 
         S_FRAC: begin
@@ -1176,7 +1300,7 @@ module cs_readback
           read_base <= predicted - 24'd4 + 24'(best_offset);
           read_length <= 8'd128;
           read_issued <= '0;
-          phase <= '0;
+          phase <= 20'd2048;
           cross_i <= '0;
           cross_q <= '0;
         end
@@ -1200,21 +1324,22 @@ module cs_readback
             end else begin
               antenna <= antenna + 2'd1;
               read_issued <= '0;
-              phase <= '0;
+              phase <= 20'd2048;
               state <= S_P1B_READ;
             end
           end
         end
 
+        // The angle starts from minus the sequence's bias, so the CORDIC ends with theta itself
         S_CORDIC_SETUP: begin
           if (cross_i < 0) begin
             cordic_x <= -40'(cross_i);
             cordic_y <= -40'(cross_q);
-            cordic_angle <= 16'h8000;
+            cordic_angle <= 16'h8000 - phase_bias;
           end else begin
             cordic_x <= 40'(cross_i);
             cordic_y <= 40'(cross_q);
-            cordic_angle <= 16'h0000;
+            cordic_angle <= 16'h0000 - phase_bias;
           end
           cordic_step <= '0;
           state <= S_CORDIC;
@@ -1276,7 +1401,7 @@ module cs_readback
             read_base <= found_pos;
             read_length <= 8'd128;
             read_issued <= '0;
-            phase <= '0;
+            phase <= 20'd2048;
             load_start <= 1'b1;
             state <= S_PSS_LOAD;
           end
@@ -1307,11 +1432,11 @@ module cs_readback
             if (antenna == 2'd3) begin
               antenna <= '0;
               read_base <= found_pos + 24'd274;
-              phase <= phase_start;
+              phase <= phase_start + 20'd2048;
               state <= S_SSS_LOAD;
             end else begin
               antenna <= antenna + 2'd1;
-              phase <= '0;
+              phase <= 20'd2048;
               state <= S_PSS_LOAD;
             end
           end
@@ -1346,7 +1471,7 @@ module cs_readback
             end else begin
               antenna <= antenna + 2'd1;
               read_issued <= '0;
-              phase <= phase_start;
+              phase <= phase_start + 20'd2048;
               load_start <= 1'b1;
               state <= S_SSS_LOAD;
             end

@@ -229,7 +229,7 @@ At the end of a window the live list is handled as follows:
 * If a copy is still waiting or in process, the live list is dropped and LIST_DROP_COUNT increments (16 bits, saturating).
 * An empty live list is neither copied nor counted.
 
-Then the live list clears and the next window starts with the record that ended the window. A ``cand_done`` in the same cycle as a window end is taken after it, so that window is dropped. When the record that ends the window is in cycle ``n`` at the ``cs_combine`` inputs, the working copy holds the list from cycle ``n + 7`` on.
+Then the live list clears and the next window starts with the record that ended the window. A ``cand_done`` in the same cycle as a window end is taken after it, so that window is dropped. When the record that ends the window is in cycle ``n`` at the ``cs_combine`` inputs, the working copy holds the list from cycle ``n + 8`` on.
 
 Fine timing
 -----------

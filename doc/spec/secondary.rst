@@ -263,8 +263,8 @@ Counted from the frozen rings to the result, as measured in simulation of the RT
    * - match, 42 passes of 143 cycles
      - 6,006
    * - total for a candidate
-     - 29,819
+     - 29,820
    * - total for a tracking measurement
-     - 5,795
+     - 5,796
 
-A candidate takes about 830 samples, 40% of the shortest burst period of 2,048 samples (73,728 cycles). The rings are released 21,568 cycles after they froze. The capture itself waits for the burst, which is up to one burst period.
+A candidate takes about 830 samples, 40% of the shortest burst period of 2,048 samples (73,728 cycles). The rings are released 21,569 cycles after they froze. The capture itself waits for the burst, which is up to one burst period.
