@@ -182,6 +182,8 @@ module cs_chan_est (
   logic [6:0]  write_element;
   logic [15:0] held_u_i;
   logic [15:0] held_u_q;
+  logic [15:0] prior_u_i;
+  logic [15:0] prior_u_q;
   logic [31:0] new_u;
   logic        first_antenna;
 
@@ -200,12 +202,24 @@ module cs_chan_est (
     end
   end
 
+  // The product of slot s arrives in the second cycle of slot s + 2, after held_u has taken the next
+  // element, so U is held once more for it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prior_u_i <= '0;
+      prior_u_q <= '0;
+    end else if (combine_active && (slot_phase == 2'd1)) begin
+      prior_u_i <= held_u_i;
+      prior_u_q <= held_u_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       new_u <= '0;
     end else if (combine_active && mul_out_valid) begin
-      new_u <= {saturate16(36'(signed'(held_u_i)) + 36'(signed'(mul_out_i))),
-                saturate16(36'(signed'(held_u_q)) + 36'(signed'(mul_out_q)))};
+      new_u <= {saturate16(36'(signed'(prior_u_i)) + 36'(signed'(mul_out_i))),
+                saturate16(36'(signed'(prior_u_q)) + 36'(signed'(mul_out_q)))};
     end
   end
 

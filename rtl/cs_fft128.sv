@@ -326,20 +326,24 @@ module cs_fft128 (
   end
 
   // Stage 1, partial products
-  // w is split into a signed high byte and an unsigned low byte, so each multiplier is 17 x 9 and leaves slack at
-  // the slow corner.
+  // w is split into a signed top part (bits 16:12) and two unsigned parts of six bits, so each multiplier is at
+  // most 17 x 7. The parts are shifted into place in stage 2 and the complex sums follow in stage 3.
   logic               product_valid;
   logic               product_internal;
   logic               product_load;
   logic [3:0]         product_shift;
-  logic signed [25:0] high_ii;
-  logic signed [25:0] high_qq;
-  logic signed [25:0] high_iq;
-  logic signed [25:0] high_qi;
-  logic signed [25:0] low_ii;
-  logic signed [25:0] low_qq;
-  logic signed [25:0] low_iq;
-  logic signed [25:0] low_qi;
+  logic signed [21:0] top_ii;
+  logic signed [21:0] top_qq;
+  logic signed [21:0] top_iq;
+  logic signed [21:0] top_qi;
+  logic signed [22:0] middle_ii;
+  logic signed [22:0] middle_qq;
+  logic signed [22:0] middle_iq;
+  logic signed [22:0] middle_qi;
+  logic signed [22:0] low_ii;
+  logic signed [22:0] low_qq;
+  logic signed [22:0] low_iq;
+  logic signed [22:0] low_qi;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -347,10 +351,14 @@ module cs_fft128 (
       product_internal <= 1'b0;
       product_load <= 1'b0;
       product_shift <= '0;
-      high_ii <= '0;
-      high_qq <= '0;
-      high_iq <= '0;
-      high_qi <= '0;
+      top_ii <= '0;
+      top_qq <= '0;
+      top_iq <= '0;
+      top_qi <= '0;
+      middle_ii <= '0;
+      middle_qq <= '0;
+      middle_iq <= '0;
+      middle_qi <= '0;
       low_ii <= '0;
       low_qq <= '0;
       low_iq <= '0;
@@ -361,19 +369,57 @@ module cs_fft128 (
       product_load <= op_load;
       product_shift <= op_shift;
       if (op_valid) begin
-        high_ii <= op_x_i * signed'(op_w_i[16:8]);
-        high_qq <= op_x_q * signed'(op_w_q[16:8]);
-        high_iq <= op_x_i * signed'(op_w_q[16:8]);
-        high_qi <= op_x_q * signed'(op_w_i[16:8]);
-        low_ii <= op_x_i * signed'({1'b0, op_w_i[7:0]});
-        low_qq <= op_x_q * signed'({1'b0, op_w_q[7:0]});
-        low_iq <= op_x_i * signed'({1'b0, op_w_q[7:0]});
-        low_qi <= op_x_q * signed'({1'b0, op_w_i[7:0]});
+        top_ii <= op_x_i * signed'(op_w_i[16:12]);
+        top_qq <= op_x_q * signed'(op_w_q[16:12]);
+        top_iq <= op_x_i * signed'(op_w_q[16:12]);
+        top_qi <= op_x_q * signed'(op_w_i[16:12]);
+        middle_ii <= op_x_i * signed'({1'b0, op_w_i[11:6]});
+        middle_qq <= op_x_q * signed'({1'b0, op_w_q[11:6]});
+        middle_iq <= op_x_i * signed'({1'b0, op_w_q[11:6]});
+        middle_qi <= op_x_q * signed'({1'b0, op_w_i[11:6]});
+        low_ii <= op_x_i * signed'({1'b0, op_w_i[5:0]});
+        low_qq <= op_x_q * signed'({1'b0, op_w_q[5:0]});
+        low_iq <= op_x_i * signed'({1'b0, op_w_q[5:0]});
+        low_qi <= op_x_q * signed'({1'b0, op_w_i[5:0]});
       end
     end
   end
 
-  // Stage 2, sums
+  // Stage 2, whole products
+  logic               whole_valid;
+  logic               whole_internal;
+  logic               whole_load;
+  logic [3:0]         whole_shift;
+  logic signed [33:0] whole_ii;
+  logic signed [33:0] whole_qq;
+  logic signed [33:0] whole_iq;
+  logic signed [33:0] whole_qi;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      whole_valid <= 1'b0;
+      whole_internal <= 1'b0;
+      whole_load <= 1'b0;
+      whole_shift <= '0;
+      whole_ii <= '0;
+      whole_qq <= '0;
+      whole_iq <= '0;
+      whole_qi <= '0;
+    end else begin
+      whole_valid <= product_valid;
+      whole_internal <= product_internal;
+      whole_load <= product_load;
+      whole_shift <= product_shift;
+      if (product_valid) begin
+        whole_ii <= (34'(top_ii) <<< 12) + (34'(middle_ii) <<< 6) + 34'(low_ii);
+        whole_qq <= (34'(top_qq) <<< 12) + (34'(middle_qq) <<< 6) + 34'(low_qq);
+        whole_iq <= (34'(top_iq) <<< 12) + (34'(middle_iq) <<< 6) + 34'(low_iq);
+        whole_qi <= (34'(top_qi) <<< 12) + (34'(middle_qi) <<< 6) + 34'(low_qi);
+      end
+    end
+  end
+
+  // Stage 3, sums
   logic               sum_valid;
   logic               sum_internal;
   logic               sum_load;
@@ -390,18 +436,18 @@ module cs_fft128 (
       sum_i <= '0;
       sum_q <= '0;
     end else begin
-      sum_valid <= product_valid;
-      sum_internal <= product_internal;
-      sum_load <= product_load;
-      sum_shift <= product_shift;
-      if (product_valid) begin
-        sum_i <= (35'(high_ii) <<< 8) + 35'(low_ii) - (35'(high_qq) <<< 8) - 35'(low_qq);
-        sum_q <= (35'(high_iq) <<< 8) + 35'(low_iq) + (35'(high_qi) <<< 8) + 35'(low_qi);
+      sum_valid <= whole_valid;
+      sum_internal <= whole_internal;
+      sum_load <= whole_load;
+      sum_shift <= whole_shift;
+      if (whole_valid) begin
+        sum_i <= 35'(whole_ii) - 35'(whole_qq);
+        sum_q <= 35'(whole_iq) + 35'(whole_qi);
       end
     end
   end
 
-  // Stage 3, rounding shift
+  // Stage 4, rounding shift
   logic               out_internal;
   logic               out_load;
   logic signed [34:0] round_i;
@@ -433,6 +479,8 @@ module cs_fft128 (
   end
 
   // Butterfly sums
+  // The product of slot s leaves the multiplier in the first cycle of slot s + 2, the last cycle in which
+  // operand_a_delayed still holds that slot's a, so the results are ready for the writes in phases 2 and 3.
   logic signed [17:0] top_i;
   logic signed [17:0] top_q;
   logic signed [17:0] bottom_i;

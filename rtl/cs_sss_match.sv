@@ -30,7 +30,7 @@ module cs_sss_match (
   input  logic [34:0] mul_out_q
 );
 
-  localparam int STEPS = 143;
+  localparam int STEPS = 144;
 
   // Pass sequencing
   logic       active;
@@ -157,7 +157,7 @@ module cs_sss_match (
   end
 
   // Scores picked in steps 130..137 and registered, so the multiplier takes them in steps 131..138 and
-  // returns them in steps 135..142, the last step of the pass. The operands are Z and j conj(Z), whose
+  // returns them in steps 136..143, the last step of the pass. The operands are Z and j conj(Z), whose
   // product has |Z|^2 as its imaginary part, which needs no negation on the way in.
   logic        issue;
   logic [2:0]  issue_index;
@@ -190,8 +190,8 @@ module cs_sss_match (
   logic [8:0] retire_nid1;
   logic       have_best;
 
-  assign retire = active && mul_out_valid && (step >= 8'd135) && (step <= 8'd142);
-  assign retire_index = 3'(step - 8'd135);
+  assign retire = active && mul_out_valid && (step >= 8'd136) && (step <= 8'd143);
+  assign retire_index = 3'(step - 8'd136);
   assign retire_nid1 = ({7'b0, block} * 9'd112) + {2'b0, group, 3'b0} + {6'b0, retire_index};
 
   // Each score is registered before its compare. The last one is compared in the cycle of done, so the

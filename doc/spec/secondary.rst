@@ -89,7 +89,7 @@ The FFT is a radix-2 decimation-in-time transform, done in place in those 128 wo
 
 The halving in every stage makes the output ``Y[k] = (1/128) sum z[t] exp(-j 2 pi k t / 128)`` in natural order, so sequence element ``n`` is found in word ``n xor 64``. For a clean PSS of per-subcarrier amplitude ``g`` this gives ``Y = g d(n)``.
 
-The FFT takes 66 slots of 4 cycles per stage (two reads and two writes of the single-port SRAM, with the writes two slots behind the reads), 1,848 cycles in all. Its complex multiplier is also the only one of the step. Pass 1, the combining, the match scores and the few conversions above all use it when the FFT is idle. It takes 17-bit operands and has a latency of 4 cycles (operand, partial product, sum and rounding registers). Each 17 x 17 product is formed as two 17 x 9 partial products that are added in the sum stage, because a whole product left almost no slack at the slow corner in a first synthesis.
+The FFT takes 66 slots of 4 cycles per stage (two reads and two writes of the single-port SRAM, with the writes two slots behind the reads), 1,848 cycles in all. Its complex multiplier is also the only one of the step. Pass 1, the combining, the match scores and the few conversions above all use it when the FFT is idle. It takes 17-bit operands and has a latency of 5 cycles (operand, partial product, whole product, sum and rounding registers). Each 17 x 17 product is formed from three partial products, one for the signed top five bits of ``w`` and one for each of its two six-bit parts, and the next stage shifts them together. A whole product left almost no slack at the slow corner in a first synthesis, and two 17 x 9 partial products with the four-term sum in one stage still missed the clock in the placed top. The butterfly result is ready in the first cycle of the slot two slots later, so the FFT schedule does not depend on the fifth stage.
 
 Channel estimate
 ----------------
@@ -255,16 +255,16 @@ Counted from the frozen rings to the result, as measured in simulation of the RT
    * - Part
      - Cycles
    * - pass 1, nine offsets by four antennas, second read, CORDIC
-     - about 5,770
+     - about 5,850
    * - four PSS (load, FFT, channel estimate)
-     - about 8,490
+     - about 8,500
    * - four SSS (load, FFT, combining)
      - about 9,530
-   * - match, 42 passes of 143 cycles
-     - 6,006
+   * - match, 42 passes of 144 cycles
+     - 6,048
    * - total for a candidate
-     - 29,820
+     - 29,954
    * - total for a tracking measurement
-     - 5,796
+     - 5,878
 
-A candidate takes about 830 samples, 40% of the shortest burst period of 2,048 samples (73,728 cycles). The rings are released 21,569 cycles after they froze. The capture itself waits for the burst, which is up to one burst period.
+A candidate takes about 830 samples, 40% of the shortest burst period of 2,048 samples (73,728 cycles). The rings are released 21,661 cycles after they froze. The capture itself waits for the burst, which is up to one burst period.
