@@ -140,8 +140,8 @@ sequences take 3 (128 + LANES) cycles, against the 36 LANES cycles in which the 
 LANES = 16 that is 432 of 576 cycles (75%). The workload run measures this share at the ports as
 ``search_load_pct``, which must stay at or below 100.
 
-Secondary step. The secondary step section below derives its cycle count, about 700 samples, which is a third of the
-shortest burst period of 2,048 samples (73,728 core cycles). The burst period is programmable down to 2,048 samples
+Secondary step. The secondary step section below derives its cycle count, 29,954 core cycles (about 830 samples)
+for a candidate, which is 41% of the shortest burst period of 2,048 samples (73,728 core cycles). The burst period is programmable down to 2,048 samples
 and never below, because PSS start to SSS end is 402 samples and one whole step has to fit between bursts.
 
 Size. The plan estimated 16,000 placed instances for the partition and 15,000 cells of the top's own. The first
@@ -149,10 +149,11 @@ synthesis (run synth-1 in the table of runs) gave 18,354 cells at LANES = 14, 18
 is set to 14, the setting nearest the estimate. The fixed parts dominate: each lane below 16 is worth only about 270
 cells, and above 16 the rotator needs a second port of about 7,000 cells. After pipelining for the clock the partition
 synthesizes to 18,916 cells (18,318 logic cells, buffers and ties aside, and 6,207 registers), and it places at
-21,889 instances. The top's own logic synthesizes to 42,731 logic cells and 7,243 registers, 2.8 times its estimate,
+21,889 instances. The top's own logic synthesizes to 44,433 logic cells and 7,986 registers, 3 times its estimate,
 because the secondary step alone takes about 26,000 cells and the candidate list 6,500. We therefore correct the
 planned sizes to 22,000 placed instances for the partition and 45,000 cells for the top's own logic. The top stays
-under sign-off's ceiling of 1.5 times 30,000 logic cells, with about 2,300 to spare.
+under sign-off's ceiling of 1.5 times 30,000 logic cells, with about 570 to spare, so any growth of the top's logic
+needs that ceiling reviewed first.
 
 Partition area. The partition is sized so that its routed utilization (cells and SRAMs over the core, without
 fill) is 52%. The clock tree and repair add 15 to 20% on this kit, so the core is sized from 1.2 times the
