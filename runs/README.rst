@@ -107,3 +107,25 @@ decided something is in the file named in the last column.
      - n/a
      - not read
      - top_placement.rst
+   * - top-place-4
+     - 0d316d4
+     - top
+     - detailed placement
+     - -0.527
+     - -3.387
+     - not read
+     - n/a
+     - n/a
+     - not read
+     - top_placement.rst
+   * - top-place-5
+     - 72e46a7
+     - top
+     - detailed placement
+     - +0.072
+     - 0
+     - -0.391 (ideal clocks)
+     - n/a
+     - n/a
+     - 899,398 (synthesis)
+     - top_placement.rst

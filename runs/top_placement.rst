@@ -88,3 +88,42 @@ one-cycle insertion (-0.345 ns, ``entry_q``). The same secondary RTL placed at -
 runs with other netlists around it, so these paths need margin in the RTL, not one lucky placement. A setup repair
 of the placed database reached WNS 0, but the flow does not repair setup before the clock tree, and the figure that
 counts here is the unrepaired one. The top misses the placed target of -0.36 ns by 0.04 ns on this commit.
+
+Fourth and fifth placements
+---------------------------
+
+The candidate list now compares a listed position in one cycle and inserts it in the next, and pass 1, the match and
+the FFT register their deep operands (commit 0d316d4). Placed in a fresh clone, that RTL went from -1.387 ns to
+-0.527 ns (TNS -3.39 ns), and the worst paths then sat in the shared complex multiplier's 17x9 partial products and
+four-term sums (``u_fft.high_iq``, ``sum_q``). The same logic placed at -0.229, -0.900 and -0.135 ns at other
+densities, so the multiplier got a fifth stage instead of another placement trial (commit 72e46a7). Each real
+product is now three small products, summed a stage later, and the combining and match are re-timed to the new
+latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Partition views
+     - WNS (ns)
+     - TNS (ns)
+     - Worst endpoint
+   * - 0d316d4
+     - routed
+     - -0.527
+     - -3.387
+     - ``u_secondary.u_fft.high_iq[25]``
+   * - 72e46a7
+     - routed
+     - +0.072
+     - 0
+     - ``u_secondary.dbg_data[2]`` (FFT SRAM to the debug register)
+   * - 72e46a7
+     - placed
+     - -0.138
+     - -0.215
+     - ``dbg_data`` paths straight from the SRAMs
+
+The top now meets the placed target with the routed partition's views, and misses 0 by 0.14 ns with the placed
+views, both within the -0.36 ns limit. The top's own logic grew to 44,433 logic cells, 570 under sign-off's ceiling.
+Worst hold at ideal clocks is -0.391 ns into the channel SRAM, before the clock tree and hold repair.
