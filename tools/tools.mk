@@ -14,6 +14,11 @@ define layout_run
 $(LAYOUT_EXE) -no_init -exit $(1)
 endef
 
+# Flow variables that only laypnr reads, for the flow's make line. Its tree builder takes a skew
+# bound, which OpenROAD's lacks: a configuration adds $(LAYOUT_CTS_ARGS) to CTS_ARGS and sets
+# CTS_MAX_SKEW, which the flow's own make expands.
+LAYOUT_FLOW_VARS = LAYOUT_CTS_ARGS='-max_skew $$(CTS_MAX_SKEW)'
+
 # Equivalence (eqcheck) of a layout netlist with the RTL, scan held off:
 # $(call prove_equal,TOP,WORK_DIR,NETLIST,FILES,STAGES). It refuses paths through links and inputs in
 # its own folder, so it runs in the real folder with its inputs one level below. The scan outputs
