@@ -24,7 +24,7 @@ rtl_of = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sy
 PARTITION_RTL := $(call rtl_of,$(PARTITION_JSON))
 TOP_RTL := $(call rtl_of,$(TOP_JSON))
 
-.PHONY: all ci synth place place-$(PARTITION) early early-$(PARTITION) early-$(TOP) check bench equiv signoff clean FORCE
+.PHONY: all ci synth place place-$(PARTITION) route-$(PARTITION) gds-$(PARTITION) image-$(PARTITION) equiv-route early early-$(PARTITION) early-$(TOP) check bench equiv signoff clean FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when the hash of its inputs changes, so a stage reruns
@@ -66,7 +66,7 @@ PARTITION_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_
 # The flow's stages write some files as side effects, so they run one after the other
 FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(PARTITION)/config.mk) WORK_HOME=$(abspath $(PARTITION_FLOW)) \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) $(LAYOUT_FLOW_VARS) \
   -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.v -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.sdc
 HASHED_partition_place = $(PARTITION_SYNTH)/$(PARTITION).v constraints/$(PARTITION).sdc $(wildcard flow/$(PARTITION)/* flow/scripts/*)
 $(STAMPS)/partition_place.hash: $(PARTITION_SYNTH)/$(PARTITION).v
@@ -86,6 +86,44 @@ $(PARTITION_RESULTS)/3_place.def: $(STAMPS)/partition_place.hash
 
 place-$(PARTITION): $(PARTITION_RESULTS)/3_place.def
 
+# Partition layout from placement to GDS: clock tree, routing, fill, final netlist, DEF and SPEF.
+# The placement rule clears the whole layout folder, so the routed stages follow its DEF alone.
+PARTITION_LOGS := $(PARTITION_FLOW)/logs/ihp-sg13g2/$(PARTITION)/base
+PARTITION_REPORTS := $(PARTITION_FLOW)/reports/ihp-sg13g2/$(PARTITION)/base
+route_libs_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+route_libs_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+$(PARTITION_RESULTS)/6_final.def: $(PARTITION_RESULTS)/3_place.def
+	rm -f $(PARTITION_RESULTS)/[456]_* $(PARTITION_LOGS)/[456]_* $(PARTITION_REPORTS)/[456]_*
+	$(FLOW_MAKE) $(abspath $(PARTITION_RESULTS))/6_final.def
+	@! grep -h -E 'not found|matches nothing|does nothing|no objects' $(PARTITION_LOGS)/[456]_*.log \
+	  || { echo "layout: a constraint matched nothing"; false; }
+	@test -s $(PARTITION_RESULTS)/6_final.v -a -s $(PARTITION_RESULTS)/6_final.spef
+	$(foreach corner,slow fast,REPORT_CORNER=$(corner) REPORT_LIBS="$(route_libs_$(corner))" \
+	  DATABASE=$(PARTITION_RESULTS)/6_final.odb SPEF=$(PARTITION_RESULTS)/6_final.spef SDC=constraints/$(PARTITION).sdc \
+	  $(call layout_run,flow/scripts/route_report.tcl) > $(PARTITION_REPORTS)/6_timing_$(corner).rpt 2>&1 \
+	  || (tail $(PARTITION_REPORTS)/6_timing_$(corner).rpt; false);)
+	@grep -h -E '^(slow|fast): setup' $(PARTITION_REPORTS)/6_timing_*.rpt | tee $(PARTITION_REPORTS)/6_summary.rpt
+	@grep -h -A12 'Final congestion report' $(PARTITION_LOGS)/5_1_grt.log | grep '^Total' | tail -1 | tee -a $(PARTITION_REPORTS)/6_summary.rpt
+	@grep -h -E 'Number of violations' $(PARTITION_LOGS)/5_2_route.log | tail -1 | tee -a $(PARTITION_REPORTS)/6_summary.rpt
+
+# The merge stamps the file with the time, so each rerun would give the same layout a new hash
+$(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.def
+	$(FLOW_MAKE) $(abspath $@)
+	$(PYTHON) flow/scripts/gds_untimed.py $@
+
+route-$(PARTITION): $(PARTITION_RESULTS)/6_final.def
+gds-$(PARTITION): $(PARTITION_RESULTS)/6_final.gds
+
+# Picture of the routed partition
+$(BUILD)/$(PARTITION)/$(PARTITION)_routed.png: $(PARTITION_RESULTS)/6_final.def flow/scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" \
+	  openroad -no_init -exit flow/scripts/layout_image.tcl > $(@:.png=.log) 2>&1 || (tail $(@:.png=.log); false)
+
+image-$(PARTITION): $(BUILD)/$(PARTITION)/$(PARTITION)_routed.png
+
 # Partition views and the top's layout
 -include flow/$(TOP)/top.mk
 
@@ -97,6 +135,13 @@ $(BUILD)/$(PARTITION)/equivalence/passed: $(PARTITION_RESULTS)/3_place.def
 	touch $@
 
 equiv: $(BUILD)/$(PARTITION)/equivalence/passed
+
+# The same proof on the routed netlist
+$(BUILD)/$(PARTITION)/equivalence_routed/passed: $(PARTITION_RESULTS)/6_final.def
+	$(call prove_equal,$(PARTITION),$(BUILD)/$(PARTITION)/equivalence_routed,$(PARTITION_RESULTS)/6_final.v,$(PARTITION_RTL),$(PARTITION_SYNTH)/stages)
+	touch $@
+
+equiv-route: $(BUILD)/$(PARTITION)/equivalence_routed/passed
 
 # Floorplan and scan targets on the placed partition, then the check's own self-test on damaged copies
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py --def $(PARTITION_RESULTS)/3_place.def \

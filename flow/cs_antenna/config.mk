@@ -12,6 +12,7 @@ export PLATFORM = ihp-sg13g2
 export SDC_FILE = $(PROJECT_DIR)/constraints/cs_antenna.sdc
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
 
 # Corners: slow for setup, fast for hold, each with the SRAM's own view
 export CORNERS = slow fast
@@ -33,6 +34,7 @@ export POST_MACRO_PLACE_TCL = $(PARTITION_DIR)/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(PARTITION_DIR)/pins.tcl
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3
+export MAKE_TRACKS = $(PARTITION_DIR)/tracks.tcl
 export TAPCELL_TCL = $(PARTITION_DIR)/tapcell.tcl
 export PDN_TCL = $(PARTITION_DIR)/pdn.tcl
 
@@ -47,6 +49,27 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_timing.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/place_checks.tcl
 
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree too, so no leaf cluster may be larger. The buffer distance
+# is far above the usual 100 um because short distances made the trunk deep here: 24 levels at 100 um,
+# 7 at 450 um, which gave the least latency of the distances tried. The skew bound keeps the port
+# registers together, since the builder otherwise spends up to 0.6 ns of skew on internal paths.
+# The tool layer turns CTS_MAX_SKEW (ns) into LAYOUT_CTS_ARGS, because not every tree builder takes one.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 450
+export CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) $(LAYOUT_CTS_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PARTITION_DIR)/cts_repair.tcl
+export PARTITION_SDC = $(PROJECT_DIR)/constraints/cs_antenna.sdc
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(PARTITION_DIR)/fastroute.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells break rule M1.b next to some neighbours, so the rows get plain fill alone
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -7,9 +7,20 @@ foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(DATABASE)
-read_sdc $::env(VIEW_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+
+# A routed partition is timed on its built tree and extracted wires, a placed one on estimates
+if {[info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+} else {
+    read_sdc $::env(VIEW_SDC)
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# The top's tree drives the clock pin, so no source latency belongs in the model
+set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name cs_antenna_$::env(VIEW_CORNER) -cell_name cs_antenna $::env(VIEW_LIBERTY)
 

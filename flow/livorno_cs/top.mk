@@ -1,4 +1,4 @@
-# Top level layout: the partition's placed views, then the top through detailed placement.
+# Top level layout: the partition's routed views, then the top through detailed placement.
 # Included by the Makefile after the partition's rules, whose variables it uses.
 
 PARTITION_VIEWS := $(BUILD)/$(PARTITION)/views
@@ -8,18 +8,21 @@ TOP_LOGS := $(TOP_FLOW)/logs/ihp-sg13g2/$(TOP)/base
 TOP_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
               3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
-# Partition views, one session for each corner
+# Partition views from the routed partition and its extracted parasitics, one session for each corner
 SRAM_LIB := $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
 VIEW_CORNERS := slow typ fast
 view_libs_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
 view_libs_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
 view_libs_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
 
-$(PARTITION_VIEWS)/$(PARTITION).lef: $(PARTITION_RESULTS)/3_place.def
+HASHED_partition_views = $(PARTITION_RESULTS)/6_final.def constraints/$(PARTITION).sdc flow/$(TOP)/partition_views.tcl
+$(STAMPS)/partition_views.hash: $(PARTITION_RESULTS)/6_final.def
+$(PARTITION_VIEWS)/$(PARTITION).lef: $(STAMPS)/partition_views.hash
 	rm -rf $(PARTITION_VIEWS) && mkdir -p $(PARTITION_VIEWS)
 	grep -v set_driving_cell constraints/$(PARTITION).sdc > $(PARTITION_VIEWS)/$(PARTITION).sdc
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(view_libs_$(corner))" \
-	  DATABASE=$(PARTITION_RESULTS)/3_place.odb VIEW_SDC=$(PARTITION_VIEWS)/$(PARTITION).sdc \
+	  DATABASE=$(PARTITION_RESULTS)/6_final.odb VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(PARTITION_VIEWS)/$(PARTITION).sdc \
 	  VIEW_LIBERTY=$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib $(if $(filter slow,$(corner)),VIEW_LEF=$@) \
 	  $(call layout_run,flow/$(TOP)/partition_views.tcl) > $(PARTITION_VIEWS)/$(corner).log 2>&1 \
 	  || (tail $(PARTITION_VIEWS)/$(corner).log; false);)
