@@ -129,3 +129,36 @@ decided something is in the file named in the last column.
      - n/a
      - 899,398 (synthesis)
      - top_placement.rst
+   * - route-1
+     - 4d8f909
+     - partition
+     - GDS
+     - +0.776 (flow), +0.749 (sign-off)
+     - 0
+     - +0.061 (flow), +0.040 (sign-off)
+     - 0
+     - 0
+     - 566,017
+     - signoff_cs_antenna.rst
+   * - signoff-partition-1
+     - 617a40f
+     - partition
+     - whole sign-off, FAIL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - signoff_cs_antenna.rst
+   * - signoff-partition-3
+     - 23187d1
+     - partition
+     - whole sign-off, PASS
+     - +0.749
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 566,017
+     - signoff_cs_antenna.rst
