@@ -162,3 +162,25 @@ decided something is in the file named in the last column.
      - 0
      - 566,017
      - signoff_cs_antenna.rst
+   * - ci-3
+     - 0d316d4
+     - both
+     - CI, failed (top mutants 25 of 30)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst
+   * - ci-4
+     - 1924743
+     - both
+     - CI, passed in 18 min 50 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst

@@ -13,3 +13,27 @@ look for them before they exist. The flow is now always run with ``-j1`` (commit
 The second dry run (commit 8316e43) passed in 26 min 44 s: lock, design and bench at both levels, the mutant runs
 (open, as the pending list says), the partition's placement with its checks, the equivalence proof, early sign-off at
 both levels and the floorplan check with its self-test.
+
+The pipelining of the top for timing moved the mutant draw, which comes from each expression's text. The third dry
+run (commit 0d316d4) caught only 25 of 30 at the top, and a run on ee58ec6 24 of 30: the new survivors were an
+uncleared match accumulator, a stuck low bit of the FFT's sum and an inverted copy-ready flag. A search with every
+SSS blanked (all scores must be exactly 0) and a status check while the copy waits catch them. The fourth dry run
+(commit 1924743) passed in 18 min 50 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants, all modules
+     - Mutants, control logic
+   * - cs_antenna
+     - 26 of 30 (86.7%)
+     - 16 of 20 (80%)
+   * - livorno_cs
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90%)
+
+The survivors that remain show nothing at the ports in any test we could write: the MBIST run limit's bit 10 (every
+engine ends long before the limit), the candidate list's bypass compare (two adjacent positions of one sequence are
+never both listed), the top engine's drain count (the partitions' engines end later) and a ring write enable stuck
+high (it rewrites the held sample at its own address).

@@ -12,8 +12,9 @@ top level (`livorno_cs`) with four copies of one hardened antenna partition (`cs
 The picture is the placed top level of run top-place-2 (commit 86a2bb5), drawn by `flow/scripts/layout_image.tcl`. The four partitions sit two by two around the
 spine, which holds the top's logic and its three SRAMs.
 
-**Status: not signed off.** The design is taken through placement at both levels and through routing at the
-partition. The table gives what is measured, and `signoff/pending` lists every open item.
+**Status: not signed off.** The antenna partition passes the whole sign-off. The top is placed and meets the
+placed timing target, but has not been routed to GDS and signed off yet. The table gives what is measured, and
+`signoff/pending` lists every open item that sign-off or the project's own checks judge.
 
 ## Targets and results
 
@@ -22,23 +23,24 @@ with ideal clocks, 5% derates and 0.2 ns of setup uncertainty, before the clock 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench at both levels | BENCH PASS in every run | nine runs pass (27 s at the top) | sign-off bench, 62e1b73 |
-| Mutants caught, all modules / control | 85% / 70% | partition 83.3% / pass, top 73.3% / pass (open) | CI, 922b9dc |
-| Search load (`search_load_pct`) | at most 100 | 87.3 | workload run, 62e1b73 |
+| Partition sign-off, whole | SIGNOFF PASS | PASS, 28 checks | signoff-partition-3, RTL 23187d1 |
+| Top sign-off, whole | SIGNOFF PASS | not run yet | |
+| Testbench at both levels | BENCH PASS in every run | nine runs pass (about 30 s at the top) | CI dry run ci-4, 1924743 |
+| Mutants caught, all modules / control | 85% / 70% | partition 86.7% / 80%, top 86.7% / 90% | CI dry run ci-4, 1924743 |
+| Coverage of lines and branches | 90% | pass at the partition (sign-off) | signoff-partition-3 |
+| Search load (`search_load_pct`) | at most 100 | 87.3 | workload run, 72e46a7 |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 |
-| Partition size | 16,000 placed instances (estimate) | 18,916 cells synthesized, 21,889 placed | place-2, 617a40f |
-| Top's own size, logic cells | at most 45,000 (estimate 15,000) | 42,731 | synthesis, 617a40f |
+| Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,467 placed and routed | signoff-partition-3 |
+| Top's own size, logic cells | at most 45,000 (estimate 15,000) | 44,433 | synthesis, 72e46a7 |
 | Partition placed WNS | no worse than -0.36 ns | +0.504 ns | place-2, 617a40f |
-| Top placed WNS | no worse than -0.36 ns | -0.799 ns (open) | top-place-2, 86a2bb5 |
-| Partition utilization | 52% routed | 46.5% placed | place-2, 617a40f |
-| Channels between partitions | at most 30 um | 30 um by construction (30.24 um before 4120963) | top-place-2, 86a2bb5 |
+| Partition routed setup and hold | no negative slack, every mode and corner | +0.749 ns and +0.040 ns | signoff-partition-3 |
+| Top placed WNS | no worse than -0.36 ns | +0.072 ns (routed partition views), -0.138 ns (placed views) | top-place-5, 72e46a7 |
+| Partition utilization | 52% routed | 47.8% | signoff-partition-3 |
+| Channels between partitions | at most 30 um | 30 um by construction (30.24 um before 4120963) | top floorplan |
 | Die | estimate 2,110 x 2,580 um | 2,546.9 x 3,398.2 um | top-place-2, 86a2bb5 |
-| Partition placed netlist equal to RTL | proved | proved (scan held off) | CI, 922b9dc |
-| Early sign-off, both levels | no failure | PARTIAL, nothing failed | CI, 922b9dc |
-| Setup and hold clean in every mode, slow and fast | no negative slack | not run at sign-off yet | |
-| Static IR drop at 1.25 times peak | 2% (1.0% top and 0.6% partition at peak) | not run at sign-off yet | |
-| Current density | 70% of the LEF's DC limit | not run at sign-off yet | |
-| DRC and LVS | clean | not run yet | |
+| Partition static IR drop at peak | 0.6% | 0.038% (partition alone, from its own pins) | signoff-partition-3 |
+| Top static IR drop at peak, current density | 1.0% at peak, 70% of the DC limit | not run at sign-off yet | |
+| DRC and LVS | clean | partition clean; top not run yet | signoff-partition-3 |
 
 ## Layout of the repository
 
