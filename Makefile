@@ -126,6 +126,7 @@ image-$(PARTITION): $(BUILD)/$(PARTITION)/$(PARTITION)_routed.png
 
 # Partition views and the top's layout
 -include flow/$(TOP)/top.mk
+-include flow/$(TOP)/route.mk
 
 place: place-$(PARTITION) $(if $(wildcard flow/$(TOP)/top.mk),place-top)
 
@@ -162,9 +163,15 @@ early-$(PARTITION): $(PARTITION_RESULTS)/3_place.def
 early-$(TOP): $(TOP_SYNTH)/$(TOP).v
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/$(TOP).early
 
-signoff: place
-	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(THREADS)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS)
+# The whole sign-off: both levels to GDS, the partition's run first (the top's levels check reads it), then the
+# project's own checks. A failing level does not stop the next, so one pass lists every miss, and the target
+# still fails if any of them failed.
+signoff: gds-$(PARTITION) gds-top
+	status=0; \
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # Everything that CI runs on a landing
 ci: bench place-$(PARTITION) equiv early check

@@ -2,6 +2,9 @@
 include = "signoff/livorno_cs.limits.toml"
 design = "designs/livorno_cs.json"
 
+# The top holds four partitions and five times their area, so every tool gets four times its time-out
+patience = 4
+
 [files]
 synth = "build/livorno_cs/synth/livorno_cs.v"
 def = "build/livorno_cs/flow/results/ihp-sg13g2/livorno_cs/base/6_final.def"
@@ -80,3 +83,10 @@ reason = "MBIST start from the TAP and its acknowledge, level signals through cs
 scheme = "synchroniser"
 from = ["mbist_refused", "mbist_busy", "mbist_done", "mbist_fail"]
 reason = "MBIST status into the tck domain, quasi-static: the fail bits settle before done changes"
+
+# Power enters only at the five VDD and five VSS taps on TopMetal2 (flow/livorno_cs/taps.tcl)
+[power]
+sources.VDD = [["TopMetal2", 637.2, 3444.12], ["TopMetal2", 1911.6, 3444.12], ["TopMetal2", 637.2, 10.8],
+               ["TopMetal2", 1911.6, 10.8], ["TopMetal2", 2537.76, 1722.8]]
+sources.VSS = [["TopMetal2", 637.2, 3427.12], ["TopMetal2", 1911.6, 3427.12], ["TopMetal2", 637.2, 27.8],
+               ["TopMetal2", 1911.6, 27.8], ["TopMetal2", 2520.76, 1747.8]]

@@ -1,0 +1,14 @@
+# Timing repair behind the clock tree, with the port budgets counted from the built tree
+
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Tree balance at the partitions, without and with the insertion delay of their views
+report_clock_latency -clock clk -digits 3
+report_clock_latency -clock clk -include_internal_latency -digits 3
+report_clock_skew -clock clk -include_internal_latency -digits 3
