@@ -184,3 +184,14 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ci.rst
+   * - route-top-1
+     - 8cfc570
+     - top
+     - GDS, whole sign-off FAIL
+     - +0.743 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 1 track
+     - 0
+     - 899,398 (synthesis)
+     - route_top.rst

@@ -74,3 +74,8 @@ the stale pending row for mutants and on record.
      - 0.038%
    * - router violations, DRC, LVS
      - 0, clean, clean
+
+.. image:: ../doc/images/cs_antenna_routed.png
+   :alt: Routed antenna partition, supply nets hidden
+
+The picture is the routed partition of this run, drawn by ``flow/scripts/layout_image.tcl``.

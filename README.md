@@ -12,8 +12,10 @@ top level (`livorno_cs`) with four copies of one hardened antenna partition (`cs
 The picture is the placed top level of run top-place-2 (commit 86a2bb5), drawn by `flow/scripts/layout_image.tcl`. The four partitions sit two by two around the
 spine, which holds the top's logic and its three SRAMs.
 
-**Status: not signed off.** The antenna partition passes the whole sign-off. The top is placed and meets the
-placed timing target, but has not been routed to GDS and signed off yet. The table gives what is measured, and
+**Status: not signed off.** The antenna partition passes the whole sign-off. The top is routed to a merged GDS and
+its first whole sign-off run fails structure, crossings, one antenna net and the record that only a passing run
+writes (listed in `signoff/pending`), and mutants, which the testbench has caught since; timing, IR drop, DRC and LVS
+pass there. The table gives what is measured, and
 `signoff/pending` lists every open item that sign-off or the project's own checks judge.
 
 ## Targets and results
@@ -24,7 +26,7 @@ with ideal clocks, 5% derates and 0.2 ns of setup uncertainty, before the clock 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off, whole | SIGNOFF PASS | PASS, 28 checks | signoff-partition-3, RTL 23187d1 |
-| Top sign-off, whole | SIGNOFF PASS | not run yet | |
+| Top sign-off, whole | SIGNOFF PASS | FAIL: 26 checks pass; structure, crossings, antenna (one net), record, and mutants with that commit's testbench (24 of 30; 26 of 30 since 1924743) fail | route-top-1, RTL 72e46a7 |
 | Testbench at both levels | BENCH PASS in every run | nine runs pass (about 30 s at the top) | CI dry run ci-4, 1924743 |
 | Mutants caught, all modules / control | 85% / 70% | partition 86.7% / 80%, top 86.7% / 90% | CI dry run ci-4, 1924743 |
 | Coverage of lines and branches | 90% | pass at the partition (sign-off) | signoff-partition-3 |
@@ -39,8 +41,10 @@ with ideal clocks, 5% derates and 0.2 ns of setup uncertainty, before the clock 
 | Channels between partitions | at most 30 um | 30 um by construction (30.24 um before 4120963) | top floorplan |
 | Die | estimate 2,110 x 2,580 um | 2,546.9 x 3,398.2 um | top-place-2, 86a2bb5 |
 | Partition static IR drop at peak | 0.6% | 0.038% (partition alone, from its own pins) | signoff-partition-3 |
-| Top static IR drop at peak, current density | 1.0% at peak, 70% of the DC limit | not run at sign-off yet | |
-| DRC and LVS | clean | partition clean; top not run yet | signoff-partition-3 |
+| Top static IR drop at peak (taps only) | 1.0% | 0.947% | route-top-1 |
+| Top routed setup and hold | no negative slack, every mode and corner | +0.743 ns and +0.055 ns | route-top-1 |
+| Current density, both levels | 70% of the LEF's DC limit at 1.25 times peak | not judged yet (own grid check not run on the routed sign-off files) | |
+| DRC and LVS | clean | clean at both levels | signoff-partition-3, route-top-1 |
 
 ## Layout of the repository
 
