@@ -484,10 +484,10 @@ module cs_readback
   logic        grant_ident;
   logic        list_empty;
 
-  // The candidate interface and the request's lead test are registered, and S_IDLE decides from its second
+  // The candidate interface and the request's advance test are registered, and S_IDLE decides from its second
   // cycle on, when the registers describe the current index and request. This keeps the search unit's read
-  // multiplexer and the 24-bit lead test off the job registers' enables. A request is taken only after its
-  // fields have been held for a cycle, and the lead test uses the count of the next cycle, so it sees the
+  // multiplexer and the 24-bit advance test off the job registers' enables. A request is taken only after its
+  // fields have been held for a cycle, and the advance test uses the count of the next cycle, so it sees the
   // same count as the decision.
   logic        cand_left_q;
   logic        cand_none_q;
