@@ -7,16 +7,16 @@ tracks one cell to steer the repeater's reference clock through a 24-bit frequen
 136-bit forward IQ bus passes through it in exactly two register stages. It is built in IHP SG13G2 at 138.24 MHz as a
 top level (`livorno_cs`) with four copies of one hardened antenna partition (`cs_antenna`) and eleven 256x32 SRAMs.
 
-![Placed top level](doc/images/livorno_cs_placed.png)
+![Routed top level](doc/images/livorno_cs_routed.png)
 
-The picture is the placed top level of run top-place-2 (commit 86a2bb5), drawn by `flow/scripts/layout_image.tcl`. The four partitions sit two by two around the
-spine, which holds the top's logic and its three SRAMs.
+The picture is the routed top level of run route-top-1 (RTL 72e46a7, flow 8cfc570), drawn by
+`flow/scripts/layout_image.tcl` with the supply nets hidden. The four partitions sit two by two around the spine,
+which holds the top's logic and its three SRAMs.
 
 **Status: not signed off.** The antenna partition passes the whole sign-off. The top is routed to a merged GDS and
 its first whole sign-off run fails structure, crossings, one antenna net and the record that only a passing run
 writes (listed in `signoff/pending`), and mutants, which the testbench has caught since; timing, IR drop, DRC and LVS
-pass there. The table gives what is measured, and
-`signoff/pending` lists every open item that sign-off or the project's own checks judge.
+pass there. The table gives what is measured.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ with ideal clocks, 5% derates and 0.2 ns of setup uncertainty, before the clock 
 | Top sign-off, whole | SIGNOFF PASS | FAIL: 26 checks pass; structure, crossings, antenna (one net), record, and mutants with that commit's testbench (24 of 30; 26 of 30 since 1924743) fail | route-top-1, RTL 72e46a7 |
 | Testbench at both levels | BENCH PASS in every run | nine runs pass (about 30 s at the top) | CI dry run ci-4, 1924743 |
 | Mutants caught, all modules / control | 85% / 70% | partition 86.7% / 80%, top 86.7% / 90% | CI dry run ci-4, 1924743 |
-| Coverage of lines and branches | 90% | pass at the partition (sign-off) | signoff-partition-3 |
+| Coverage of lines and branches | 90% | pass at both levels | signoff-partition-3, route-top-1 |
 | Search load (`search_load_pct`) | at most 100 | 87.3 | workload run, 72e46a7 |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 |
 | Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,467 placed and routed | signoff-partition-3 |
@@ -39,7 +39,7 @@ with ideal clocks, 5% derates and 0.2 ns of setup uncertainty, before the clock 
 | Top placed WNS | no worse than -0.36 ns | +0.072 ns (routed partition views), -0.138 ns (placed views) | top-place-5, 72e46a7 |
 | Partition utilization | 52% routed | 47.8% | signoff-partition-3 |
 | Channels between partitions | at most 30 um | 30 um by construction (30.24 um before 4120963) | top floorplan |
-| Die | estimate 2,110 x 2,580 um | 2,546.9 x 3,398.2 um | top-place-2, 86a2bb5 |
+| Die | estimate 2,110 x 2,580 um | 2,548.8 x 3,454.9 um | route-top-1 |
 | Partition static IR drop at peak | 0.6% | 0.038% (partition alone, from its own pins) | signoff-partition-3 |
 | Top static IR drop at peak (taps only) | 1.0% | 0.947% | route-top-1 |
 | Top routed setup and hold | no negative slack, every mode and corner | +0.743 ns and +0.055 ns | route-top-1 |
