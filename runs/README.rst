@@ -195,3 +195,14 @@ decided something is in the file named in the last column.
      - 0
      - 899,398 (synthesis)
      - route_top.rst
+   * - ci-5
+     - c150a96
+     - both
+     - CI, passed in 18 min 34 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst
