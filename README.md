@@ -32,17 +32,17 @@ with ideal clocks, 5% derates and 0.2 ns of setup uncertainty, before the clock 
 | Coverage of lines and branches | 90% | pass at both levels | signoff-partition-3, route-top-1 |
 | Search load (`search_load_pct`) | at most 100 | 87.3 | workload run, 72e46a7 |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 |
-| Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,467 placed and routed | signoff-partition-3 |
+| Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,467 placed and routed | signoff-partition-3, RTL 23187d1 |
 | Top's own size, logic cells | at most 45,000 (estimate 15,000) | 44,433 | synthesis, 72e46a7 |
 | Partition placed WNS | no worse than -0.36 ns | +0.504 ns | place-2, 617a40f |
-| Partition routed setup and hold | no negative slack, every mode and corner | +0.749 ns and +0.040 ns | signoff-partition-3 |
+| Partition routed setup and hold | no negative slack, every mode and corner | +0.749 ns and +0.040 ns | signoff-partition-3, RTL 23187d1 |
 | Top placed WNS | no worse than -0.36 ns | +0.072 ns (routed partition views), -0.138 ns (placed views) | top-place-5, 72e46a7 |
-| Partition utilization | 52% routed | 47.8% | signoff-partition-3 |
-| Channels between partitions | at most 30 um | 30 um by construction (30.24 um before 4120963) | top floorplan |
-| Die | estimate 2,110 x 2,580 um | 2,548.8 x 3,454.9 um | route-top-1 |
-| Partition static IR drop at peak | 0.6% | 0.038% (partition alone, from its own pins) | signoff-partition-3 |
-| Top static IR drop at peak (taps only) | 1.0% | 0.947% | route-top-1 |
-| Top routed setup and hold | no negative slack, every mode and corner | +0.743 ns and +0.055 ns | route-top-1 |
+| Partition utilization | 52% routed | 47.8% | signoff-partition-3, RTL 23187d1 |
+| Channels between partitions | at most 30 um | 30 um or less by construction (30.24 um before the fix) | floorplan rule, 4120963 |
+| Die | estimate 2,110 x 2,580 um | 2,548.8 x 3,454.9 um | route-top-1, RTL 72e46a7 |
+| Partition static IR drop at peak | 0.6% | 0.038% (partition alone, from its own pins) | signoff-partition-3, RTL 23187d1 |
+| Top static IR drop at peak (taps only) | 1.0% | 0.947% | route-top-1, RTL 72e46a7 |
+| Top routed setup and hold | no negative slack, every mode and corner | +0.743 ns and +0.055 ns | route-top-1, RTL 72e46a7 |
 | Current density, both levels | 70% of the LEF's DC limit at 1.25 times peak | not judged yet (own grid check not run on the routed sign-off files) | |
 | DRC and LVS | clean | clean at both levels | signoff-partition-3, route-top-1 |
 
