@@ -29,7 +29,7 @@ with ideal clocks, 5% derates and 0.2 ns of setup uncertainty, before the clock 
 | Top sign-off, whole | SIGNOFF PASS | FAIL: 26 checks pass; structure, crossings, antenna (one net), record, and mutants with that commit's testbench (24 of 30; 26 of 30 since 1924743) fail | route-top-1, RTL 72e46a7 |
 | Testbench at both levels | BENCH PASS in every run | nine runs pass (about 30 s at the top) | CI dry run ci-4, 1924743 |
 | Mutants caught, all modules / control | 85% / 70% | partition 86.7% / 80%, top 86.7% / 90% | CI dry run ci-4, 1924743 |
-| Coverage of lines and branches | 90% | pass at both levels | signoff-partition-3, route-top-1 |
+| Coverage of lines and branches | 90% | pass at both levels | signoff-partition-3 (RTL 23187d1), route-top-1 (RTL 72e46a7) |
 | Search load (`search_load_pct`) | at most 100 | 87.3 | workload run, 72e46a7 |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 |
 | Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,467 placed and routed | signoff-partition-3, RTL 23187d1 |
@@ -44,7 +44,7 @@ with ideal clocks, 5% derates and 0.2 ns of setup uncertainty, before the clock 
 | Top static IR drop at peak (taps only) | 1.0% | 0.947% | route-top-1, RTL 72e46a7 |
 | Top routed setup and hold | no negative slack, every mode and corner | +0.743 ns and +0.055 ns | route-top-1, RTL 72e46a7 |
 | Current density, both levels | 70% of the LEF's DC limit at 1.25 times peak | not judged yet (own grid check not run on the routed sign-off files) | |
-| DRC and LVS | clean | clean at both levels | signoff-partition-3, route-top-1 |
+| DRC and LVS | clean | clean at both levels | signoff-partition-3 (RTL 23187d1), route-top-1 (RTL 72e46a7) |
 
 ## Layout of the repository
 
