@@ -3,6 +3,7 @@
 # a snake over 20 um bands of the spine, so its links stay short.
 
 source [file join [file dirname [info script]] scan_domain.tcl]
+source [file join [file dirname [info script]] .. scripts dead_drivers.tcl]
 
 set block [ord::get_db_block]
 
@@ -53,19 +54,14 @@ dict for {domain placement} $plan {
             set link [[$flop findITerm Q] getNet]
         }
 
-        # The RTL ties the chain end low, so the tie goes and the last flop drives the port
+        # The RTL ties the chain end low, so the last flop drives the port, and the tie with the buffers
+        # that synthesis put behind it goes, together with the net that kept the port's name
         set scan_out [$block findBTerm "scan_out\[$number\]"]
         set tied [$scan_out getNet]
         $scan_out disconnect
         $scan_out connect $link
-        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-            set loads [$tied getITerms]
-            if {[llength $loads] == 1 && [string match sg13g2_tie* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-                odb::dbInst_destroy [[lindex $loads 0] getInst]
-            }
-            if {[llength [$tied getITerms]] == 0} {
-                odb::dbNet_destroy $tied
-            }
+        if {$tied ne "NULL"} {
+            remove_dead_drivers $tied
         }
         puts "scan: chain $number on $domain, [llength $flops] flops"
     }

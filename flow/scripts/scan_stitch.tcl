@@ -90,6 +90,8 @@ dict for {root flops} $domains {
   }
 }
 
+source [file join [file dirname [info script]] dead_drivers.tcl]
+
 # Wiring: scan_in[k] to the first shift input, each output to the next, the last to scan_out[k]
 set buffer [$db findMaster sg13g2_buf_1]
 set index 0
@@ -131,8 +133,12 @@ foreach chain $chains {
     [$driver findITerm X] connect $port_net
   }
   set buffer_input [$driver findITerm A]
+  set old_net [$buffer_input getNet]
   $buffer_input disconnect
   $buffer_input connect $previous
+  if {$old_net ne "NULL"} {
+    remove_dead_drivers $old_net
+  }
   puts "scan: chain $index of [llength $chain] flops, ends at [[lindex $chain end] getName]"
   incr index
 }
@@ -150,7 +156,13 @@ foreach inst [$block getInsts] {
     }
   }
   if {$loads == 0} {
+    set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
     odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
   }
 }
 
