@@ -68,6 +68,7 @@ export PARTITION_SDC = $(PROJECT_DIR)/constraints/cs_antenna.sdc
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PARTITION_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_DIR)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
