@@ -304,8 +304,10 @@ Registers
 The register block is an APB4 slave. Addresses are byte addresses of 32-bit words. ID and BUILD live in the pclk
 domain, and they and every transfer that ends in an address error take one wait state. Every other register is held
 in the core domain and is reached through a request and acknowledge handshake. PREADY stays low until the core has
-answered, which takes 5 to 7 wait states, back-to-back accesses included. ``apb_pprot`` is ignored. Writes honour
-``apb_pstrb`` byte by byte on RW registers, and bits outside a field read 0 and ignore writes.
+answered, which takes 5 to 7 wait states, back-to-back accesses included. ``apb_pprot`` is ignored. ``apb_penable``
+is not read: the slave takes a transfer from ``apb_psel`` in its setup phase and raises PREADY no earlier than the
+access phase. Writes honour ``apb_pstrb`` byte by byte on RW registers, and bits outside a field read 0 and ignore
+writes; since no RW field lies above bit 23, ``apb_pstrb[3]`` and ``apb_pwdata[31:24]`` are not read either.
 
 A transfer completes with PSLVERR, and changes nothing, when:
 

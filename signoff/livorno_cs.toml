@@ -34,12 +34,46 @@ lef = "build/cs_antenna/views/cs_antenna.lef"
 gds = "build/cs_antenna/flow/results/ihp-sg13g2/cs_antenna/base/6_final.gds"
 lib = { slow = "build/cs_antenna/views/cs_antenna_slow.lib", typical = "build/cs_antenna/views/cs_antenna_typ.lib", fast = "build/cs_antenna/views/cs_antenna_fast.lib" }
 
+# APB inputs that the register block does not need (interface specification, Registers)
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave follows the transfer from PSEL alone: it samples the setup phase and raises PREADY no earlier than the access phase that always follows, so PENABLE carries nothing it uses"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "protection attributes are ignored, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb[3]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no RW register has a field above bit 23, so the fourth byte lane of a write changes nothing"
+
 # Scan chains of the top's own flops are stitched after the first global placement
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place; the RTL ties the top's own scan_out bits low"
+
+# Each partition takes the raw rst_n and releases it through its own cs_reset_sync, which the partition's own
+# sign-off checks; at this level the partition is a macro, so the pin is the end of the crossing
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_antenna*.rst_n"]
+modes = ["func", "mbist"]
+reason = "partition reset pin: released inside the partition by its own reset synchronizer"
+
+# scan_in reaches a partition's chain only through the scan multiplexers inside it, which scan_en holds on the
+# functional input outside shift; the partition's view times the pin against clk regardless
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_antenna*.scan_in"]
+modes = ["func", "mbist"]
+reason = "test input, not selected in func or mbist: scan_en is 0 there and the tester holds scan_in still"
 
 # Resets: asynchronous assert, released through each domain's reset synchronizer
 [[crossing]]
@@ -73,16 +107,17 @@ scheme = "qualified"
 from = ["u_apb_regs.req_*", "u_apb_regs.resp_*"]
 reason = "address, write data and response are held from the request until the acknowledge returns"
 
-# TAP and MBIST controller: start request, acknowledge and status
+# TAP and MBIST controller: the start request into clk, its acknowledge back into tck, and the status into tck,
+# each bit through its own cs_sync
 [[crossing]]
 scheme = "synchroniser"
-from = ["tap_start_req", "tap_start_ack"]
-reason = "MBIST start from the TAP and its acknowledge, level signals through cs_sync"
+from = ["u_tap.mbist_start_req", "u_mbist_ctrl.u_tap_sync.q"]
+reason = "MBIST start request from the TAP and its acknowledge, four-phase level signals"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["mbist_refused", "mbist_busy", "mbist_done", "mbist_fail"]
-reason = "MBIST status into the tck domain, quasi-static: the fail bits settle before done changes"
+from = ["u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail", "u_mbist_ctrl.refused"]
+reason = "MBIST status into the tck domain, quasi-static: the fail bits settle 9 cycles before done rises"
 
 # Power enters only at the five VDD and five VSS taps on TopMetal2 (flow/livorno_cs/taps.tcl)
 [power]
