@@ -14,7 +14,11 @@ foreach instance $::env(FLAT_PARTITIONS) {
     read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
 }
 
-# The mode comes from SIGNOFF_MODE, as in sign-off
+# The mode comes from SIGNOFF_MODE, as in sign-off. With the trees built, the SDC's port budgets count from each
+# clock's mean arrival at the registers, as in the flow after the tree and in sign-off, and not from the clock port.
+if {$::env(FLAT_PROPAGATED)} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(FLAT_SDC)
 if {$::env(FLAT_PROPAGATED)} {
     set_propagated_clock [all_clocks]
