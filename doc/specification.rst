@@ -137,8 +137,9 @@ Main sizes and margins
 
 Throughput. A correlator batch covers LANES positions. One sequence takes 128 + LANES broadcast cycles, so the three
 sequences take 3 (128 + LANES) cycles, against the 36 LANES cycles in which the batch's samples arrive. At the built
-LANES = 16 that is 432 of 576 cycles (75%). The workload run measures this share at the ports as
-``search_load_pct``, which must stay at or below 100.
+LANES = 14 that is 426 of 504 cycles (84.5%). The workload run measures this share at the ports as
+``search_load_pct``, which must stay at or below 100; it read 87.3 on the RTL of 72e46a7, the batch's turn-around
+cycles included.
 
 Secondary step. The secondary step section below derives its cycle count, 29,954 core cycles (about 830 samples)
 for a candidate, which is 41% of the shortest burst period of 2,048 samples (73,728 core cycles). The burst period is programmable down to 2,048 samples

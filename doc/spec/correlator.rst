@@ -242,10 +242,10 @@ sample ``P0 + LANES + 126`` is high at the pins. The record of lane ``i`` and se
 ``metric_busy`` is high from cycle ``n + 5`` through the cycle of the batch's last record, 3 (128 + LANES) + 14
 cycles in all.
 
-Example: with LANES = 16 and the search running from count 0, the first batch covers positions 0 to 15 and needs
-samples 0 to 142. If the strobe of sample 142 is in cycle 5,200, positions 0 to 15 of sequence 0 leave in cycles
-5,347 to 5,362, sequence 1 in 5,491 to 5,506 and sequence 2 in 5,635 to 5,650, and ``metric_busy`` is high from
-5,205 to 5,650.
+Example: with the built LANES = 14 and the search running from count 0, the first batch covers positions 0 to 13
+and needs samples 0 to 140. If the strobe of sample 140 is in cycle 5,200, positions 0 to 13 of sequence 0 leave in
+cycles 5,347 to 5,360, sequence 1 in 5,489 to 5,502 and sequence 2 in 5,631 to 5,644, and ``metric_busy`` is high
+from 5,205 to 5,644.
 
 A batch overruns when its last sample arrives while the previous batch is still busy, that is when its starting
 strobe follows the previous batch's starting strobe by 3 (128 + LANES) + 15 cycles or less. At the nominal 36
