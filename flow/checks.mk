@@ -96,7 +96,7 @@ GRID_TOP_FILES ?= $(BUILD)/signoff/livorno_cs/ir
 GRID_PARTITION_FILES ?= $(BUILD)/signoff/cs_antenna/ir
 GRID_SCALE ?= 1.25
 GRID_ACTIVITY ?= 0.2
-GRID_CHECK = $(PYTHON) scripts/check_grid.py --tech-lef $(CHECK_TECH_LEF) \
+GRID_CHECK = $(PYTHON) scripts/check_grid.py --tech-lef $(CHECK_TECH_LEF) --macro-lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
   --macro-lef $(CHECK_SRAM)/lef/$(CHECK_SRAM_NAME).lef --macro-lef $(CHECK_PARTITION_LEF) --scale $(GRID_SCALE)
 check-grid:
 	$(GRID_CHECK) --level top:$(GRID_TOP_FILES):$(CHECK_TOP_DEF):taps --level partition:$(GRID_PARTITION_FILES):$(CHECK_PARTITION_DEF)

@@ -13,6 +13,7 @@ import layout_text  # noqa: E402
 
 BUCKET_UM = 50.0
 TOLERANCE_UM = 0.01
+VIA_REACH_UM = 5.0
 
 
 class GridError(Exception):
@@ -295,7 +296,9 @@ def segment_width(grid, layer, start, end):
 
 
 def via_at(grid, lower, upper, start, end):
-    """The supply via between two layers that holds either node of a row."""
+    """The supply via between two layers that holds either node of a row. The solver puts a via's nodes on the
+    nearest nodes of its two layers, which can lie outside the via's pads (a Metal5-TopMetal1 via beside a
+    Metal4-Metal5 stack had its lower node 1.2 um away), so the nearest via within VIA_REACH_UM is taken next."""
     for layers in ((lower, upper), (upper, lower)):
         index = grid.vias.get(layers)
         if index is None:
@@ -304,7 +307,18 @@ def via_at(grid, lower, upper, start, end):
             found = [value for _, value in index.at(*point)]
             if found:
                 return max(found, key=lambda value: value["cuts"])
-    return None
+    nearest = None
+    for layers in ((lower, upper), (upper, lower)):
+        index = grid.vias.get(layers)
+        if index is None:
+            continue
+        for point in (start, end):
+            for box, value in index.at(*point, reach=VIA_REACH_UM):
+                centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                distance = math.hypot(centre[0] - point[0], centre[1] - point[1])
+                if nearest is None or distance < nearest[0]:
+                    nearest = (distance, value)
+    return nearest[1] if nearest else None
 
 
 def check_currents(level, net, current_csv, grid, limits, scale, fraction, taps):
@@ -403,7 +417,7 @@ def main():
                         help="NAME:DIR:DEF, with DIR holding NET.voltage.csv and NET.current.csv; add :taps to check the "
                              "supply pins as taps")
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--macro-lef", action="append", default=[], help="LEF of the SRAMs and partitions")
+    parser.add_argument("--macro-lef", action="append", default=[], help="LEF of the standard cells, SRAMs and partitions, whose supply pins carry current")
     parser.add_argument("--allow-newer-lef", action="store_true", help="accept a macro LEF written after the DEF")
     parser.add_argument("--supply-v", type=float, default=1.2)
     parser.add_argument("--scale", type=float, default=1.25,
