@@ -118,8 +118,8 @@ gds-$(PARTITION): $(PARTITION_RESULTS)/6_final.gds
 
 # Picture of the routed partition
 $(BUILD)/$(PARTITION)/$(PARTITION)_routed.png: $(PARTITION_RESULTS)/6_final.def flow/scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_PIXELS=$(or $(LAYOUT_PIXELS),360) \
+	  LAYOUT_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" \
 	  openroad -no_init -exit flow/scripts/layout_image.tcl > $(@:.png=.log) 2>&1 || (tail $(@:.png=.log); false)
 
 image-$(PARTITION): $(BUILD)/$(PARTITION)/$(PARTITION)_routed.png

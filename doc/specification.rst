@@ -149,12 +149,13 @@ Size. The plan estimated 16,000 placed instances for the partition and 15,000 ce
 synthesis (run synth-1 in the table of runs) gave 18,354 cells at LANES = 14, 18,895 at 16 and 25,813 at 20, so LANES
 is set to 14, the setting nearest the estimate. The fixed parts dominate: each lane below 16 is worth only about 270
 cells, and above 16 the rotator needs a second port of about 7,000 cells. After pipelining for the clock the partition
-synthesizes to 18,916 cells (18,318 logic cells, buffers and ties aside, and 6,207 registers), and it places at
-21,889 instances. The top's own logic synthesizes to 44,433 logic cells and 7,986 registers, 3 times its estimate,
-because the secondary step alone takes about 26,000 cells and the candidate list 6,500. We therefore correct the
-planned sizes to 22,000 placed instances for the partition and 45,000 cells for the top's own logic. The top stays
-under sign-off's ceiling of 1.5 times 30,000 logic cells, with about 570 to spare, so any growth of the top's logic
-needs that ceiling reviewed first.
+synthesized to 18,916 cells (18,318 logic cells, buffers and ties aside, and 6,207 registers) and placed at 21,889
+instances in run place-2; the final RTL synthesizes to 19,083 cells (18,436 logic cells) and is routed at 23,526
+instances, fill aside (run signoff-partition-4). The top's own logic synthesizes to 44,433 logic cells and 7,986
+registers, 3 times its estimate, because the secondary step alone takes about 26,000 cells and the candidate list
+6,500. The planned sizes are therefore corrected to 24,000 routed instances for the partition and 45,000 cells for the
+top's own logic. The top stays under sign-off's ceiling of 1.5 times 30,000 logic cells, with about 570 to spare, so
+any growth of the top's logic needs that ceiling reviewed first.
 
 Partition area. The partition is sized so that its routed utilization (cells and SRAMs over the core, without
 fill) is 52%. The clock tree and repair add 15 to 20% on this kit, so the core is sized from 1.2 times the

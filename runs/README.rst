@@ -206,3 +206,69 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ci.rst
+   * - route-2
+     - 68e190d
+     - partition
+     - GDS, flow figures
+     - +0.783 (flow)
+     - 0
+     - +0.068 (flow)
+     - 0
+     - 0
+     - 566,341
+     - second_pass.rst
+   * - signoff-partition-4
+     - 68e190d
+     - partition
+     - whole sign-off, PASS
+     - +0.764
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 566,341
+     - second_pass.rst
+   * - route-top-2
+     - 68e190d
+     - top
+     - GDS, flow figures
+     - +0.762 (flow)
+     - 0
+     - +0.043 (flow)
+     - 2 edges over the reduced capacity
+     - 0
+     - 945,930
+     - second_pass.rst
+   * - signoff-top-2
+     - 743a62c
+     - top
+     - whole sign-off, PASS
+     - +0.694
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 945,930
+     - second_pass.rst
+   * - hold-trial-1
+     - 68e190d
+     - top
+     - global route to sign-off slack, not taken
+     - +0.397
+     - 0
+     - +0.019
+     - 2 edges over the reduced capacity
+     - 0
+     - n/a
+     - second_pass.rst
+   * - own-checks-1
+     - 8113d19
+     - both
+     - own checks, PASS
+     - +0.762 (flat)
+     - 0
+     - +0.041 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - second_pass.rst
