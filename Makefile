@@ -155,7 +155,7 @@ check: $(PARTITION_RESULTS)/3_place.def
 # Sign-off: the bench at both levels, and the constraints before routing, each level on its own
 bench: bench-$(PARTITION) bench-$(TOP)
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.bench
 
 early: early-$(PARTITION) early-$(TOP)
 early-$(PARTITION): $(PARTITION_RESULTS)/3_place.def

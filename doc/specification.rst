@@ -11,6 +11,14 @@ The ports and registers are specified in the interface specification. This docum
 clocking, the floorplan and the arithmetic of every unit, exactly enough for the reference model in ``model/`` to
 follow it bit for bit.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c150a96. Both levels pass the whole sign-off on it, with 99.5% of lines and 98.3% of
+branches covered at the partition and 98.6% and 97.3% at the top. A later RTL change needs a reason from a report, a
+review or a failing test, given in its commit message and in the run records, and every landing runs the coverage
+check at both levels.
+
 Structure
 ---------
 
