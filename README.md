@@ -9,42 +9,58 @@ top level (`livorno_cs`) with four copies of one hardened antenna partition (`cs
 
 ![Routed top level](doc/images/livorno_cs_routed.png)
 
-The picture is the routed top level of run route-top-1 (RTL 72e46a7, flow 8cfc570), drawn by
+The picture is the routed top level of run route-top-2 (RTL of c150a96, flow of 68e190d), drawn by
 `flow/scripts/layout_image.tcl` with the supply nets hidden. The four partitions sit two by two around the spine,
 which holds the top's logic and its three SRAMs.
 
-**Status: not signed off.** The antenna partition passes the whole sign-off. The top is routed to a merged GDS and
-its first whole sign-off run fails structure, crossings, one antenna net and the record that only a passing run
-writes (listed in `signoff/pending`), and mutants, which the testbench has caught since; timing, IR drop, DRC and LVS
-pass there. The table gives what is measured.
+**Status: signed off at both levels.** The whole sign-off ends SIGNOFF PASS for the antenna partition (28 checks) and
+for the top (30 checks), and the project's own checks pass on the same layouts. The RTL is frozen at c150a96. The
+pending list is empty. Weak points that still pass are listed below the table.
 
 ## Targets and results
 
-Figures are from the commit named in each row (runs in `runs/README.rst`). "Placed" timing is at the slow corner
-with ideal clocks, 5% derates and 0.2 ns of setup uncertainty, before the clock tree.
+Figures are from the run named in each row (runs in `runs/README.rst`). Both whole sign-off runs are on the RTL of
+c150a96 and the flow of 68e190d. "Placed" timing is at the slow corner with ideal clocks, 5% derates and 0.2 ns of
+setup uncertainty, before the clock tree.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off, whole | SIGNOFF PASS | PASS, 28 checks | signoff-partition-3, RTL 23187d1 |
-| Top sign-off, whole | SIGNOFF PASS | FAIL: 26 checks pass; structure, crossings, antenna (one net), record, and mutants with that commit's testbench (24 of 30; 26 of 30 since 1924743) fail | route-top-1, RTL 72e46a7 |
-| Testbench at both levels | BENCH PASS in every run | nine runs pass (about 30 s at the top) | CI dry run ci-4, 1924743 |
-| Mutants caught, all modules / control | 85% / 70% | partition 86.7% / 80%, top 86.7% / 90% | CI dry run ci-4, 1924743 |
-| Coverage of lines and branches | 90% | pass at both levels | signoff-partition-3 (RTL 23187d1), route-top-1 (RTL 72e46a7) |
-| Search load (`search_load_pct`) | at most 100 | 87.3 | workload run, 72e46a7 |
+| Partition sign-off, whole | SIGNOFF PASS | PASS, 28 checks | signoff-partition-4, 68e190d |
+| Top sign-off, whole | SIGNOFF PASS | PASS, 30 checks | signoff-top-2, 743a62c |
+| Testbench at both levels | BENCH PASS in every run | nine runs pass (about 30 s at the top) | signoff-top-2, 743a62c |
+| Mutants caught, all modules / control | 85% / 70% | partition 86.7% / 80%, top 86.7% / 90% | signoff-partition-4, signoff-top-2 |
+| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition-4, signoff-top-2 |
+| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-top-2, 743a62c |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 |
-| Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,467 placed and routed | signoff-partition-3, RTL 23187d1 |
-| Top's own size, logic cells | at most 45,000 (estimate 15,000) | 44,433 | synthesis, 72e46a7 |
+| Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,526 placed and routed | signoff-partition-4, 68e190d |
+| Top's own size, logic cells | at most 45,000 (estimate 15,000) | 44,211 | signoff-top-2, 743a62c |
 | Partition placed WNS | no worse than -0.36 ns | +0.504 ns | place-2, 617a40f |
-| Partition routed setup and hold | no negative slack, every mode and corner | +0.749 ns and +0.040 ns | signoff-partition-3, RTL 23187d1 |
+| Partition routed setup and hold | no negative slack, every mode and corner | +0.764 ns and +0.052 ns | signoff-partition-4, 68e190d |
 | Top placed WNS | no worse than -0.36 ns | +0.072 ns (routed partition views), -0.138 ns (placed views) | top-place-5, 72e46a7 |
-| Partition utilization | 52% routed | 47.8% | signoff-partition-3, RTL 23187d1 |
-| Channels between partitions | at most 30 um | 30 um or less by construction (30.24 um before the fix) | floorplan rule, 4120963 |
-| Die | estimate 2,110 x 2,580 um | 2,548.8 x 3,454.9 um | route-top-1, RTL 72e46a7 |
-| Partition static IR drop at peak | 0.6% | 0.038% (partition alone, from its own pins) | signoff-partition-3, RTL 23187d1 |
-| Top static IR drop at peak (taps only) | 1.0% | 0.947% | route-top-1, RTL 72e46a7 |
-| Top routed setup and hold | no negative slack, every mode and corner | +0.743 ns and +0.055 ns | route-top-1, RTL 72e46a7 |
-| Current density, both levels | 70% of the LEF's DC limit at 1.25 times peak | not judged yet (own grid check not run on the routed sign-off files) | |
-| DRC and LVS | clean | clean at both levels | signoff-partition-3 (RTL 23187d1), route-top-1 (RTL 72e46a7) |
+| Top routed setup and hold | no negative slack, every mode and corner | +0.694 ns and +0.005 ns | signoff-top-2, 743a62c |
+| Flat timing, both netlists with their SPEF | no negative slack | setup +0.762 ns, hold +0.041 ns | own-checks-1, 8113d19 |
+| Partition utilization | 52% routed | 47.85% | signoff-partition-4, own-checks-1 |
+| Channels between partitions | at most 30 um | 29.76 um | own-checks-1, 8113d19 |
+| Die | estimate 2,110 x 2,580 um | 2,548.8 x 3,454.9 um | signoff-top-2, 743a62c |
+| Partition static IR drop at the workload | 0.6% | 0.037% (partition alone, from its own pins) | signoff-partition-4, 68e190d |
+| Top static IR drop at the workload (taps only) | 1.0% | 0.884% | signoff-top-2, 743a62c |
+| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 1.147%, VSS 0.829% | own-checks-1, 8113d19 |
+| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 41.1% (east VDD tap) | own-checks-1, 8113d19 |
+| Scan shift through every chain, reset values, MBIST and TAP on the netlists | pass | pass | own-checks-1, 8113d19 |
+| DRC, LVS, antenna | clean | clean at both levels | signoff-partition-4, signoff-top-2 |
+| Power at the workload | | top 176.1 mW, with each partition at 32.1 mW | signoff-top-2, 743a62c |
+
+Weak points, each within its limit:
+
+* Hold at the top is +5 ps at the fast corner, on the FFT result into the FFT SRAM's data pins, whose hold time is
+  0.30 ns. Flat timing reads +0.041 ns on the flow's extraction. A larger hold margin in the flow cost 0.3 ns of setup
+  for 14 ps of hold (run hold-trial-1).
+* The top's own logic is 789 cells under sign-off's ceiling of 45,000.
+* The top's static drop is 0.884% against 1.0%, from five VDD and five VSS taps.
+* Four mutants survive at each level in the all-modules draw, and four and two in the control draw (partition and top
+  in that order). Their analysis is in the test plan, `tb/README.rst`.
+* Sign-off times the top with the partition's Liberty views. The flat timing check covers the partitions' insides at
+  the top, on the flow's extraction rather than sign-off's.
 
 ## Layout of the repository
 
@@ -71,7 +87,7 @@ The test command, which CI runs on every landing through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks at both levels, takes the partition through placement (the
+It runs sign-off's lock, design, bench, coverage and mutant checks at both levels, takes the partition through placement (the
 flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 proves the placed netlist equal to the RTL, runs `signoff run --early` at both levels (the partition on its placed
 DEF, the top on its synthesized netlist), and holds the placed partition to its floorplan and scan targets.
