@@ -55,3 +55,26 @@ $(TOP_IMAGE): $(TOP_RESULTS)/6_final.def flow/scripts/layout_image.tcl
 image-top: $(TOP_IMAGE)
 
 .PHONY: route-top gds-top image-top
+
+# Hand-off views for chip integration: GDS with the partitions merged in, LEF, Liberty for each corner (one
+# session each), netlists and SPEF of both levels, and the constraints
+HANDOFF := $(BUILD)/handoff
+handoff: $(TOP_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/$(TOP).spef
+	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/$(PARTITION).v
+	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/$(PARTITION).spef
+	cp constraints/$(TOP).sdc constraints/$(PARTITION).sdc $(HANDOFF)/
+	grep -v set_driving_cell constraints/$(TOP).sdc > $(HANDOFF)/views.sdc
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) \
+	  VIEW_LIBS="$(view_libs_$(corner)) $(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib" \
+	  DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(HANDOFF)/views.sdc \
+	  VIEW_LIBERTY=$(HANDOFF)/$(TOP)_$(corner).lib $(if $(filter slow,$(corner)),VIEW_LEF=$(HANDOFF)/$(TOP).lef) \
+	  $(call layout_run,flow/$(TOP)/handoff_views.tcl) > $(HANDOFF)/$(corner).log 2>&1 \
+	  || (tail $(HANDOFF)/$(corner).log; false);)
+	rm $(HANDOFF)/views.sdc
+	@ls $(HANDOFF)
+
+.PHONY: handoff

@@ -93,4 +93,8 @@ proves the placed netlist equal to the RTL, runs `signoff run --early` at both l
 DEF, the top on its synthesized netlist), and holds the placed partition to its floorplan and scan targets.
 
 Other targets: `make synth`, `make place` (both levels), `make route-cs_antenna` and `make gds-cs_antenna`,
-`make own-checks`, and `make signoff`, which rebuilds every level and runs the whole sign-off and the own checks.
+`make own-checks`, `make signoff`, which rebuilds every level and runs the whole sign-off and the own checks, and
+`make handoff`, which writes the hand-off views of the routed top to `build/handoff`: the GDS with the partitions
+merged in, the LEF, Liberty at the slow, typical and fast corners, the netlists and SPEF of both levels, and both
+SDC files. The Liberty views leave out the SDC's exceptions that name -through or -to points, so they can be tighter
+than the block is.
