@@ -323,9 +323,10 @@ carries up to 157 mA, and the 16 um strap of the east tap 179 mA.
 A first estimate on the placed top (``make grid-top``) charged each partition 47.6 mW (its placed netlist at an
 activity of 0.2) and gave the top's cells the same activity, 257 mW in all. The worst static drop was 0.97% on
 VDD and 0.92% on VSS, just inside the top's 1.0%. The largest wire current was 68 mA, on the east tap's
-strap (4.2 mA per um). This rests on a guessed activity and on partitions without a clock tree, so it only
-shows that the grid is of the right size. Sign-off will judge the drop with the workload's power, and the vias'
-current density has not been checked.
+strap (4.2 mA per um). This rested on a guessed activity and on partitions without a clock tree, so it only
+showed that the grid is of the right size. On the routed layouts with the workload's power (runs signoff-top-2 and
+own-checks-1) the top's static drop is 0.884% on VDD and 0.626% on VSS, the drop of both levels at 1.25 times the
+workload is 1.147% and 0.829%, and the largest current is 41% of the DC limit, at the east VDD tap.
 
 Scan chains
 -----------

@@ -73,7 +73,7 @@ Weak points, each within its limit:
 | `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for each level, and the own checks' make include |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan shift, reset values, MBIST and TAP on the netlist, utilization, channels, flat timing, grid current) |
 | `signoff/`, `designs/` | sign-off configuration of each level, the locked limits and the pending list |
-| `doc/` | the specification, the interface specification and the design review |
+| `doc/` | the specification, the interface specification, the design review and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
 
