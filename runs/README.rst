@@ -272,3 +272,25 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - second_pass.rst
+   * - ci-6
+     - 13de05d
+     - both
+     - CI with coverage, passed in 18 min 51 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst
+   * - bench-3
+     - 628edbc
+     - both
+     - bench, coverage and mutants, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - second_pass.rst

@@ -37,3 +37,7 @@ The survivors that remain show nothing at the ports in any test we could write: 
 engine ends long before the limit), the candidate list's bypass compare (two adjacent positions of one sequence are
 never both listed), the top engine's drain count (the partitions' engines end later) and a ring write enable stuck
 high (it rewrites the held sample at its own address).
+
+The sixth dry run (commit 13de05d), the first with sign-off's coverage check at both levels, passed in 18 min 51 s.
+Coverage was 99.5% of lines and 98.3% of branches at the partition and 98.6% and 97.3% at the top, and the mutant
+figures were those of the fifth.

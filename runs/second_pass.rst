@@ -176,3 +176,25 @@ registers (-0.886 ns setup, -1.373 ns hold, 13ea94d). The grid check could not p
 because the solver carries current through each cell's own supply pin shapes and puts some via nodes outside the
 via's pads (8113d19). The grid check now takes the nearest via within 5 um for a via row whose nodes lie on no via:
 35 rows at the top and 12 in the partition, none above 0.03 mA at 1.25 times the workload.
+
+Mutants
+-------
+
+The whole runs left four mutants alive at each level in the all-modules draw and four (partition) and two (top) in
+the control draw. Two new checks in the testbench catch three of them (628edbc), and the test plan gives, for each of
+the others, why no port shows it. Run bench-3 repeated sign-off's bench, coverage and mutant checks at both levels on
+that testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants, all modules
+     - Mutants, control logic
+   * - cs_antenna
+     - 27 of 30 (26 before)
+     - 17 of 20 (16 before)
+   * - livorno_cs
+     - 26 of 30 (26 before)
+     - 19 of 20 (18 before)
+

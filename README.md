@@ -27,9 +27,9 @@ setup uncertainty, before the clock tree.
 |---|---|---|---|
 | Partition sign-off, whole | SIGNOFF PASS | PASS, 28 checks | signoff-partition-4, 68e190d |
 | Top sign-off, whole | SIGNOFF PASS | PASS, 30 checks | signoff-top-2, 743a62c |
-| Testbench at both levels | BENCH PASS in every run | nine runs pass (about 30 s at the top) | signoff-top-2, 743a62c |
-| Mutants caught, all modules / control | 85% / 70% | partition 86.7% / 80%, top 86.7% / 90% | signoff-partition-4, signoff-top-2 |
-| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition-4, signoff-top-2 |
+| Testbench at both levels | BENCH PASS in every run | nine runs pass (about 31 s at the top) | bench-3, 628edbc |
+| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | bench-3, 628edbc |
+| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | bench-3, 628edbc |
 | Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-top-2, 743a62c |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 |
 | Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,526 placed and routed | signoff-partition-4, 68e190d |
@@ -57,8 +57,10 @@ Weak points, each within its limit:
   for 14 ps of hold (run hold-trial-1).
 * The top's own logic is 789 cells under sign-off's ceiling of 45,000.
 * The top's static drop is 0.884% against 1.0%, from five VDD and five VSS taps.
-* Four mutants survive at each level in the all-modules draw, and four and two in the control draw (partition and top
-  in that order). Their analysis is in the test plan, `tb/README.rst`.
+* Eleven mutants survive: three at the partition and four at the top in the all-modules draw, and three and one in
+  the control draw. The test plan, `tb/README.rst`, gives for each why no port shows it.
+* The whole sign-off runs used the testbench of 743a62c. The bench, coverage and mutant checks were run again at both
+  levels on the testbench of 628edbc (run bench-3), which adds two checks; the layouts were not run again.
 * Sign-off times the top with the partition's Liberty views. The flat timing check covers the partitions' insides at
   the top, on the flow's extraction rather than sign-off's.
 
