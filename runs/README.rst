@@ -294,3 +294,14 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - second_pass.rst
+   * - ci-7
+     - 1523e26
+     - both
+     - CI with coverage, passed in 19 min 15 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst

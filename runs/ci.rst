@@ -41,3 +41,5 @@ high (it rewrites the held sample at its own address).
 The sixth dry run (commit 13de05d), the first with sign-off's coverage check at both levels, passed in 18 min 51 s.
 Coverage was 99.5% of lines and 98.3% of branches at the partition and 98.6% and 97.3% at the top, and the mutant
 figures were those of the fifth.
+
+The seventh dry run (commit 1523e26, with the testbench's two new checks) passed in 19 min 15 s.
