@@ -5,5 +5,6 @@ source $::env(PARTITION_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+source $::env(PROJECT_SCRIPTS)/sram_hold.tcl
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,7 @@ source $::env(TOP_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+source $::env(PROJECT_SCRIPTS)/sram_hold.tcl
 detailed_placement
 check_placement -verbose
 

@@ -15,6 +15,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export TOP_SDC = $(PROJECT_DIR)/constraints/livorno_cs.sdc
+export PROJECT_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+# Hold at the SRAMs' inputs is repaired against this uncertainty at their clock pins, the clock's own 0.05 ns and
+# 0.10 ns for the loss from the placement estimate to sign-off's extraction (flow/scripts/sram_hold.tcl)
+export SRAM_HOLD_UNCERTAINTY = 0.15
 
 # Timing and electrical repair after the tree and at global route
 # Sign-off extracts the slow corner with its largest wire values, which read up to 0.4 ns and 10% of
