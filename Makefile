@@ -1,6 +1,7 @@
 # Livorno-CS build: synthesis, layout, checks and sign-off of the antenna partition and the top
 
-THREADS ?= 4
+# A layout repeats exactly only at a fixed thread count, and the signed-off layouts were built at 8
+THREADS ?= 8
 BUILD := build
 SHELL := /bin/bash
 PARTITION := cs_antenna

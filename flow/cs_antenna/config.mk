@@ -23,8 +23,13 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan: core from the netlist's area, SRAMs on the outer edge, pins on the spine edge
+# The core holds the synthesized cells times their growth through scan, the tree, repair and diodes, and both
+# SRAMs, at the specification's 52%. The growth is the routed partition's own, and repair moves it by about 1%
+# from run to run: 518,946 um2 synthesized (scan flops counted) gave 566,341 um2 of routed cells at a 47.85% core
+# (run signoff-partition-4), then 571,873, 567,786 and 564,933 um2 on cores sized with 1.091, 1.102 and 1.098
+# (52.42%, 51.53% and 51.57%, runs route-3 to route-5). 1.095 is the factor for their mean, and gave 51.80%.
 export CORE_UTILIZATION_TARGET = 52
-export CORE_AREA_FACTOR = 1.2
+export CORE_AREA_FACTOR = 1.095
 export CORE_ASPECT = 1.025
 export CORE_EDGE_MARGIN = 10.08
 export PRE_FLOORPLAN_TCL = $(PARTITION_DIR)/core_size.tcl
@@ -63,6 +68,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PARTITION_DIR)/cts_repair.tcl
 export PARTITION_SDC = $(PROJECT_DIR)/constraints/cs_antenna.sdc
+export PROJECT_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+# Hold at the SRAMs' inputs is repaired against this uncertainty at their clock pins, the clock's own 0.05 ns and
+# 0.10 ns for the loss from the placement estimate to sign-off's extraction (flow/scripts/sram_hold.tcl)
+export SRAM_HOLD_UNCERTAINTY = 0.15
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
