@@ -44,6 +44,9 @@ export SIDE_CORRIDOR = 40
 export END_CORRIDOR = 30
 export PARTITION_CHANNEL = 30
 export SPINE_UTILIZATION = 55
+# Growth of the top's own cells from synthesis (scan flops counted) to routing: 945,930 um2 routed for
+# 866,755 um2 in run signoff-top-2, a factor of 1.091
+export SPINE_GROWTH = 1.091
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die_size.tcl
 # Keep-outs are drawn by the floorplan script, so the macro placer adds none
 export MACRO_PLACE_HALO = 0 0

@@ -40,10 +40,10 @@ set channel $::env(PARTITION_CHANNEL)
 set core_width [expr {0.48 * ceil((2 * $side + 2 * $partition_width + $channel) / 0.48)}]
 
 # Up: corridor, partition, spine, partition, corridor
-# The clock tree and repair add 15 to 20% on this kit, so the spine holds 1.2 times the cells at its
+# The spine holds the cells times their growth through scan, the tree, repair and diodes (SPINE_GROWTH) at its
 # target utilization, beside the SRAMs. Two SRAMs stacked with their pin sides facing need at least
 # their heights, the gaps to the partitions and a band for the logic between them.
-set spine_from_area [expr {(1.2 * $cell_area / ($::env(SPINE_UTILIZATION) / 100.0) + $sram_area) / $core_width}]
+set spine_from_area [expr {($::env(SPINE_GROWTH) * $cell_area / ($::env(SPINE_UTILIZATION) / 100.0) + $sram_area) / $core_width}]
 set spine_stack [expr {2 * ($sram_height + 10.0 + 20.0) + 150.0}]
 set spine [expr {max($spine_from_area, $spine_stack)}]
 set core_height [expr {3.78 * ceil((2 * $end + 2 * $partition_height + $spine) / 3.78)}]
