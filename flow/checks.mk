@@ -40,11 +40,11 @@ CHECK_TOP_RTL := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load
 .PHONY: own-checks own-checks-self-test check-scan check-reset check-mbist check-grid check-grid-estimate \
   check-utilization check-channels check-timing check-scan-self-test check-reset-self-test \
   check-mbist-self-test check-grid-self-test check-utilization-self-test check-channels-self-test \
-  check-timing-self-test
+  check-timing-self-test check-taps check-taps-self-test
 
-own-checks: check-scan check-reset check-mbist check-grid check-utilization check-channels check-timing
+own-checks: check-scan check-reset check-mbist check-grid check-utilization check-channels check-timing check-taps
 own-checks-self-test: check-scan-self-test check-reset-self-test check-mbist-self-test check-grid-self-test \
-  check-utilization-self-test check-channels-self-test check-timing-self-test
+  check-utilization-self-test check-channels-self-test check-timing-self-test check-taps-self-test
 
 # Scan shift through every chain, the partition alone and the top with its four partitions. All clocks of the
 # chains run at 25 MHz with scan_en and test_mode high, resets released, and the TAP held in reset.
@@ -119,6 +119,12 @@ check-grid-estimate:
 	  > $(GRID_ESTIMATE)/top/grid.log 2>&1 || (tail $(GRID_ESTIMATE)/top/grid.log; false)
 	@echo "grid: files from a flat activity of $(GRID_ACTIVITY), not from the workload"
 	$(GRID_CHECK) --level top:$(GRID_ESTIMATE)/top:$(CHECK_TOP_DEF):taps --level partition:$(GRID_ESTIMATE)/partition:$(CHECK_PARTITION_DEF)
+
+# Supply taps: the sign-off configuration's sources against the tap pins of the top's layout, and the plan's places
+check-taps:
+	$(PYTHON) scripts/check_taps.py --def $(CHECK_TOP_DEF) --sources signoff/livorno_cs.power.toml
+check-taps-self-test:
+	$(PYTHON) scripts/check_taps.py --def $(CHECK_TOP_DEF) --sources signoff/livorno_cs.power.toml --self-test
 
 # Utilization of the partition and the channels between the top's partitions
 CHECK_FILL := --fill 'sg13g2_fill_*' --fill 'sg13g2_decap_*'

@@ -1,5 +1,5 @@
 # Livorno-CS top level (livorno_cs), with the four hardened antenna partitions
-include = "signoff/livorno_cs.limits.toml"
+include = ["signoff/livorno_cs.limits.toml", "signoff/livorno_cs.power.toml"]
 design = "designs/livorno_cs.json"
 
 # The top holds four partitions and five times their area, so every tool gets four times its time-out
@@ -119,9 +119,5 @@ scheme = "synchroniser"
 from = ["u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail", "u_mbist_ctrl.refused"]
 reason = "MBIST status into the tck domain, quasi-static: the fail bits settle 9 cycles before done rises"
 
-# Power enters only at the five VDD and five VSS taps on TopMetal2 (flow/livorno_cs/taps.tcl)
-[power]
-sources.VDD = [["TopMetal2", 637.2, 3444.12], ["TopMetal2", 1911.6, 3444.12], ["TopMetal2", 637.2, 10.8],
-               ["TopMetal2", 1911.6, 10.8], ["TopMetal2", 2537.76, 1722.8]]
-sources.VSS = [["TopMetal2", 637.2, 3427.12], ["TopMetal2", 1911.6, 3427.12], ["TopMetal2", 637.2, 27.8],
-               ["TopMetal2", 1911.6, 27.8], ["TopMetal2", 2520.76, 1747.8]]
+# Power enters only at the five VDD and five VSS taps on TopMetal2: [power] sources are written by the floorplan
+# (flow/livorno_cs/taps.tcl) into signoff/livorno_cs.power.toml, and `make check-taps` compares them with the layout.

@@ -35,6 +35,8 @@ TOP_FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 HASHED_top_place = $(TOP_SYNTH)/$(TOP).v $(wildcard flow/$(TOP)/* flow/scripts/* $(PARTITION_VIEWS)/*.lef $(PARTITION_VIEWS)/*.lib)
+# The views are hashed only once they are rebuilt, else the next run sees new content and places again
+$(STAMPS)/top_place.hash: $(TOP_SYNTH)/$(TOP).v $(PARTITION_VIEWS)/$(PARTITION).lef
 $(TOP_RESULTS)/3_place.def: $(STAMPS)/top_place.hash $(TOP_SYNTH)/$(TOP).v $(PARTITION_VIEWS)/$(PARTITION).lef
 	rm -rf $(TOP_FLOW) && mkdir -p $(TOP_RESULTS)
 	cp $(TOP_SYNTH)/$(TOP).v $(TOP_RESULTS)/1_2_yosys.v
@@ -51,6 +53,11 @@ $(TOP_RESULTS)/3_place.def: $(STAMPS)/top_place.hash $(TOP_SYNTH)/$(TOP).v $(PAR
 
 place-top: $(TOP_RESULTS)/3_place.def
 
+# Supply sources for sign-off, as the floorplan placed the taps. The copy is committed with its generator
+# (flow/livorno_cs/taps.tcl); 'make check-taps' compares it with the tap pins of the layout.
+power-sources: $(TOP_RESULTS)/3_place.def
+	cp $(TOP_RESULTS)/power_sources.toml signoff/$(TOP).power.toml
+
 # Static drop of the top's grid at the typical corner
 # Until the workload's activity is at hand, a flat activity stands in for the top's cells, and each partition
 # is charged PARTITION_POWER_W (watts), which must be given.
@@ -65,4 +72,4 @@ grid-top: $(TOP_RESULTS)/3_place.def
 	  || (tail $(GRID_REPORTS)/grid.log; false)
 	@grep -E 'Net  |Total power|Worstcase IR drop|Percentage drop|Maximum current' $(GRID_REPORTS)/grid.log
 
-.PHONY: partition-views place-top grid-top
+.PHONY: partition-views place-top grid-top power-sources
