@@ -119,5 +119,31 @@ scheme = "synchroniser"
 from = ["u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail", "u_mbist_ctrl.refused"]
 reason = "MBIST status into the tck domain, quasi-static: the fail bits settle 9 cycles before done rises"
 
+# Faults planted in the RTL, each caught by the testbench run that covers its risk
+# Forward bus one stage too deep
+[[fault]]
+patch = "tests/faults/forward_three_stages.patch"
+fails = "bench:run/test=workload"
+
+# TAP reset through a release synchronizer (design review S4)
+[[fault]]
+patch = "tests/faults/tap_reset_sync.patch"
+fails = "bench:run/test=tap"
+
+# 35-cycle sample slot (design review S1)
+[[fault]]
+patch = "tests/faults/slot_35_cycles.patch"
+fails = "bench:run/test=aligned"
+
+# Channel estimate SRAM left out of MBIST
+[[fault]]
+patch = "tests/faults/mbist_skip_sram.patch"
+fails = "bench:run/test=track"
+
+# Candidate copy overwritten while in use (design review S2)
+[[fault]]
+patch = "tests/faults/candidate_overwrite.patch"
+fails = "bench:run/test=aligned"
+
 # Power enters only at the five VDD and five VSS taps on TopMetal2: [power] sources are written by the floorplan
 # (flow/livorno_cs/taps.tcl) into signoff/livorno_cs.power.toml, and `make check-taps` compares them with the layout.
