@@ -1,6 +1,7 @@
 # Timing repair behind the clock tree, with the port budgets counted from the built tree
 
 set ::clock_tree_built 1
+source $::env(PROJECT_SCRIPTS)/sram_clock.tcl
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
