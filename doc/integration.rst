@@ -43,6 +43,58 @@ tap. The block draws 176 mW at the peak workload, of which each partition draws 
 The drop inside the block, both levels added, is 1.15% of 1.2 V on VDD and 0.83% on VSS at 1.25 times the peak
 workload. The chip's grid up to the taps comes on top of that.
 
+Grid check
+----------
+
+The figures above come from ``scripts/check_grid.py``, which is delivered with the block so that the chip team can
+run it again on its own tap plan or power budget. It does not solve the grid itself. Sign-off's static IR analysis
+solves each level at the power of the peak workload, with the supply entering the top only at the tap plan that the
+sign-off configuration lists as power sources (``signoff/livorno_cs.power.toml``). The partition is solved on its
+own, from its pins. The solver leaves a voltage and a current file for each rail in the level's ``ir`` folder
+(``build/signoff/livorno_cs/ir`` and ``build/signoff/cs_antenna/ir``). The script reads these files with the routed
+DEF of each level, the LEF of the cells, SRAMs and partition for their supply pins, and the DC current limits of
+the technology LEF. It then scales every voltage difference and current by 1.25, because the solver's network is
+linear.
+
+``make check-grid`` runs it and writes two reports to ``build/own_checks/grid``, which ``make handoff`` copies to
+``reports/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Contents
+   * - ``grid_drop.rpt``
+     - worst static drop of each rail in each level, where it lies, and the sum of both levels
+   * - ``grid_current.rpt``
+     - for each level, rail and kind of element (strap layer, via cut layer, tap), the count of elements, how many
+       carry more than 50% and more than 70% of the DC limit, and the worst one, then the worst 20 elements overall
+
+The check passes when the sum of both levels' drops is at most 2% of 1.2 V on each rail, when no strap, via or tap
+carries more than 70% of its DC limit, and when every row of the solver's current files lies on a supply shape of
+the layouts. The last line of both reports is ``grid: PASS`` or ``grid: FAIL``, after the reasons of a failure.
+Note that solver files from another layout than the DEF fail the last rule, because their wires no longer match.
+
+For another power, only the scale changes. At a chip budget of 250 mW for the block, against the 176 mW of the peak
+workload, the check is run as follows (both levels are scaled alike):
+
+.. code-block:: sh
+
+   make check-grid GRID_SCALE=1.42
+
+For another tap plan, the taps are moved in the top's floorplan (``flow/livorno_cs/taps.tcl``), the sources are
+copied by ``make power-sources`` and compared with the layout by ``make check-taps``. Sign-off's IR analysis of the
+top is then run again, and the check reads its new folder:
+
+.. code-block:: sh
+
+   signoff run signoff/livorno_cs.toml --only ir --out build/ir_taps
+   make check-grid GRID_TOP_FILES=build/ir_taps/ir
+
+The partition's files do not change with the top's tap plan. The top's run charges each partition the power from
+the partition's own sign-off report, so that run must be complete first. Without the report the partitions are
+charged 0 W and the top's drop comes out far too low.
+
 Clocks and resets
 -----------------
 

@@ -326,6 +326,7 @@ def check_currents(level, net, current_csv, grid, limits, scale, fraction, taps)
     worst = {}
     over = []
     unmatched = []
+    entries = []
     tap_current = [0.0] * len(grid.pins)
     via_current = {}
     with open(current_csv) as stream:
@@ -366,6 +367,7 @@ def check_currents(level, net, current_csv, grid, limits, scale, fraction, taps)
                         tap_current[number] += amps
                 continue
             share = 1000 * amps / limit_ma
+            entries.append((share, kind, where, 1000 * amps, limit_ma))
             if kind not in worst or share > worst[kind][0]:
                 worst[kind] = (share, where, 1000 * amps, limit_ma)
             if share > fraction:
@@ -375,6 +377,7 @@ def check_currents(level, net, current_csv, grid, limits, scale, fraction, taps)
         share = 1000 * amps / limit_ma
         kind = f"via {via['cut']}"
         where = f"{via['cut']} at ({x:.2f}, {y:.2f}), {via['cuts']} cuts"
+        entries.append((share, kind, where, 1000 * amps, limit_ma))
         if kind not in worst or share > worst[kind][0]:
             worst[kind] = (share, where, 1000 * amps, limit_ma)
         if share > fraction:
@@ -387,11 +390,12 @@ def check_currents(level, net, current_csv, grid, limits, scale, fraction, taps)
             limit_ma = limits[layer] * width
             share = 1000 * tap_current[number] / limit_ma
             where = f"tap {layer} at ({(box[0] + box[2]) / 2:.1f}, {(box[1] + box[3]) / 2:.1f}), {width:g} um wide"
+            entries.append((share, "tap", where, 1000 * tap_current[number], limit_ma))
             if "tap" not in worst or share > worst["tap"][0]:
                 worst["tap"] = (share, where, 1000 * tap_current[number], limit_ma)
             if share > fraction:
                 over.append((share, where))
-    return worst, over, unmatched
+    return worst, over, unmatched, entries
 
 
 def worst_drop(voltage_csv, net, supply, scale):
@@ -411,6 +415,56 @@ def worst_drop(voltage_csv, net, supply, scale):
     return worst
 
 
+def write_reports(folder, args, scale, levels, drops, currents, faults):
+    """grid_drop.rpt and grid_current.rpt, from the figures that decide the check."""
+    verdict = "FAIL" if faults else "PASS"
+    files = [f"  {parts[0]}: {parts[1]} on {parts[2]}" for parts in levels]
+    with open(os.path.join(folder, "grid_drop.rpt"), "w") as stream:
+        stream.write(f"Static drop per rail, both levels added, at {scale:g} times the power of the files\n")
+        stream.write(f"Supply {args.supply_v:g} V, limit {args.drop_limit_pct:g}% per rail\n")
+        stream.write("Solver files and layouts:\n" + "\n".join(files) + "\n\n")
+        stream.write(f"{'rail':5} {'level':10} {'drop mV':>9} {'% of supply':>12}  worst at\n")
+        for net, rows, total in drops:
+            for name, drop, instance, x, y in rows:
+                stream.write(f"{net:5} {name:10} {1000 * drop:9.2f} {100 * drop / args.supply_v:12.3f}  "
+                             f"{instance} ({x}, {y})\n")
+            share = 100 * total / args.supply_v
+            stream.write(f"{net:5} {'sum':10} {1000 * total:9.2f} {share:12.3f}  "
+                         f"{'PASS' if share <= args.drop_limit_pct else 'FAIL'}\n")
+        stream.write("\n" + "".join(f"grid: {fault}\n" for fault in faults) + f"grid: {verdict}\n")
+
+    watch = args.report_watch
+    with open(os.path.join(folder, "grid_current.rpt"), "w") as stream:
+        stream.write(f"Current on every strap, via and tap against the DC limit of {os.path.basename(args.tech_lef)}, "
+                     f"at {scale:g} times the power of the files\n")
+        stream.write(f"Limit {100 * args.current_fraction:g}% of the DC limit\n")
+        stream.write("Solver files and layouts:\n" + "\n".join(files) + "\n\n")
+        stream.write(f"{'level':10} {'rail':5} {'kind':16} {'count':>8} {f'>{100 * watch:g}%':>7} "
+                     f"{f'>{100 * args.current_fraction:g}%':>7} {'worst %':>8}  worst at\n")
+        everything = []
+        for name, net, entries, unmatched in currents:
+            kinds = {}
+            for entry in entries:
+                kinds.setdefault(entry[1], []).append(entry)
+                everything.append((entry[0], name, net) + entry[1:])
+            for kind, rows in sorted(kinds.items()):
+                heaviest = max(rows)
+                stream.write(f"{name:10} {net:5} {kind:16} {len(rows):8} {sum(row[0] > watch for row in rows):7} "
+                             f"{sum(row[0] > args.current_fraction for row in rows):7} {100 * heaviest[0]:8.2f}  {heaviest[2]}\n")
+            if unmatched:
+                stream.write(f"{name:10} {net:5} {'not judged':16} {len(unmatched):8}  solver rows on no supply shape\n")
+        stream.write(f"\nAll levels and rails: {len(everything)} elements, "
+                     f"{sum(entry[0] > watch for entry in everything)} above {100 * watch:g}% and "
+                     f"{sum(entry[0] > args.current_fraction for entry in everything)} above "
+                     f"{100 * args.current_fraction:g}% of the DC limit\n\n")
+        stream.write(f"Worst {args.report_worst} elements\n")
+        stream.write(f"{'level':10} {'rail':5} {'kind':16} {'% limit':>8} {'mA':>9} {'limit mA':>9}  where\n")
+        everything.sort(key=lambda entry: entry[0], reverse=True)
+        for share, name, net, kind, where, milliamps, limit_ma in everything[:args.report_worst]:
+            stream.write(f"{name:10} {net:5} {kind:16} {100 * share:8.2f} {milliamps:9.3f} {limit_ma:9.3f}  {where}\n")
+        stream.write("\n" + "".join(f"grid: {fault}\n" for fault in faults) + f"grid: {verdict}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", action="append", required=True,
@@ -425,6 +479,10 @@ def main():
     parser.add_argument("--drop-limit-pct", type=float, default=2.0)
     parser.add_argument("--current-fraction", type=float, default=0.7)
     parser.add_argument("--nets", default="VDD VSS")
+    parser.add_argument("--reports", help="folder for grid_drop.rpt and grid_current.rpt")
+    parser.add_argument("--report-watch", type=float, default=0.5,
+                        help="share of the DC limit that the current report also counts")
+    parser.add_argument("--report-worst", type=int, default=20, help="elements in the current report's worst list")
     parser.add_argument("--self-test", action="store_true",
                         help="raise every current and voltage difference tenfold and expect a failure")
     args = parser.parse_args()
@@ -432,6 +490,15 @@ def main():
     scale = args.scale * (10 if args.self_test else 1)
     faults = []
     notes = []
+    drops = []
+    currents = []
+
+    # A report of an earlier run must not outlive a run that stops early
+    if args.reports:
+        os.makedirs(args.reports, exist_ok=True)
+        for name in ("grid_drop.rpt", "grid_current.rpt"):
+            if os.path.exists(os.path.join(args.reports, name)):
+                os.remove(os.path.join(args.reports, name))
     try:
         limits, kinds, tech_vias = read_tech(args.tech_lef)
         macro_pins = read_supply_pins(args.macro_lef)
@@ -444,6 +511,7 @@ def main():
             levels.append(parts)
         for net in args.nets.split():
             total = 0.0
+            rows = []
             for parts in levels:
                 name, folder, def_path = parts[:3]
                 voltage_csv = os.path.join(folder, f"{net}.voltage.csv")
@@ -459,12 +527,14 @@ def main():
                                         "that the layout was made with")
                 drop, instance, x, y = worst_drop(voltage_csv, net, args.supply_v, scale)
                 total += drop
+                rows.append((name, drop, instance, x, y))
                 print(f"grid: {name} {net}: worst drop {1000 * drop:.2f} mV ({100 * drop / args.supply_v:.3f}%) "
                       f"at {instance} ({x}, {y})")
 
                 grid = Grid(def_path, net, tech_vias, kinds, macro_pins)
-                worst, over, unmatched = check_currents(name, net, current_csv, grid, limits, scale,
-                                                        args.current_fraction, len(parts) == 4)
+                worst, over, unmatched, entries = check_currents(name, net, current_csv, grid, limits, scale,
+                                                                 args.current_fraction, len(parts) == 4)
+                currents.append((name, net, entries, unmatched))
                 for kind, (share, where, milliamps, limit_ma) in sorted(worst.items()):
                     print(f"grid: {name} {net}: {kind:15} worst {100 * share:6.2f}% of the limit "
                           f"({milliamps:.3f} of {limit_ma:.3f} mA), {where}")
@@ -477,6 +547,7 @@ def main():
                     faults.append(f"{name} {net}: {len(unmatched)} rows of the solver lie on no supply shape of the "
                                   f"DEF or the macros' LEF, so they cannot be judged; the largest carries "
                                   f"{1000 * heaviest[2]:.3f} mA on {heaviest[0]} at ({heaviest[1][0]:.2f}, {heaviest[1][1]:.2f})")
+            drops.append((net, rows, total))
             share = 100 * total / args.supply_v
             verdict = "PASS" if share <= args.drop_limit_pct else "FAIL"
             print(f"grid: {net}: drop of both levels {1000 * total:.2f} mV = {share:.3f}% "
@@ -486,6 +557,10 @@ def main():
     except (GridError, OSError, KeyError, ValueError) as error:
         print(f"grid: FAIL: {error}")
         return 1
+
+    if args.reports:
+        write_reports(args.reports, args, scale, levels, drops, currents, faults)
+        print(f"grid: reports in {args.reports}")
 
     print(f"grid: figures at {scale:g} times the power of the files")
     for note in notes:

@@ -56,25 +56,51 @@ image-top: $(TOP_IMAGE)
 
 .PHONY: route-top gds-top image-top
 
-# Hand-off views for chip integration: GDS with the partitions merged in, LEF, Liberty for each corner (one
-# session each), netlists and SPEF of both levels, and the constraints
+# Hand-off for chip integration, from the routed and signed-off layouts as they lie: nothing here builds a layout.
+# Each level has a folder of its own, with the own checks' grid reports and MBIST and TAP logs in reports/.
 HANDOFF := $(BUILD)/handoff
-handoff: $(TOP_RESULTS)/6_final.gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/$(TOP).spef
-	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/$(PARTITION).v
-	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/$(PARTITION).spef
-	cp constraints/$(TOP).sdc constraints/$(PARTITION).sdc $(HANDOFF)/
-	grep -v set_driving_cell constraints/$(TOP).sdc > $(HANDOFF)/views.sdc
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_CONFIG ?= signoff/$(TOP).toml
+HANDOFF_VIEW_LOGS := $(BUILD)/$(TOP)/handoff_views
+HANDOFF_GRID_AFTER = $(foreach net,VDD VSS,$(GRID_TOP_FILES)/$(net).current.csv $(GRID_PARTITION_FILES)/$(net).current.csv) \
+  $(TOP_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.def
+HANDOFF_TEST_AFTER = $(TOP_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.v
+comma := ,
+
+# Every view must be the file that sign-off checked. Between a new layout and its sign-off, HANDOFF_UNSIGNED=allow
+# hands off a trial that the manifest marks as not signed off.
+HANDOFF_ITEMS = --out $(HANDOFF) --run '$(HANDOFF_RUN)' \
+  --signoff $(TOP)=$(HANDOFF_SIGNOFF)/$(TOP)/report.json --signoff $(PARTITION)=$(HANDOFF_SIGNOFF)/$(PARTITION)/report.json \
+  --view $(TOP)/$(TOP).gds=$(TOP_RESULTS)/6_final.gds --view $(TOP)/$(TOP).v=$(TOP_RESULTS)/6_final.v \
+  --view $(TOP)/$(TOP).spef=$(TOP_RESULTS)/6_final.spef --view $(TOP)/$(TOP).sdc=constraints/$(TOP).sdc \
+  --basis $(TOP_RESULTS)/6_final.def --made $(TOP)/$(TOP).lef=$(TOP_RESULTS)/6_final.odb \
+  $(foreach corner,$(VIEW_CORNERS),--made $(TOP)/$(TOP)_$(corner).lib=$(TOP_RESULTS)/6_final.odb) \
+  --macro $(HANDOFF_CONFIG):$(PARTITION):$(PARTITION) \
+  --view $(PARTITION)/$(PARTITION).v=$(PARTITION_RESULTS)/6_final.v \
+  --view $(PARTITION)/$(PARTITION).spef=$(PARTITION_RESULTS)/6_final.spef \
+  --view $(PARTITION)/$(PARTITION).sdc=constraints/$(PARTITION).sdc \
+  --log 'reports/grid_drop.rpt|$(GRID_REPORT_DIR)/grid_drop.rpt|grid: PASS|$(subst $() ,$(comma),$(strip $(HANDOFF_GRID_AFTER)))' \
+  --log 'reports/grid_current.rpt|$(GRID_REPORT_DIR)/grid_current.rpt|grid: PASS|$(subst $() ,$(comma),$(strip $(HANDOFF_GRID_AFTER)))' \
+  --log 'reports/mbist.log|$(OWN_CHECKS)/mbist/own/intact/run0/simulation.log|MBIST CHECK PASS|$(subst $() ,$(comma),$(HANDOFF_TEST_AFTER))' \
+  --log 'reports/tap.log|$(OWN_CHECKS)/mbist/tap/intact/run0/simulation.log|BENCH PASS|$(subst $() ,$(comma),$(HANDOFF_TEST_AFTER))' \
+  --layout "Layout: one folder for each level ($(PARTITION)/ and $(TOP)/), the grid reports and the MBIST and TAP logs in reports/." \
+  $(if $(filter allow,$(HANDOFF_UNSIGNED)),--allow-unsigned)
+
+# The sources are judged before the slow view sessions, and the copies and manifest come last
+handoff:
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff: give HANDOFF_RUN, the name of this hand-off run"; false; }
+	$(PYTHON) scripts/handoff.py $(HANDOFF_ITEMS) --check
+	rm -rf $(HANDOFF) $(HANDOFF_VIEW_LOGS) && mkdir -p $(HANDOFF)/$(TOP) $(HANDOFF_VIEW_LOGS)
+
+	# The top's timing models and LEF, one session for each corner
+	grep -v set_driving_cell constraints/$(TOP).sdc > $(HANDOFF_VIEW_LOGS)/views.sdc
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) \
 	  VIEW_LIBS="$(view_libs_$(corner)) $(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib" \
-	  DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(HANDOFF)/views.sdc \
-	  VIEW_LIBERTY=$(HANDOFF)/$(TOP)_$(corner).lib $(if $(filter slow,$(corner)),VIEW_LEF=$(HANDOFF)/$(TOP).lef) \
-	  $(call layout_run,flow/$(TOP)/handoff_views.tcl) > $(HANDOFF)/$(corner).log 2>&1 \
-	  || (tail $(HANDOFF)/$(corner).log; false);)
-	rm $(HANDOFF)/views.sdc
-	@ls $(HANDOFF)
+	  DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(HANDOFF_VIEW_LOGS)/views.sdc \
+	  VIEW_LIBERTY=$(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib $(if $(filter slow,$(corner)),VIEW_LEF=$(HANDOFF)/$(TOP)/$(TOP).lef) \
+	  $(call layout_run,flow/$(TOP)/handoff_views.tcl) > $(HANDOFF_VIEW_LOGS)/$(corner).log 2>&1 \
+	  || (tail $(HANDOFF_VIEW_LOGS)/$(corner).log; false);)
+
+	$(PYTHON) scripts/handoff.py $(HANDOFF_ITEMS)
 
 .PHONY: handoff
