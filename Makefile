@@ -169,8 +169,8 @@ early-$(TOP): $(TOP_SYNTH)/$(TOP).v
 # still fails if any of them failed.
 signoff: gds-$(PARTITION) gds-top
 	status=0; \
-	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

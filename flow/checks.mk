@@ -40,11 +40,13 @@ CHECK_TOP_RTL := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load
 .PHONY: own-checks own-checks-self-test check-scan check-reset check-mbist check-grid check-grid-estimate \
   check-utilization check-channels check-timing check-scan-self-test check-reset-self-test \
   check-mbist-self-test check-grid-self-test check-utilization-self-test check-channels-self-test \
-  check-timing-self-test check-taps check-taps-self-test
+  check-timing-self-test check-taps check-taps-self-test check-antenna-strict check-antenna-strict-self-test
 
-own-checks: check-scan check-reset check-mbist check-grid check-utilization check-channels check-timing check-taps
+own-checks: check-scan check-reset check-mbist check-grid check-utilization check-channels check-timing check-taps \
+  check-antenna-strict
 own-checks-self-test: check-scan-self-test check-reset-self-test check-mbist-self-test check-grid-self-test \
-  check-utilization-self-test check-channels-self-test check-timing-self-test check-taps-self-test
+  check-utilization-self-test check-channels-self-test check-timing-self-test check-taps-self-test \
+  check-antenna-strict-self-test
 
 # Scan shift through every chain, the partition alone and the top with its four partitions. All clocks of the
 # chains run at 25 MHz with scan_en and test_mode high, resets released, and the TAP held in reset.
@@ -90,16 +92,19 @@ check-mbist-self-test:
 	  --self-test --damage float:tdo
 
 # Grid: drop per rail of both levels added and current density, at 1.25 times the power of sign-off's workload.
-# The default files are sign-off's. check-grid-estimate makes its own from the latest layouts with a flat
-# activity in their place, which stands in until sign-off has run.
+# check-grid also writes grid_drop.rpt and grid_current.rpt for the hand-off. The default files are sign-off's.
+# check-grid-estimate makes its own from the latest layouts with a flat activity in their place, which stands in
+# until sign-off has run.
 GRID_TOP_FILES ?= $(BUILD)/signoff/livorno_cs/ir
 GRID_PARTITION_FILES ?= $(BUILD)/signoff/cs_antenna/ir
 GRID_SCALE ?= 1.25
 GRID_ACTIVITY ?= 0.2
 GRID_CHECK = $(PYTHON) scripts/check_grid.py --tech-lef $(CHECK_TECH_LEF) --macro-lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
   --macro-lef $(CHECK_SRAM)/lef/$(CHECK_SRAM_NAME).lef --macro-lef $(CHECK_PARTITION_LEF) --scale $(GRID_SCALE)
+GRID_REPORT_DIR ?= $(OWN_CHECKS)/grid
 check-grid:
-	$(GRID_CHECK) --level top:$(GRID_TOP_FILES):$(CHECK_TOP_DEF):taps --level partition:$(GRID_PARTITION_FILES):$(CHECK_PARTITION_DEF)
+	$(GRID_CHECK) --level top:$(GRID_TOP_FILES):$(CHECK_TOP_DEF):taps --level partition:$(GRID_PARTITION_FILES):$(CHECK_PARTITION_DEF) \
+	  --reports $(GRID_REPORT_DIR)
 check-grid-self-test:
 	$(GRID_CHECK) --level top:$(GRID_TOP_FILES):$(CHECK_TOP_DEF):taps --level partition:$(GRID_PARTITION_FILES):$(CHECK_PARTITION_DEF) --self-test
 
@@ -125,6 +130,35 @@ check-taps:
 	$(PYTHON) scripts/check_taps.py --def $(CHECK_TOP_DEF) --sources signoff/livorno_cs.power.toml
 check-taps-self-test:
 	$(PYTHON) scripts/check_taps.py --def $(CHECK_TOP_DEF) --sources signoff/livorno_cs.power.toml --self-test
+
+# The kit's antenna deck counts a diode that only a higher metal joins, and signoff reads no antenna values in the
+# partitions' abstracts. This stricter copy of the deck, made from the kit's own at run time, counts a net's metal
+# wherever it has no diode of its own, so it shows the nets across the partitions' edges in the top's merged GDS.
+# Its rule tables report gates from ANTENNA_FLOOR up instead of 200, so that the report gives the worst ratio.
+CHECK_TOP_GDS ?= $(CHECK_TOP_DIR)/6_final.gds
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STRICT := $(OWN_CHECKS)/antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_FLOOR ?= 100
+check-antenna-strict:
+	rm -rf $(ANTENNA_STRICT) && mkdir -p $(ANTENNA_STRICT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT)/strict.drc
+	@test $$(grep -c 'area(d) > 0.16 ? 0 :' $(ANTENNA_STRICT)/strict.drc) -ge 1 || { echo "antenna: the kit's deck no longer takes the edits"; false; }
+	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); rules["drc_rules"]["Ant_b"] = float(sys.argv[2]); \
+	  json.dump(rules, open(sys.argv[3], "w"))' $(ANTENNA_DECKS)/sg13g2_tech_default.json $(ANTENNA_FLOOR) $(ANTENNA_STRICT)/rules.json
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(abspath $(CHECK_TOP_GDS)) -rd topcell=livorno_cs \
+	  -rd report=$(abspath $(ANTENNA_STRICT))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	  -rd drc_json_default=$(abspath $(ANTENNA_STRICT))/rules.json > $(ANTENNA_STRICT)/klayout.log 2>&1 \
+	  || (tail $(ANTENNA_STRICT)/klayout.log; false)
+	$(PYTHON) scripts/antenna_report.py $(ANTENNA_STRICT)/antenna.lyrdb --floor $(ANTENNA_FLOOR) --limit 200 --allowed 220 \
+	  | tee $(ANTENNA_STRICT)/antenna.rpt; test $${PIPESTATUS[0]} -eq 0
+
+# The report must fail when the ratio that may stand is lowered to the floor, below the worst gate
+check-antenna-strict-self-test:
+	! $(PYTHON) scripts/antenna_report.py $(ANTENNA_STRICT)/antenna.lyrdb --floor $(ANTENNA_FLOOR) --limit $(ANTENNA_FLOOR) \
+	  --allowed $(ANTENNA_FLOOR) > $(ANTENNA_STRICT)/self_test.rpt
+	@grep -q 'gates at a metal ratio' $(ANTENNA_STRICT)/self_test.rpt && echo "antenna: self-test PASS: the lowered limit failed"
 
 # Utilization of the partition and the channels between the top's partitions
 CHECK_FILL := --fill 'sg13g2_fill_*' --fill 'sg13g2_decap_*'
@@ -155,3 +189,14 @@ check-timing:
 	$(FLAT_TIMING) --work $(OWN_CHECKS)/timing
 check-timing-self-test:
 	$(FLAT_TIMING) --work $(OWN_CHECKS)/timing --self-test
+
+# Setup and hold at the top's ports from its Liberty views against flat timing of both levels, by port group.
+# The views need not be the handoff's: PORT_VIEWS names any folder with the top's slow and fast views.
+PORT_VIEWS ?= $(BUILD)/handoff
+compare-ports:
+	$(PYTHON) scripts/compare_port_views.py $(PORT_VIEWS) --top-netlist $(CHECK_TOP_NETLIST) \
+	  --partition-netlist $(CHECK_PARTITION_NETLIST) --top-spef '$(CHECK_TOP_SPEF)' --partition-spef '$(CHECK_PARTITION_SPEF)' \
+	  $(addprefix --slow-lib ,$(CHECK_SLOW_LIBS)) $(addprefix --fast-lib ,$(CHECK_FAST_LIBS)) \
+	  --sdc constraints/livorno_cs.sdc --run "$(CHECK_LAYOUT_RUN)" --jobs $(CHECK_JOBS) --work $(OWN_CHECKS)/ports
+
+.PHONY: compare-ports
