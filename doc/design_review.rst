@@ -121,3 +121,73 @@ README says which checks of a run are still open.
      - Conflicting bursts alternate between tracking and identification. The tracker holds its frequency word and
        predicts timing across a skipped burst.
      - ``track`` (search during tracking, burst skip counted)
+
+Reading of the first full pass
+------------------------------
+
+The first full pass was read against the requirements once both levels had passed sign-off on it. The findings
+F1 to F8 follow, each with the run or check that shows it closed, or marked open. The runs are in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Shown by
+   * - F1
+     - The partition was routed at 47.85% utilization against the specification's 52%, and its utilization check
+       treated 52% as a ceiling.
+     - medium
+     - The core is sized from the routed partition's own growth (1.095 times the synthesized cells) and comes
+       out at 51.80%. The check now fails outside 51.5% to 52.5%, and it fails on the 47.85% layout.
+     - closed: ``make check-utilization`` on run route-6, whole sign-off signoff-partition-5
+   * - F2
+     - The die, 2,548.8 x 3,454.9 um (8.81 mm2), was larger than the outline that 52% gives on the frozen RTL.
+     - medium
+     - The partition is 1,139.04 x 1,171.80 um (1.335 mm2, goal 1.345 mm2) and the spine is sized from the top's
+       routed growth, so the die is 2,458.56 x 3,322.62 um (8.17 mm2, goal 8.35 mm2).
+     - closed: goals of signoff-partition-5 and signoff-top-4
+   * - F3
+     - Hold was +5 ps at the FFT SRAM's data pins, because the tree clocked the SRAM 76 ps after the flops that
+       launch into it and the SRAM asks for 0.30 ns of hold.
+     - high
+     - A stage after the tree repairs hold at the SRAM inputs alone against 0.15 ns of uncertainty at their
+       clock pins, and the top's SRAM clock pins move one tree level earlier, which also shortens their read
+       paths. Worst hold is now +0.081 ns at the partition and +0.089 ns at the top, at the fast corner in
+       every mode.
+     - closed: signoff-partition-5, signoff-top-4
+   * - F4
+     - The sign-off records showed only the check lines, so a reader could not see where the margin was.
+     - low
+     - Each final sign-off record lists the five worst setup and five worst hold paths, generated from the run's
+       timing tables by ``scripts/timing_excerpt.py``.
+     - closed: runs/closure.rst
+   * - F5
+     - The stricter antenna deck had not been run on the final top GDS.
+     - medium
+     - ``make check-antenna-strict`` runs it on the top's merged GDS as one of the own checks and reports the
+       worst metal ratio and every gate above 200.
+     - closed: own-checks-2
+   * - F6
+     - The supply tap coordinates were typed by hand into the sign-off configuration.
+     - medium
+     - The floorplan's tap step writes them, ``make power-sources`` copies them into the configuration, and
+       ``make check-taps`` compares them with the tap pins and the plan's places. It fails on a source moved by
+       30 um.
+     - closed: own-checks-2
+   * - F7
+     - The hand-off had no views of the partition of its own, and no grid, MBIST or TAP reports.
+     - medium
+     - ``make handoff`` writes both levels' views, the grid reports, the MBIST and TAP logs and a manifest.
+     - closed: handoff-1
+   * - F8
+     - The top's own logic is 44,211 cells, three times the estimate and 98% of the sign-off ceiling. The
+       secondary step (FFT about 9,600 cells, read-back about 12,400) uses 41% of the shortest burst period.
+     - medium
+     - A slower, smaller secondary step is the largest area opportunity. It needs an RTL change after the
+       freeze and is left for a later release.
+     - open
+

@@ -8,40 +8,93 @@ specification's sections Pins by edge and Power grid. This note gives what the c
 Views
 -----
 
-``make handoff`` writes the views of the routed, signed-off block to ``build/handoff``.
+``make handoff HANDOFF_RUN=NAME`` writes the views of the routed, signed-off block to ``build/handoff``, one folder
+for each level, and fails on any view whose checksum differs from the one its sign-off recorded. ``MANIFEST.txt``
+names each file with the run and commit that made it and its sha256.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``livorno_cs.gds``
+   * - ``livorno_cs/livorno_cs.gds``
      - the layout, partitions and SRAMs merged in
-   * - ``livorno_cs.lef``
-     - outline 2,548.8 x 3,454.92 um, pins, and every layer blocked over the outline
-   * - ``livorno_cs_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C
-   * - ``livorno_cs.v``, ``cs_antenna.v``
-     - the routed netlists of the top and of the partition, for flat timing and gate-level simulation
-   * - ``livorno_cs.spef``, ``cs_antenna.spef``
-     - extracted wiring of each level (``read_spef -path`` for each of ``u_antenna0`` to ``u_antenna3``)
-   * - ``livorno_cs.sdc``, ``cs_antenna.sdc``
-     - the constraints, with the mode taken from ``SIGNOFF_MODE`` (``func``, ``shift`` or ``mbist``)
+   * - ``livorno_cs/livorno_cs.lef``
+     - outline 2,458.56 x 3,322.62 um, pins, and every layer blocked over the outline
+   * - ``livorno_cs/livorno_cs_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C, each written in a session of its own
+   * - ``livorno_cs/livorno_cs.v``, ``.spef``, ``.sdc``
+     - the routed netlist, extracted wiring and constraints of the top
+   * - ``cs_antenna/cs_antenna.gds``, ``.lef``, ``_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the partition's layout, abstract (1,139.04 x 1,171.80 um) and timing models, the files that the top's
+       sign-off read
+   * - ``cs_antenna/cs_antenna.v``, ``.spef``, ``.sdc``
+     - the partition's routed netlist, extracted wiring (``read_spef -path`` for each of ``u_antenna0`` to
+       ``u_antenna3``) and constraints
+   * - ``reports/grid_drop.rpt``, ``grid_current.rpt``
+     - the grid check's reports at 1.25 times the peak workload, described below
+   * - ``reports/mbist.log``, ``tap.log``
+     - MBIST over all eleven SRAMs, started from the TAP and from APB, and the TAP run with every instruction, on
+       the routed netlists of both levels
 
-The timing models leave out the constraints' exceptions that name ``-through`` or ``-to`` points, so a path there
-can look tighter than it is. For a final check, time the block flat from the netlists and SPEF, as the project's own
-flat timing check does.
+The constraints take the mode from ``SIGNOFF_MODE`` (``func``, ``shift`` or ``mbist``).
+
+Port timing of the views
+------------------------
+
+The timing models are read against the constraints' port budgets at the clock pin, while flat timing counts the
+same budgets from the mean clock arrival at the registers and drives every input, clocks included, with the
+constraints' ``sg13g2_buf_4``. The table compares the two for every port group of the interface, in ``func``, with
+setup at the slow corner and hold at the fast one. Those two terms explain every difference to within 0.14 ns, and
+the rest comes from slews and on-chip variation, which a model folds into one arc. None of the exceptions that the
+models leave out (those naming ``-through`` or ``-to`` points) touches a port path, because every port path starts
+and ends on its own clock.
+
+Read at the clock pin, the models show the report and control word outputs 0.48 ns short of setup and the inputs
+up to 0.72 ns short of hold, while flat timing meets both. The chip must therefore count each budget from the
+clock at the block's registers, which is the insertion delay in the table under Clocks and resets.
+``apb_penable``, ``apb_pprot``, ``apb_pstrb[3]`` and ``apb_pwdata[31:24]`` drive no logic, so they have neither an
+arc nor a path. ``make compare-ports`` repeats the comparison, and ``PORT_VIEWS`` names the folder of the models.
+
+.. include:: ports_timing.rst
 
 Power
 -----
 
-The block takes VDD and VSS only at its ten taps on TopMetal2, five of each net: two on the north edge, two on the
-south edge and one on the east edge. None is on the west edge. Each tap is a 16 um wide shape that the chip's grid
-must land on with its full width. At 1.25 times the peak workload the east VDD tap carries 105 mA, the most of any
-tap. The block draws 176 mW at the peak workload, of which each partition draws 32 mW.
+The block takes VDD and VSS only at its ten taps on TopMetal2, five of each net, which the floorplan places and
+writes into the sign-off configuration (``signoff/livorno_cs.power.toml``). None is on the west edge. Each tap is a
+20 um long shape on the core ring or on the east end of a mesh strap, 14 um wide on the ring and 16 um on the strap,
+and the chip's grid must land on it with its full width. Tap centres, in um from the block's origin:
 
-The drop inside the block, both levels added, is 1.15% of 1.2 V on VDD and 0.83% on VSS at 1.25 times the peak
-workload. The chip's grid up to the taps comes on top of that.
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - VDD
+     - VSS
+   * - north, one quarter
+     - (614.64, 3311.82)
+     - (614.64, 3294.82)
+   * - north, three quarters
+     - (1843.92, 3311.82)
+     - (1843.92, 3294.82)
+   * - south, one quarter
+     - (614.64, 10.80)
+     - (614.64, 27.80)
+   * - south, three quarters
+     - (1843.92, 10.80)
+     - (1843.92, 27.80)
+   * - east, middle
+     - (2447.52, 1672.80)
+     - (2430.52, 1647.80)
+
+At 1.25 times the peak workload the east taps carry the most current, 99.1 mA on VDD (38.7% of the DC limit) and
+97.5 mA on VSS (38.1%), and no strap, via or tap of either level carries more than 50% of its limit (run
+own-checks-2). The block draws 177.2 mW at the peak workload, of which each partition draws 32.1 mW (runs
+signoff-top-4 and signoff-partition-5).
+
+The drop inside the block, both levels added, is 1.061% of 1.2 V on VDD and 0.990% on VSS at 1.25 times the peak
+workload (run own-checks-2). The chip's grid up to the taps comes on top of that.
 
 Grid check
 ----------
@@ -75,12 +128,12 @@ carries more than 70% of its DC limit, and when every row of the solver's curren
 the layouts. The last line of both reports is ``grid: PASS`` or ``grid: FAIL``, after the reasons of a failure.
 Note that solver files from another layout than the DEF fail the last rule, because their wires no longer match.
 
-For another power, only the scale changes. At a chip budget of 250 mW for the block, against the 176 mW of the peak
+For another power, only the scale changes. At a chip budget of 250 mW for the block, against the 177 mW of the peak
 workload, the check is run as follows (both levels are scaled alike):
 
 .. code-block:: sh
 
-   make check-grid GRID_SCALE=1.42
+   make check-grid GRID_SCALE=1.41
 
 For another tap plan, the taps are moved in the top's floorplan (``flow/livorno_cs/taps.tcl``), the sources are
 copied by ``make power-sources`` and compared with the layout by ``make check-taps``. Sign-off's IR analysis of the
@@ -98,24 +151,36 @@ charged 0 W and the top's drop comes out far too low.
 Clocks and resets
 -----------------
 
+Insertion delays are the mean clock arrivals at the registers (run signoff-top-4).
+
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Period
-     - Insertion delay to the registers, slow corner
+     - Insertion delay, slow
+     - Typical
+     - Fast
    * - ``clk``
      - 7.233 ns (138.24 MHz)
-     - 2.24 ns
+     - 2.39 ns
+     - 1.52 ns
+     - 1.03 ns
    * - ``pclk``
      - 20 ns
-     - 0.81 ns
+     - 0.78 ns
+     - 0.51 ns
+     - 0.36 ns
    * - ``fwd_clk``
      - 8.138 ns (122.88 MHz)
-     - 1.04 ns
+     - 0.96 ns
+     - 0.63 ns
+     - 0.44 ns
    * - ``tck``
      - 40 ns
-     - 0.83 ns
+     - 0.81 ns
+     - 0.50 ns
+     - 0.32 ns
 
 The four clocks are asynchronous to each other. Input and output budgets count from the mean arrival of each clock
 at its registers, so the chip should balance its side of each interface against the insertion delay that the
@@ -136,5 +201,7 @@ specification's section MBIST gives.
 Known margins
 -------------
 
-The block meets every sign-off limit. The thinnest margins are the hold slack of 5 ps at the fast corner into the
-FFT buffer SRAM's data pins inside the top, and the top's static drop of 0.884% against its share of 1.0%.
+The block meets every sign-off limit. The thinnest margins are the top's setup slack of +0.680 ns on the result
+SRAM's read path, the hold slack of +0.081 ns at the partition's sample inputs and +0.089 ns inside the top, the
+drop of both levels of 1.061% against 2% on VDD, and the top's own logic at 44,490 cells against the ceiling of
+45,000 (runs signoff-partition-5, signoff-top-4 and own-checks-2).

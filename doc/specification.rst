@@ -158,33 +158,33 @@ synthesis (run synth-1 in the table of runs) gave 18,354 cells at LANES = 14, 18
 is set to 14, the setting nearest the estimate. The fixed parts dominate: each lane below 16 is worth only about 270
 cells, and above 16 the rotator needs a second port of about 7,000 cells. After pipelining for the clock the partition
 synthesized to 18,916 cells (18,318 logic cells, buffers and ties aside, and 6,207 registers) and placed at 21,889
-instances in run place-2; the final RTL synthesizes to 19,083 cells (18,436 logic cells) and is routed at 23,526
-instances, fill aside (run signoff-partition-4). The top's own logic synthesizes to 44,433 logic cells and 7,986
+instances in run place-2; the final RTL synthesizes to 19,083 cells (18,436 logic cells) and is routed at 23,673
+instances, fill aside (run signoff-partition-5). The top's own logic synthesizes to 44,433 logic cells and 7,986
 registers, 3 times its estimate, because the secondary step alone takes about 26,000 cells and the candidate list
 6,500. The planned sizes are therefore corrected to 24,000 routed instances for the partition and 45,000 cells for the
 top's own logic. The top stays under sign-off's ceiling of 1.5 times 30,000 logic cells, with about 570 to spare, so
 any growth of the top's logic needs that ceiling reviewed first.
 
 Partition area. The partition is sized so that its routed utilization (cells and SRAMs over the core, without
-fill) is 52%. The clock tree and repair add 15 to 20% on this kit, so the core is sized from 1.2 times the
-synthesized cell area:
+fill) is 52%, within half a point. Scan, the clock tree, repair and diodes grow the cells by about 9.5% on this
+design, a figure taken from the routed partition, so the core is sized from 1.095 times the synthesized cell area:
 
-    core = (1.2 A_synth + 2 x 49,488 um2) / 0.52
+    core = (1.095 A_synth + 2 x 49,488 um2) / 0.52
 
-With the plan's first estimate of A_synth = 360,000 um2 this gives about 1,025,000 um2 (1,000 x 1,025 um). The
-built RTL has about 512,000 um2 of cells with the flops counted as scan flops, which gives a core of 1,157.8 x
-1,186.9 um (1.374 mm2), as the partition floorplan section derives.
+With the plan's first estimate of A_synth = 360,000 um2 and its factor of 1.2 this gave about 1,025,000 um2
+(1,000 x 1,025 um). The frozen RTL has 518,946 um2 of cells with the flops counted as scan flops, which gives a
+core of 1,118.88 x 1,149.12 um (1.286 mm2) and a partition of 1,139.04 x 1,171.80 um, routed at 51.80%, as the
+partition floorplan section derives.
 
 Spine. The plan's 1.2 times 300,000 um2 of top cells at 55%, plus the three SRAMs with 40 um halos (3 x 496.6 x
-198.8 um2), over a spine about 2,050 um wide, gave a spine about 450 um high. The built top has about 700,000 um2 of
-its own cells, which makes the spine about 860 um high.
+198.8 um2), over a spine about 2,050 um wide, gave a spine about 450 um high. The frozen top has 865,939 um2 of its
+own cells, which grow by 1.091 to routing, and that makes the spine 843.2 um high.
 
 Die. Two partitions, a 30 um central channel and two 40 um side corridors give the width, and two partition rows, the
 spine and two 30 um corridors to the core ring give the height. The plan's estimate was 2,110 x 2,580 um. With the
-built partition (1,183 x 1,217 um with its margins) and spine the die estimate is about 2,490 x 3,380 um, which the top
-floorplan section derives. The side corridors are 40 um because the south edge needs 261 signals and three 30 um
-channels give only 252 usable tracks. The outline is fixed only after a partition has been run through the clock tree
-and repair.
+partition at 52% and the spine above, the die is 2,458.56 x 3,322.62 um (8.17 mm2), within the outline goal of
+8.35 mm2, as the top floorplan section derives. The side corridors are 40 um because the south edge needs 261
+signals and three 30 um channels give only 252 usable tracks.
 
 Channels. A 30 um channel gives about 120 vertical tracks on Metal2 and Metal4 together (0.48 um pitch). Each
 channel or corridor is planned to carry at most 70% of that, about 84 signals.

@@ -305,3 +305,135 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ci.rst
+   * - route-3
+     - 1898169 + trial
+     - partition
+     - GDS, factor 1.091
+     - +0.814 (flow)
+     - 0.000
+     - +0.084 (flow)
+     - 0
+     - 0
+     - 571,873
+     - closure.rst
+   * - route-4
+     - 1898169 + trial
+     - partition
+     - GDS, factor 1.102
+     - +0.777 (flow)
+     - 0.000
+     - +0.078 (flow)
+     - 0
+     - 0
+     - 567,786
+     - closure.rst
+   * - route-5
+     - 1898169 + trial
+     - partition
+     - GDS, factor 1.098
+     - +0.853 (flow)
+     - 0.000
+     - +0.084 (flow)
+     - 0
+     - 0
+     - 564,933
+     - closure.rst
+   * - route-6
+     - 872a96e
+     - partition
+     - GDS, 51.80%
+     - +0.840 (flow)
+     - 0.000
+     - +0.085 (flow)
+     - 0
+     - 0
+     - 566,985
+     - closure.rst
+   * - signoff-partition-5
+     - ffe0b91
+     - partition
+     - whole sign-off, PASS (29)
+     - +0.821
+     - 0.000
+     - +0.081
+     - 0
+     - 0
+     - 566,985
+     - closure.rst
+   * - route-top-3
+     - 8830873
+     - top
+     - GDS, 2,458.56 x 3,322.62 um
+     - +0.620 (flow)
+     - 0.000
+     - +0.099 (flow)
+     - 0
+     - 0
+     - n/a
+     - closure.rst
+   * - signoff-top-3
+     - 6f3c0d6
+     - top
+     - whole sign-off, PASS (31)
+     - +0.557
+     - 0.000
+     - +0.077
+     - 0
+     - 0
+     - n/a
+     - closure.rst
+   * - route-top-4
+     - e856a02
+     - top
+     - GDS, SRAM clocks one level earlier
+     - +0.763 (flow)
+     - 0.000
+     - +0.098 (flow)
+     - 1 gcell at global route
+     - 0
+     - 954,620
+     - closure.rst
+   * - signoff-top-4
+     - e856a02
+     - top
+     - whole sign-off, PASS (31)
+     - +0.680
+     - 0.000
+     - +0.089
+     - 0
+     - 0
+     - 954,620
+     - closure.rst
+   * - faults-1
+     - 6f3c0d6 (patches before commit)
+     - top
+     - --only faults, 5 of 5 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - closure.rst
+   * - own-checks-2
+     - 59c4619
+     - both
+     - own checks and self-tests, PASS
+     - +0.763 (flat)
+     - 0.000
+     - +0.085 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - closure.rst
+   * - handoff-1
+     - 59c4619
+     - both
+     - make handoff, 20 files and manifest
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release.rst

@@ -73,9 +73,10 @@ The width is fixed by the partitions and the height by the partitions and the sp
      - core ring margin
      - 37.8 um
 
-The spine is sized like the partition. The clock tree and timing repair add 15 to 20% to the cells on this kit,
-so the spine must hold 1.2 times the synthesized cell area (every flop counted at its scan twin's size) at 55%
-utilization, plus the three SRAMs with a 40 um halo all round, over the full core width. Two SRAMs stacked with
+The spine is sized like the partition. Scan, the clock tree, timing repair and diodes grew the top's own cells by
+a factor of 1.091 from synthesis (every flop counted at its scan twin's size) to routing in run signoff-top-2, so
+the spine must hold 1.091 times the synthesized cell area at 55% utilization, plus the three SRAMs with a 40 um
+halo all round, over the full core width. Two SRAMs stacked with
 their pins facing also set a floor of about 448 um.
 
 The plan's first estimate was a 1,000 x 1,025 um partition core and 300,000 um2 of top cells, which gave a
@@ -89,22 +90,28 @@ fixed, and the outline is frozen only once a partition has been through the cloc
    * - Figure
      - Plan
      - First full synthesis (estimate)
+     - Frozen RTL, routed (signoff-top-4)
    * - partition die W x H
      - 1,000 x 1,025 um (core)
      - 1,153.4 x 1,186.9 um
+     - 1,139.04 x 1,171.80 um
    * - top cells, scan flops counted
      - 300,000 um2
      - 819,800 um2 (43,900 cells, 7,562 flops)
+     - 865,939 um2 (46,537 cells, 7,986 flops)
    * - spine S
      - 450 um
      - 863 um
+     - 843.2 um
    * - die
      - 2,110 x 2,580 um
      - 2,487.4 x 3,375.5 um
+     - 2,458.56 x 3,322.62 um (8.17 mm2)
 
-For example, with the figures of the right column the core is 2,417.3 um wide, the spine needs
-(1.2 x 819,800 / 0.55 + 3 x 496.6 x 198.8) / 2,417.3 = 863 um, and the die height is
-2 x 37.8 + 2 x 30 + 2 x 1,186.9 + 863 = 3,372 um, or 3,375.5 um after snapping to rows. The top's logic is about 2.7 times
+For example, with the figures of the right column the core is 2 x 40 + 2 x 1,139.04 + 29.76 = 2,387.84 um wide (2,388.48 um on the site grid),
+the spine needs (1.091 x 865,939 / 0.55 + 3 x 496.64 x 198.78) / 2,388.48 = 843.2 um, and the die height is
+2 x 37.8 + 2 x 30 + 2 x 1,171.80 + 843.2 = 3,322.4 um, or 3,322.62 um after snapping to rows. The die is within
+the outline goal of 8.35 mm2 that the partitions at 52% give on the frozen RTL. The top's logic is about 2.7 times
 the plan's estimate. That is a matter for the design review, because it also puts the top near the
 specification's cell limit.
 
@@ -324,9 +331,10 @@ A first estimate on the placed top (``make grid-top``) charged each partition 47
 activity of 0.2) and gave the top's cells the same activity, 257 mW in all. The worst static drop was 0.97% on
 VDD and 0.92% on VSS, just inside the top's 1.0%. The largest wire current was 68 mA, on the east tap's
 strap (4.2 mA per um). This rested on a guessed activity and on partitions without a clock tree, so it only
-showed that the grid is of the right size. On the routed layouts with the workload's power (runs signoff-top-2 and
-own-checks-1) the top's static drop is 0.884% on VDD and 0.626% on VSS, the drop of both levels at 1.25 times the
-workload is 1.147% and 0.829%, and the largest current is 41% of the DC limit, at the east VDD tap.
+showed that the grid is of the right size. On the routed layouts at the final outline with the workload's power
+(runs signoff-top-4 and own-checks-2) the top's static drop at the workload is 0.814%, the drop of both levels at
+1.25 times the workload is 1.061% on VDD and 0.990% on VSS, and the largest current is 38.7% of the DC limit, at
+the east VDD tap.
 
 Scan chains
 -----------

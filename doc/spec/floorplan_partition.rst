@@ -10,33 +10,38 @@ Core size
 
 The floorplan hook sizes the core from the synthesized netlist every time the layout runs, so the
 figures follow the RTL. We count every flip-flop at the area of its scan twin, because the swap
-happens in the same stage, and we allow 1.2 times the cell area for the clock tree and repair,
-which add 15 to 20% on this kit. The core then holds that area and the SRAMs at the specification's
-52% utilization:
+happens in the same stage, and multiply the cell area by the growth that scan, the clock tree, repair
+and antenna diodes bring. That growth is taken from the routed partition itself: 1.095, the mean of
+four routed runs, whose growth varied by about 1% from run to run. The core then holds that area and
+the SRAMs at the specification's 52% utilization:
 
 .. math::
 
-   A_{core} = \frac{1.2 \, A_{cells} + A_{SRAM}}{0.52}
+   A_{core} = \frac{1.095 \, A_{cells} + A_{SRAM}}{0.52}
 
 The aspect ratio is 1.025 (height over width), as in the plan. The width is rounded up to the
 0.48 um site and the height to the 3.78 um row. The die adds a margin of about 10 um on each side,
 rounded to the same grids, for the pins and the wires that leave them.
 
-For the RTL at LANES = 14:
+For the frozen RTL (LANES = 14), from run signoff-partition-5:
 
 =============================================  ==================
 Figure                                         Value
 =============================================  ==================
-Cells (registers)                              19,007 (6,099)
-Cell area, flops counted as scan flops         512,577 um2
+Cells (registers), synthesized                 19,083 (6,207)
+Cell area, flops counted as scan flops         518,946 um2
 Two SRAMs (416.64 x 118.78 um each)            98,977 um2
-Core                                           1157.76 x 1186.92 um (1.374 mm2)
-Die                                            1177.92 x 1209.60 um
-Utilization after placement and repair         46.5%
+Core                                           1118.88 x 1149.12 um (1.286 mm2)
+Die                                            1139.04 x 1171.80 um (1.335 mm2)
+Routed cell area, fill aside                   566,985 um2 (23,673 cells)
+Routed utilization                             51.80%
 =============================================  ==================
 
-Note that this core is a third larger than the plan's estimate of 1,000 x 1,025 um. The plan
-assumed 3,500 flip-flops and 360,000 um2 of cells, and synthesis gives about 6,100 flip-flops.
+The utilization check holds the routed partition to 51.5% to 52.5%. The first full pass sized the
+core with a factor of 1.2 and was routed at 47.85% on a 1,184.16 x 1,217.16 um die.
+
+Note that this core is a quarter larger than the plan's estimate of 1,000 x 1,025 um. The plan
+assumed 3,500 flip-flops and 360,000 um2 of cells, and synthesis gives about 6,200 flip-flops.
 
 SRAMs
 -----

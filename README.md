@@ -9,67 +9,76 @@ top level (`livorno_cs`) with four copies of one hardened antenna partition (`cs
 
 ![Routed top level](doc/images/livorno_cs_routed.png)
 
-The picture is the routed top level of run route-top-2 (RTL of c150a96, flow of 68e190d), drawn by
-`flow/scripts/layout_image.tcl` with the supply nets hidden. The four partitions sit two by two around the spine,
-which holds the top's logic and its three SRAMs.
+The picture is the routed top level of run route-top-4 (commit e856a02), drawn by `flow/scripts/layout_image.tcl`
+with the supply nets hidden. The four partitions sit two by two around the spine, which holds the top's logic and
+its three SRAMs.
 
-**Status: signed off at both levels.** The whole sign-off ends SIGNOFF PASS for the antenna partition (28 checks) and
-for the top (30 checks), and the project's own checks pass on the same layouts. The RTL is frozen at c150a96. The
-pending list is empty. Weak points that still pass are listed below the table.
+## Release 1.0
+
+**Status: signed off at both levels, release 1.0.** The whole sign-off ends SIGNOFF PASS for the antenna partition
+(run signoff-partition-5, commit ffe0b91) and for the top (run signoff-top-4, commit e856a02), the project's own
+checks pass on the same layouts (run own-checks-2), and the pending list is empty. The RTL is frozen at c150a96.
+The release runs on the tagged commit `v1.0` are recorded in `runs/release.rst`. The hand-off views, their modes
+and the known limitations are in `doc/release.rst` and `doc/integration.rst`.
+
+Closed in this release: the partition is routed at the specification's 52% (51.80%) and the die is within the
+outline goals; hold is at least +81 ps at both levels after a fix at the SRAM inputs; the supply taps' sign-off
+sources are written by the floorplan; the hand-off covers both levels with grid reports, MBIST and TAP logs and a
+manifest; five deliberate faults are caught by the testbench.
+
+Open or weak, each within its limit:
+
+* The top's worst setup slack is +0.680 ns, on the result SRAM's read path, 14 ps below the first full pass.
+* Hold is +0.081 ns at the partition's sample inputs and +0.089 ns inside the top, at the fast corner.
+* The top's own logic is 44,490 cells, three times the plan's estimate and 510 under sign-off's ceiling of 45,000.
+  A slower, smaller secondary step (about 22,000 cells for the FFT and read-back) is the largest area opportunity
+  and is left for a later release (design review F8).
+* Mutants survive: at the partition 3 of 30 in the all-modules draw and 3 of 20 in the control draw, at the top 4
+  of 30 and 1 of 20. The test plan, `tb/README.rst`, gives for each why no port shows it.
+* The stricter antenna deck finds no gate at a ratio of 200 or more on the top's GDS, but its worst gate is at
+  199.9, inside a partition.
+* The partition's whole sign-off ran on the testbench of ffe0b91. The two later bench changes (fewer printed
+  forward bus mismatches, MBIST started in the TAP run) ran in the top's whole run and in the release runs.
+* The Liberty views count port budgets from the clock pin and leave out the constraints' `-through` and `-to`
+  exceptions. The integration notes compare them with flat timing for every port group.
 
 ## Targets and results
 
-Figures are from the run named in each row (runs in `runs/README.rst`). Both whole sign-off runs are on the RTL of
-c150a96 and the flow of 68e190d. "Placed" timing is at the slow corner with ideal clocks, 5% derates and 0.2 ns of
-setup uncertainty, before the clock tree.
+Figures are from the run named in each row (runs in `runs/README.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off, whole | SIGNOFF PASS | PASS, 28 checks | signoff-partition-4, 68e190d |
-| Top sign-off, whole | SIGNOFF PASS | PASS, 30 checks | signoff-top-2, 743a62c |
-| Testbench at both levels | BENCH PASS in every run | nine runs pass (about 31 s at the top) | bench-3, 628edbc |
-| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | bench-3, 628edbc |
-| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | bench-3, 628edbc |
-| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-top-2, 743a62c |
+| Partition sign-off, whole | SIGNOFF PASS | PASS, 29 checks | signoff-partition-5, ffe0b91 |
+| Top sign-off, whole | SIGNOFF PASS | PASS, 31 checks, 5 of 5 faults caught | signoff-top-4, e856a02 |
+| Testbench at both levels | BENCH PASS in every run | 15 of 15 bench items pass at the top | signoff-top-4, e856a02 |
+| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition-5, signoff-top-4 |
+| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition-5, signoff-top-4 |
+| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-top-4, e856a02 |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 |
-| Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,526 placed and routed | signoff-partition-4, 68e190d |
-| Top's own size, logic cells | at most 45,000 (estimate 15,000) | 44,211 | signoff-top-2, 743a62c |
-| Partition placed WNS | no worse than -0.36 ns | +0.504 ns | place-2, 617a40f |
-| Partition routed setup and hold | no negative slack, every mode and corner | +0.764 ns and +0.052 ns | signoff-partition-4, 68e190d |
-| Top placed WNS | no worse than -0.36 ns | +0.072 ns (routed partition views), -0.138 ns (placed views) | top-place-5, 72e46a7 |
-| Top routed setup and hold | no negative slack, every mode and corner | +0.694 ns and +0.005 ns | signoff-top-2, 743a62c |
-| Flat timing, both netlists with their SPEF | no negative slack | setup +0.762 ns, hold +0.041 ns | own-checks-1, 8113d19 |
-| Partition utilization | 52% routed | 47.85% | signoff-partition-4, own-checks-1 |
-| Channels between partitions | at most 30 um | 29.76 um | own-checks-1, 8113d19 |
-| Die | estimate 2,110 x 2,580 um | 2,548.8 x 3,454.9 um | signoff-top-2, 743a62c |
-| Partition static IR drop at the workload | 0.6% | 0.037% (partition alone, from its own pins) | signoff-partition-4, 68e190d |
-| Top static IR drop at the workload (taps only) | 1.0% | 0.884% | signoff-top-2, 743a62c |
-| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 1.147%, VSS 0.829% | own-checks-1, 8113d19 |
-| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 41.1% (east VDD tap) | own-checks-1, 8113d19 |
-| Scan shift through every chain, reset values, MBIST and TAP on the netlists | pass | pass | own-checks-1, 8113d19 |
-| DRC, LVS, antenna | clean | clean at both levels | signoff-partition-4, signoff-top-2 |
-| Power at the workload | | top 176.1 mW, with each partition at 32.1 mW | signoff-top-2, 743a62c |
-
-Weak points, each within its limit:
-
-* Hold at the top is +5 ps at the fast corner, on the FFT result into the FFT SRAM's data pins, whose hold time is
-  0.30 ns. Flat timing reads +0.041 ns on the flow's extraction. A larger hold margin in the flow cost 0.3 ns of setup
-  for 14 ps of hold (run hold-trial-1).
-* The top's own logic is 789 cells under sign-off's ceiling of 45,000.
-* The top's static drop is 0.884% against 1.0%, from five VDD and five VSS taps.
-* Eleven mutants survive: three at the partition and four at the top in the all-modules draw, and three and one in
-  the control draw. The test plan, `tb/README.rst`, gives for each why no port shows it.
-* The whole sign-off runs used the testbench of 743a62c. The bench, coverage and mutant checks were run again at both
-  levels on the testbench of 628edbc (run bench-3), which adds two checks; the layouts were not run again.
-* Sign-off times the top with the partition's Liberty views. The flat timing check covers the partitions' insides at
-  the top, on the flow's extraction rather than sign-off's.
+| Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,673 placed and routed | signoff-partition-5, ffe0b91 |
+| Top's own size, logic cells | at most 45,000 (estimate 15,000) | 44,490 | signoff-top-4, e856a02 |
+| Partition routed setup and hold | no negative slack, every mode and corner | +0.821 ns and +0.081 ns | signoff-partition-5, ffe0b91 |
+| Top routed setup and hold | no negative slack; hold at least +20 ps | +0.680 ns and +0.089 ns | signoff-top-4, e856a02 |
+| Flat timing, both netlists with their SPEF | no negative slack | setup +0.763 ns, hold +0.085 ns | own-checks-2, 59c4619 |
+| Partition utilization | 52% routed (51.5% to 52.5%) | 51.80% | signoff-partition-5, own-checks-2 |
+| Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-5, ffe0b91 |
+| Top die | at most 8,350,000 um2 | 2,458.56 x 3,322.62 um, 8,168,861 um2 | signoff-top-4, e856a02 |
+| Channels between partitions | at most 30 um | 29.76 um | own-checks-2, 59c4619 |
+| Partition static IR drop at the workload | 0.6% | 0.036% (partition alone, from its own pins) | signoff-partition-5, ffe0b91 |
+| Top static IR drop at the workload (taps only) | 1.0% | 0.814% | signoff-top-4, e856a02 |
+| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 1.061%, VSS 0.990% | own-checks-2, 59c4619 |
+| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 38.7% (east VDD tap), none above 50% | own-checks-2, 59c4619 |
+| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass | own-checks-2, 59c4619 |
+| DRC, LVS, antenna | clean | clean at both levels | signoff-partition-5, signoff-top-4 |
+| Stricter antenna deck, top GDS | ratio at most 220 may stand | worst 199.9, none at 200 or more | own-checks-2, 59c4619 |
+| Power at the workload | | top 177.2 mW, with each partition at 32.1 mW | signoff-top-4, signoff-partition-5 |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (`cs_pkg.sv` holds the sizes, LANES among them) |
-| `tb/`, `tests/cases/` | the self-checking top-level testbench, its test plan, and the generated NR test signals |
+| `tb/`, `tests/` | the self-checking top-level testbench, its test plan, the generated NR test signals (`tests/cases/`) and the deliberate faults (`tests/faults/`) |
 | `model/` | the bit-exact reference model and the SSB signal generator |
 | `constraints/` | the SDC of each level, one file for the modes `func`, `shift` and `mbist` |
 | `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for each level, and the own checks' make include |
@@ -94,9 +103,9 @@ flow fails on an unconstrained endpoint, a constraint that matches nothing, an i
 proves the placed netlist equal to the RTL, runs `signoff run --early` at both levels (the partition on its placed
 DEF, the top on its synthesized netlist), and holds the placed partition to its floorplan and scan targets.
 
-Other targets: `make synth`, `make place` (both levels), `make route-cs_antenna` and `make gds-cs_antenna`,
-`make own-checks`, `make signoff`, which rebuilds every level and runs the whole sign-off and the own checks, and
-`make handoff`, which writes the hand-off views of the routed top to `build/handoff`: the GDS with the partitions
-merged in, the LEF, Liberty at the slow, typical and fast corners, the netlists and SPEF of both levels, and both
-SDC files. The Liberty views leave out the SDC's exceptions that name -through or -to points, so they can be tighter
-than the block is.
+Other targets: `make synth`, `make place` (both levels), `make gds-cs_antenna` and `make gds-top`, `make
+own-checks` (with `make own-checks-self-test`), `make signoff`, which rebuilds every level, runs the whole sign-off
+(`SIGNOFF_ARGS=--release` for the release bars) and the own checks, `make handoff HANDOFF_RUN=NAME`, which writes
+the views of both levels, the grid reports, the MBIST and TAP logs and a manifest to `build/handoff`, and
+`make compare-ports`, which compares the top's Liberty views with flat timing at every port group. Layouts repeat
+exactly only at a fixed thread count; `THREADS` defaults to 8, at which the signed-off layouts were built.
