@@ -192,7 +192,7 @@ check-timing-self-test:
 
 # Setup and hold at the top's ports from its Liberty views against flat timing of both levels, by port group.
 # The views need not be the handoff's: PORT_VIEWS names any folder with the top's slow and fast views.
-PORT_VIEWS ?= $(BUILD)/handoff
+PORT_VIEWS ?= $(BUILD)/handoff/livorno_cs
 compare-ports:
 	$(PYTHON) scripts/compare_port_views.py $(PORT_VIEWS) --top-netlist $(CHECK_TOP_NETLIST) \
 	  --partition-netlist $(CHECK_PARTITION_NETLIST) --top-spef '$(CHECK_TOP_SPEF)' --partition-spef '$(CHECK_PARTITION_SPEF)' \
