@@ -62,3 +62,5 @@ Known limitations
   A slower, smaller secondary step is the largest area opportunity and is left for a later release.
 * Mutants that no port shows survive at both levels, each with its reason in the test plan (``tb/README.rst``).
 * The stricter antenna deck finds no gate at a ratio of 200 or more, but the worst gates sit just under it.
+* The top's merged GDS carries the time stamp of the merge, so two builds of the same layout differ in its
+  checksum; the partition's GDS has its stamp cleared by the flow.

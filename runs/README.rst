@@ -437,3 +437,25 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - release.rst
+   * - release-1
+     - 629b013 (v1.0)
+     - both
+     - make signoff --release from a clean clone, PASS at both levels, 57 min 27 s
+     - +0.680 (top), +0.821 (partition)
+     - 0.000
+     - +0.089 (top), +0.081 (partition)
+     - 0
+     - 0
+     - 954,620 and 566,985
+     - release.rst
+   * - ci-8
+     - 629b013
+     - both
+     - CI, passed in 19 min 51 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst

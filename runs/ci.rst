@@ -43,3 +43,6 @@ Coverage was 99.5% of lines and 98.3% of branches at the partition and 98.6% and
 figures were those of the fifth.
 
 The seventh dry run (commit 1523e26, with the testbench's two new checks) passed in 19 min 15 s.
+
+The eighth dry run (commit 629b013, the release commit tagged ``v1.0``, with the five faults, the bench changes and
+the new outline) passed in 19 min 51 s.

@@ -76,6 +76,147 @@ rest (ac87fec).
 Release runs
 ------------
 
-The release runs are ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the commit tagged ``v1.0``, with
-an empty build folder, which rebuilds both levels, runs ``signoff run --release`` at both levels without
-``--record`` and then the own checks. They are recorded below in the commit that follows the tag.
+The release run release-1 was ``make signoff SIGNOFF_ARGS=--release THREADS=8`` from a clean clone of 629b013,
+the commit tagged ``v1.0``, with an empty build folder, beside a copy of the locked limits. It synthesized and laid
+out both levels, ran ``signoff run --release`` at both levels without ``--record``, so that the record check
+compared runs/signoff.csv, and then ran the own checks. It took 57 min 27 s of wall time (18:03 to 19:01), of which
+synthesis and the layouts of both levels took about 4 min, the partition's sign-off 16 min, the top's 21 min and
+the own checks about 17 min, most of them in the stricter antenna deck. Both verdicts are SIGNOFF PASS with nothing pending, and every own
+check passed. The figures equal those of signoff-partition-5 and signoff-top-4 to the last digit, so the clean
+build repeats the signed-off layouts. No release run failed. At a release the kit's extra DRC rules are left out
+for blocks of over 10,000 cells, which sign-off notes; they passed in the whole runs signoff-partition-5 and
+signoff-top-4.
+
+Partition::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 2 s
+   PASS  structure    6 of 6 items passed, 9 s
+   PASS  placement    3 of 3 items passed, 10 s
+   PASS  grid         7 of 7 items passed, 14 s
+   PASS  antenna      1 of 1 items passed, 16 s
+   PASS  equiv        6 of 6 items passed, 20 s
+   PASS  crossings    6 of 6 items passed, 57 s
+   PASS  rtl          6 of 6 items passed, 84 s
+   PASS  electrical   28 of 28 items passed, 103 s
+   PASS  parasitics   3 of 3 items passed, 103 s
+   PASS  corners      15 of 15 items passed, 103 s
+   PASS  slack        60 of 60 items passed, 103 s
+   PASS  routing      6 of 6 items passed, 142 s
+   PASS  bench        12 of 12 items passed, 146 s
+   PASS  drc          3 of 3 items passed, 238 s
+   PASS  clocks       15 of 15 items passed, 273 s
+   PASS  constrained  26 of 26 items passed, 273 s
+   PASS  exceptions   3 of 3 items passed, 273 s
+   PASS  sdc          29 of 29 items passed, 273 s
+   PASS  macros       7 of 7 items passed, 309 s
+   PASS  coverage     3 of 3 items passed, 424 s
+   PASS  lvs          10 of 10 items passed, 427 s
+   PASS  power        3 of 3 items passed, 514 s
+   PASS  ir           2 of 2 items passed, 598 s
+   PASS  gatesim      18 of 18 items passed, 628 s
+   PASS  mutants      2 of 2 items passed, 956 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cs_antenna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    7 of 7 items passed, 22 s
+   PASS  grid         7 of 7 items passed, 40 s
+   PASS  antenna      1 of 1 items passed, 45 s
+   PASS  bench        15 of 15 items passed, 66 s
+   PASS  crossings    13 of 13 items passed, 66 s
+   PASS  placement    3 of 3 items passed, 89 s
+   PASS  equiv        6 of 6 items passed, 91 s
+   PASS  parasitics   3 of 3 items passed, 110 s
+   PASS  electrical   28 of 28 items passed, 114 s
+   PASS  corners      15 of 15 items passed, 114 s
+   PASS  slack        69 of 69 items passed, 116 s
+   PASS  coverage     3 of 3 items passed, 184 s
+   PASS  macros       11 of 11 items passed, 292 s
+   PASS  constrained  26 of 26 items passed, 298 s
+   PASS  clocks       42 of 42 items passed, 298 s
+   PASS  exceptions   3 of 3 items passed, 298 s
+   PASS  sdc          32 of 32 items passed, 298 s
+   PASS  power        6 of 6 items passed, 317 s
+   PASS  drc          3 of 3 items passed, 530 s
+   PASS  routing      6 of 6 items passed, 584 s
+   PASS  gatesim      18 of 18 items passed, 608 s
+   PASS  ir           2 of 2 items passed, 622 s
+   PASS  lvs          11 of 11 items passed, 762 s
+   PASS  rtl          7 of 7 items passed, 785 s
+   PASS  mutants      2 of 2 items passed, 1235 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 73 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS livorno_cs: 32 passed; not applicable: frozen, rebuilt
+
+Grid check at 1.25 times the peak workload, from the release layouts (``reports/grid_drop.rpt``)::
+
+   rail  level        drop mV  % of supply  worst at
+   VDD   top            12.20        1.017  u_antenna2 (642.5100, 653.9400)
+   VDD   partition       0.53        0.044  _13223_ (703.3100, 974.9080)
+   VDD   sum            12.74        1.061  PASS
+   VSS   top            11.44        0.953  u_antenna0 (642.5100, 2668.5160)
+   VSS   partition       0.45        0.037  FILLER_153_1832 (891.3600, 593.4600)
+   VSS   sum            11.88        0.990  PASS
+
+and the current report's worst elements by kind at the top (``reports/grid_current.rpt``; no element of either
+level carries more than 50% of its DC limit)::
+
+   level      rail  kind                count    >50%    >70%  worst %  worst at
+   top        VDD   strap Metal1       280059       0       0    26.73  Metal1 (1909.55, 1864.03)-(1909.70, 1863.54), 0.26 um wide
+   top        VDD   strap Metal4          984       0       0     3.11  Metal4 (1918.66, 1350.55)-(1918.66, 1355.18), 2.81 um wide
+   top        VDD   strap Metal5        14110       0       0     2.71  Metal5 (1915.96, 1355.18)-(1918.66, 1355.18), 2 um wide
+   top        VDD   strap TopMetal1     23543       0       0    16.54  TopMetal1 (2450.52, 1679.66)-(2456.40, 1677.70), 14 um wide
+   top        VDD   strap TopMetal2     27407       0       0    22.39  TopMetal2 (2436.04, 1672.80)-(2446.04, 1672.80), 16 um wide
+   top        VDD   tap                     5       0       0    38.71  tap TopMetal2 at (2447.5, 1672.8), 16 um wide
+   top        VDD   via TopVia1         12729       0       0     2.29  TopVia1 at (1915.54, 1355.18), 6 cuts
+   top        VDD   via TopVia2          5255       0       0     7.46  TopVia2 at (2450.52, 1672.80), 56 cuts
+   top        VDD   via Via1            12099       0       0     3.38  Via1 at (2415.54, 1659.42), 4 cuts
+   top        VDD   via Via2            12099       0       0     3.38  Via2 at (2415.54, 1659.42), 4 cuts
+
+Stricter antenna deck on the release GDS: worst metal ratio 199.9 at (1785.41, 2665.50) um, inside a partition,
+no gate at 200 or more.
+
+The hand-off release-1 was then written in the same clone (``make handoff HANDOFF_RUN=release-1``), with a clean
+tree at 629b013. Its files, with the first 16 digits of their sha256:
+
+::
+
+   cs_antenna/cs_antenna.gds        af9a21496c13f30c
+   cs_antenna/cs_antenna.lef        8793b1532106810d
+   cs_antenna/cs_antenna.sdc        0bbf4c5998b3f5d7
+   cs_antenna/cs_antenna.spef       2c7150607cf91a7c
+   cs_antenna/cs_antenna.v          e236eb24d6bfcc91
+   cs_antenna/cs_antenna_fast.lib   a9d5008449e3dc56
+   cs_antenna/cs_antenna_slow.lib   180a493be6a0e7a8
+   cs_antenna/cs_antenna_typ.lib    6483f54bcba886b8
+   livorno_cs/livorno_cs.gds        aa49a002bf414695
+   livorno_cs/livorno_cs.lef        f74ba9052e068d53
+   livorno_cs/livorno_cs.sdc        9cc1ac6b4fd34021
+   livorno_cs/livorno_cs.spef       6282802b779a10f8
+   livorno_cs/livorno_cs.v          ddd7ab2c90210f41
+   livorno_cs/livorno_cs_fast.lib   d6947869576cabf9
+   livorno_cs/livorno_cs_slow.lib   d03c25014aa40488
+   livorno_cs/livorno_cs_typ.lib    7a2d61cafc553af9
+   reports/grid_current.rpt         2433a43ab967660b
+   reports/grid_drop.rpt            f9df108215ee1753
+   reports/mbist.log                35cf5c04748ac201
+   reports/tap.log                  d3d967eec4abef64
+
+The netlists, SPEF, LEF and Liberty files equal those of handoff-1. The top's merged GDS differs from handoff-1's
+only in the time stamp that the merge writes into it, which the flow strips from the partition's GDS but not yet
+from the top's; with both stamps cleared the two files are equal.

@@ -18,7 +18,11 @@ its three SRAMs.
 **Status: signed off at both levels, release 1.0.** The whole sign-off ends SIGNOFF PASS for the antenna partition
 (run signoff-partition-5, commit ffe0b91) and for the top (run signoff-top-4, commit e856a02), the project's own
 checks pass on the same layouts (run own-checks-2), and the pending list is empty. The RTL is frozen at c150a96.
-The release runs on the tagged commit `v1.0` are recorded in `runs/release.rst`. The hand-off views, their modes
+The release run release-1, `make signoff SIGNOFF_ARGS=--release` from a clean clone of
+the tagged commit `v1.0` (629b013) with an empty build folder, gave SIGNOFF PASS at both levels with the record
+check comparing `runs/signoff.csv`, and every own check passed, in 57 min 27 s. Its figures equal those in the
+table below, which therefore hold for the release; `runs/release.rst` records it, and CI passed on the same commit
+(run ci-8). The hand-off views, their modes
 and the known limitations are in `doc/release.rst` and `doc/integration.rst`.
 
 Closed in this release: the partition is routed at the specification's 52% (51.80%) and the die is within the
@@ -39,6 +43,7 @@ Open or weak, each within its limit:
   199.9, inside a partition.
 * The partition's whole sign-off ran on the testbench of ffe0b91. The two later bench changes (fewer printed
   forward bus mismatches, MBIST started in the TAP run) ran in the top's whole run and in the release runs.
+* The top's merged GDS carries the merge's time stamp, so two builds of the same layout differ in its checksum.
 * The Liberty views count port budgets from the clock pin and leave out the constraints' `-through` and `-to`
   exceptions. The integration notes compare them with flat timing for every port group.
 
