@@ -459,3 +459,14 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ci.rst
+   * - ci-9
+     - 932dfaa
+     - both
+     - CI, passed in 19 min 17 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst

@@ -46,3 +46,5 @@ The seventh dry run (commit 1523e26, with the testbench's two new checks) passed
 
 The eighth dry run (commit 629b013, the release commit tagged ``v1.0``, with the five faults, the bench changes and
 the new outline) passed in 19 min 51 s.
+
+The ninth dry run (commit 932dfaa, the release records on top of ``v1.0``) passed in 19 min 17 s.
