@@ -470,3 +470,36 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ci.rst
+   * - bench-4
+     - ac618e3 (bench before commit)
+     - top
+     - --only bench after the TAP run starts MBIST, 15 of 15 items PASS in 32 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - closure.rst
+   * - antenna-strict-1
+     - 6f3c0d6
+     - top
+     - stricter antenna deck on the GDS of signoff-top-3, worst 199.9, none at 200
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - closure.rst
+   * - ports-1
+     - 629b013
+     - top
+     - make compare-ports on the views of handoff-1, 18 group checks PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ../doc/ports_timing.rst

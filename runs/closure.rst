@@ -280,5 +280,10 @@ Own checks, run own-checks-2
    * - stricter antenna deck on the top's merged GDS
      - worst metal ratio 199.9, no gate at 200 or more (1,178 gates at 100 or more), 17 min at 4 threads
 
-The stricter deck had run once before on the layout of signoff-top-3, with the same worst ratio of 199.9. Its
+The stricter deck had run once before on the layout of signoff-top-3 (run antenna-strict-1), with the same worst ratio of 199.9. Its
 worst gates lie inside the partitions, where the partition's own antenna repair aims just under 200.
+
+The bench after the TAP run gained its MBIST start was run alone first (run bench-4, ``--only bench`` at the top,
+15 of 15 items in 32 s), before signoff-top-4 and the release run ran it in full. The port comparison (run ports-1,
+``make compare-ports`` on the views of handoff-1) passed its 18 group checks; its table is
+``doc/ports_timing.rst``.
