@@ -292,14 +292,24 @@ module cs_fft128 (
   end
 
   // Multiplier stage 0, operands
+  // The complex product takes three real products (x_i + x_q) w_i, x_i (w_q - w_i) and x_q (w_i + w_q), whose
+  // sums give the same exact real and imaginary parts as the four products of the direct form. The pre-sums
+  // are formed here, so each real product is 17 x 18 bits.
   logic               op_valid;
   logic               op_internal;
   logic               op_load;
   logic [3:0]         op_shift;
+  logic signed [16:0] op_w_i;
   logic signed [16:0] op_x_i;
   logic signed [16:0] op_x_q;
-  logic signed [16:0] op_w_i;
-  logic signed [16:0] op_w_q;
+  logic signed [17:0] op_x_sum;
+  logic signed [17:0] op_w_diff;
+  logic signed [17:0] op_w_sum;
+  logic signed [16:0] weight_i;
+  logic signed [16:0] weight_q;
+
+  assign weight_i = select_table ? table_cos : select_w_i;
+  assign weight_q = select_table ? table_minus_sin : select_w_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -307,43 +317,45 @@ module cs_fft128 (
       op_internal <= 1'b0;
       op_load <= 1'b0;
       op_shift <= '0;
+      op_w_i <= '0;
       op_x_i <= '0;
       op_x_q <= '0;
-      op_w_i <= '0;
-      op_w_q <= '0;
+      op_x_sum <= '0;
+      op_w_diff <= '0;
+      op_w_sum <= '0;
     end else begin
       op_valid <= select_valid;
       op_internal <= running;
       op_load <= select_load;
       op_shift <= select_shift;
       if (select_valid) begin
+        op_w_i <= weight_i;
         op_x_i <= select_x_i;
         op_x_q <= select_x_q;
-        op_w_i <= select_table ? table_cos : select_w_i;
-        op_w_q <= select_table ? table_minus_sin : select_w_q;
+        op_x_sum <= 18'(select_x_i) + 18'(select_x_q);
+        op_w_diff <= 18'(weight_q) - 18'(weight_i);
+        op_w_sum <= 18'(weight_i) + 18'(weight_q);
       end
     end
   end
 
   // Stage 1, partial products
-  // w is split into a signed top part (bits 16:12) and two unsigned parts of six bits, so each multiplier is at
-  // most 17 x 7. The parts are shifted into place in stage 2 and the complex sums follow in stage 3.
+  // The 17-bit factor of each real product is split into a signed top part (bits 16:12) and two unsigned parts of
+  // six bits, so each multiplier is at most 18 x 7. The parts are shifted into place in stage 2 and the complex
+  // sums follow in stage 3.
   logic               product_valid;
   logic               product_internal;
   logic               product_load;
   logic [3:0]         product_shift;
-  logic signed [21:0] top_ii;
-  logic signed [21:0] top_qq;
-  logic signed [21:0] top_iq;
-  logic signed [21:0] top_qi;
-  logic signed [22:0] middle_ii;
-  logic signed [22:0] middle_qq;
-  logic signed [22:0] middle_iq;
-  logic signed [22:0] middle_qi;
-  logic signed [22:0] low_ii;
-  logic signed [22:0] low_qq;
-  logic signed [22:0] low_iq;
-  logic signed [22:0] low_qi;
+  logic signed [22:0] top_1;
+  logic signed [22:0] top_2;
+  logic signed [22:0] top_3;
+  logic signed [23:0] middle_1;
+  logic signed [23:0] middle_2;
+  logic signed [23:0] middle_3;
+  logic signed [23:0] low_1;
+  logic signed [23:0] low_2;
+  logic signed [23:0] low_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -351,36 +363,30 @@ module cs_fft128 (
       product_internal <= 1'b0;
       product_load <= 1'b0;
       product_shift <= '0;
-      top_ii <= '0;
-      top_qq <= '0;
-      top_iq <= '0;
-      top_qi <= '0;
-      middle_ii <= '0;
-      middle_qq <= '0;
-      middle_iq <= '0;
-      middle_qi <= '0;
-      low_ii <= '0;
-      low_qq <= '0;
-      low_iq <= '0;
-      low_qi <= '0;
+      top_1 <= '0;
+      top_2 <= '0;
+      top_3 <= '0;
+      middle_1 <= '0;
+      middle_2 <= '0;
+      middle_3 <= '0;
+      low_1 <= '0;
+      low_2 <= '0;
+      low_3 <= '0;
     end else begin
       product_valid <= op_valid;
       product_internal <= op_internal;
       product_load <= op_load;
       product_shift <= op_shift;
       if (op_valid) begin
-        top_ii <= op_x_i * signed'(op_w_i[16:12]);
-        top_qq <= op_x_q * signed'(op_w_q[16:12]);
-        top_iq <= op_x_i * signed'(op_w_q[16:12]);
-        top_qi <= op_x_q * signed'(op_w_i[16:12]);
-        middle_ii <= op_x_i * signed'({1'b0, op_w_i[11:6]});
-        middle_qq <= op_x_q * signed'({1'b0, op_w_q[11:6]});
-        middle_iq <= op_x_i * signed'({1'b0, op_w_q[11:6]});
-        middle_qi <= op_x_q * signed'({1'b0, op_w_i[11:6]});
-        low_ii <= op_x_i * signed'({1'b0, op_w_i[5:0]});
-        low_qq <= op_x_q * signed'({1'b0, op_w_q[5:0]});
-        low_iq <= op_x_i * signed'({1'b0, op_w_q[5:0]});
-        low_qi <= op_x_q * signed'({1'b0, op_w_i[5:0]});
+        top_1 <= op_x_sum * signed'(op_w_i[16:12]);
+        top_2 <= op_w_diff * signed'(op_x_i[16:12]);
+        top_3 <= op_w_sum * signed'(op_x_q[16:12]);
+        middle_1 <= op_x_sum * signed'({1'b0, op_w_i[11:6]});
+        middle_2 <= op_w_diff * signed'({1'b0, op_x_i[11:6]});
+        middle_3 <= op_w_sum * signed'({1'b0, op_x_q[11:6]});
+        low_1 <= op_x_sum * signed'({1'b0, op_w_i[5:0]});
+        low_2 <= op_w_diff * signed'({1'b0, op_x_i[5:0]});
+        low_3 <= op_w_sum * signed'({1'b0, op_x_q[5:0]});
       end
     end
   end
@@ -390,10 +396,9 @@ module cs_fft128 (
   logic               whole_internal;
   logic               whole_load;
   logic [3:0]         whole_shift;
-  logic signed [33:0] whole_ii;
-  logic signed [33:0] whole_qq;
-  logic signed [33:0] whole_iq;
-  logic signed [33:0] whole_qi;
+  logic signed [34:0] whole_1;
+  logic signed [34:0] whole_2;
+  logic signed [34:0] whole_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -401,20 +406,18 @@ module cs_fft128 (
       whole_internal <= 1'b0;
       whole_load <= 1'b0;
       whole_shift <= '0;
-      whole_ii <= '0;
-      whole_qq <= '0;
-      whole_iq <= '0;
-      whole_qi <= '0;
+      whole_1 <= '0;
+      whole_2 <= '0;
+      whole_3 <= '0;
     end else begin
       whole_valid <= product_valid;
       whole_internal <= product_internal;
       whole_load <= product_load;
       whole_shift <= product_shift;
       if (product_valid) begin
-        whole_ii <= (34'(top_ii) <<< 12) + (34'(middle_ii) <<< 6) + 34'(low_ii);
-        whole_qq <= (34'(top_qq) <<< 12) + (34'(middle_qq) <<< 6) + 34'(low_qq);
-        whole_iq <= (34'(top_iq) <<< 12) + (34'(middle_iq) <<< 6) + 34'(low_iq);
-        whole_qi <= (34'(top_qi) <<< 12) + (34'(middle_qi) <<< 6) + 34'(low_qi);
+        whole_1 <= (35'(top_1) <<< 12) + (35'(middle_1) <<< 6) + 35'(low_1);
+        whole_2 <= (35'(top_2) <<< 12) + (35'(middle_2) <<< 6) + 35'(low_2);
+        whole_3 <= (35'(top_3) <<< 12) + (35'(middle_3) <<< 6) + 35'(low_3);
       end
     end
   end
@@ -441,8 +444,8 @@ module cs_fft128 (
       sum_load <= whole_load;
       sum_shift <= whole_shift;
       if (whole_valid) begin
-        sum_i <= 35'(whole_ii) - 35'(whole_qq);
-        sum_q <= 35'(whole_iq) + 35'(whole_qi);
+        sum_i <= whole_1 - whole_3;
+        sum_q <= whole_1 + whole_2;
       end
     end
   end

@@ -563,7 +563,6 @@ module cs_readback
   logic [27:0] dividend;
   logic [23:0] divisor;
   logic [23:0] remainder;
-  logic [27:0] quotient;
   logic [4:0]  divide_step;
   logic        hyp_zero;
   logic        hyp_negative;
@@ -691,17 +690,10 @@ module cs_readback
   assign z_i = 16'(mul_out_i);
   assign z_q = 16'(mul_out_q);
 
-  // The coefficient signs are looked up a cycle ahead, for the index and for its successor, in each
-  // sequence's table. The advance and a local copy of the sequence only pick among the results, which
-  // keeps the tables off the accumulator path and job_seq off the tables. job_seq changes only in
-  // S_IDLE, so the copy is never stale during a read.
+  // The coefficient signs are looked up a cycle ahead, at the index of the next product, from a copy of the
+  // sequence taken a cycle after job_seq, which changes only in S_IDLE, so the copy is never stale during a read.
   logic [7:0] index_next;
-  logic [6:0] index_plus;
-  logic [2:0] seq_select;
-  logic [2:0] re_same;
-  logic [2:0] im_same;
-  logic [2:0] re_plus;
-  logic [2:0] im_plus;
+  logic [1:0] coeff_seq;
   logic       look_re;
   logic       look_im;
 
@@ -717,33 +709,27 @@ module cs_readback
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seq_select <= 3'b001;
+      coeff_seq <= '0;
     end else begin
-      case (job_seq)
-        2'd1: seq_select <= 3'b010;
-        2'd2: seq_select <= 3'b100;
-        default: seq_select <= 3'b001;
-      endcase
+      coeff_seq <= (job_seq == 2'd3) ? 2'd0 : job_seq;
     end
   end
 
-  assign index_plus = sample_index[6:0] + 7'd1;
-  assign re_same = {PSS_RE_NEG2[sample_index[6:0]], PSS_RE_NEG1[sample_index[6:0]], PSS_RE_NEG0[sample_index[6:0]]};
-  assign im_same = {PSS_IM_NEG2[sample_index[6:0]], PSS_IM_NEG1[sample_index[6:0]], PSS_IM_NEG0[sample_index[6:0]]};
-  assign re_plus = {PSS_RE_NEG2[index_plus], PSS_RE_NEG1[index_plus], PSS_RE_NEG0[index_plus]};
-  assign im_plus = {PSS_IM_NEG2[index_plus], PSS_IM_NEG1[index_plus], PSS_IM_NEG0[index_plus]};
-
   always_comb begin
-    if (!read_active) begin
-      look_re = |(seq_select & {PSS_RE_NEG2[0], PSS_RE_NEG1[0], PSS_RE_NEG0[0]});
-      look_im = |(seq_select & {PSS_IM_NEG2[0], PSS_IM_NEG1[0], PSS_IM_NEG0[0]});
-    end else if (z_valid) begin
-      look_re = |(seq_select & re_plus);
-      look_im = |(seq_select & im_plus);
-    end else begin
-      look_re = |(seq_select & re_same);
-      look_im = |(seq_select & im_same);
-    end
+    case (coeff_seq)
+      2'd1: begin
+        look_re = PSS_RE_NEG1[index_next[6:0]];
+        look_im = PSS_IM_NEG1[index_next[6:0]];
+      end
+      2'd2: begin
+        look_re = PSS_RE_NEG2[index_next[6:0]];
+        look_im = PSS_IM_NEG2[index_next[6:0]];
+      end
+      default: begin
+        look_re = PSS_RE_NEG0[index_next[6:0]];
+        look_im = PSS_IM_NEG0[index_next[6:0]];
+      end
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -780,8 +766,6 @@ module cs_readback
   logic [13:0]        level_max;
   logic [3:0]         issue_count;
   logic [3:0]         retire_count;
-  logic signed [36:0] cross_i;
-  logic signed [36:0] cross_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -839,7 +823,6 @@ module cs_readback
   logic [3:0]  pick_offset;
   logic [37:0] fraction_numerator;
   logic [36:0] fraction_denominator;
-  logic [37:0] fraction_remainder;
   logic        fraction_negative;
   logic [3:0]  fraction_magnitude;
   logic [1:0]  fraction_step;
@@ -1013,7 +996,6 @@ module cs_readback
       dividend <= '0;
       divisor <= '0;
       remainder <= '0;
-      quotient <= '0;
       divide_step <= '0;
       predicted <= '0;
       cap_arm <= 1'b0;
@@ -1045,14 +1027,11 @@ module cs_readback
       step_count <= '0;
       fraction_numerator <= '0;
       fraction_denominator <= '0;
-      fraction_remainder <= '0;
       fraction_negative <= 1'b0;
       fraction_magnitude <= '0;
       fraction_step <= '0;
       frac <= '0;
       found_pos <= '0;
-      cross_i <= '0;
-      cross_q <= '0;
       cordic_x <= '0;
       cordic_y <= '0;
       cordic_angle <= '0;
@@ -1060,17 +1039,8 @@ module cs_readback
       residual <= '0;
       freq2 <= '0;
       res_valid <= 1'b0;
-      res_kind <= '0;
-      res_pci <= '0;
-      res_pos <= '0;
-      res_frac <= '0;
-      res_freq_hz <= '0;
-      res_quality <= '0;
       trk_resp_valid <= 1'b0;
       trk_resp_skip <= 1'b0;
-      trk_meas_pos <= '0;
-      trk_meas_frac <= '0;
-      trk_residual_hz <= '0;
     end else begin
       cap_arm <= 1'b0;
       cap_release <= 1'b0;
@@ -1170,7 +1140,6 @@ module cs_readback
                                     : ((job_hyp == 3'd4) ? {elapsed, 2'b0} : {1'b0, elapsed, 1'b0}))
                       + {4'b0, carrier_hundred};
           remainder <= '0;
-          quotient <= '0;
           divide_step <= '0;
           if (hyp_zero || (cfg_carrier_mhz == 16'd0)) begin
             predicted <= job_pos + elapsed[23:0];
@@ -1181,13 +1150,14 @@ module cs_readback
         end
 
         S_DIVIDE: begin
-          dividend <= {dividend[26:0], 1'b0};
+          // The quotient bits enter the dividend from below as its bits leave at the top, so after the 28 steps
+          // the dividend register holds the quotient
           if (divide_trial >= {1'b0, divisor}) begin
             remainder <= 24'(divide_trial - {1'b0, divisor});
-            quotient <= {quotient[26:0], 1'b1};
+            dividend <= {dividend[26:0], 1'b1};
           end else begin
             remainder <= divide_trial[23:0];
-            quotient <= {quotient[26:0], 1'b0};
+            dividend <= {dividend[26:0], 1'b0};
           end
           divide_step <= divide_step + 5'd1;
           if (divide_step == 5'd27) begin
@@ -1197,7 +1167,7 @@ module cs_readback
 
         S_POSITION: begin
           if (!job_track && !hyp_zero && (cfg_carrier_mhz != 16'd0)) begin
-            predicted <= hyp_negative ? (position_base + quotient[23:0]) : (position_base - quotient[23:0]);
+            predicted <= hyp_negative ? (position_base + dividend[23:0]) : (position_base - dividend[23:0]);
           end
           state <= S_ARM;
         end
@@ -1276,8 +1246,8 @@ module cs_readback
 
         S_FRAC: begin
           fraction_step <= fraction_step + 2'd1;
+          // The numerator register holds the remainder from the first step on
           if (fraction_step == 2'd0) begin
-            fraction_remainder <= fraction_numerator;
             if ((best_offset == 4'd0) || (best_offset == 4'd8) || (fraction_denominator == '0)) begin
               fraction_magnitude <= '0;
               fraction_step <= 2'd0;
@@ -1288,8 +1258,8 @@ module cs_readback
               state <= S_P1B_READ;
             end
           end else begin
-            if ({3'b0, fraction_remainder} >= fraction_trial) begin
-              fraction_remainder <= 38'({3'b0, fraction_remainder} - fraction_trial);
+            if ({3'b0, fraction_numerator} >= fraction_trial) begin
+              fraction_numerator <= 38'({3'b0, fraction_numerator} - fraction_trial);
               fraction_magnitude <= fraction_magnitude | (4'd1 << (2'd3 - fraction_step));
             end
             if (fraction_step == 2'd3) begin
@@ -1301,8 +1271,8 @@ module cs_readback
           read_length <= 8'd128;
           read_issued <= '0;
           phase <= 20'd2048;
-          cross_i <= '0;
-          cross_q <= '0;
+          cordic_x <= '0;
+          cordic_y <= '0;
         end
 
         S_P1B_READ: begin
@@ -1314,8 +1284,8 @@ module cs_readback
 
         S_P1B_PRODUCT: begin
           if (mul_out_valid) begin
-            cross_i <= cross_i + 37'(signed'(mul_out_i));
-            cross_q <= cross_q + 37'(signed'(mul_out_q));
+            cordic_x <= cordic_x + 40'(signed'(mul_out_i));
+            cordic_y <= cordic_y + 40'(signed'(mul_out_q));
             if (antenna == 2'd3) begin
               if (job_track) begin
                 cap_release <= 1'b1;
@@ -1332,13 +1302,12 @@ module cs_readback
 
         // The angle starts from minus the sequence's bias, so the CORDIC ends with theta itself
         S_CORDIC_SETUP: begin
-          if (cross_i < 0) begin
-            cordic_x <= -40'(cross_i);
-            cordic_y <= -40'(cross_q);
+          // The cross product Z was summed in the CORDIC registers
+          if (cordic_x < 0) begin
+            cordic_x <= -cordic_x;
+            cordic_y <= -cordic_y;
             cordic_angle <= 16'h8000 - phase_bias;
           end else begin
-            cordic_x <= 40'(cross_i);
-            cordic_y <= 40'(cross_q);
             cordic_angle <= 16'h0000 - phase_bias;
           end
           cordic_step <= '0;
@@ -1372,16 +1341,7 @@ module cs_readback
         S_TRACK_DONE: begin
           trk_resp_valid <= 1'b1;
           trk_resp_skip <= 1'b0;
-          trk_meas_pos <= found_pos;
-          trk_meas_frac <= frac;
-          trk_residual_hz <= residual;
           res_valid <= 1'b1;
-          res_kind <= 2'b10;
-          res_pci <= job_pci;
-          res_pos <= found_pos;
-          res_frac <= frac;
-          res_freq_hz <= freq2;
-          res_quality <= 7'(leading_one(best_metric));
           state <= S_IDLE;
         end
 
@@ -1486,12 +1446,6 @@ module cs_readback
 
         S_RESULT: begin
           res_valid <= 1'b1;
-          res_kind <= 2'b01;
-          res_pci <= ({1'b0, match_nid1} << 1) + {1'b0, match_nid1} + {8'b0, job_seq};
-          res_pos <= found_pos;
-          res_frac <= frac;
-          res_freq_hz <= freq2;
-          res_quality <= 7'(leading_one({3'b0, match_score}));
           state <= S_NEXT;
         end
 
@@ -1513,6 +1467,18 @@ module cs_readback
     end
   end
 
+  // Result and measurement fields come from the registers that hold them from the end of pass 1 and of the
+  // match until the next job, and are read only with res_valid and trk_resp_valid
+  assign res_kind = job_track ? 2'b10 : 2'b01;
+  assign res_pci = job_track ? job_pci : (({1'b0, match_nid1} << 1) + {1'b0, match_nid1} + {8'b0, job_seq});
+  assign res_pos = found_pos;
+  assign res_frac = frac;
+  assign res_freq_hz = freq2;
+  assign res_quality = job_track ? 7'(leading_one(best_metric)) : 7'(leading_one({3'b0, match_score}));
+  assign trk_meas_pos = found_pos;
+  assign trk_meas_frac = frac;
+  assign trk_residual_hz = residual;
+
   // Debug reads, refused while a job runs
   logic       dbg_pipe;
 
@@ -1523,16 +1489,15 @@ module cs_readback
       dbg_pipe <= '0;
       dbg_ack <= 1'b0;
       dbg_refused <= 1'b0;
-      dbg_data <= '0;
     end else begin
       dbg_pipe <= dbg_read;
       dbg_ack <= (dbg_req && (state != S_IDLE)) || dbg_pipe;
       dbg_refused <= dbg_req && (state != S_IDLE);
-      if (dbg_pipe) begin
-        dbg_data <= dbg_sel_held ? chan_dout : fft_dout;
-      end
     end
   end
+
+  // The read registers take the SRAM data in the cycle of dbg_ack, and the register block reads it then
+  assign dbg_data = dbg_sel_held ? chan_rdata : fft_rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
