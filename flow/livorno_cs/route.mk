@@ -37,9 +37,11 @@ $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/3_place.def $(STAMPS)/top_route.hash
 	@grep -h -A12 'Final congestion report' $(TOP_LOGS)/5_1_grt.log | grep '^Total' | tail -1 | tee -a $(TOP_REPORTS)/6_summary.rpt
 	@grep -h -E 'Number of violations' $(TOP_LOGS)/5_2_route.log | tail -1 | tee -a $(TOP_REPORTS)/6_summary.rpt
 
-# GDS, merged with the SRAM's and the routed partition's
+# GDS, merged with the SRAM's and the routed partition's. The merge stamps the file with the time, so it is
+# written again without time stamps, as the partition's is, and equal layouts give equal files.
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(PARTITION_ROUTED_GDS)
 	$(TOP_ROUTE_MAKE) $(abspath $@)
+	$(PYTHON) flow/scripts/gds_untimed.py $@
 
 route-top: $(TOP_RESULTS)/6_final.def
 gds-top: $(TOP_RESULTS)/6_final.gds
