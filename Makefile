@@ -25,7 +25,7 @@ rtl_of = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sy
 PARTITION_RTL := $(call rtl_of,$(PARTITION_JSON))
 TOP_RTL := $(call rtl_of,$(TOP_JSON))
 
-.PHONY: all ci synth place place-$(PARTITION) route-$(PARTITION) gds-$(PARTITION) image-$(PARTITION) equiv-route early early-$(PARTITION) early-$(TOP) check bench equiv signoff clean FORCE
+.PHONY: step-cells all ci synth place place-$(PARTITION) route-$(PARTITION) gds-$(PARTITION) image-$(PARTITION) equiv-route early early-$(PARTITION) early-$(TOP) check bench equiv signoff clean FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when the hash of its inputs changes, so a stage reruns
@@ -56,6 +56,21 @@ $(TOP_SYNTH)/$(TOP).v: $(STAMPS)/top_synth.hash
 	@test -f constraints/$(TOP).sdc || { echo "constraints/$(TOP).sdc is missing"; false; }
 	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
 	$(call synthesize,$(TOP),$(TOP_SYNTH),constraints/$(TOP).sdc,$(TOP_RTL))
+
+# Each unit of the secondary step and the candidate list synthesized by itself, with the same script and the
+# core clock alone, and the table of their logic cells beside the top's (STEP_RTL_DIR takes another RTL folder)
+STEP_UNITS := cs_readback cs_fft128 cs_chan_est cs_sss_gen cs_sss_match cs_peak
+STEP_RTL_DIR ?= rtl
+STEP_CELLS ?= $(BUILD)/step_cells
+STEP_TOP_SYNTH ?= $(BUILD)/$(TOP)/synth
+step_unit_rtl := $(addprefix $(STEP_RTL_DIR)/,cs_pkg.sv cs_clock_gate.sv cs_sram_256x32.sv cs_fft128.sv cs_chan_est.sv \
+  cs_sss_gen.sv cs_sss_match.sv cs_readback.sv cs_fine_timing.sv cs_peak.sv)
+$(STEP_CELLS)/%/results.txt: $(step_unit_rtl) constraints/unit_clock.sdc tools/synth.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,$*,$(@D),constraints/unit_clock.sdc,$(step_unit_rtl))
+step-cells: $(foreach unit,$(STEP_UNITS),$(STEP_CELLS)/$(unit)/results.txt) $(STEP_TOP_SYNTH)/$(TOP).v
+	$(PYTHON) scripts/step_cells.py $(STEP_CELLS) $(STEP_TOP_SYNTH) > $(STEP_CELLS)/step_cells.rst
+	@cat $(STEP_CELLS)/step_cells.rst
 
 synth: $(PARTITION_SYNTH)/$(PARTITION).v $(if $(wildcard constraints/$(TOP).sdc),$(TOP_SYNTH)/$(TOP).v)
 

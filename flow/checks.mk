@@ -200,3 +200,14 @@ compare-ports:
 	  --sdc constraints/livorno_cs.sdc --run "$(CHECK_LAYOUT_RUN)" --jobs $(CHECK_JOBS) --work $(OWN_CHECKS)/ports
 
 .PHONY: compare-ports
+
+# Cycle counts of the secondary step from simulation of the RTL, and the bench's runs with the step stalled by
+# each of STEP_STALLS cycles after the match, which stands for a slower step of the same function
+STEP_STALLS ?= 1000 1500 2000 3000 3500 4000 4500 6000
+step-timing:
+	@mkdir -p $(BUILD)/step_timing
+	$(PYTHON) scripts/step_timing.py --simulator "$(CHECK_SIMULATOR)" $(CHECK_MODELS) \
+	  $(addprefix --stall ,$(STEP_STALLS)) --jobs $(CHECK_JOBS) --work $(BUILD)/step_timing/work \
+	  --out $(BUILD)/step_timing/step_timing.rst
+
+.PHONY: step-timing
