@@ -7,6 +7,13 @@ gatesyn tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4) > $(2)/synthesis.log 2>&1
 ! grep -E 'Warning: \[SDC-' $(2)/synthesis.log || { echo "synthesis: a constraint failed or matched nothing"; false; }
 endef
 
+# Synthesis of one unit by itself (make step-cells): the same run, where a unit without clock gates finds no
+# gate to keep and that one constraint warning is expected
+define synthesize_unit
+gatesyn tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4) > $(2)/synthesis.log 2>&1 || (tail -30 $(2)/synthesis.log; false)
+! grep -E 'Warning: \[SDC-' $(2)/synthesis.log | grep -v -F 'get_cells: nothing is named *u_cell' || { echo "synthesis: a constraint failed or matched nothing"; false; }
+endef
+
 # Place and route (laypnr), which runs the OpenROAD flow's stages and our Tcl in place of openroad
 LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_VERSION := $(shell $(LAYOUT_EXE) -version 2>/dev/null)
