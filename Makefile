@@ -67,7 +67,7 @@ step_unit_rtl := $(addprefix $(STEP_RTL_DIR)/,cs_pkg.sv cs_clock_gate.sv cs_sram
   cs_sss_gen.sv cs_sss_match.sv cs_readback.sv cs_fine_timing.sv cs_peak.sv)
 $(STEP_CELLS)/%/results.txt: $(step_unit_rtl) constraints/unit_clock.sdc tools/synth.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call synthesize,$*,$(@D),constraints/unit_clock.sdc,$(step_unit_rtl))
+	$(call synthesize_unit,$*,$(@D),constraints/unit_clock.sdc,$(step_unit_rtl))
 step-cells: $(foreach unit,$(STEP_UNITS),$(STEP_CELLS)/$(unit)/results.txt) $(STEP_TOP_SYNTH)/$(TOP).v
 	$(PYTHON) scripts/step_cells.py $(STEP_CELLS) $(STEP_TOP_SYNTH) > $(STEP_CELLS)/step_cells.rst
 	@cat $(STEP_CELLS)/step_cells.rst
