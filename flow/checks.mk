@@ -40,13 +40,28 @@ CHECK_TOP_RTL := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load
 .PHONY: own-checks own-checks-self-test check-scan check-reset check-mbist check-grid check-grid-estimate \
   check-utilization check-channels check-timing check-scan-self-test check-reset-self-test \
   check-mbist-self-test check-grid-self-test check-utilization-self-test check-channels-self-test \
-  check-timing-self-test check-taps check-taps-self-test check-antenna-strict check-antenna-strict-self-test
+  check-timing-self-test check-taps check-taps-self-test check-antenna-strict check-antenna-strict-self-test \
+  check-equiv-top check-equiv-top-self-test check-equiv-top-damaged
 
 own-checks: check-scan check-reset check-mbist check-grid check-utilization check-channels check-timing check-taps \
-  check-antenna-strict
+  check-antenna-strict check-equiv-top
 own-checks-self-test: check-scan-self-test check-reset-self-test check-mbist-self-test check-grid-self-test \
   check-utilization-self-test check-channels-self-test check-timing-self-test check-taps-self-test \
-  check-antenna-strict-self-test
+  check-antenna-strict-self-test check-equiv-top-self-test
+
+# Equivalence of the top's synthesized and routed netlists with its RTL, a full proof with the partitions and SRAMs
+# at their pins: sign-off's own check leaves some points to random simulation. The self-test proves a netlist with
+# one gate changed and must fail.
+TOP_EQUIV_LIB := $(CHECK_PARTITION_VIEWS)/cs_antenna_slow.lib
+TOP_EQUIV_STAGES := $(BUILD)/livorno_cs/synth/stages
+check-equiv-top:
+	$(call prove_equal_top,$(OWN_CHECKS)/equiv_top/synth,$(BUILD)/livorno_cs/synth/livorno_cs.v,$(CHECK_TOP_RTL),$(TOP_EQUIV_STAGES),$(TOP_EQUIV_LIB))
+	$(call prove_equal_top,$(OWN_CHECKS)/equiv_top/routed,$(CHECK_TOP_NETLIST),$(CHECK_TOP_RTL),$(TOP_EQUIV_STAGES),$(TOP_EQUIV_LIB))
+check-equiv-top-damaged:
+	$(call prove_equal_top,$(OWN_CHECKS)/equiv_top/damaged,$(CHECK_TOP_NETLIST),$(CHECK_TOP_RTL),$(TOP_EQUIV_STAGES),$(TOP_EQUIV_LIB),1)
+check-equiv-top-self-test:
+	! $(MAKE) --no-print-directory check-equiv-top-damaged
+	@echo "equivalence self-test PASS: the routed netlist with one gate changed was not proven"
 
 # Scan shift through every chain, the partition alone and the top with its four partitions. All clocks of the
 # chains run at 25 MHz with scan_en and test_mode high, resets released, and the TAP held in reset.
