@@ -156,3 +156,50 @@ foreach {stage x0 x1} $stage_fences {
         error "floorplan: u_fwd_pipe $stage has $count cells, the bus has 136 bits"
     }
 }
+
+# The forward domain's reset synchronizer and the test-mode multiplexer that drives both stages' reset pins sit
+# with stage 1, beside the fwd_rst_n pin on the west edge. Left free, the placer once put them at the east end,
+# and in shift mode, where the multiplexer passes fwd_rst_n itself, the port's path crossed the spine twice.
+set west_group [$block findGroup fwd_stage1]
+set reset_cells 0
+foreach inst [$block getInsts] {
+    if {[string match u_fwd_pipe.u_reset_sync* [$inst getName]]} {
+        $west_group addInst $inst
+        incr reset_cells
+    }
+}
+# The driver of the stages' reset pins, through the buffers and inverter pairs that the flow has put on that net
+proc reset_root {net} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+}
+set reset_drivers [dict create]
+foreach inst [$block getInsts] {
+    if {![string match *u_fwd_pipe*stage* [$inst getName]]} continue
+    set reset_pin [$inst findITerm RESET_B]
+    if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} continue
+    set root [reset_root [$reset_pin getNet]]
+    if {$root ne "NULL"} {
+        dict set reset_drivers [$root getName] $root
+    }
+}
+if {[dict size $reset_drivers] != 1 || $reset_cells < 2} {
+    error "floorplan: the forward bus's reset has [dict size $reset_drivers] drivers and $reset_cells synchronizer cells"
+}
+set reset_driver [lindex [dict values $reset_drivers] 0]
+if {[$reset_driver getGroup] eq "NULL"} {
+    $west_group addInst $reset_driver
+    incr reset_cells
+}
+puts "floorplan: $reset_cells cells of the forward domain's reset ([$reset_driver getName] drives both stages) fenced with stage 1"
