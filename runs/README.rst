@@ -503,3 +503,146 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ../doc/ports_timing.rst
+   * - step-cells-1
+     - 647cc03 (RTL of v1.0)
+     - top units
+     - each unit of the step and the candidate list synthesized by itself (make step-cells), step 26,957 logic cells, top 44,490
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - area_recovery.rst
+   * - step-cells-2
+     - 647cc03 (RTL of ff07784)
+     - top units
+     - the same on the new RTL, step 25,307 logic cells, top 42,868
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - area_recovery.rst
+   * - step-timing-1
+     - 0e19128
+     - top
+     - make step-timing: candidate 29,952 cycles, tracking 5,876; stalls of 4,000 cycles and more fail multicell and workload, 1,500 fails the workload run's busy probe
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - area_recovery.rst
+   * - route-top-5
+     - 0e19128 (rebuilt at 647cc03)
+     - top
+     - GDS of the smaller top, 3,296.16 um high; both builds' GDS sha256 8b73d9bd
+     - +0.922 (flow)
+     - 0.000
+     - +0.101 (flow)
+     - 0
+     - 0
+     - 916,624
+     - area_recovery.rst
+   * - signoff-partition-6
+     - 647cc03
+     - partition
+     - whole sign-off, PASS (29), --record, every figure equal to signoff-partition-5
+     - +0.821
+     - 0.000
+     - +0.081
+     - 0
+     - 0
+     - 566,985
+     - area_recovery.rst
+   * - signoff-top-5
+     - 647cc03
+     - top
+     - whole sign-off on route-top-5, PASS (31), --record (superseded): shift-mode setup +0.205 on fwd_rst_n, under 1.0's +0.680
+     - +0.205
+     - 0.000
+     - +0.089
+     - 0
+     - 0
+     - 916,624
+     - area_recovery.rst
+   * - rebuild-v1.0
+     - 629b013 (v1.0)
+     - top
+     - v1.0's top synthesized and laid out again in a worktree; --only slack +0.680 and +0.089 ns, equal to signoff-top-4; flat timing func +0.763, shift +0.240 ns
+     - +0.680
+     - 0.000
+     - +0.089
+     - 0
+     - 0
+     - 954,621
+     - area_recovery.rst
+   * - route-top-6
+     - 54d3048
+     - top
+     - GDS with the forward domain's reset fenced with stage 1
+     - +0.812 (flow)
+     - 0.000
+     - +0.103 (flow)
+     - 0
+     - 0
+     - 909,642
+     - area_recovery.rst
+   * - slack-top-1
+     - 54d3048
+     - top
+     - --only slack on route-top-6: shift-mode setup +1.326
+     - +0.703
+     - 0.000
+     - +0.092
+     - n/a
+     - n/a
+     - 909,642
+     - area_recovery.rst
+   * - signoff-top-6
+     - 54d3048
+     - top
+     - whole sign-off, PASS (31), 5 of 5 faults caught, --record, 41 min at 10 jobs
+     - +0.703
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 909,642
+     - area_recovery.rst
+   * - own-checks-3
+     - 54d3048
+     - both
+     - own checks on the layouts of signoff-partition-6 and signoff-top-6, all PASS, with the new equivalence proof of the top
+     - +0.812 (flat func)
+     - 0.000
+     - +0.085 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - area_recovery.rst
+   * - handoff-2
+     - eb77913 (documents uncommitted)
+     - both
+     - make handoff, 20 files and MANIFEST.txt; the partition's eight files equal release-1's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - area_recovery.rst
+   * - ports-2
+     - eb77913
+     - top
+     - make compare-ports on the views of handoff-2, 18 group checks PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ../doc/ports_timing.rst

@@ -18,16 +18,16 @@ cs_antenna,wire_length_um,1.12307e+06
 livorno_cs,bench_peak_end_ns,1.12007e+06
 livorno_cs,bench_peak_start_ns,499950
 livorno_cs,bench_search_load_pct,87.3
-livorno_cs,cell_area_um2,954621
-livorno_cs,core_area_um2,2.01335e+06
-livorno_cs,die_area_um2,8.16886e+06
-livorno_cs,excepted_endpoints,17054
+livorno_cs,cell_area_um2,909642
+livorno_cs,core_area_um2,1.95015e+06
+livorno_cs,die_area_um2,8.10381e+06
+livorno_cs,excepted_endpoints,16416
 livorno_cs,exceptions,15
-livorno_cs,hold_slack_ns,0.089001
+livorno_cs,hold_slack_ns,0.092404
 livorno_cs,max_delays_ns,7.2
 livorno_cs,period_ns,7.233
-livorno_cs,power_mw,177.152
-livorno_cs,setup_slack_ns,0.679862
-livorno_cs,synth_cells,46530
-livorno_cs,timed_endpoints,74127
-livorno_cs,wire_length_um,4.21759e+06
+livorno_cs,power_mw,173.459
+livorno_cs,setup_slack_ns,0.703398
+livorno_cs,synth_cells,44844
+livorno_cs,timed_endpoints,71207
+livorno_cs,wire_length_um,4.10824e+06
