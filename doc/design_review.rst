@@ -184,10 +184,12 @@ F1 to F8 follow, each with the run or check that shows it closed, or marked open
      - ``make handoff`` writes both levels' views, the grid reports, the MBIST and TAP logs and a manifest.
      - closed: handoff-1
    * - F8
-     - The top's own logic is 44,211 cells, three times the estimate and 98% of the sign-off ceiling. The
-       secondary step (FFT about 9,600 cells, read-back about 12,400) uses 41% of the shortest burst period.
+     - The top's own logic is 44,490 cells (signoff-top-4), three times the estimate and 99% of the sign-off
+       ceiling. The secondary step (26,957 cells, run step-cells-1) uses 41% of the shortest burst period.
      - medium
-     - A slower, smaller secondary step is the largest area opportunity. It needs an RTL change after the
-       freeze and is left for a later release.
-     - open
+     - Release 1.1 recovers area at the step's 1.0 cycle count: three real products for each complex product
+       and shared registers in the read-back sequencer take the step to 25,307 cells and the top's logic to
+       42,868 (step-cells-2). A slower step of half the cells fits the specification's budget, but the bench's
+       cases were generated for the 1.0 step and fail once it is 4,000 cycles longer (step-timing-1).
+     - partly closed: 1,622 cells recovered, aim of 32,000 missed
 

@@ -20,7 +20,7 @@ names each file with the run and commit that made it and its sha256.
    * - ``livorno_cs/livorno_cs.gds``
      - the layout, partitions and SRAMs merged in
    * - ``livorno_cs/livorno_cs.lef``
-     - outline 2,458.56 x 3,322.62 um, pins, and every layer blocked over the outline
+     - outline 2,458.56 x 3,296.16 um, pins, and every layer blocked over the outline
    * - ``livorno_cs/livorno_cs_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing models at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C, each written in a session of its own
    * - ``livorno_cs/livorno_cs.v``, ``.spef``, ``.sdc``
@@ -45,13 +45,13 @@ Port timing of the views
 The timing models are read against the constraints' port budgets at the clock pin, while flat timing counts the
 same budgets from the mean clock arrival at the registers and drives every input, clocks included, with the
 constraints' ``sg13g2_buf_4``. The table compares the two for every port group of the interface, in ``func``, with
-setup at the slow corner and hold at the fast one. Those two terms explain every difference to within 0.14 ns, and
+setup at the slow corner and hold at the fast one. Those two terms explain every difference to within 0.15 ns, and
 the rest comes from slews and on-chip variation, which a model folds into one arc. None of the exceptions that the
 models leave out (those naming ``-through`` or ``-to`` points) touches a port path, because every port path starts
 and ends on its own clock.
 
-Read at the clock pin, the models show the report and control word outputs 0.48 ns short of setup and the inputs
-up to 0.72 ns short of hold, while flat timing meets both. The chip must therefore count each budget from the
+Read at the clock pin, the models show the report and control word outputs 0.65 ns short of setup and the inputs
+up to 0.75 ns short of hold, while flat timing meets both (views of run handoff-2). The chip must therefore count each budget from the
 clock at the block's registers, which is the insertion delay in the table under Clocks and resets.
 ``apb_penable``, ``apb_pprot``, ``apb_pstrb[3]`` and ``apb_pwdata[31:24]`` drive no logic, so they have neither an
 arc nor a path. ``make compare-ports`` repeats the comparison, and ``PORT_VIEWS`` names the folder of the models.
@@ -73,11 +73,11 @@ and the chip's grid must land on it with its full width. Tap centres, in um from
      - VDD
      - VSS
    * - north, one quarter
-     - (614.64, 3311.82)
-     - (614.64, 3294.82)
+     - (614.64, 3285.36)
+     - (614.64, 3268.36)
    * - north, three quarters
-     - (1843.92, 3311.82)
-     - (1843.92, 3294.82)
+     - (1843.92, 3285.36)
+     - (1843.92, 3268.36)
    * - south, one quarter
      - (614.64, 10.80)
      - (614.64, 27.80)
@@ -88,13 +88,13 @@ and the chip's grid must land on it with its full width. Tap centres, in um from
      - (2447.52, 1672.80)
      - (2430.52, 1647.80)
 
-At 1.25 times the peak workload the east taps carry the most current, 99.1 mA on VDD (38.7% of the DC limit) and
-97.5 mA on VSS (38.1%), and no strap, via or tap of either level carries more than 50% of its limit (run
-own-checks-2). The block draws 177.2 mW at the peak workload, of which each partition draws 32.1 mW (runs
-signoff-top-4 and signoff-partition-5).
+The north taps lie 26.46 um lower than in release 1.0, with the block's outline. At 1.25 times the peak workload
+the east taps carry the most current, 105.0 mA on VDD (41.0% of the DC limit) and 87.3 mA on VSS (34.1%), and no
+strap, via or tap of either level carries more than 50% of its limit (run own-checks-3). The block draws 173.5 mW
+at the peak workload, of which each partition draws 32.1 mW (runs signoff-top-6 and signoff-partition-6).
 
-The drop inside the block, both levels added, is 1.061% of 1.2 V on VDD and 0.990% on VSS at 1.25 times the peak
-workload (run own-checks-2). The chip's grid up to the taps comes on top of that.
+The drop inside the block, both levels added, is 1.081% of 1.2 V on VDD and 0.829% on VSS at 1.25 times the peak
+workload (run own-checks-3). The chip's grid up to the taps comes on top of that.
 
 Grid check
 ----------
@@ -128,12 +128,12 @@ carries more than 70% of its DC limit, and when every row of the solver's curren
 the layouts. The last line of both reports is ``grid: PASS`` or ``grid: FAIL``, after the reasons of a failure.
 Note that solver files from another layout than the DEF fail the last rule, because their wires no longer match.
 
-For another power, only the scale changes. At a chip budget of 250 mW for the block, against the 177 mW of the peak
-workload, the check is run as follows (both levels are scaled alike):
+For another power, only the scale changes. At a chip budget of 250 mW for the block, against the 173.5 mW of the
+peak workload, the check is run as follows (both levels are scaled alike):
 
 .. code-block:: sh
 
-   make check-grid GRID_SCALE=1.41
+   make check-grid GRID_SCALE=1.44
 
 For another tap plan, the taps are moved in the top's floorplan (``flow/livorno_cs/taps.tcl``), the sources are
 copied by ``make power-sources`` and compared with the layout by ``make check-taps``. Sign-off's IR analysis of the
@@ -151,7 +151,7 @@ charged 0 W and the top's drop comes out far too low.
 Clocks and resets
 -----------------
 
-Insertion delays are the mean clock arrivals at the registers (run signoff-top-4).
+Insertion delays are the mean clock arrivals at the port registers (run signoff-top-6, check clocks).
 
 .. list-table::
    :header-rows: 1
@@ -163,24 +163,24 @@ Insertion delays are the mean clock arrivals at the registers (run signoff-top-4
      - Fast
    * - ``clk``
      - 7.233 ns (138.24 MHz)
-     - 2.39 ns
-     - 1.52 ns
+     - 2.36 ns
+     - 1.51 ns
      - 1.03 ns
    * - ``pclk``
      - 20 ns
      - 0.78 ns
-     - 0.51 ns
-     - 0.36 ns
+     - 0.50 ns
+     - 0.35 ns
    * - ``fwd_clk``
      - 8.138 ns (122.88 MHz)
-     - 0.96 ns
-     - 0.63 ns
-     - 0.44 ns
+     - 1.08 ns
+     - 0.68 ns
+     - 0.46 ns
    * - ``tck``
      - 40 ns
-     - 0.81 ns
-     - 0.50 ns
-     - 0.32 ns
+     - 0.76 ns
+     - 0.47 ns
+     - 0.31 ns
 
 The four clocks are asynchronous to each other. Input and output budgets count from the mean arrival of each clock
 at its registers, so the chip should balance its side of each interface against the insertion delay that the
@@ -201,7 +201,10 @@ specification's section MBIST gives.
 Known margins
 -------------
 
-The block meets every sign-off limit. The thinnest margins are the top's setup slack of +0.680 ns on the result
-SRAM's read path, the hold slack of +0.081 ns at the partition's sample inputs and +0.089 ns inside the top, the
-drop of both levels of 1.061% against 2% on VDD, and the top's own logic at 44,490 cells against the ceiling of
-45,000 (runs signoff-partition-5, signoff-top-4 and own-checks-2).
+The block meets every sign-off limit. The thinnest margins are the top's setup slack of +0.703 ns on the
+complex multiplier's weight pre-sums, the hold slack of +0.081 ns at the partition's sample inputs and +0.092 ns
+inside the top, the drop of both levels of 1.081% against 2% on VDD, and the top's own logic at 42,868 cells
+against the ceiling of 45,000 (runs signoff-partition-6, signoff-top-6 and own-checks-3). Flat timing of both
+levels, which sign-off's top run does not do, gives +0.812 ns of setup in ``func`` and +0.244 ns in ``shift``,
+the latter on ``rst_n`` through the partition's test-mode reset multiplexer to its own flops against the 7.2 ns
+bound (+0.240 ns on release 1.0's layouts); hold is +0.085 ns.

@@ -1,17 +1,73 @@
-Livorno-CS release 1.0
+Livorno-CS release 1.1
 ======================
 
-Release 1.0 is the NR network-listen cell searcher as one hard block, ``livorno_cs``, in IHP SG13G2 at 138.24 MHz.
+Release 1.1 is the NR network-listen cell searcher as one hard block, ``livorno_cs``, in IHP SG13G2 at 138.24 MHz.
 It holds four copies of the hardened antenna partition ``cs_antenna`` and eleven 256x32 SRAMs, and both levels pass
-the whole sign-off in the modes ``func``, ``shift`` and ``mbist``. The release commit is tagged ``v1.0``; the
-README gives the commit of each figure and the run table in ``runs/`` the runs themselves.
+the whole sign-off in the modes ``func``, ``shift`` and ``mbist``. The release commit is tagged ``v1.1``; the
+README gives the commit of each figure and the run table in ``runs/`` the runs themselves. Release 1.0 stays
+buildable from its tag ``v1.0``.
+
+What changed against 1.0
+------------------------
+
+The function, the register map, the ports, the reports and the partition (RTL, layout and views) are those of 1.0.
+The secondary step's area was recovered at its 1.0 cycle count, and the top was laid out again at its smaller size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - Runs
+   * - Secondary step, logic cells (synthesized by itself)
+     - 26,957
+     - 25,307
+     - step-cells-1, step-cells-2
+   * - Top's own logic, logic cells
+     - 44,490
+     - 42,868
+     - signoff-top-4, signoff-top-6
+   * - Step, cycles for a candidate / a tracking measurement
+     - 29,952 / 5,876
+     - 29,952 / 5,876
+     - step-timing-1
+   * - Die
+     - 2,458.56 x 3,322.62 um, 8,168,861 um2
+     - 2,458.56 x 3,296.16 um, 8,103,807 um2
+     - signoff-top-4, signoff-top-6
+   * - Power at the peak workload
+     - 177.2 mW
+     - 173.5 mW
+     - signoff-top-4, signoff-top-6
+   * - Top's worst setup slack, slow corner
+     - +0.680 ns
+     - +0.703 ns
+     - signoff-top-4, signoff-top-6
+   * - Top's worst hold slack, fast corner
+     - +0.089 ns
+     - +0.092 ns
+     - signoff-top-4, signoff-top-6
+   * - Top's static drop at the workload
+     - 0.814%
+     - 0.830%
+     - signoff-top-4, signoff-top-6
+   * - Drop of both levels at 1.25 times the workload, VDD / VSS
+     - 1.061% / 0.990%
+     - 1.081% / 0.829%
+     - own-checks-2, own-checks-3
+   * - Worst current against the DC limit at 1.25 times the workload
+     - 38.7%
+     - 41.0%
+     - own-checks-2, own-checks-3
 
 Views
 -----
 
 ``make handoff HANDOFF_RUN=NAME`` writes the views from the signed-off layouts to ``build/handoff`` and fails on
 any view that differs from the one its sign-off checked. ``MANIFEST.txt`` names every file with its run, commit
-and sha256.
+and sha256. The top's GDS is written without time stamps, like the partition's, so two builds of the same layout
+give the same file.
 
 .. list-table::
    :header-rows: 1
@@ -19,14 +75,18 @@ and sha256.
    * - Folder
      - Files
    * - ``livorno_cs/``
-     - GDS with the partitions and SRAMs merged in, LEF (2,458.56 x 3,322.62 um), Liberty at slow (1.08 V,
+     - GDS with the partitions and SRAMs merged in, LEF (2,458.56 x 3,296.16 um, run signoff-top-6), Liberty at slow (1.08 V,
        125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), routed netlist, SPEF and SDC
    * - ``cs_antenna/``
-     - the partition's GDS, LEF (1,139.04 x 1,171.80 um), Liberty at the three corners, which are the views
-       that the top's sign-off used, and its routed netlist, SPEF and SDC
+     - the partition's GDS, LEF (1,139.04 x 1,171.80 um, run signoff-partition-6), Liberty at the three corners,
+       which are the views that the top's sign-off used, and its routed netlist, SPEF and SDC, every file equal
+       to release 1.0's by sha256 (runs release-1 and handoff-2)
    * - ``reports/``
      - the grid check's drop and current reports at 1.25 times the peak workload, and the logs of MBIST over all
        eleven SRAMs and of the TAP run on the routed netlists
+
+The top's outline is 26.46 um lower than in 1.0, and the north taps moved down with it (integration notes,
+section Power). Every pin keeps its edge and its order.
 
 Modes
 -----
@@ -55,12 +115,24 @@ For chip-level timing, read the netlists and SPEF of both levels flat (``read_sp
 Known limitations
 -----------------
 
+* The area aim of this release is missed: the secondary step is 25,307 cells against an aim of 13,000, and the
+  top's own logic 42,868 against 32,000 (runs step-cells-2 and signoff-top-6). A slower step of half the cells
+  fits the specification's cycle budget, but the bench's cases were generated for the 1.0 step and fail once the
+  step is 4,000 cycles longer (run step-timing-1), so this release keeps the 1.0 cycle count. The record of the
+  three attempts is in ``runs/area_recovery.rst``.
+* Sign-off's own RTL check is not a full proof on the top: 88 of 24,089 compare points, the partial-product
+  registers of the complex multiplier, rest on 20,000 random cycles. The project's own equivalence check proves the
+  top's synthesized and routed netlists equal to the RTL in full, with the partitions and SRAMs at their pins
+  (run own-checks-3).
 * The Liberty views leave out the constraints' exceptions that name ``-through`` or ``-to`` points, and count the
   port budgets from the clock pin. The integration notes compare them with flat timing for every port group; the
   chip must count each budget from the clock at the block's registers.
-* The top's own logic is 44,211 cells, three times the plan's estimate and 98% of the sign-off ceiling of 45,000.
-  A slower, smaller secondary step is the largest area opportunity and is left for a later release.
 * Mutants that no port shows survive at both levels, each with its reason in the test plan (``tb/README.rst``).
-* The stricter antenna deck finds no gate at a ratio of 200 or more, but the worst gates sit just under it.
-* The top's merged GDS carries the time stamp of the merge, so two builds of the same layout differ in its
-  checksum; the partition's GDS has its stamp cleared by the flow.
+* The stricter antenna deck finds no gate at a ratio of 200 or more, but the worst gates sit just under it
+  (199.9, inside a partition, run own-checks-3).
+* Flat timing of both levels in ``shift`` mode has +0.244 ns of setup, on ``rst_n`` through the partition's
+  test-mode reset multiplexer (+0.240 ns on release 1.0's layouts). Sign-off's top run reads the partition by its
+  Liberty view and reports +1.326 ns for that mode.
+* The top's static drop rose from 0.814% to 0.830% and the east VDD tap's current at 1.25 times the workload from
+  38.7% to 41.0% of its limit, while VSS fell (0.990% to 0.829% for both levels). The spine's logic was placed anew
+  on a die 26.46 um lower, with the east taps where they were, so the currents share the five taps differently.

@@ -149,8 +149,9 @@ LANES = 14 that is 426 of 504 cycles (84.5%). The workload run measures this sha
 ``search_load_pct``, which must stay at or below 100; it read 87.3 on the RTL of 72e46a7, the batch's turn-around
 cycles included.
 
-Secondary step. The secondary step section below derives its cycle count, 29,954 core cycles (about 830 samples)
-for a candidate, which is 41% of the shortest burst period of 2,048 samples (73,728 core cycles). The burst period is programmable down to 2,048 samples
+Secondary step. The secondary step section below derives its cycle count, 29,952 core cycles (about 832 samples)
+for a candidate, which is 40.6% of the shortest burst period of 2,048 samples (73,728 core cycles), against a budget
+of 66,355 cycles that leaves 10% of the period to spare. The burst period is programmable down to 2,048 samples
 and never below, because PSS start to SSS end is 402 samples and one whole step has to fit between bursts.
 
 Size. The plan estimated 16,000 placed instances for the partition and 15,000 cells of the top's own. The first
@@ -159,11 +160,13 @@ is set to 14, the setting nearest the estimate. The fixed parts dominate: each l
 cells, and above 16 the rotator needs a second port of about 7,000 cells. After pipelining for the clock the partition
 synthesized to 18,916 cells (18,318 logic cells, buffers and ties aside, and 6,207 registers) and placed at 21,889
 instances in run place-2; the final RTL synthesizes to 19,083 cells (18,436 logic cells) and is routed at 23,673
-instances, fill aside (run signoff-partition-5). The top's own logic synthesizes to 44,433 logic cells and 7,986
-registers, 3 times its estimate, because the secondary step alone takes about 26,000 cells and the candidate list
-6,500. The planned sizes are therefore corrected to 24,000 routed instances for the partition and 45,000 cells for the
-top's own logic. The top stays under sign-off's ceiling of 1.5 times 30,000 logic cells, with about 570 to spare, so
-any growth of the top's logic needs that ceiling reviewed first.
+instances, fill aside (run signoff-partition-5). In release 1.0 the top's own logic synthesized to 44,490 logic
+cells and 7,986 registers (run signoff-top-4), 3 times its estimate, because the secondary step alone took 26,957
+cells and the candidate list 7,633 (each synthesized by itself, run step-cells-1). The planned sizes are therefore
+corrected to 24,000 routed instances for the partition and 45,000 cells for the top's own logic. Release 1.1 takes
+the step to 25,307 cells at the same cycle count, and the top's own logic to 42,868 cells and 7,661 registers (run
+step-cells-2), 2,132 under sign-off's ceiling of 1.5 times 30,000 logic cells; any growth of the top's logic needs
+that ceiling reviewed first.
 
 Partition area. The partition is sized so that its routed utilization (cells and SRAMs over the core, without
 fill) is 52%, within half a point. Scan, the clock tree, repair and diodes grow the cells by about 9.5% on this
@@ -177,13 +180,14 @@ core of 1,118.88 x 1,149.12 um (1.286 mm2) and a partition of 1,139.04 x 1,171.8
 partition floorplan section derives.
 
 Spine. The plan's 1.2 times 300,000 um2 of top cells at 55%, plus the three SRAMs with 40 um halos (3 x 496.6 x
-198.8 um2), over a spine about 2,050 um wide, gave a spine about 450 um high. The frozen top has 865,939 um2 of its
-own cells, which grow by 1.091 to routing, and that makes the spine 843.2 um high.
+198.8 um2), over a spine about 2,050 um wide, gave a spine about 450 um high. The top of release 1.0 had 865,939
+um2 of its own cells, which grow by 1.091 to routing, and that made the spine 843.2 um high; release 1.1 has 834,134
+um2 and a spine of 816.7 um.
 
 Die. Two partitions, a 30 um central channel and two 40 um side corridors give the width, and two partition rows, the
 spine and two 30 um corridors to the core ring give the height. The plan's estimate was 2,110 x 2,580 um. With the
-partition at 52% and the spine above, the die is 2,458.56 x 3,322.62 um (8.17 mm2), within the outline goal of
-8.35 mm2, as the top floorplan section derives. The side corridors are 40 um because the south edge needs 261
+partition at 52% and the spine above, the die is 2,458.56 x 3,296.16 um (8.10 mm2) in release 1.1 (2,458.56 x
+3,322.62 um, 8.17 mm2, in release 1.0), within the outline goal of 8.35 mm2, as the top floorplan section derives. The side corridors are 40 um because the south edge needs 261
 signals and three 30 um channels give only 252 usable tracks.
 
 Channels. A 30 um channel gives about 120 vertical tracks on Metal2 and Metal4 together (0.48 um pitch). Each

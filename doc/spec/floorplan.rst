@@ -29,8 +29,12 @@ in the partition floorplan specification.
    |                                                           |
    +-----------------------------------------------------------+
 
-S1 and S2 are the fences of the forward bus's two register stages. The scripts that build this floorplan find
-every object by query, so the numbers below follow the partition's abstract and the synthesized netlist.
+S1 and S2 are the fences of the forward bus's two register stages. S1 also holds the forward domain's reset
+synchronizer and the test-mode multiplexer that drives both stages' reset pins, beside the ``fwd_rst_n`` pin on the
+west edge, so that in shift mode, where the multiplexer passes the port itself, the port's path to the reset pins
+spans the spine once (+1.33 ns against its 7.2 ns bound in run signoff-top-6; +0.21 ns when the placer had put them
+at the east end, run signoff-top-5). The scripts that build this floorplan find every object by query, so the
+numbers below follow the partition's abstract and the synthesized netlist.
 
 Die size
 --------
@@ -90,28 +94,36 @@ fixed, and the outline is frozen only once a partition has been through the cloc
    * - Figure
      - Plan
      - First full synthesis (estimate)
-     - Frozen RTL, routed (signoff-top-4)
+     - Release 1.0, routed (signoff-top-4)
+     - Release 1.1, routed (signoff-top-6)
    * - partition die W x H
      - 1,000 x 1,025 um (core)
      - 1,153.4 x 1,186.9 um
+     - 1,139.04 x 1,171.80 um
      - 1,139.04 x 1,171.80 um
    * - top cells, scan flops counted
      - 300,000 um2
      - 819,800 um2 (43,900 cells, 7,562 flops)
      - 865,939 um2 (46,537 cells, 7,986 flops)
+     - 834,134 um2 (44,844 cells, 7,661 flops)
    * - spine S
      - 450 um
      - 863 um
      - 843.2 um
+     - 816.7 um
    * - die
      - 2,110 x 2,580 um
      - 2,487.4 x 3,375.5 um
      - 2,458.56 x 3,322.62 um (8.17 mm2)
+     - 2,458.56 x 3,296.16 um (8.10 mm2)
 
 For example, with the figures of the right column the core is 2 x 40 + 2 x 1,139.04 + 29.76 = 2,387.84 um wide (2,388.48 um on the site grid),
-the spine needs (1.091 x 865,939 / 0.55 + 3 x 496.64 x 198.78) / 2,388.48 = 843.2 um, and the die height is
-2 x 37.8 + 2 x 30 + 2 x 1,171.80 + 843.2 = 3,322.4 um, or 3,322.62 um after snapping to rows. The die is within
-the outline goal of 8.35 mm2 that the partitions at 52% give on the frozen RTL. The top's logic is about 2.7 times
+the spine needs (1.091 x 834,134 / 0.55 + 3 x 496.64 x 198.78) / 2,388.48 = 816.7 um, and the die height is
+2 x 37.8 + 2 x 30 + 2 x 1,171.80 + 816.7 = 3,295.9 um, or 3,296.16 um after snapping to rows. The growth factor
+stands: measured the same way on both layouts (routed cells without fill over the synthesized cells with scan
+flops counted), it is 1.099 on release 1.1's first layout against 1.102 on release 1.0's, so the top's logic grows
+a little less than before. The die is within the outline goal of 8.35 mm2 that the partitions at 52% give on the
+frozen RTL. The top's logic is about 2.7 times
 the plan's estimate. That is a matter for the design review, because it also puts the top near the
 specification's cell limit.
 
@@ -332,9 +344,10 @@ activity of 0.2) and gave the top's cells the same activity, 257 mW in all. The 
 VDD and 0.92% on VSS, just inside the top's 1.0%. The largest wire current was 68 mA, on the east tap's
 strap (4.2 mA per um). This rested on a guessed activity and on partitions without a clock tree, so it only
 showed that the grid is of the right size. On the routed layouts at the final outline with the workload's power
-(runs signoff-top-4 and own-checks-2) the top's static drop at the workload is 0.814%, the drop of both levels at
-1.25 times the workload is 1.061% on VDD and 0.990% on VSS, and the largest current is 38.7% of the DC limit, at
-the east VDD tap.
+(runs signoff-top-4 and own-checks-2) the top's static drop at the workload was 0.814%, the drop of both levels at
+1.25 times the workload 1.061% on VDD and 0.990% on VSS, and the largest current 38.7% of the DC limit, at the east
+VDD tap. On release 1.1's smaller top (runs signoff-top-6 and own-checks-3) they are 0.830%, 1.081% on VDD and 0.829%
+on VSS, and 41.0% at the same tap.
 
 Scan chains
 -----------

@@ -89,7 +89,14 @@ The FFT is a radix-2 decimation-in-time transform, done in place in those 128 wo
 
 The halving in every stage makes the output ``Y[k] = (1/128) sum z[t] exp(-j 2 pi k t / 128)`` in natural order, so sequence element ``n`` is found in word ``n xor 64``. For a clean PSS of per-subcarrier amplitude ``g`` this gives ``Y = g d(n)``.
 
-The FFT takes 66 slots of 4 cycles per stage (two reads and two writes of the single-port SRAM, with the writes two slots behind the reads), 1,848 cycles in all. Its complex multiplier is also the only one of the step. Pass 1, the combining, the match scores and the few conversions above all use it when the FFT is idle. It takes 17-bit operands and has a latency of 5 cycles (operand, partial product, whole product, sum and rounding registers). Each 17 x 17 product is formed from three partial products, one for the signed top five bits of ``w`` and one for each of its two six-bit parts, and the next stage shifts them together. A whole product left almost no slack at the slow corner in a first synthesis, and two 17 x 9 partial products with the four-term sum in one stage still missed the clock in the placed top. The butterfly result is ready in the first cycle of the slot two slots later, so the FFT schedule does not depend on the fifth stage.
+The FFT takes 66 slots of 4 cycles per stage (two reads and two writes of the single-port SRAM, with the writes two slots behind the reads), 1,848 cycles in all. Its complex multiplier is also the only one of the step. Pass 1, the combining, the match scores and the few conversions above all use it when the FFT is idle. It takes 17-bit operands and has a latency of 5 cycles (operand, partial product, whole product, sum and rounding registers). The complex product ``x w`` is formed from three real products instead of four:
+
+.. code-block:: text
+
+   k1 = (x_I + x_Q) w_I      k2 = x_I (w_Q - w_I)      k3 = x_Q (w_I + w_Q)
+   (x w)_I = k1 - k3         (x w)_Q = k1 + k2
+
+which give the same exact sums as the direct form, so the rounding that follows is unchanged. The three pre-sums (18 bits) are formed in the operand stage. Each 17 x 18 product is formed from three partial products, one for the signed top five bits of its 17-bit factor and one for each of that factor's two six-bit parts, and the next stage shifts them together. A whole product left almost no slack at the slow corner in a first synthesis, and two 17 x 9 partial products with the four-term sum in one stage still missed the clock in the placed top. The butterfly result is ready in the first cycle of the slot two slots later, so the FFT schedule does not depend on the fifth stage.
 
 Channel estimate
 ----------------
@@ -247,7 +254,7 @@ The register block reads the two SRAMs through ``dbg_req`` with ``dbg_sel`` (0 F
 Cycle count
 -----------
 
-Counted from the frozen rings to the result, as measured in simulation of the RTL with one register stage at the top on the read-back responses:
+Counted from the frozen rings to the result, as measured in simulation of the RTL with one register stage at the top on the read-back responses (run step-timing-1, ``make step-timing``):
 
 .. list-table::
    :header-rows: 1
@@ -255,16 +262,18 @@ Counted from the frozen rings to the result, as measured in simulation of the RT
    * - Part
      - Cycles
    * - pass 1, nine offsets by four antennas, second read, CORDIC
-     - about 5,850
+     - 5,889
    * - four PSS (load, FFT, channel estimate)
-     - about 8,500
+     - 8,488
    * - four SSS (load, FFT, combining)
-     - about 9,530
-   * - match, 42 passes of 144 cycles
-     - 6,048
+     - 9,524
+   * - match, 42 passes of 144 cycles, and the result
+     - 6,051
    * - total for a candidate
-     - 29,954
+     - 29,952
    * - total for a tracking measurement
-     - 5,878
+     - 5,876
 
-A candidate takes about 830 samples, 40% of the shortest burst period of 2,048 samples (73,728 cycles). The rings are released 21,661 cycles after they froze. The capture itself waits for the burst, which is up to one burst period.
+The budget is one whole step between two bursts at the shortest burst period of 2,048 samples, 73,728 cycles, with at least 10% of it to spare, so a step may take at most 66,355 cycles. A candidate takes 29,952 cycles (about 832 samples, 40.6% of the period) and a tracking measurement 5,876 (8.0%). The rings are released 21,659 cycles after they froze. The capture itself waits for the burst, which is up to one burst period.
+
+The step's duration also decides which burst the next candidate of a list captures, since the unit samples ``now`` when it takes the candidate, and every report carries the captured burst's position. The testbench's cases were generated for a step of this length. With the step stalled after the match by 1,000, 2,000, 3,000 or 3,500 cycles all their runs pass; with 4,000 or more the cases ``multicell`` and ``workload`` report fewer cells than their model, because a candidate then captures a later burst (run step-timing-1). A slower, smaller step that the budget above allows therefore needs new bench cases. (With 1,500 the ``workload`` run fails as well, on its busy probe: a debug read falls in the few idle cycles between two jobs, and the next job has started before the bench reads the status. The test plan lists this as a weakness of the bench.)

@@ -9,43 +9,71 @@ top level (`livorno_cs`) with four copies of one hardened antenna partition (`cs
 
 ![Routed top level](doc/images/livorno_cs_routed.png)
 
-The picture is the routed top level of run route-top-4 (commit e856a02), drawn by `flow/scripts/layout_image.tcl`
+The picture is the routed top level of run route-top-6 (commit 54d3048), drawn by `flow/scripts/layout_image.tcl`
 with the supply nets hidden. The four partitions sit two by two around the spine, which holds the top's logic and
 its three SRAMs.
 
-## Release 1.0
+## Release 1.1
 
-**Status: signed off at both levels, release 1.0.** The whole sign-off ends SIGNOFF PASS for the antenna partition
-(run signoff-partition-5, commit ffe0b91) and for the top (run signoff-top-4, commit e856a02), the project's own
-checks pass on the same layouts (run own-checks-2), and the pending list is empty. The RTL is frozen at c150a96.
-The release run release-1, `make signoff SIGNOFF_ARGS=--release` from a clean clone of
-the tagged commit `v1.0` (629b013) with an empty build folder, gave SIGNOFF PASS at both levels with the record
-check comparing `runs/signoff.csv`, and every own check passed, in 57 min 27 s. Its figures equal those in the
-table below, which therefore hold for the release; `runs/release.rst` records it, and CI passed on the same commit
-(run ci-8). The hand-off views, their modes
-and the known limitations are in `doc/release.rst` and `doc/integration.rst`.
+**Status: signed off at both levels, release 1.1 (tag `v1.1`).** The whole sign-off ends SIGNOFF PASS for the
+antenna partition (run signoff-partition-6, commit 647cc03) and for the top (run signoff-top-6, commit 54d3048, 5 of
+5 faults caught), the project's own checks pass on the same layouts (run own-checks-3), and the pending list is
+empty. The RTL is frozen at ff07784, a change after the 1.0 freeze for design review F8 (`runs/area_recovery.rst`).
+The release runs are recorded in `runs/release.rst`; the hand-off views, modes and known limitations are in
+`doc/release.rst` and `doc/integration.rst`.
 
-Closed in this release: the partition is routed at the specification's 52% (51.80%) and the die is within the
-outline goals; hold is at least +81 ps at both levels after a fix at the SRAM inputs; the supply taps' sign-off
-sources are written by the floorplan; the hand-off covers both levels with grid reports, MBIST and TAP logs and a
-manifest; five deliberate faults are caught by the testbench.
+What changed against release 1.0 (runs in `runs/README.rst`):
 
-Open or weak, each within its limit:
+| Figure | 1.0 | 1.1 | Runs |
+|---|---|---|---|
+| Secondary step, logic cells (synthesized by itself) | 26,957 | 25,307 | step-cells-1, step-cells-2 |
+| Top's own logic, logic cells | 44,490 | 42,868 | signoff-top-4, signoff-top-6 |
+| Step, cycles for a candidate / a tracking measurement | 29,952 / 5,876 | 29,952 / 5,876 | step-timing-1 |
+| Die | 2,458.56 x 3,322.62 um, 8,168,861 um2 | 2,458.56 x 3,296.16 um, 8,103,807 um2 | signoff-top-4, signoff-top-6 |
+| Power at the workload | 177.2 mW | 173.5 mW | signoff-top-4, signoff-top-6 |
+| Top setup, slow corner, every mode | +0.680 ns | +0.703 ns | signoff-top-4, signoff-top-6 |
+| Top hold, fast corner, every mode | +0.089 ns | +0.092 ns | signoff-top-4, signoff-top-6 |
+| Top static drop at the workload | 0.814% | 0.830% | signoff-top-4, signoff-top-6 |
+| Both levels at 1.25 times the workload, VDD / VSS | 1.061% / 0.990% | 1.081% / 0.829% | own-checks-2, own-checks-3 |
+| Worst current, 1.25 times the workload | 38.7% of the DC limit | 41.0% | own-checks-2, own-checks-3 |
 
-* The top's worst setup slack is +0.680 ns, on the result SRAM's read path, 14 ps below the first full pass.
-* Hold is +0.081 ns at the partition's sample inputs and +0.089 ns inside the top, at the fast corner.
-* The top's own logic is 44,490 cells, three times the plan's estimate and 510 under sign-off's ceiling of 45,000.
-  A slower, smaller secondary step (about 22,000 cells for the FFT and read-back) is the largest area opportunity
-  and is left for a later release (design review F8).
+Closed in this release: the step's complex product takes three real products instead of four and the read-back
+sequencer shares registers, at the 1.0 cycle count; the top is laid out again on a smaller die; the forward
+domain's reset synchronizer is fenced beside its pin; the top's merged GDS is written without time stamps, so two
+builds of one layout give the same file; a full equivalence proof of the top's synthesized and routed netlists
+stands beside sign-off's partly sampled RTL check; the step's units and cycles are measured by `make step-cells`
+and `make step-timing`.
+
+Open or weak:
+
+* **The area aim is missed.** The step is 25,307 cells against an aim of 13,000, and the top's own logic 42,868
+  against 32,000. A slower step of half the cells fits the specification's budget of 66,355 cycles, but the
+  bench's cases with several candidates were generated for the 1.0 step and report fewer cells once the step is
+  4,000 cycles longer (run step-timing-1). Two slower designs (a time-shared multiplier with a four-lane match, and
+  two real multipliers) were evaluated by their cycle counts, 55,700 and 36,100, and not built; the third, at the
+  same rate, is this release. The largest part left is the read-back sequencer's own logic (12,301 cells).
+* Sign-off's RTL check rests 95 of 24,089 compare points (the multiplier's partial products) on random cycles; the
+  own check `make check-equiv-top` proves the same netlists in full.
+* The margins that shrank: the top's static drop (0.814% to 0.830%), VDD at 1.25 times (1.061% to 1.081%) and the
+  east VDD tap's current (38.7% to 41.0%), each within its limit; the cause is in `runs/area_recovery.rst`.
+* Flat timing of both levels has +0.244 ns of setup in shift mode, on `rst_n` into a partition's reset bypass
+  (+0.240 ns on 1.0's layouts); sign-off's top run reads the partition by its Liberty view.
+* The bench's busy probe can fail when a debug read falls between two jobs (seen with a 1,500-cycle stall); the test
+  plan lists it.
+* Hold is +0.081 ns at the partition's sample inputs and +0.092 ns inside the top, at the fast corner.
 * Mutants survive: at the partition 3 of 30 in the all-modules draw and 3 of 20 in the control draw, at the top 4
-  of 30 and 1 of 20. The test plan, `tb/README.rst`, gives for each why no port shows it.
+  of 30 and 1 of 20, the same ones as in 1.0. The test plan, `tb/README.rst`, gives for each why no port shows it.
 * The stricter antenna deck finds no gate at a ratio of 200 or more on the top's GDS, but its worst gate is at
   199.9, inside a partition.
-* The partition's whole sign-off ran on the testbench of ffe0b91. The two later bench changes (fewer printed
-  forward bus mismatches, MBIST started in the TAP run) ran in the top's whole run and in the release runs.
-* The top's merged GDS carries the merge's time stamp, so two builds of the same layout differ in its checksum.
 * The Liberty views count port budgets from the clock pin and leave out the constraints' `-through` and `-to`
   exceptions. The integration notes compare them with flat timing for every port group.
+
+## Release 1.0
+
+Release 1.0 (tag `v1.0`, commit 629b013) passed the same sign-off at both levels (runs signoff-partition-5,
+signoff-top-4 and release-1, the clean-clone `make signoff SIGNOFF_ARGS=--release` in 57 min 27 s). It stays
+buildable from its tag: its top, synthesized and laid out again from v1.0 for this release, gave the same
+die and the same slack (+0.680 and +0.089 ns, run rebuild-v1.0).
 
 ## Targets and results
 
@@ -53,30 +81,33 @@ Figures are from the run named in each row (runs in `runs/README.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off, whole | SIGNOFF PASS | PASS, 29 checks | signoff-partition-5, ffe0b91 |
-| Top sign-off, whole | SIGNOFF PASS | PASS, 31 checks, 5 of 5 faults caught | signoff-top-4, e856a02 |
-| Testbench at both levels | BENCH PASS in every run | 15 of 15 bench items pass at the top | signoff-top-4, e856a02 |
-| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition-5, signoff-top-4 |
-| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition-5, signoff-top-4 |
-| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-top-4, e856a02 |
+| Partition sign-off, whole | SIGNOFF PASS | PASS, 29 checks | signoff-partition-6, 647cc03 |
+| Top sign-off, whole | SIGNOFF PASS | PASS, 31 checks, 5 of 5 faults caught | signoff-top-6, 54d3048 |
+| Testbench at both levels | BENCH PASS in every run | 15 of 15 bench items pass at the top | signoff-top-6, 54d3048 |
+| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition-6, signoff-top-6 |
+| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition-6, signoff-top-6 |
+| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-top-6, 54d3048 |
+| Secondary step cycles, candidate / tracking | at most 66,355 (10% of 73,728 to spare) | 29,952 / 5,876 | step-timing-1, 0e19128 |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 |
-| Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,673 placed and routed | signoff-partition-5, ffe0b91 |
-| Top's own size, logic cells | at most 45,000 (estimate 15,000) | 44,490 | signoff-top-4, e856a02 |
-| Partition routed setup and hold | no negative slack, every mode and corner | +0.821 ns and +0.081 ns | signoff-partition-5, ffe0b91 |
-| Top routed setup and hold | no negative slack; hold at least +20 ps | +0.680 ns and +0.089 ns | signoff-top-4, e856a02 |
-| Flat timing, both netlists with their SPEF | no negative slack | setup +0.763 ns, hold +0.085 ns | own-checks-2, 59c4619 |
-| Partition utilization | 52% routed (51.5% to 52.5%) | 51.80% | signoff-partition-5, own-checks-2 |
-| Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-5, ffe0b91 |
-| Top die | at most 8,350,000 um2 | 2,458.56 x 3,322.62 um, 8,168,861 um2 | signoff-top-4, e856a02 |
-| Channels between partitions | at most 30 um | 29.76 um | own-checks-2, 59c4619 |
-| Partition static IR drop at the workload | 0.6% | 0.036% (partition alone, from its own pins) | signoff-partition-5, ffe0b91 |
-| Top static IR drop at the workload (taps only) | 1.0% | 0.814% | signoff-top-4, e856a02 |
-| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 1.061%, VSS 0.990% | own-checks-2, 59c4619 |
-| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 38.7% (east VDD tap), none above 50% | own-checks-2, 59c4619 |
-| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass | own-checks-2, 59c4619 |
-| DRC, LVS, antenna | clean | clean at both levels | signoff-partition-5, signoff-top-4 |
-| Stricter antenna deck, top GDS | ratio at most 220 may stand | worst 199.9, none at 200 or more | own-checks-2, 59c4619 |
-| Power at the workload | | top 177.2 mW, with each partition at 32.1 mW | signoff-top-4, signoff-partition-5 |
+| Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,673 placed and routed | signoff-partition-6, 647cc03 |
+| Top's own size, logic cells | at most 45,000 (estimate 15,000; release aim 32,000) | 42,868 | signoff-top-6, 54d3048 |
+| Secondary step, logic cells | release aim 13,000 | 25,307 (missed) | step-cells-2, 647cc03 |
+| Partition routed setup and hold | no negative slack, every mode and corner | +0.821 ns and +0.081 ns | signoff-partition-6, 647cc03 |
+| Top routed setup and hold | no negative slack; hold at least +20 ps | +0.703 ns and +0.092 ns | signoff-top-6, 54d3048 |
+| Flat timing, both netlists with their SPEF | no negative slack | setup +0.812 ns (func), +0.244 ns (shift), hold +0.085 ns | own-checks-3, 54d3048 |
+| Equivalence of the top's netlists with the RTL | full proof (own check) | synthesized and routed netlists proven | own-checks-3, 54d3048 |
+| Partition utilization | 52% routed (51.5% to 52.5%) | 51.80% | signoff-partition-6, own-checks-3 |
+| Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-6, 647cc03 |
+| Top die | at most 8,350,000 um2 | 2,458.56 x 3,296.16 um, 8,103,807 um2 | signoff-top-6, 54d3048 |
+| Channels between partitions | at most 30 um | 29.76 um | own-checks-3, 54d3048 |
+| Partition static IR drop at the workload | 0.6% | 0.036% (partition alone, from its own pins) | signoff-partition-6, 647cc03 |
+| Top static IR drop at the workload (taps only) | 1.0% | 0.830% | signoff-top-6, 54d3048 |
+| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 1.081%, VSS 0.829% | own-checks-3, 54d3048 |
+| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 41.0% (east VDD tap), none above 50% | own-checks-3, 54d3048 |
+| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass | own-checks-3, 54d3048 |
+| DRC, LVS, antenna | clean | clean at both levels | signoff-partition-6, signoff-top-6 |
+| Stricter antenna deck, top GDS | ratio at most 220 may stand | worst 199.9, none at 200 or more | own-checks-3, 54d3048 |
+| Power at the workload | | top 173.5 mW, with each partition at 32.1 mW | signoff-top-6, signoff-partition-6 |
 
 ## Layout of the repository
 
@@ -112,5 +143,7 @@ Other targets: `make synth`, `make place` (both levels), `make gds-cs_antenna` a
 own-checks` (with `make own-checks-self-test`), `make signoff`, which rebuilds every level, runs the whole sign-off
 (`SIGNOFF_ARGS=--release` for the release bars) and the own checks, `make handoff HANDOFF_RUN=NAME`, which writes
 the views of both levels, the grid reports, the MBIST and TAP logs and a manifest to `build/handoff`, and
-`make compare-ports`, which compares the top's Liberty views with flat timing at every port group. Layouts repeat
+`make compare-ports`, which compares the top's Liberty views with flat timing at every port group, `make step-cells`,
+which synthesizes each unit of the secondary step and the candidate list by itself, and `make step-timing`, which
+measures the step's cycles in simulation and runs the bench with the step stalled. Layouts repeat
 exactly only at a fixed thread count; `THREADS` defaults to 8, at which the signed-off layouts were built.
