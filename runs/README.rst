@@ -616,7 +616,7 @@ decided something is in the file named in the last column.
    * - own-checks-3
      - 54d3048
      - both
-     - own checks on the layouts of signoff-partition-6 and signoff-top-6, all PASS, with the new equivalence proof of the top
+     - own checks and their self-tests on the layouts of signoff-partition-6 and signoff-top-6, all PASS, with the new equivalence proof of the top
      - +0.812 (flat func)
      - 0.000
      - +0.085 (flat)
@@ -646,3 +646,14 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ../doc/ports_timing.rst
+   * - release-2
+     - f9182ec (v1.1)
+     - both
+     - make signoff --release from a clean clone, PASS at both levels (30 and 32 checks, record compared), own checks PASS, 78 min 29 s; hand-off release-2 in the same clone
+     - +0.703 (top), +0.821 (partition)
+     - 0.000
+     - +0.092 (top), +0.081 (partition)
+     - 0
+     - 0
+     - 909,642 and 566,985
+     - release.rst

@@ -1,8 +1,134 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release commit f9182ec, tagged ``v1.1``. The commits after it change only ``runs/`` and the README's record of
+these runs.
+
+Release run, run release-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a clean clone of f9182ec with an empty build folder: synthesis
+and layout of both levels, the whole sign-off of each level with the release bars (the record check compares
+``runs/signoff.csv``), then every own check. Wall time 78 min 29 s (00:32:24 to 01:50:53, exit 0), about 60 min
+of it alone on the machine; the own checks' self-tests ran beside it for its first 18 min and the CI dry run
+(ci-10) for its last 20 min. Both verdicts are SIGNOFF PASS, and the figures equal signoff-partition-6 and
+signoff-top-6. Check lines, the partition first::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 4 s
+   PASS  structure    6 of 6 items passed, 16 s
+   PASS  equiv        6 of 6 items passed, 36 s
+   PASS  grid         7 of 7 items passed, 44 s
+   PASS  antenna      1 of 1 items passed, 53 s
+   PASS  crossings    6 of 6 items passed, 78 s
+   PASS  placement    3 of 3 items passed, 106 s
+   PASS  macros       7 of 7 items passed, 113 s
+   PASS  bench        12 of 12 items passed, 125 s
+   PASS  lvs          10 of 10 items passed, 252 s
+   PASS  parasitics   3 of 3 items passed, 275 s
+   PASS  corners      15 of 15 items passed, 276 s
+   PASS  electrical   28 of 28 items passed, 276 s
+   PASS  slack        60 of 60 items passed, 277 s
+   PASS  coverage     3 of 3 items passed, 390 s
+   PASS  drc          3 of 3 items passed, 463 s
+   PASS  clocks       15 of 15 items passed, 488 s
+   PASS  exceptions   3 of 3 items passed, 488 s
+   PASS  constrained  26 of 26 items passed, 488 s
+   PASS  sdc          29 of 29 items passed, 488 s
+   PASS  routing      6 of 6 items passed, 498 s
+   PASS  rtl          6 of 6 items passed, 542 s
+   PASS  power        3 of 3 items passed, 799 s
+   PASS  gatesim      18 of 18 items passed, 814 s
+   PASS  ir           2 of 2 items passed, 834 s
+   PASS  mutants      2 of 2 items passed, 1249 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cs_antenna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  antenna      1 of 1 items passed, 114 s
+   PASS  grid         7 of 7 items passed, 114 s
+   PASS  placement    3 of 3 items passed, 117 s
+   PASS  equiv        6 of 6 items passed, 118 s
+   PASS  bench        15 of 15 items passed, 125 s
+   PASS  parasitics   3 of 3 items passed, 165 s
+   PASS  electrical   28 of 28 items passed, 170 s
+   PASS  corners      15 of 15 items passed, 181 s
+   PASS  slack        69 of 69 items passed, 183 s
+   PASS  crossings    13 of 13 items passed, 186 s
+   PASS  coverage     3 of 3 items passed, 256 s
+   PASS  clocks       42 of 42 items passed, 383 s
+   PASS  constrained  26 of 26 items passed, 383 s
+   PASS  exceptions   3 of 3 items passed, 383 s
+   PASS  sdc          32 of 32 items passed, 384 s
+   PASS  macros       11 of 11 items passed, 390 s
+   PASS  routing      6 of 6 items passed, 594 s
+   PASS  lvs          11 of 11 items passed, 668 s
+   PASS  power        6 of 6 items passed, 791 s
+   PASS  drc          3 of 3 items passed, 895 s
+   PASS  ir           2 of 2 items passed, 903 s
+   PASS  gatesim      18 of 18 items passed, 978 s
+   PASS  rtl          7 of 7 items passed, 1210 s
+   PASS  mutants      2 of 2 items passed, 1726 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 109 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS livorno_cs: 32 passed; not applicable: frozen, rebuilt
+
+The own checks that followed in the same run all passed: scan shift through 6 and 32 chains, reset values, MBIST
+from the TAP and from APB and the TAP run on the netlists, grid (VDD 1.081%, VSS 0.829% for both levels at 1.25
+times the workload), utilization 51.80%, channels 29.76 um, flat timing, taps, the stricter antenna deck, and the
+top's equivalence proof of both netlists (EQUIVALENT, exit 0).
+
+The clean clone's top GDS has the same sha256 as the one built in the working folder for signoff-top-6
+(945e9ffc9fdbf9fb...), and its partition GDS the same as release 1.0's (af9a21496c13f30c...).
+
+Hand-off, run release-2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_RUN=release-2`` in the same clone, with the tracked files clean at f9182ec: 20 files and
+``MANIFEST.txt``. Every view equals that of handoff-2, and the partition's eight files equal release-1's; only the
+MBIST and TAP logs differ, by the folder named in their first line. First 16 digits of each sha256::
+
+   cs_antenna/cs_antenna.gds        af9a21496c13f30c
+   cs_antenna/cs_antenna.lef        8793b1532106810d
+   cs_antenna/cs_antenna.sdc        0bbf4c5998b3f5d7
+   cs_antenna/cs_antenna.spef       2c7150607cf91a7c
+   cs_antenna/cs_antenna.v          e236eb24d6bfcc91
+   cs_antenna/cs_antenna_fast.lib   a9d5008449e3dc56
+   cs_antenna/cs_antenna_slow.lib   180a493be6a0e7a8
+   cs_antenna/cs_antenna_typ.lib    6483f54bcba886b8
+   livorno_cs/livorno_cs.gds        945e9ffc9fdbf9fb
+   livorno_cs/livorno_cs.lef        fd8d2d312503354c
+   livorno_cs/livorno_cs.sdc        9cc1ac6b4fd34021
+   livorno_cs/livorno_cs.spef       5acb20242063908a
+   livorno_cs/livorno_cs.v          18236e34f230a0bf
+   livorno_cs/livorno_cs_fast.lib   191e09e77bbfb3ad
+   livorno_cs/livorno_cs_slow.lib   247c95c0d2ed8fde
+   livorno_cs/livorno_cs_typ.lib    6bf212ec6fc762fa
+   reports/grid_current.rpt         7e300fa2010acbec
+   reports/grid_drop.rpt            a56557ed654296cb
+   reports/mbist.log                4a8bcfb890e25b31
+   reports/tap.log                  afd4c5a9ad7bd6a0
+
 Release 1.0
-===========
+-----------
 
 Hand-off, run handoff-1
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff HANDOFF_RUN=handoff-1`` on the layouts of signoff-partition-5 and signoff-top-4, at 59c4619 with the
 release documents not yet committed (so the manifest marks the commit ``-dirty``). It checked every view against
@@ -42,7 +168,7 @@ pass shows that no SRAM failed, not that each SRAM was accessed; the deliberate 
 the test is caught by the testbench through MBIST_RESULT.
 
 Faults
-------
+~~~~~~
 
 Each fault is a patch in ``tests/faults`` whose first lines say that it is a deliberate test bug. All five were
 caught in runs faults-1 and signoff-top-4, each by the testbench run that covers its risk.
@@ -74,7 +200,7 @@ as a crash rather than a failed run. The forward bus checker now prints its firs
 rest (ac87fec).
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 The release run release-1 was ``make signoff SIGNOFF_ARGS=--release THREADS=8`` from a clean clone of 629b013,
 the commit tagged ``v1.0``, with an empty build folder, beside a copy of the locked limits. It synthesized and laid

@@ -19,7 +19,11 @@ its three SRAMs.
 antenna partition (run signoff-partition-6, commit 647cc03) and for the top (run signoff-top-6, commit 54d3048, 5 of
 5 faults caught), the project's own checks pass on the same layouts (run own-checks-3), and the pending list is
 empty. The RTL is frozen at ff07784, a change after the 1.0 freeze for design review F8 (`runs/area_recovery.rst`).
-The release runs are recorded in `runs/release.rst`; the hand-off views, modes and known limitations are in
+The release run release-2, `make signoff SIGNOFF_ARGS=--release` from a clean clone of the tagged commit `v1.1`
+(f9182ec) with an empty build folder, gave SIGNOFF PASS at both levels with the record check comparing
+`runs/signoff.csv`, and every own check passed, in 78 min 29 s (part of it beside other runs). Its figures equal
+those in the tables below, its top GDS has the same sha256 as the working build's, and its hand-off equals
+handoff-2 view for view (`runs/release.rst`). The hand-off views, modes and known limitations are in
 `doc/release.rst` and `doc/integration.rst`.
 
 What changed against release 1.0 (runs in `runs/README.rst`):
