@@ -657,3 +657,14 @@ decided something is in the file named in the last column.
      - 0
      - 909,642 and 566,985
      - release.rst
+   * - ci-10
+     - f9182ec (v1.1)
+     - both
+     - CI, passed in 26 min 36 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst

@@ -48,3 +48,7 @@ The eighth dry run (commit 629b013, the release commit tagged ``v1.0``, with the
 the new outline) passed in 19 min 51 s.
 
 The ninth dry run (commit 932dfaa, the release records on top of ``v1.0``) passed in 19 min 17 s.
+
+The tenth dry run (commit f9182ec, the release commit tagged ``v1.1``, with the new RTL of the secondary step and
+the smaller top) passed in 26 min 36 s, for its first 20 min beside the end of the release run release-2. The
+mutant and coverage figures at both levels were those of signoff-partition-6 and signoff-top-6.

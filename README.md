@@ -23,7 +23,7 @@ The release run release-2, `make signoff SIGNOFF_ARGS=--release` from a clean cl
 (f9182ec) with an empty build folder, gave SIGNOFF PASS at both levels with the record check comparing
 `runs/signoff.csv`, and every own check passed, in 78 min 29 s (part of it beside other runs). Its figures equal
 those in the tables below, its top GDS has the same sha256 as the working build's, and its hand-off equals
-handoff-2 view for view (`runs/release.rst`). The hand-off views, modes and known limitations are in
+handoff-2 view for view (`runs/release.rst`). CI passed on the same commit (run ci-10). The hand-off views, modes and known limitations are in
 `doc/release.rst` and `doc/integration.rst`.
 
 What changed against release 1.0 (runs in `runs/README.rst`):
