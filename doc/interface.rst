@@ -289,7 +289,15 @@ and proportional shift kp (TRACK_LOOP), the tracker computes, in this order and 
 A positive f raises ``fcw_word``. For a skipped burst the tracker keeps f, I and the word, and predicts ``next =
 (next + BURST_PERIOD) mod 2^24``. The tracker asks the secondary step for one burst at a time, right after it locks
 and right after each answer. RESIDUAL holds r of the last measured burst. Clearing CTRL.track_en ends tracking and
-returns the tracker to its initial state, and ``fcw_word`` keeps its last value. When tracking and identification
+returns the tracker to its initial state, and ``fcw_word`` keeps its last value. The MBIST clear ends tracking in the
+same way.
+
+Once tracking has ended, no kind-10 report, ``fcw_strobe`` or skip count comes from the cell that was tracked. A
+request that the secondary step holds at that moment is dropped, and a tracking job that is already running goes to
+its end but gives neither a report nor an answer. We drop the request rather than run it late because its position
+and frequency belong to a lock that no longer exists. Run after the end of tracking, it would give a report that
+nobody asked for, and if the tracker had locked on another cell in the meantime, that cell would take the old cell's
+measurement as its own. When tracking and identification
 want the same burst they take bursts in turn, as the specification's secondary step section states. With the search
 running, the tracked cell is usually found again in every window, so it gets a measurement and a strobe on every
 other burst and the bursts in between count as skipped. For a strobe at every burst, clear CTRL.search_en once
@@ -685,7 +693,9 @@ MBIST
 MBIST runs a March C- test over all eleven SRAMs at the core clock. It is started by writing 1 to CTRL[8] or by
 updating a 1 into the TAP's MBIST_CTRL register. A start is accepted only while the core is idle: CTRL.search_en and
 CTRL.track_en are 0 and no correlator batch, tracking, secondary step, waiting candidate copy or queued report
-remains. Any other start is refused, so nothing runs and the refused bit sets. A start while a run is in progress is
+remains. CTRL is judged both before and after the write that carries the start, so a write that sets CTRL[8]
+together with search_en or track_en (0x101, say) is refused, and its enables take effect as written. Any other start
+is refused in the same way, so nothing runs and the refused bit sets. A start while a run is in progress is
 ignored. At the end of the run the fail bits settle first. In the last busy cycle one clear pulse empties the report
 queue, resets the tracker and clears every partition's ring and correlator state, and done rises as busy falls. The
 specification's test section gives the cycle count of a run.

@@ -76,7 +76,9 @@ class Tracker:
         self.__init__(config=self.config)
 
     def stop(self):
-        """CTRL.track_en cleared, or the MBIST clear: the word and the counters are kept."""
+        """CTRL.track_en cleared, or the MBIST clear: the word and the counters are kept. The secondary step drops
+        a request that it holds and gives no answer for a tracking job that was running, so nothing that the old
+        lock asked for comes back (see on_skip and on_measurement)."""
         self.active = False
         self.freq = 0
         self.integrator = 0
@@ -102,13 +104,19 @@ class Tracker:
         return (self.predicted, self.freq & 0xFFFF, self.pci)
 
     def on_skip(self):
-        """A skipped burst: hold the word and predict one period on. Returns the next request."""
+        """A skipped burst: hold the word and predict one period on. Returns the next request, or None once
+        tracking has ended."""
+        if not self.active:
+            return None
         self.skip_count = min(self.skip_count + 1, 0xFFFF)
         self.predicted = (self.predicted + self.config.burst_period) & COUNT_MASK
         return self.request()
 
     def on_measurement(self, meas_pos, residual_hz):
-        """A measured burst. Returns (fcw_word, next request); the RTL strobes the word once."""
+        """A measured burst. Returns (fcw_word, next request); the RTL strobes the word once. Once tracking has
+        ended there is no answer, and None is returned."""
+        if not self.active:
+            return None
         config = self.config
         residual = to_signed(residual_hz, 16)
         self.residual_hz = residual
@@ -128,4 +136,6 @@ if __name__ == "__main__":
     word, request = tracker.on_measurement(3050, -200 & 0xFFFF)
     print(f"fcw 0x{word:06X} next {request}")
     print("skip", tracker.on_skip())
+    tracker.stop()
+    print("after stop", tracker.on_measurement(5100, 0), tracker.on_skip())
     print(f"report 0x{pack_report(KIND_TRACK, 17, 3050, -3 & 0x1F, 800 & 0xFFFF, 21):016X}")

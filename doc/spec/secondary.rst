@@ -240,7 +240,7 @@ The tracker asks for one burst at a time. The unit runs the capture and pass 1 o
 Sharing bursts
 --------------
 
-The unit runs one job at a time. While ``trk_active`` is low, candidates are taken as they come. While it is high, identification and tracking take bursts in turn: after an identification the unit waits for the next tracking request before it takes another candidate, and after a tracking job a waiting candidate goes first. A request that arrives during a job is held (one deep). Note that a candidate then captures the burst after the one the tracker was given, because its prediction needs the 64-sample lead.
+The unit runs one job at a time. While ``trk_active`` is low, candidates are taken as they come. While it is high, identification and tracking take bursts in turn: after an identification the unit waits for the next tracking request before it takes another candidate, and after a tracking job a waiting candidate goes first. A request that arrives during a job is held (one deep). The held request is dropped when ``trk_active`` falls, and a tracking job that ends after ``trk_active`` has fallen raises neither ``res_valid`` nor ``trk_resp_valid``, as the interface specification states in its section on the frequency control word. ``trk_active`` can rise again only on an identification result, which no tracking job gives, so its level at the job's end tells whether tracking ended during the job. Note that a candidate then captures the burst after the one the tracker was given, because its prediction needs the 64-sample lead.
 
 The rings are released (``cap_release``) as soon as the last sample of the job has been read, that is after the SSS of antenna 3 or after the second read of pass 1 for tracking. The partitions go on searching while their rings are frozen.
 
