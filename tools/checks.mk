@@ -25,3 +25,7 @@ printf '%s\n' "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" " 
   "hints: ['in/stages']" "constants: {scan_en: 0, test_mode: 0}" "threads: $(THREADS)" "budget_wall_s: 1800" > $(1)/job.yaml
 cd $$(realpath $(1)) && { eqcheck --config job.yaml > equivalence.log 2>&1; status=$$?; tail -2 equivalence.log; exit $$status; }
 endef
+
+# Points that differ between two netlists, registers paired by name (eqcheck), for the ECO's patch:
+# $(NETLIST_DIFF) OLD NEW WORK_DIR, with the libraries in DIFF_LIBS
+NETLIST_DIFF := tools/netlist_diff.sh
