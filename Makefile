@@ -143,6 +143,7 @@ image-$(PARTITION): $(BUILD)/$(PARTITION)/$(PARTITION)_routed.png
 # Partition views and the top's layout
 -include flow/$(TOP)/top.mk
 -include flow/$(TOP)/route.mk
+-include flow/$(TOP)_eco/eco.mk
 
 place: place-$(PARTITION) $(if $(wildcard flow/$(TOP)/top.mk),place-top)
 
@@ -169,7 +170,8 @@ check: $(PARTITION_RESULTS)/3_place.def
 	$(CHECK_FLOORPLAN) --self-test 2>&1 | grep -v -E '^\[INFO|^\[WARNING ORD-0039|^OpenROAD|^Features|licen' ; test $${PIPESTATUS[0]} -eq 0
 
 # Sign-off: the bench at both levels, and the constraints before routing, each level on its own
-bench: bench-$(PARTITION) bench-$(TOP)
+bench: bench-$(PARTITION) bench-$(TOP) bench-$(TOP)_eco
+bench-$(TOP)_eco: eco-src
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.bench
 
@@ -179,14 +181,16 @@ early-$(PARTITION): $(PARTITION_RESULTS)/3_place.def
 early-$(TOP): $(TOP_SYNTH)/$(TOP).v
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/$(TOP).early
 
-# The whole sign-off: both levels to GDS, the partition's run first (the top's levels check reads it), then the
-# project's own checks. A failing level does not stop the next, so one pass lists every miss, and the target
-# still fails if any of them failed.
-signoff: gds-$(PARTITION) gds-top
+# The whole sign-off: both levels to GDS and the ECO of release 1.2, the partition's run first (the top's levels
+# check reads it), then the project's own checks on release 1.1's top and on the ECO. A failing run does not stop
+# the next, so one pass lists every miss, and the target still fails if any of them failed.
+signoff: gds-$(PARTITION) gds-top eco-gds eco-src
 	status=0; \
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 # Everything that CI runs on a landing

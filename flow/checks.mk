@@ -35,7 +35,7 @@ CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).def
 CHECK_PARTITION_VIEWS ?= $(BUILD)/cs_antenna/views
 CHECK_PARTITION_LEF ?= $(CHECK_PARTITION_VIEWS)/cs_antenna.lef
 CHECK_NETLISTS := --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_PARTITION_NETLIST)
-CHECK_TOP_RTL := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/livorno_cs.json 2>/dev/null)
+CHECK_TOP_RTL ?= $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/livorno_cs.json 2>/dev/null)
 
 .PHONY: own-checks own-checks-self-test check-scan check-reset check-mbist check-grid check-grid-estimate \
   check-utilization check-channels check-timing check-scan-self-test check-reset-self-test \
@@ -53,9 +53,10 @@ own-checks-self-test: check-scan-self-test check-reset-self-test check-mbist-sel
 # at their pins: sign-off's own check leaves some points to random simulation. The self-test proves a netlist with
 # one gate changed and must fail.
 TOP_EQUIV_LIB := $(CHECK_PARTITION_VIEWS)/cs_antenna_slow.lib
-TOP_EQUIV_STAGES := $(BUILD)/livorno_cs/synth/stages
+TOP_EQUIV_STAGES ?= $(BUILD)/livorno_cs/synth/stages
+TOP_EQUIV_SYNTH ?= $(BUILD)/livorno_cs/synth/livorno_cs.v
 check-equiv-top:
-	$(call prove_equal_top,$(OWN_CHECKS)/equiv_top/synth,$(BUILD)/livorno_cs/synth/livorno_cs.v,$(CHECK_TOP_RTL),$(TOP_EQUIV_STAGES),$(TOP_EQUIV_LIB))
+	$(call prove_equal_top,$(OWN_CHECKS)/equiv_top/synth,$(TOP_EQUIV_SYNTH),$(CHECK_TOP_RTL),$(TOP_EQUIV_STAGES),$(TOP_EQUIV_LIB))
 	$(call prove_equal_top,$(OWN_CHECKS)/equiv_top/routed,$(CHECK_TOP_NETLIST),$(CHECK_TOP_RTL),$(TOP_EQUIV_STAGES),$(TOP_EQUIV_LIB))
 check-equiv-top-damaged:
 	$(call prove_equal_top,$(OWN_CHECKS)/equiv_top/damaged,$(CHECK_TOP_NETLIST),$(CHECK_TOP_RTL),$(TOP_EQUIV_STAGES),$(TOP_EQUIV_LIB),1)
