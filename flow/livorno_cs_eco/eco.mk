@@ -126,3 +126,16 @@ check-eco-frozen-self-test:
 	@echo "eco frozen: self-test PASS, a list with one cell less was refused"
 
 .PHONY: eco-frozen check-eco-frozen check-eco-frozen-self-test
+
+# Hand-off of release 1.2: the ECO's top with the partition's views as released. The hand-off reads each level's
+# sign-off report from one folder, so the ECO's report stands there under the top's name.
+ECO_HANDOFF_SIGNOFF := $(ECO)/handoff_signoff
+handoff-eco:
+	rm -rf $(ECO_HANDOFF_SIGNOFF) && mkdir -p $(ECO_HANDOFF_SIGNOFF)
+	ln -s $(abspath $(BUILD)/signoff/$(TOP)_eco) $(ECO_HANDOFF_SIGNOFF)/$(TOP)
+	ln -s $(abspath $(BUILD)/signoff/$(PARTITION)) $(ECO_HANDOFF_SIGNOFF)/$(PARTITION)
+	$(MAKE) --no-print-directory handoff TOP_RESULTS=$(ECO_RESULTS) HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF) \
+	  HANDOFF_CONFIG=signoff/$(TOP)_eco.toml OWN_CHECKS=$(BUILD)/own_checks_eco \
+	  GRID_TOP_FILES=$(BUILD)/signoff/$(TOP)_eco/ir GRID_REPORT_DIR=$(BUILD)/own_checks_eco/grid
+
+.PHONY: handoff-eco
