@@ -198,6 +198,49 @@ each at 25 MHz, with ``scan_en`` and ``test_mode`` high and the three functional
 registers are on no chain. Memory BIST over all eleven SRAMs starts from the TAP or from APB, as the interface
 specification's section MBIST gives.
 
+Spare cells
+-----------
+
+From release 1.2 the top carries 48 groups of spare cells on the spine, so that a later fix at the top can be made in
+metal alone. The groups stand on a grid of 8 columns by 6 rows over the spine (about 299 by 136 um), and a point that
+falls on an SRAM or a fence moves along its row to the next free spot. Every input of a group is tied to a tie-low
+cell of its own, every output is open, and the cells are marked do-not-touch. The flip-flops are outside the scan
+chains and the clock tree, with their clock tied low. The partition has no spare cells yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Each group
+     - In all
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 96
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 96
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 48
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 48
+   * - ``sg13g2_inv_2``
+     - 1
+     - 48
+   * - ``sg13g2_buf_2``
+     - 1
+     - 48
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - 48
+   * - ``sg13g2_tielo`` (inputs)
+     - 1
+     - 48
+
+The 432 spare cells are 1.0% of the top's 42,868 logic cells. Each group is named ``spare_C_R`` by its column and row,
+its cells ``spare_C_R_0`` to ``_7``, ``spare_C_R_flop`` and ``spare_C_R_tie``, and its tie net ``spare_C_R_low``.
+
 Known margins
 -------------
 

@@ -1,14 +1,74 @@
-Livorno-CS release 1.1
+Livorno-CS release 1.2
 ======================
 
-Release 1.1 is the NR network-listen cell searcher as one hard block, ``livorno_cs``, in IHP SG13G2 at 138.24 MHz.
-It holds four copies of the hardened antenna partition ``cs_antenna`` and eleven 256x32 SRAMs, and both levels pass
-the whole sign-off in the modes ``func``, ``shift`` and ``mbist``. The release commit is tagged ``v1.1``; the
-README gives the commit of each figure and the run table in ``runs/`` the runs themselves. Release 1.0 stays
-buildable from its tag ``v1.0``.
+Release 1.2 is the NR network-listen cell searcher as one hard block, ``livorno_cs``, in IHP SG13G2 at 138.24 MHz.
+It holds four copies of the hardened antenna partition ``cs_antenna`` and eleven 256x32 SRAMs. It is release 1.1
+with one functional fix, brought into 1.1's routed top as an ECO, and 432 spare cells on the spine. The partition is
+1.1's, unchanged. Both levels pass the whole sign-off in the modes ``func``, ``shift`` and ``mbist``. The release
+commit is tagged ``v1.2``; the README gives the commit of each figure and the run table in ``runs/`` the runs
+themselves. Releases 1.1 and 1.0 stay buildable from their tags ``v1.1`` and ``v1.0``.
 
-What changed against 1.0
+What changed against 1.1
 ------------------------
+
+In 1.1 a tracking request that the secondary step held when tracking ended still ran after the current job. It gave
+a tracking report after CTRL.track_en was cleared, and if the tracker had locked on another cell in the meantime,
+that cell took the old measurement as its own and ``fcw_word`` was strobed with it. One write of CTRL = 0x101 also
+started MBIST together with the search. In 1.2, once tracking ends (CTRL.track_en cleared or the MBIST clear), no
+tracking report, ``fcw_strobe`` or skip count comes from the tracked cell, and an MBIST start is refused when the
+write that carries it also sets an enable. The interface specification, sections Frequency control word and MBIST,
+gives the rule. Ports, registers, the report format and the partition's views are those of 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+     - Runs
+   * - Cells added, removed, moved, resized by the ECO
+     -
+     - 1,928, 483, 0, 0
+     - signoff-eco-1
+   * - Nets routed again
+     -
+     - 3,196
+     - signoff-eco-1
+   * - Spare cells on the spine (integration notes, section Spare cells)
+     - none
+     - 432 in 48 groups
+     - eco-route-2
+   * - Top's worst setup slack, slow corner
+     - +0.703 ns
+     - +0.695 ns
+     - signoff-top-6, signoff-eco-1
+   * - Top's worst hold slack, fast corner
+     - +0.092 ns
+     - +0.070 ns
+     - signoff-top-6, signoff-eco-1
+   * - Top's static drop at the workload
+     - 0.830%
+     - 0.830%
+     - signoff-top-6, signoff-eco-1
+   * - Drop of both levels at 1.25 times the workload, VDD / VSS
+     - 1.081% / 0.829%
+     - 1.082% / 0.829%
+     - own-checks-3, own-checks-eco-1
+   * - Worst current against the DC limit at 1.25 times the workload
+     - 41.0%
+     - 41.0%
+     - own-checks-3, own-checks-eco-1
+   * - Power at the peak workload
+     - 173.5 mW
+     - 173.5 mW
+     - signoff-top-6, signoff-eco-1
+
+The die, the pins, the grid and taps, the clock tree and the place of every released cell are 1.1's, as the
+sign-off's ``[frozen]`` check confirms against 1.1's routed database. The chip's floorplan, power plan and clock
+plan for 1.1 hold for 1.2 unchanged.
+
+What changed in 1.1 against 1.0
+-------------------------------
 
 The function, the register map, the ports, the reports and the partition (RTL, layout and views) are those of 1.0.
 The secondary step's area was recovered at its 1.0 cycle count, and the top was laid out again at its smaller size.
@@ -64,8 +124,9 @@ The secondary step's area was recovered at its 1.0 cycle count, and the top was 
 Views
 -----
 
-``make handoff HANDOFF_RUN=NAME`` writes the views from the signed-off layouts to ``build/handoff`` and fails on
-any view that differs from the one its sign-off checked. ``MANIFEST.txt`` names every file with its run, commit
+``make handoff-eco HANDOFF_RUN=NAME`` writes the views of release 1.2 from the signed-off layouts to
+``build/handoff`` and fails on any view that differs from the one its sign-off checked (``make handoff`` does the
+same for release 1.1's top). ``MANIFEST.txt`` names every file with its run, commit
 and sha256. The top's GDS is written without time stamps, like the partition's, so two builds of the same layout
 give the same file.
 
@@ -75,8 +136,9 @@ give the same file.
    * - Folder
      - Files
    * - ``livorno_cs/``
-     - GDS with the partitions and SRAMs merged in, LEF (2,458.56 x 3,296.16 um, run signoff-top-6), Liberty at slow (1.08 V,
-       125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), routed netlist, SPEF and SDC
+     - GDS with the partitions and SRAMs merged in, LEF (2,458.56 x 3,296.16 um, as in 1.1), Liberty at slow (1.08 V,
+       125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), routed netlist, SPEF and SDC, all from the ECO's layout
+       (run signoff-eco-1)
    * - ``cs_antenna/``
      - the partition's GDS, LEF (1,139.04 x 1,171.80 um, run signoff-partition-6), Liberty at the three corners,
        which are the views that the top's sign-off used, and its routed netlist, SPEF and SDC, every file equal
@@ -115,15 +177,22 @@ For chip-level timing, read the netlists and SPEF of both levels flat (``read_sp
 Known limitations
 -----------------
 
+* The ECO copied 855 cells of the resynthesized RTL and 613 shield buffers for a change of a few lines, since
+  synthesis of the patched RTL restructured the secondary step's state decoding. Hold fell to +0.070 ns and setup
+  to +0.695 ns, within the margins that the release keeps (+20 ps and +0.680 ns). The record is ``runs/eco.rst``.
+* The partition has no spare cells.
+* The new bench runs for the end of tracking depend on the step's present length, and the end of tracking by the
+  MBIST clear during a job is not run (``eco/bench_runs.rst``).
+
 * The area aim of this release is missed: the secondary step is 25,307 cells against an aim of 13,000, and the
   top's own logic 42,868 against 32,000 (runs step-cells-2 and signoff-top-6). A slower step of half the cells
   fits the specification's cycle budget, but the bench's cases were generated for the 1.0 step and fail once the
   step is 4,000 cycles longer (run step-timing-1), so this release keeps the 1.0 cycle count. The record of the
   three attempts is in ``runs/area_recovery.rst``.
-* Sign-off's own RTL check is not a full proof on the top: 88 of 24,089 compare points, the partial-product
-  registers of the complex multiplier, rest on 20,000 random cycles. The project's own equivalence check proves the
-  top's synthesized and routed netlists equal to the RTL in full, with the partitions and SRAMs at their pins
-  (run own-checks-3).
+* Sign-off's own RTL check is not a full proof on the top: 93 of 24,089 compare points of 1.2's routed netlist
+  (95 in 1.1's, run signoff-top-6), the partial-product registers of the complex multiplier, rest on 20,000 random
+  cycles. The project's own equivalence check proves the top's synthesized and routed netlists equal to the RTL in
+  full, with the partitions and SRAMs at their pins (runs own-checks-3 for 1.1, own-checks-eco-1 for 1.2).
 * The Liberty views leave out the constraints' exceptions that name ``-through`` or ``-to`` points, and count the
   port budgets from the clock pin. The integration notes compare them with flat timing for every port group; the
   chip must count each budget from the clock at the block's registers.

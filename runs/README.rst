@@ -668,3 +668,80 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ci.rst
+   * - eco-bench-1
+     - aa6a4e2
+     - top (RTL)
+     - the three runs for the end of tracking on release 1.1's RTL (all FAIL, failing lines in eco.rst) and on the patched RTL (all PASS), the nine released runs PASS on both
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco.rst
+   * - rebuild-1.1
+     - 1ae8d69 and later
+     - top
+     - release 1.1's top placed and routed again four times in the session (twice from synthesis), after changes of hashed files that change nothing the flow reads; the GDS written after two of them has sha256 945e9ffc..., equal to release-2
+     - +0.703
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 909,642
+     - eco.rst
+   * - eco-route-1a to 1f
+     - 8d30db9 and earlier
+     - top
+     - ECO layouts on the way to closure, each judged by sign-off's --only slack; the table in eco.rst
+     - -1.748 (flow) to +0.698
+     - n/a
+     - +0.070
+     - 0
+     - 0
+     - n/a
+     - eco.rst
+   * - eco-route-2
+     - aa6a4e2
+     - top
+     - make eco-gds: 157 points patched, 855 cells copied, 613 shield buffers, 483 cells removed, 432 spare cells, 2,232 nets routed again; rebuilt from an empty patch folder with the same GDS
+     - +0.695
+     - 0.000
+     - +0.070
+     - 0
+     - 0
+     - 923,455
+     - eco.rst
+   * - clean-eco-1
+     - aa6a4e2
+     - both
+     - make eco-gds in a clean clone with an empty build folder, every level from synthesis, 5 min 9 s; ECO GDS sha256 fe0fea06..., equal to eco-route-2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - eco.rst
+   * - signoff-eco-1
+     - aa6a4e2
+     - top (ECO)
+     - whole sign-off of the ECO with --record: SIGNOFF PASS, 32 checks, 5 of 5 faults, frozen 0 changes outside except, 43 min 42 s
+     - +0.695
+     - 0.000
+     - +0.070
+     - 0
+     - 0
+     - 923,455
+     - eco.rst
+   * - own-checks-eco-1
+     - aa6a4e2
+     - both
+     - own checks on the ECO's netlists and layout: scan, reset values, MBIST and TAP, grid, utilization, channels, flat timing, taps, stricter antenna deck, full equivalence proof, frozen table
+     - +0.777 (flat)
+     - 0.000
+     - +0.085 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - eco.rst

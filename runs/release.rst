@@ -1,6 +1,15 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the ECO of ``runs/eco.rst``. The partition, its views and release 1.1's top are
+built as in 1.1, and the ECO is built on that top.
+
+The release run is ``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a clean clone of the release commit with an
+empty build folder, as for 1.1.
+
 Release 1.1
 -----------
 

@@ -31,3 +31,19 @@ livorno_cs,setup_slack_ns,0.703398
 livorno_cs,synth_cells,44844
 livorno_cs,timed_endpoints,71207
 livorno_cs,wire_length_um,4.10824e+06
+livorno_cs_eco,bench_peak_end_ns,1.12007e+06
+livorno_cs_eco,bench_peak_start_ns,499950
+livorno_cs_eco,bench_search_load_pct,87.3
+livorno_cs_eco,cell_area_um2,923455
+livorno_cs_eco,core_area_um2,1.95015e+06
+livorno_cs_eco,die_area_um2,8.10381e+06
+livorno_cs_eco,excepted_endpoints,16416
+livorno_cs_eco,exceptions,15
+livorno_cs_eco,hold_slack_ns,0.069988
+livorno_cs_eco,max_delays_ns,7.2
+livorno_cs_eco,period_ns,7.233
+livorno_cs_eco,power_mw,173.5
+livorno_cs_eco,setup_slack_ns,0.694651
+livorno_cs_eco,synth_cells,44683
+livorno_cs_eco,timed_endpoints,71207
+livorno_cs_eco,wire_length_um,4.20354e+06

@@ -7,11 +7,69 @@ tracks one cell to steer the repeater's reference clock through a 24-bit frequen
 136-bit forward IQ bus passes through it in exactly two register stages. It is built in IHP SG13G2 at 138.24 MHz as a
 top level (`livorno_cs`) with four copies of one hardened antenna partition (`cs_antenna`) and eleven 256x32 SRAMs.
 
-![Routed top level](doc/images/livorno_cs_routed.png)
+![Routed top level](doc/images/livorno_cs_eco_routed.png)
 
-The picture is the routed top level of run route-top-6 (commit 54d3048), drawn by `flow/scripts/layout_image.tcl`
-with the supply nets hidden. The four partitions sit two by two around the spine, which holds the top's logic and
-its three SRAMs.
+The picture is the routed top level of release 1.2, the ECO's layout of run eco-route-2 (commit aa6a4e2), drawn by
+`flow/scripts/layout_image.tcl` with the supply nets hidden. The four partitions sit two by two around the spine,
+which holds the top's logic, its three SRAMs and the spare cells. Release 1.1's layout (run route-top-6) is in
+`doc/images/livorno_cs_routed.png`.
+
+## Release 1.2
+
+**Status: the functional ECO of release 1.2 passes the whole sign-off (run signoff-eco-1, SIGNOFF PASS, 32 checks,
+5 of 5 faults caught), and the own checks pass on its netlists (run own-checks-eco-1, its stricter antenna deck
+recorded in `runs/eco.rst`); the release run is recorded in `runs/release.rst`.** The partition is release 1.1's, unchanged. The pending list is empty.
+
+Release 1.1 held a defect that no bench run reached. When CTRL.track_en fell, the tracker went back to its initial
+state, but a request that it had handed to the secondary step stayed held and ran after the current job: a tracking
+report came out after tracking was turned off, and when the tracker had locked on another cell in the meantime,
+that cell took the old cell's measurement as its own and strobed `fcw_word` with it. One APB write of CTRL = 0x101
+(search and MBIST start together) was also judged against the old CTRL, so MBIST started beside the search. Three
+new bench runs show both on 1.1's RTL (run eco-bench-1, failing lines in `runs/eco.rst`).
+
+The fix: a held request is dropped when tracking ends, a tracking job that ends after tracking has ended gives
+neither report nor answer, and an MBIST start is judged against CTRL before and after its write. The interface
+specification states the rule with its reason. The RTL change (`eco/rtl.patch`) and the new runs (`eco/tb.patch`)
+are patches that `make` applies to copies, so that `rtl/` and `tb/` still build release 1.1. The fix reached 1.1's
+routed top as a scripted ECO (`flow/livorno_cs_eco/`, `make eco-gds`): the changed registers' cones from the
+resynthesized RTL, shield buffers on the released nets that they read, the dead logic swept, spare cells added, the
+new cells legalized with every released cell locked, and only the touched nets routed again.
+
+| Figure | Release 1.1 | Release 1.2 (ECO) | Runs |
+|---|---|---|---|
+| Cells added / removed / moved / resized | | 1,928 / 483 / 0 / 0 (855 copied, 613 shields, 480 spare and tie cells) | signoff-eco-1 |
+| Nets routed again | | 3,196 | signoff-eco-1 |
+| Spare cells | none | 432 in 48 groups on the spine, 1.0% of the top's logic cells | eco-route-2 |
+| `[frozen]` against 1.1's routed top | | placement, pins, outline, clock tree: 0 changes outside `except` | signoff-eco-1 |
+| Setup, slow corner, every mode | +0.703 ns | +0.695 ns | signoff-top-6, signoff-eco-1 |
+| Hold, fast corner, every mode | +0.092 ns | +0.070 ns | signoff-top-6, signoff-eco-1 |
+| Static drop at the workload | 0.830% | 0.830% | signoff-top-6, signoff-eco-1 |
+| Both levels at 1.25 times the workload, VDD / VSS | 1.081% / 0.829% | 1.082% / 0.829% | own-checks-3, own-checks-eco-1 |
+| Worst current, 1.25 times the workload | 41.0% of the DC limit | 41.0% | own-checks-3, own-checks-eco-1 |
+| Power at the workload | 173.5 mW | 173.5 mW | signoff-top-6, signoff-eco-1 |
+| Flat timing, setup func / shift, hold | +0.812 / +0.244 / +0.085 ns | +0.777 / +0.230 / +0.085 ns | own-checks-3, own-checks-eco-1 |
+| Mutants, all / control; coverage, lines / branches | 86.7% / 95%; 98.6% / 97.3% | 86.7% / 95%; 98.6% / 97.3% | signoff-top-6, signoff-eco-1 |
+| Sign-off's RTL check, points on random cycles | 95 of 24,089 | 93 of 24,089 | signoff-top-6, signoff-eco-1 |
+
+The `[frozen]` table (`signoff/livorno_cs_eco.frozen.toml`, written by `make eco-frozen`) lists under `except` the
+483 removed cells of the old cones and the 48 spare flip-flops, which the clock-tree item counts as added
+registers although their clocks are tied low. The ECO's own targets (at most 2,500 cells added and 600 removed,
+none moved or resized, at most 3,500 nets routed again) are sign-off goals. The same ECO rebuilt from an empty build
+folder gave the same GDS (sha256 fe0fea06..., run clean-eco-1).
+
+Open or weak:
+
+* The ECO is large for a change of a few RTL lines, because synthesis of the patched RTL restructured the step's
+  state decoding: 855 copied cells and 613 shield buffers, against 483 removed.
+* Hold at the fast corner fell from +0.092 to +0.070 ns (the scan path from `cand_pos_q[6]`, whose net was routed again) and
+  setup from +0.703 to +0.695 ns (a released path through shielded state-decode nets), both within the margins that
+  the release keeps (+0.680 ns and +20 ps).
+* The partition has no spare cells.
+* The new bench runs depend on the step's present length, and one phase plays samples faster than the interface
+  allows; neither the MBIST clear during a tracking job nor the end of tracking while a job waits for its burst is
+  run (`eco/bench_runs.rst`). The bench's runs now take 67 s together, over sign-off's 40 s, which slows gatesim and
+  mutants (mutants took 41 min in signoff-eco-1).
+* The limitations of release 1.1 below stand, the area aim among them.
 
 ## Release 1.1
 
@@ -86,32 +144,32 @@ Figures are from the run named in each row (runs in `runs/README.rst`).
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Partition sign-off, whole | SIGNOFF PASS | PASS, 29 checks | signoff-partition-6, 647cc03 |
-| Top sign-off, whole | SIGNOFF PASS | PASS, 31 checks, 5 of 5 faults caught | signoff-top-6, 54d3048 |
-| Testbench at both levels | BENCH PASS in every run | 15 of 15 bench items pass at the top | signoff-top-6, 54d3048 |
-| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition-6, signoff-top-6 |
-| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition-6, signoff-top-6 |
-| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-top-6, 54d3048 |
+| Top sign-off, whole | SIGNOFF PASS | release 1.2 (ECO): PASS, 32 checks, 5 of 5 faults caught; release 1.1: PASS, 31 checks | signoff-eco-1, aa6a4e2; signoff-top-6, 54d3048 |
+| Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top, the three runs for the end of tracking among them | signoff-eco-1, aa6a4e2 |
+| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition-6, signoff-eco-1 |
+| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition-6, signoff-eco-1 |
+| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-eco-1, aa6a4e2 |
 | Secondary step cycles, candidate / tracking | at most 66,355 (10% of 73,728 to spare) | 29,952 / 5,876 | step-timing-1, 0e19128 |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 |
 | Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,673 placed and routed | signoff-partition-6, 647cc03 |
 | Top's own size, logic cells | at most 45,000 (estimate 15,000; release aim 32,000) | 42,868 | signoff-top-6, 54d3048 |
 | Secondary step, logic cells | release aim 13,000 | 25,307 (missed) | step-cells-2, 647cc03 |
 | Partition routed setup and hold | no negative slack, every mode and corner | +0.821 ns and +0.081 ns | signoff-partition-6, 647cc03 |
-| Top routed setup and hold | no negative slack; hold at least +20 ps | +0.703 ns and +0.092 ns | signoff-top-6, 54d3048 |
-| Flat timing, both netlists with their SPEF | no negative slack | setup +0.812 ns (func), +0.244 ns (shift), hold +0.085 ns | own-checks-3, 54d3048 |
-| Equivalence of the top's netlists with the RTL | full proof (own check) | synthesized and routed netlists proven | own-checks-3, 54d3048 |
+| Top routed setup and hold | no negative slack; hold at least +20 ps; release 1.2 keeps +0.680 ns of setup | +0.695 ns and +0.070 ns (1.1: +0.703 and +0.092) | signoff-eco-1, aa6a4e2 |
+| Flat timing, both netlists with their SPEF | no negative slack | setup +0.777 ns (func), +0.230 ns (shift), hold +0.085 ns | own-checks-eco-1, aa6a4e2 |
+| Equivalence of the top's netlists with the RTL | full proof (own check) | the ECO's synthesized and routed netlists proven equal to the patched RTL | own-checks-eco-1, aa6a4e2 |
 | Partition utilization | 52% routed (51.5% to 52.5%) | 51.80% | signoff-partition-6, own-checks-3 |
 | Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-6, 647cc03 |
 | Top die | at most 8,350,000 um2 | 2,458.56 x 3,296.16 um, 8,103,807 um2 | signoff-top-6, 54d3048 |
 | Channels between partitions | at most 30 um | 29.76 um | own-checks-3, 54d3048 |
 | Partition static IR drop at the workload | 0.6% | 0.036% (partition alone, from its own pins) | signoff-partition-6, 647cc03 |
-| Top static IR drop at the workload (taps only) | 1.0% | 0.830% | signoff-top-6, 54d3048 |
-| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 1.081%, VSS 0.829% | own-checks-3, 54d3048 |
-| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 41.0% (east VDD tap), none above 50% | own-checks-3, 54d3048 |
-| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass | own-checks-3, 54d3048 |
-| DRC, LVS, antenna | clean | clean at both levels | signoff-partition-6, signoff-top-6 |
+| Top static IR drop at the workload (taps only) | 1.0% | 0.830% | signoff-eco-1, aa6a4e2 |
+| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 1.082%, VSS 0.829% | own-checks-eco-1, aa6a4e2 |
+| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 41.0% (east VDD tap), none above 50% | own-checks-eco-1, aa6a4e2 |
+| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass | own-checks-eco-1, aa6a4e2 |
+| DRC, LVS, antenna | clean | clean at both levels | signoff-partition-6, signoff-eco-1 |
 | Stricter antenna deck, top GDS | ratio at most 220 may stand | worst 199.9, none at 200 or more | own-checks-3, 54d3048 |
-| Power at the workload | | top 173.5 mW, with each partition at 32.1 mW | signoff-top-6, signoff-partition-6 |
+| Power at the workload | | top 173.5 mW, with each partition at 32.1 mW | signoff-eco-1, signoff-partition-6 |
 
 ## Layout of the repository
 
@@ -119,9 +177,10 @@ Figures are from the run named in each row (runs in `runs/README.rst`).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (`cs_pkg.sv` holds the sizes, LANES among them) |
 | `tb/`, `tests/` | the self-checking top-level testbench, its test plan, the generated NR test signals (`tests/cases/`) and the deliberate faults (`tests/faults/`) |
+| `eco/` | release 1.2's RTL fix and new bench runs as patches to copies of `rtl/` and `tb/`, and the runs' description |
 | `model/` | the bit-exact reference model and the SSB signal generator |
 | `constraints/` | the SDC of each level, one file for the modes `func`, `shift` and `mbist` |
-| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for each level, and the own checks' make include |
+| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for each level, the ECO stage of release 1.2 (`flow/livorno_cs_eco/`), and the own checks' make include |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan shift, reset values, MBIST and TAP on the netlist, utilization, channels, flat timing, grid current) |
 | `signoff/`, `designs/` | sign-off configuration of each level, the locked limits and the pending list |
 | `doc/` | the specification, the interface specification, the design review and the integration notes |
@@ -138,14 +197,18 @@ The test command, which CI runs on every landing through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks at both levels, takes the partition through placement (the
+It runs sign-off's lock, design, bench, coverage and mutant checks at both levels and on release 1.2's patched RTL
+and bench, takes the partition through placement (the
 flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 proves the placed netlist equal to the RTL, runs `signoff run --early` at both levels (the partition on its placed
 DEF, the top on its synthesized netlist), and holds the placed partition to its floorplan and scan targets.
 
-Other targets: `make synth`, `make place` (both levels), `make gds-cs_antenna` and `make gds-top`, `make
-own-checks` (with `make own-checks-self-test`), `make signoff`, which rebuilds every level, runs the whole sign-off
-(`SIGNOFF_ARGS=--release` for the release bars) and the own checks, `make handoff HANDOFF_RUN=NAME`, which writes
+Other targets: `make synth`, `make place` (both levels), `make gds-cs_antenna` and `make gds-top` (release 1.1's
+top), `make eco-gds`, which builds release 1.2's ECO on that top (`make eco-src`, `eco-synth` and `eco-patch` for its
+stages, `make eco-frozen` to write its `[frozen]` table), `make own-checks` and `make own-checks-eco` (with `make
+own-checks-self-test`), `make signoff`, which rebuilds every level, runs the whole sign-off of the partition, of
+release 1.1's top and of the ECO (`SIGNOFF_ARGS=--release` for the release bars) and the own checks on both tops,
+`make handoff-eco HANDOFF_RUN=NAME` for release 1.2's hand-off, `make handoff HANDOFF_RUN=NAME`, which writes
 the views of both levels, the grid reports, the MBIST and TAP logs and a manifest to `build/handoff`, and
 `make compare-ports`, which compares the top's Liberty views with flat timing at every port group, `make step-cells`,
 which synthesizes each unit of the secondary step and the candidate list by itself, and `make step-timing`, which
