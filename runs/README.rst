@@ -745,3 +745,14 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - eco.rst
+   * - handoff-3
+     - ed8887e
+     - both
+     - make handoff-eco in the working folder: 20 files; the partition's eight files and the top's LEF equal release-2's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release.rst

@@ -208,6 +208,11 @@ and 3,500 nets routed again (3,196).
      - 41.0% (105.0 mA, east VDD tap)
      - 41.0% (105.0 mA, east VDD tap)
      - own-checks-3, own-checks-eco-1
+   * - Stricter antenna deck
+     - no gate at 200 or more
+     - 199.9
+     - 199.9 (inside a partition), 1,153 gates at 100 or more
+     - own-checks-3, own-checks-eco-1
    * - Flat timing, setup func / shift / mbist, hold
      - positive
      - +0.812 / +0.244 / +0.812, +0.085
@@ -222,9 +227,10 @@ and 3,500 nets routed again (3,196).
 The own checks on the ECO's netlists (run own-checks-eco-1, ``make own-checks-eco``) pass: scan shift through the 6
 partition and 32 top chains, reset values with clocks running and stopped on the patched RTL and the netlists, MBIST
 over the eleven SRAMs and the TAP run, the grid at 1.25 times the ECO's workload, utilization and channels, flat
-timing in every mode, the taps, the full equivalence proof of the ECO's synthesized and
+timing in every mode, the taps, the stricter antenna deck, the full equivalence proof of the ECO's synthesized and
 routed netlists with the patched RTL, and the check that ``signoff/livorno_cs_eco.frozen.toml`` lists exactly the
-cells that the ECO removed.
+cells that the ECO removed. They took 26 min 31 s. The frozen table's check was seen to fail on a list with one
+removed cell left out (``make check-eco-frozen-self-test``).
 
 Setup is 8 ps under 1.1's. The worst path, ``state[3]`` to ``coeff_im``, has no new cell on it: it crosses four
 state-decode nets that the new logic reads, and each shield buffer's pin and the fanout of one adds 14 to 29 ps,

@@ -10,6 +10,23 @@ built as in 1.1, and the ECO is built on that top.
 The release run is ``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a clean clone of the release commit with an
 empty build folder, as for 1.1.
 
+Hand-off, run handoff-3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-eco HANDOFF_RUN=handoff-3`` in the working folder on ed8887e, from the layouts of signoff-eco-1 and
+signoff-partition-6 and the reports of own-checks-eco-1: 20 files and ``MANIFEST.txt``. The partition's eight files
+and the top's LEF equal release-2's, since the partition is unchanged and the ECO kept the top's outline and pins.
+First 16 digits of each sha256 of the top's files::
+
+   livorno_cs/livorno_cs.gds        fe0fea0666685b28
+   livorno_cs/livorno_cs.lef        fd8d2d312503354c
+   livorno_cs/livorno_cs.sdc        9cc1ac6b4fd34021
+   livorno_cs/livorno_cs.spef       013789b7a08a4b30
+   livorno_cs/livorno_cs.v          0d87d14185a2120f
+   livorno_cs/livorno_cs_fast.lib   13d4ec5985afd6f9
+   livorno_cs/livorno_cs_slow.lib   cfdefa5ec163054d
+   livorno_cs/livorno_cs_typ.lib    9d614224704560e1
+
 Release 1.1
 -----------
 

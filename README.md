@@ -17,8 +17,8 @@ which holds the top's logic, its three SRAMs and the spare cells. Release 1.1's 
 ## Release 1.2
 
 **Status: the functional ECO of release 1.2 passes the whole sign-off (run signoff-eco-1, SIGNOFF PASS, 32 checks,
-5 of 5 faults caught), and the own checks pass on its netlists (run own-checks-eco-1, its stricter antenna deck
-recorded in `runs/eco.rst`); the release run is recorded in `runs/release.rst`.** The partition is release 1.1's, unchanged. The pending list is empty.
+5 of 5 faults caught), and the own checks pass on its netlists (run own-checks-eco-1); the release run is recorded in
+`runs/release.rst`.** The partition is release 1.1's, unchanged. The pending list is empty.
 
 Release 1.1 held a defect that no bench run reached. When CTRL.track_en fell, the tracker went back to its initial
 state, but a request that it had handed to the secondary step stayed held and ran after the current job: a tracking
@@ -48,6 +48,7 @@ new cells legalized with every released cell locked, and only the touched nets r
 | Worst current, 1.25 times the workload | 41.0% of the DC limit | 41.0% | own-checks-3, own-checks-eco-1 |
 | Power at the workload | 173.5 mW | 173.5 mW | signoff-top-6, signoff-eco-1 |
 | Flat timing, setup func / shift, hold | +0.812 / +0.244 / +0.085 ns | +0.777 / +0.230 / +0.085 ns | own-checks-3, own-checks-eco-1 |
+| Stricter antenna deck, worst gate | 199.9, none at 200 or more | 199.9, none at 200 or more | own-checks-3, own-checks-eco-1 |
 | Mutants, all / control; coverage, lines / branches | 86.7% / 95%; 98.6% / 97.3% | 86.7% / 95%; 98.6% / 97.3% | signoff-top-6, signoff-eco-1 |
 | Sign-off's RTL check, points on random cycles | 95 of 24,089 | 93 of 24,089 | signoff-top-6, signoff-eco-1 |
 
@@ -168,7 +169,7 @@ Figures are from the run named in each row (runs in `runs/README.rst`).
 | Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 41.0% (east VDD tap), none above 50% | own-checks-eco-1, aa6a4e2 |
 | Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass | own-checks-eco-1, aa6a4e2 |
 | DRC, LVS, antenna | clean | clean at both levels | signoff-partition-6, signoff-eco-1 |
-| Stricter antenna deck, top GDS | ratio at most 220 may stand | worst 199.9, none at 200 or more | own-checks-3, 54d3048 |
+| Stricter antenna deck, top GDS | ratio at most 220 may stand | worst 199.9, none at 200 or more | own-checks-eco-1, aa6a4e2 |
 | Power at the workload | | top 173.5 mW, with each partition at 32.1 mW | signoff-eco-1, signoff-partition-6 |
 
 ## Layout of the repository
