@@ -756,3 +756,14 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - release.rst
+   * - ci-11
+     - ed8887e
+     - both
+     - CI, passed in 39 min 32 s beside release-3, with the ECO's bench, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst

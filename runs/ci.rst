@@ -52,3 +52,8 @@ The ninth dry run (commit 932dfaa, the release records on top of ``v1.0``) passe
 The tenth dry run (commit f9182ec, the release commit tagged ``v1.1``, with the new RTL of the secondary step and
 the smaller top) passed in 26 min 36 s, for its first 20 min beside the end of the release run release-2. The
 mutant and coverage figures at both levels were those of signoff-partition-6 and signoff-top-6.
+
+The eleventh dry run (commit ed8887e, the release commit of 1.2) passed in 39 min 32 s, beside the release run
+release-3. It adds the ECO's bench, coverage and mutant checks on the patched RTL and bench (``make bench`` reaches
+them through ``make eco-src``, which needs ``patch``, now in the CI's package list). The ECO's bench of 18 items took
+84 s of runs and its mutant check 2,362 s; the mutant survivors were those of signoff-eco-1.
