@@ -767,3 +767,14 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ci.rst
+   * - release-3
+     - ed8887e (v1.2)
+     - both
+     - make signoff --release from a clean clone: SIGNOFF PASS for the partition (30), 1.1's top (32) and the ECO (33, record compared), own checks on both tops PASS, 2 h 38 min 56 s; hand-off release-3 equal to handoff-3
+     - +0.695 (ECO), +0.703 (1.1), +0.821 (partition)
+     - 0.000
+     - +0.070 (ECO), +0.092 (1.1), +0.081 (partition)
+     - 0
+     - 0
+     - 923,455, 909,642 and 566,985
+     - release.rst

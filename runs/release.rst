@@ -7,8 +7,41 @@ Release 1.2
 Release 1.2 is release 1.1 with the ECO of ``runs/eco.rst``. The partition, its views and release 1.1's top are
 built as in 1.1, and the ECO is built on that top.
 
-The release run is ``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a clean clone of the release commit with an
-empty build folder, as for 1.1.
+Release commit ed8887e, tagged ``v1.2``. The commits after it change only ``runs/`` and the README's record of these
+runs.
+
+Release run, run release-3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a clean clone of ed8887e with an empty build folder: synthesis
+and layout of the partition and of release 1.1's top, the ECO on that top, the whole sign-off of the partition, of
+1.1's top and of the ECO with the release bars (the record check compares ``runs/signoff.csv``), then the own checks
+on both tops. Started 2 h 23 min into the session, at 05:16:07, and ended at 07:55:03, exit 0: wall time 2 h 38 min
+56 s (9,536 s). The CI dry run ci-11 ran beside it for its first 40 min, and the own checks of own-checks-eco-1 for
+its first 20. All three verdicts are SIGNOFF PASS, with the figures of signoff-partition-6, signoff-top-6 and
+signoff-eco-1, and every own check passed. The GDS files equal the working build's by sha256: partition
+af9a21496c13f30c..., 1.1's top 945e9ffc9fdbf9fb..., the ECO fe0fea0666685b28.... Verdicts and the ECO's check
+lines::
+
+   SIGNOFF PASS cs_antenna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS livorno_cs: 32 passed; not applicable: frozen, rebuilt
+   PASS  bench        18 of 18 items passed, 162 s
+   PASS  equiv        6 of 6 items passed, 165 s
+   PASS  slack        69 of 69 items passed, 242 s
+   PASS  frozen       5 of 5 items passed, 306 s
+   PASS  lvs          11 of 11 items passed, 885 s
+   PASS  rtl          7 of 7 items passed, 1029 s
+   PASS  drc          3 of 3 items passed, 1169 s
+   PASS  gatesim      24 of 24 items passed, 1475 s
+   PASS  mutants      2 of 2 items passed, 2299 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 191 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS livorno_cs_eco: 33 passed; not applicable: rebuilt
+
+``make handoff-eco HANDOFF_RUN=release-3`` in the same clone, with the tracked files clean at ed8887e: 20 files and
+``MANIFEST.txt`` in 20 s. Every view equals that of handoff-3; only the MBIST and TAP logs differ, by the folder
+named in their first line.
 
 Hand-off, run handoff-3
 ~~~~~~~~~~~~~~~~~~~~~~~

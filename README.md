@@ -16,9 +16,12 @@ which holds the top's logic, its three SRAMs and the spare cells. Release 1.1's 
 
 ## Release 1.2
 
-**Status: the functional ECO of release 1.2 passes the whole sign-off (run signoff-eco-1, SIGNOFF PASS, 32 checks,
-5 of 5 faults caught), and the own checks pass on its netlists (run own-checks-eco-1); the release run is recorded in
-`runs/release.rst`.** The partition is release 1.1's, unchanged. The pending list is empty.
+**Status: signed off, release 1.2 (tag `v1.2`, commit ed8887e).** The functional ECO passes the whole sign-off
+(run signoff-eco-1, SIGNOFF PASS, 32 checks, 5 of 5 faults caught), and the own checks pass on its netlists (run
+own-checks-eco-1). The release run release-3, `make signoff SIGNOFF_ARGS=--release` from a clean clone of `v1.2`
+with an empty build folder, started 2 h 23 min into a session, gave SIGNOFF PASS for the partition, for release
+1.1's top and for the ECO (33 checks, record compared), and every own check passed, in 2 h 38 min 56 s. Its GDS files
+and hand-off equal the working build's (`runs/release.rst`). CI passed on the same commit (run ci-11). The partition is release 1.1's, unchanged. The pending list is empty.
 
 Release 1.1 held a defect that no bench run reached. When CTRL.track_en fell, the tracker went back to its initial
 state, but a request that it had handed to the secondary step stayed held and ran after the current job: a tracking
