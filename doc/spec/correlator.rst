@@ -101,6 +101,11 @@ positions ``P0 = first + b LANES`` to ``P0 + LANES - 1``. A sample belongs to th
 After a core reset with the search enabled, the grid therefore starts at count 0. Positions whose samples came
 before the search started are never computed.
 
+A batch that is running when ``cfg_search_en`` falls goes on through all three sequences, and the partition sends
+its records. They belong to no search. The top discards every record of a batch that began before the search was
+last enabled, including those that arrive after the search is enabled again (search specification, section Resets
+and search enable), so the first window of a new search judges only positions of its own grid.
+
 The last sample that a batch needs is ``P0 + LANES + 126``. Its strobe starts the batch, which then runs the three
 sequences one after the other, 128 + LANES broadcast cycles each. In broadcast cycle ``k`` of sequence ``q`` the
 quantized sample ``r[P0 + k]`` goes to every lane, and lane ``i`` adds ``r[P0 + k] conj(c_q[k - i])`` for

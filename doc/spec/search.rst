@@ -304,4 +304,12 @@ Resets and search enable
 
 A core reset clears every unit of the search path. No slot is open, the next strobe carries count 0, the miss counters, the sticky flag and LIST_DROP_COUNT read 0, the live list and the working copy are empty, and ``cand_ready`` is low. Valids during the reset are ignored. A valid at the first rising edge after the reset is released is taken, as in the example above. The partitions restart their counts from the same strobe, so no realignment is needed.
 
-While ``search_en`` is low, ``cs_peak`` takes no records, and it clears the live list, the neighbour history and the window count. A working copy in process is kept until ``cand_done``. The next search starts a new first window. ``count_clear`` clears the miss counters, the sticky flag and LIST_DROP_COUNT, and the register block sends it when the search is enabled.
+While ``search_en`` is low, ``cs_peak`` takes no records, and it clears the live list, the neighbour history and the window count. A working copy in process is kept until ``cand_done``. The next search starts a new first window.
+
+Records of a batch that began before the search was enabled are discarded. The top holds ``comb_valid`` off
+``cs_peak`` from a cycle with ``cfg_search_en`` low and ``metric_busy`` of partition 0 high (as registered on the
+spine) until that ``metric_busy`` falls. This works because the last record of a batch reaches ``comb_valid`` in
+exactly the cycle that the registered ``metric_busy`` falls, which an assertion checks in every simulation of the
+RTL. A search turned off and on again within one batch therefore starts its first window with the first batch of
+the new grid, whose first sample is the first one strobed after the restart. The same holds for a restart that
+brings a new QSHIFT or THRESHOLD, since every record quantized with the old QSHIFT is discarded. ``count_clear`` clears the miss counters, the sticky flag and LIST_DROP_COUNT, and the register block sends it when the search is enabled.
