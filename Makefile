@@ -25,7 +25,7 @@ rtl_of = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sy
 PARTITION_RTL := $(call rtl_of,$(PARTITION_JSON))
 TOP_RTL := $(call rtl_of,$(TOP_JSON))
 
-.PHONY: step-cells all ci synth place place-$(PARTITION) route-$(PARTITION) gds-$(PARTITION) image-$(PARTITION) equiv-route early early-$(PARTITION) early-$(TOP) check bench equiv signoff clean FORCE
+.PHONY: step-cells all ci synth place place-$(PARTITION) route-$(PARTITION) gds-$(PARTITION) image-$(PARTITION) equiv-route early early-$(PARTITION) early-$(TOP) check bench equiv signoff signoff-all clean FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when the hash of its inputs changes, so a stage reruns
@@ -144,6 +144,7 @@ image-$(PARTITION): $(BUILD)/$(PARTITION)/$(PARTITION)_routed.png
 -include flow/$(TOP)/top.mk
 -include flow/$(TOP)/route.mk
 -include flow/$(TOP)_eco/eco.mk
+-include flow/$(TOP)_eco13/eco13.mk
 
 place: place-$(PARTITION) $(if $(wildcard flow/$(TOP)/top.mk),place-top)
 
@@ -170,8 +171,9 @@ check: $(PARTITION_RESULTS)/3_place.def
 	$(CHECK_FLOORPLAN) --self-test 2>&1 | grep -v -E '^\[INFO|^\[WARNING ORD-0039|^OpenROAD|^Features|licen' ; test $${PIPESTATUS[0]} -eq 0
 
 # Sign-off: the bench at both levels, and the constraints before routing, each level on its own
-bench: bench-$(PARTITION) bench-$(TOP) bench-$(TOP)_eco
+bench: bench-$(PARTITION) bench-$(TOP) bench-$(TOP)_eco bench-$(TOP)_eco13
 bench-$(TOP)_eco: eco-src
+bench-$(TOP)_eco13: eco13-src
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.bench
 
@@ -181,16 +183,28 @@ early-$(PARTITION): $(PARTITION_RESULTS)/3_place.def
 early-$(TOP): $(TOP_SYNTH)/$(TOP).v
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/$(TOP).early
 
-# The whole sign-off: both levels to GDS and the ECO of release 1.2, the partition's run first (the top's levels
-# check reads it), then the project's own checks on release 1.1's top and on the ECO. A failing run does not stop
-# the next, so one pass lists every miss, and the target still fails if any of them failed.
-signoff: gds-$(PARTITION) gds-top eco-gds eco-src
+# The whole sign-off of release 1.3: the partition's run first (the top's levels check reads it), then the
+# metal-only ECO's and the own checks on it. Releases 1.1 and 1.2 are rebuilt on the way, and their GDS must keep the
+# checksums of their release run. A failing run does not stop the next, so one pass lists every miss, and the target
+# still fails if any of them failed.
+signoff: gds-$(PARTITION) eco13-gds eco13-src
+	status=0; \
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_eco13.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks-eco13 || status=1; \
+	$(MAKE) check-release-gds || status=1; \
+	exit $$status
+
+# The same with the sign-off of releases 1.1 and 1.2 and their own checks, about four hours
+signoff-all: gds-$(PARTITION) gds-top eco-gds eco-src eco13-gds eco13-src
 	status=0; \
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_eco13.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) own-checks-eco13 || status=1; \
 	exit $$status
 
 # Everything that CI runs on a landing
