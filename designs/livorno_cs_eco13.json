@@ -92,16 +92,16 @@
   "plusargs": [
    "+test=workload",
    "+test=multicell",
-   "+test=skew",
-   "+test=lanes",
+   "+test=skew+lanes",
    "+test=aligned",
    "+test=track",
    "+test=tap",
-   "+test=resets",
-   "+test=registers",
+   "+test=registers+resets",
    "+test=track_off",
    "+test=track_switch",
-   "+test=track_mbist"
+   "+test=track_mbist",
+   "+test=restart+restart_phases",
+   "+test=track_off_wait+track_mbist_job"
   ]
  },
  "spec": "doc/specification.rst",
