@@ -77,6 +77,23 @@ $(ECO13_REPORTS)/masks.rpt: $(ECO13_RESULTS)/6_final.def
 	mv $@.new $@
 	@cat $@
 
+# Timing of the touched paths at both corners, on the ECO's top and on release 1.2's
+$(ECO13_REPORTS)/paths.rpt: $(ECO13_RESULTS)/6_final.def flow/$(TOP)_eco13/eco13_paths.tcl
+	rm -f $@ $@.new
+	$(foreach corner,slow fast,$(foreach layout,eco eco13,REPORT_CORNER=$(corner) REPORT_LIBS="$(top_libs_$(corner))" \
+	  DATABASE=$(TOP_FLOW)/results/ihp-sg13g2/$(TOP)/$(layout)/6_final.odb \
+	  SPEF=$(TOP_FLOW)/results/ihp-sg13g2/$(TOP)/$(layout)/6_final.spef SDC=constraints/$(TOP).sdc \
+	  $(call layout_run,flow/$(TOP)_eco13/eco13_paths.tcl) > $(ECO13_REPORTS)/paths_$(layout)_$(corner).rpt 2>&1 \
+	  || (tail $(ECO13_REPORTS)/paths_$(layout)_$(corner).rpt; false);))
+	$(foreach layout,eco eco13,grep -h -E '^(slow|fast) ' $(ECO13_REPORTS)/paths_$(layout)_*.rpt \
+	  | sed 's/^/$(layout): /' >> $@.new;)
+	mv $@.new $@
+	@cat $@
+
+eco13-paths: $(ECO13_REPORTS)/paths.rpt
+
+.PHONY: eco13-paths
+
 eco13-route: $(ECO13_RESULTS)/6_final.def
 eco13-gds: $(ECO13_RESULTS)/6_final.gds
 eco13-masks: $(ECO13_REPORTS)/masks.rpt
@@ -118,7 +135,8 @@ check-release-gds-self-test: check-release-gds
 
 .PHONY: check-release-gds check-release-gds-self-test
 
-# Picture of the ECO's corner of the spine (about 900 x 500 um) with only the nets that it routed again
+# Picture of the ECO's corner of the spine (about 900 x 500 um) with only the nets that it routed again, reduced to 64
+# colours (ImageMagick) for the repository's copy in doc/images
 ECO13_IMAGE := $(ECO13)/$(TOP)_eco13_routed.png
 $(ECO13_IMAGE): $(ECO13_RESULTS)/6_final.def flow/$(TOP)_eco13/eco13_image.tcl scripts/def_nets_only.py
 	$(PYTHON) scripts/def_nets_only.py $< $(ECO13_REPORTS)/touched_nets.txt $(ECO13)/touched_nets.def
@@ -127,6 +145,7 @@ $(ECO13_IMAGE): $(ECO13_RESULTS)/6_final.def flow/$(TOP)_eco13/eco13_image.tcl s
 	  LAYOUT_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(PARTITION_VIEWS)/$(PARTITION).lef" \
 	  openroad -no_init -exit flow/$(TOP)_eco13/eco13_image.tcl > $(@:.png=.log) 2>&1 || (tail $(@:.png=.log); false)
+	convert $@ -strip -colors 64 PNG8:$@
 
 image-eco13: $(ECO13_IMAGE)
 
