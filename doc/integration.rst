@@ -198,6 +198,17 @@ each at 25 MHz, with ``scan_en`` and ``test_mode`` high and the three functional
 registers are on no chain. Memory BIST over all eleven SRAMs starts from the TAP or from APB, as the interface
 specification's section MBIST gives.
 
+From release 1.3 one functional flop of the top is on no chain: ``spare_4_4_flop`` (``search_flush``), a spare that
+the metal-only ECO connected. The spare flip-flops are plain ``sg13g2_dfrbpq_1`` cells with no scan input, so it
+could join a chain only through a new cell. Scan neither loads nor unloads it. During shift it takes its D input on
+every pulse of its clock, so after the last shift clock it holds a value that follows from the shifted state, but a
+test generator that models it as an uncontrolled cell sees ``search_flush`` as unknown at capture. It then cannot
+test the flop and its five gates, nor ``peak_valid`` high, which needs ``search_flush`` low; with ``comb_valid``
+low, ``peak_valid`` is 0 whatever the flop holds. These are the faults of 6 cells and of the two peak-search pins
+that ``peak_valid`` feeds, among the top's more than 40,000 logic cells; no test generator was run, so the
+coverage lost is not measured. A core reset pulse before capture would set the flop to 0, but it also clears the
+chains' flops on that reset, so a pattern set must treat the flop as a non-scan cell.
+
 Spare cells
 -----------
 
@@ -241,13 +252,20 @@ chains and the clock tree, with their clock tied low. The partition has no spare
 The 432 spare cells are 1.0% of the top's 42,868 logic cells. Each group is named ``spare_C_R`` by its column and row,
 its cells ``spare_C_R_0`` to ``_7``, ``spare_C_R_flop`` and ``spare_C_R_tie``, and its tie net ``spare_C_R_low``.
 
+Release 1.3 used six of them, all in group ``spare_4_4`` (column 4, row 4, its flop at 1,379 x 1,845 um), for the
+search flush: the flop, both NOR2 gates (as inverters, inputs joined), the A21OI, one NAND2 and the inverter. Its
+NAND2 ``spare_4_4_1``, MUX2 ``spare_4_4_5`` and buffer ``spare_4_4_7`` are left, still on the tie net
+``spare_4_4_low``, and the other 47 groups are whole: 426 spare cells remain, among them 47 flip-flops. The used
+flop ``spare_4_4_flop`` now holds ``search_flush``: its clock is the core clock's leaf net ``clknet_leaf_9_clk``
+and its reset the core reset (net ``net5368``), and it is on no scan chain (section Test).
+
 Known margins
 -------------
 
-The block meets every sign-off limit. The thinnest margins are the top's setup slack of +0.703 ns on the
-complex multiplier's weight pre-sums, the hold slack of +0.081 ns at the partition's sample inputs and +0.092 ns
-inside the top, the drop of both levels of 1.081% against 2% on VDD, and the top's own logic at 42,868 cells
-against the ceiling of 45,000 (runs signoff-partition-6, signoff-top-6 and own-checks-3). Flat timing of both
-levels, which sign-off's top run does not do, gives +0.812 ns of setup in ``func`` and +0.244 ns in ``shift``,
-the latter on ``rst_n`` through the partition's test-mode reset multiplexer to its own flops against the 7.2 ns
-bound (+0.240 ns on release 1.0's layouts); hold is +0.085 ns.
+The block meets every sign-off limit. The thinnest margins of release 1.3 are the top's setup slack of +0.695 ns,
+the hold slack of +0.081 ns at the partition's sample inputs and +0.070 ns inside the top (a scan path), and the drop
+of both levels of 1.082% against 2% on VDD, and the top's own logic at 42,871 cells against the ceiling of 45,000
+(runs signoff-partition-7, signoff-eco13-1 and own-checks-eco13-1); the metal-only ECO left them as in 1.2. Its own paths have +2.744 ns of setup and +0.133 ns of hold. Flat timing of both
+levels, which sign-off's top run does not do, gives +0.777 ns of setup in ``func`` and +0.230 ns in ``shift``, the
+latter on ``rst_n`` through the partition's test-mode reset multiplexer to its own flops against the 7.2 ns bound;
+hold is +0.085 ns (run own-checks-eco13-1).

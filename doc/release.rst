@@ -1,17 +1,90 @@
-Livorno-CS release 1.2
+Livorno-CS release 1.3
 ======================
 
-Release 1.2 is the NR network-listen cell searcher as one hard block, ``livorno_cs``, in IHP SG13G2 at 138.24 MHz.
-It holds four copies of the hardened antenna partition ``cs_antenna`` and eleven 256x32 SRAMs. It is release 1.1
-with one functional fix, brought into 1.1's routed top as an ECO, and 432 spare cells on the spine. The partition is
-1.1's, unchanged. Both levels pass the whole sign-off in the modes ``func``, ``shift`` and ``mbist``. The release
-commit is tagged ``v1.2``; the README gives the commit of each figure and the run table in ``runs/`` the runs
-themselves. Releases 1.1 and 1.0 stay buildable from their tags ``v1.1`` and ``v1.0``.
+Release 1.3 is the NR network-listen cell searcher as one hard block, ``livorno_cs``, in IHP SG13G2 at 138.24 MHz.
+It holds four copies of the hardened antenna partition ``cs_antenna`` and eleven 256x32 SRAMs. It is release 1.2
+with one functional fix at the top, made as a metal-only ECO on 1.2's routed top with six of its spare cells: no
+cell is added, removed, moved or resized, and the base layers, TopMetal1, TopMetal2 and their vias are 1.2's. The
+partition is 1.1's, unchanged. Both levels pass the whole sign-off in the modes ``func``, ``shift`` and ``mbist``.
+The release commit is tagged ``v1.3``; the README gives the commit of each figure and the run table in ``runs/`` the
+runs themselves. Releases 1.2, 1.1 and 1.0 stay buildable from their tags ``v1.2``, ``v1.1`` and ``v1.0``.
 
-What changed against 1.1
+What changed against 1.2
 ------------------------
 
-In 1.1 a tracking request that the secondary step held when tracking ended still ran after the current job. It gave
+In 1.2, when CTRL.search_en was cleared while a correlator batch ran, the partitions went on through the batch and
+the top took the rest of its records once the search was enabled again. After a restart shorter than a batch
+(about 440 cycles), the first window of the new search could end one batch early, its list could hold positions from
+before the restart, and the secondary step could identify and report such a position as the new search's cell. In
+1.3 the top discards every record of a batch that began before the search was enabled, as the specification states
+(correlator specification, section Batches and the broadcast; search specification, section Resets and search
+enable): a restart's first window judges only samples strobed after it. A restart therefore waits for the running
+batch to end, at most one batch, before its records count. Ports, registers, the report format and the partition's
+views are those of 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+     - Runs
+   * - Spare cells used by the ECO
+     -
+     - 6, all in group ``spare_4_4`` (integration notes, section Spare cells)
+     - eco13-route-1
+   * - Spare cells left
+     - 432 in 48 groups
+     - 426
+     - eco13-route-1
+   * - Cells added, removed, moved, resized by the ECO
+     -
+     - 0, 0, 0, 0
+     - signoff-eco13-1
+   * - Nets routed again
+     -
+     - 12
+     - signoff-eco13-1
+   * - Masks changed against 1.2
+     -
+     - Metal1 to Metal5, Via1 to Via4
+     - eco13-route-1, signoff-eco13-1
+   * - Top's worst setup slack, slow corner
+     - +0.695 ns
+     - +0.695 ns
+     - signoff-eco-1, signoff-eco13-1
+   * - Top's worst hold slack, fast corner
+     - +0.070 ns
+     - +0.070 ns
+     - signoff-eco-1, signoff-eco13-1
+   * - Top's static drop at the workload
+     - 0.830%
+     - 0.830%
+     - signoff-eco-1, signoff-eco13-1
+   * - Drop of both levels at 1.25 times the workload, VDD / VSS
+     - 1.082% / 0.829%
+     - 1.082% / 0.829%
+     - own-checks-eco-1, own-checks-eco13-1
+   * - Worst current against the DC limit at 1.25 times the workload
+     - 41.0%
+     - 41.0%
+     - own-checks-eco-1, own-checks-eco13-1
+   * - Power at the peak workload
+     - 173.5 mW
+     - 173.5 mW
+     - signoff-eco-1, signoff-eco13-1
+
+The die, the pins, the place and master of every cell, the fill, the grid and taps, and the clock tree's cells are
+1.2's, as sign-off's ``[frozen]`` check confirms against 1.2's routed database; the clock tree gains one sink, the
+flush flop, on the leaf net ``clknet_leaf_9_clk``. The chip's floorplan, power plan and clock plan for 1.2 hold for
+1.3 unchanged. A chip whose base layers were made for 1.2 takes 1.3 with nine new masks: Metal1 to Metal5 and Via1
+to Via4.
+
+What changed in 1.2 against 1.1
+-------------------------------
+
+Release 1.2 is release 1.1 with one functional fix, brought into 1.1's routed top as an ECO, and 432 spare cells on
+the spine. In 1.1 a tracking request that the secondary step held when tracking ended still ran after the current job. It gave
 a tracking report after CTRL.track_en was cleared, and if the tracker had locked on another cell in the meantime,
 that cell took the old measurement as its own and ``fcw_word`` was strobed with it. One write of CTRL = 0x101 also
 started MBIST together with the search. In 1.2, once tracking ends (CTRL.track_en cleared or the MBIST clear), no
@@ -124,9 +197,11 @@ The secondary step's area was recovered at its 1.0 cycle count, and the top was 
 Views
 -----
 
-``make handoff-eco HANDOFF_RUN=NAME`` writes the views of release 1.2 from the signed-off layouts to
-``build/handoff`` and fails on any view that differs from the one its sign-off checked (``make handoff`` does the
-same for release 1.1's top). ``MANIFEST.txt`` names every file with its run, commit
+``make handoff-eco13 HANDOFF_RUN=NAME`` writes the views of release 1.3 from the signed-off layouts to
+``build/handoff`` and fails on any view that differs from the one its sign-off checked (``make handoff-eco`` and
+``make handoff`` do the same for releases 1.2 and 1.1). In release 1.3 the partition's eight files and the top's LEF
+and SDC are those of 1.2, byte for byte (run handoff-4 against release-3); the top's GDS, netlist, SPEF and
+Liberty views are new. ``MANIFEST.txt`` names every file with its run, commit
 and sha256. The top's GDS is written without time stamps, like the partition's, so two builds of the same layout
 give the same file.
 
@@ -137,8 +212,8 @@ give the same file.
      - Files
    * - ``livorno_cs/``
      - GDS with the partitions and SRAMs merged in, LEF (2,458.56 x 3,296.16 um, as in 1.1), Liberty at slow (1.08 V,
-       125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), routed netlist, SPEF and SDC, all from the ECO's layout
-       (run signoff-eco-1)
+       125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), routed netlist, SPEF and SDC, all from the metal-only
+       ECO's layout (run signoff-eco13-1)
    * - ``cs_antenna/``
      - the partition's GDS, LEF (1,139.04 x 1,171.80 um, run signoff-partition-6), Liberty at the three corners,
        which are the views that the top's sign-off used, and its routed netlist, SPEF and SDC, every file equal
@@ -177,22 +252,34 @@ For chip-level timing, read the netlists and SPEF of both levels flat (``read_sp
 Known limitations
 -----------------
 
+* The partition still sends the records of a batch that runs when the search is turned off, and the top discards
+  them (the flush of release 1.3). The fix inside the partition, the batch stopped in ``cs_history`` on a low
+  ``search_en``, is left for the partition's next hardening. The partition has no spare cells.
+* The flush flop of release 1.3 is a spare without a scan input and is on no scan chain. A test generator sees its
+  output as unknown at capture and cannot test the flop, its five gates and ``peak_valid`` high (integration notes,
+  section Test). No test generator was run, so the coverage lost is not measured.
+* 426 spare cells are left; group ``spare_4_4``, the one nearest the peak search's input, keeps no flop and no
+  inverter.
+* The restart tests place every restart in the first batch of a search; a restart late in a long search, one while
+  a copy waits, and the flush after an MBIST clear are not run (``eco/bench_runs13.rst``).
 * The ECO copied 855 cells of the resynthesized RTL and 613 shield buffers for a change of a few lines, since
   synthesis of the patched RTL restructured the secondary step's state decoding. Hold fell to +0.070 ns and setup
   to +0.695 ns, within the margins that the release keeps (+20 ps and +0.680 ns). The record is ``runs/eco.rst``.
-* The partition has no spare cells.
 * The new bench runs for the end of tracking depend on the step's present length, and the end of tracking by the
-  MBIST clear during a job is not run (``eco/bench_runs.rst``).
+  MBIST clear during a job is not run (``eco/bench_runs.rst``). Release 1.3 adds the end of tracking while a job
+  waits for its burst and an MBIST start during a job, and keeps the second phase of ``track_off`` at the
+  interface's sample rate (``eco/bench_runs13.rst``); release 1.2's runs stay as released.
 
 * The area aim of this release is missed: the secondary step is 25,307 cells against an aim of 13,000, and the
   top's own logic 42,868 against 32,000 (runs step-cells-2 and signoff-top-6). A slower step of half the cells
   fits the specification's cycle budget, but the bench's cases were generated for the 1.0 step and fail once the
   step is 4,000 cycles longer (run step-timing-1), so this release keeps the 1.0 cycle count. The record of the
   three attempts is in ``runs/area_recovery.rst``.
-* Sign-off's own RTL check is not a full proof on the top: 93 of 24,089 compare points of 1.2's routed netlist
-  (95 in 1.1's, run signoff-top-6), the partial-product registers of the complex multiplier, rest on 20,000 random
-  cycles. The project's own equivalence check proves the top's synthesized and routed netlists equal to the RTL in
-  full, with the partitions and SRAMs at their pins (runs own-checks-3 for 1.1, own-checks-eco-1 for 1.2).
+* Sign-off's own RTL check is not a full proof on the top: 93 of 24,089 compare points of 1.2's routed netlist (95
+  in 1.1's, run signoff-top-6; 90 of 24,092 in 1.3's, run signoff-eco13-1), the partial-product registers of the
+  complex multiplier, rest on 20,000 random cycles. The project's own equivalence check proves the top's synthesized
+  and routed netlists equal to the RTL in full, with the partitions and SRAMs at their pins (runs own-checks-3 for
+  1.1, own-checks-eco-1 for 1.2, own-checks-eco13-1 for 1.3).
 * The Liberty views leave out the constraints' exceptions that name ``-through`` or ``-to`` points, and count the
   port budgets from the clock pin. The integration notes compare them with flat timing for every port group; the
   chip must count each budget from the clock at the block's registers.

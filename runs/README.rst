@@ -778,3 +778,80 @@ decided something is in the file named in the last column.
      - 0
      - 923,455, 909,642 and 566,985
      - release.rst
+   * - eco13-route-1
+     - d90e636
+     - top
+     - make eco13-gds eco13-src eco13-synth from an empty build folder, every level from synthesis with 1.1's and 1.2's tops on the way, 4 min 22 s at 8 threads; 6 spare cells connected, 12 nets routed again, 0 cells added, removed, moved or resized; ECO GDS sha256 8b4bda12...
+     - +0.777 (flow)
+     - 0.000
+     - +0.098 (flow)
+     - 0
+     - 0
+     - 923,455
+     - eco13.rst
+   * - rebuild-1.2-1
+     - d90e636
+     - top
+     - make check-release-gds on the tops of eco13-route-1: the GDS of releases 1.1 and 1.2 equal release-3's by sha256 (945e9ffc..., fe0fea06...); the check's self-test refused a damaged checksum
+     - +0.703 and +0.695
+     - 0.000
+     - +0.092 and +0.070
+     - 0
+     - 0
+     - 909,642 and 923,455
+     - eco13.rst
+   * - eco13-bench-1
+     - b919793
+     - top (RTL)
+     - the twelve runs of release 1.3 on 1.2's RTL (test=restart+restart_phases FAIL, 48 errors, failing lines in eco13.rst; the other eleven PASS) and on the patched RTL (all PASS); each test alone, the restart tests at 9 ns with another seed, and the new tests with the team's simulator, with the same verdicts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco13.rst
+   * - signoff-partition-7
+     - b919793
+     - partition
+     - whole sign-off of the released partition, PASS (30 checks, record compared), 25 min 47 s at 8 jobs
+     - +0.821
+     - 0.000
+     - +0.081
+     - 0
+     - 0
+     - 566,985
+     - eco13.rst
+   * - signoff-eco13-1
+     - b919793 (touched-path report and documents uncommitted)
+     - top (ECO 1.3)
+     - whole sign-off of the metal-only ECO with --record: SIGNOFF PASS, 32 checks, 5 of 5 faults, frozen 0 changes outside except, goals 0 cells changed and 12 nets, 57 min 26 s at 8 jobs
+     - +0.695
+     - 0.000
+     - +0.070
+     - 0
+     - 0
+     - 923,455
+     - eco13.rst
+   * - own-checks-eco13-1
+     - b919793 (as above)
+     - both
+     - own checks on the metal-only ECO's netlists and layout: scan, reset values, MBIST and TAP, grid, utilization, channels, flat timing, taps, stricter antenna deck, full equivalence proof; all PASS, 23 min 59 s at 4 threads
+     - +0.777 (flat)
+     - 0.000
+     - +0.085 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - eco13.rst
+   * - handoff-4
+     - 2b5d635 (documents uncommitted)
+     - both
+     - make handoff-eco13: 20 files; the partition's eight files and the top's LEF and SDC equal release-3's, the top's GDS is the ECO's (8b4bda12...)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco13.rst

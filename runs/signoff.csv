@@ -47,3 +47,19 @@ livorno_cs_eco,setup_slack_ns,0.694651
 livorno_cs_eco,synth_cells,44683
 livorno_cs_eco,timed_endpoints,71207
 livorno_cs_eco,wire_length_um,4.20354e+06
+livorno_cs_eco13,bench_peak_end_ns,1.12007e+06
+livorno_cs_eco13,bench_peak_start_ns,499950
+livorno_cs_eco13,bench_search_load_pct,87.3
+livorno_cs_eco13,cell_area_um2,923455
+livorno_cs_eco13,core_area_um2,1.95015e+06
+livorno_cs_eco13,die_area_um2,8.10381e+06
+livorno_cs_eco13,excepted_endpoints,16418
+livorno_cs_eco13,exceptions,15
+livorno_cs_eco13,hold_slack_ns,0.070022
+livorno_cs_eco13,max_delays_ns,7.2
+livorno_cs_eco13,period_ns,7.233
+livorno_cs_eco13,power_mw,173.508
+livorno_cs_eco13,setup_slack_ns,0.694651
+livorno_cs_eco13,synth_cells,44823
+livorno_cs_eco13,timed_endpoints,71213
+livorno_cs_eco13,wire_length_um,4.20406e+06

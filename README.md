@@ -12,11 +12,88 @@ top level (`livorno_cs`) with four copies of one hardened antenna partition (`cs
 The picture is the routed top level of release 1.2, the ECO's layout of run eco-route-2 (commit aa6a4e2), drawn by
 `flow/scripts/layout_image.tcl` with the supply nets hidden. The four partitions sit two by two around the spine,
 which holds the top's logic, its three SRAMs and the spare cells. Release 1.1's layout (run route-top-6) is in
-`doc/images/livorno_cs_routed.png`.
+`doc/images/livorno_cs_routed.png`. Release 1.3 changes this layout in metal alone, on twelve nets near the top of
+the spine (picture below).
+
+## Release 1.3
+
+**Status: signed off, release 1.3 (tag `v1.3`).** The metal-only ECO passes the whole sign-off (run
+signoff-eco13-1, SIGNOFF PASS, 32 checks, 5 of 5 faults caught, the frozen items and the ECO's goals met), the
+partition's sign-off passes as released (run signoff-partition-7, SIGNOFF PASS, 30 checks), and the own checks
+pass on the ECO's netlists (run own-checks-eco13-1). The release run from a clean clone of the tagged commit is recorded in `runs/release.rst`.The pending list is empty.
+
+Release 1.2 held a defect in the search path at the top, found by reading the RTL against the specification. A low
+CTRL.search_en stops only new batches in the partitions: the correlator batch that is running goes on through its
+three sequences and sends its records, and `cs_peak` dropped them only while the search was off. After a restart
+shorter than a batch (about 440 cycles), the rest of the old batch reached the new search: its first window ended
+one batch early, its list held positions from before the restart, and the secondary step identified and reported a
+noise candidate of the old batch as the new search's first cell. Two new bench tests show it on 1.2's RTL, with 48
+errors in the run that holds them (run eco13-bench-1, failing lines in `runs/eco13.rst`); the restart that covers
+the whole batch passes, as it must.
+
+The fix: the top discards every record of a batch that began before the search was enabled, as the specification
+now says outright (correlator specification, section Batches and the broadcast; search specification, section
+Resets and search enable). One flop holds a flush from a low `cfg_search_en` until the partitions' `metric_busy`
+falls, and gates `comb_valid` into `cs_peak`; a bench assertion checks the alignment that it rests on (the last
+record of a batch reaches `comb_valid` in the cycle that `metric_busy` falls), and was seen to fail on an RTL copy
+with that alignment broken. The RTL change (`eco/rtl13.patch`) and the new tests (`eco/tb13.patch`) apply after
+release 1.2's patches, so `make` still builds releases 1.2, 1.1 and 1.0 as released. The partition is unchanged;
+the fix inside it (the batch stopped in `cs_history` on a low `search_en`) is left for its next hardening.
+
+The fix reached 1.2's routed top in metal alone (`flow/livorno_cs_eco13/`, `make eco13-gds`): the flop and five
+gates are spare cells of group `spare_4_4` on the spine, mapped by hand in `fix.tcl`, their inputs moved from the
+group's tie-low net to their nets, two loads of `comb_valid` moved to the new `peak_valid`, and only the twelve
+nets whose pins changed routed again. No cell was added, removed, moved or resized, fill stayed, and the route met
+no DRC or antenna violation, so no other layer and no diode was needed and the all-layer fallback was not used.
+
+![The twelve nets of the ECO](doc/images/livorno_cs_eco13_routed.png)
+
+The picture shows the twelve rerouted nets alone over the ECO's corner of the spine (about 900 x 500 um), from the
+layout of run eco13-route-1 (commit d90e636), drawn by `flow/livorno_cs_eco13/eco13_image.tcl`.
+
+Figures of run signoff-eco13-1 (commit b919793, the touched-path report and documents then uncommitted), of
+own-checks-eco13-1 and of the layout of eco13-route-1 (commit d90e636), against release 1.2 (runs in
+`runs/README.rst`, the record in `runs/eco13.rst`):
+
+| Figure | Release 1.2 | Release 1.3 (metal-only ECO) | Runs |
+|---|---|---|---|
+| Spare cells used | | 6 of group `spare_4_4`: the flop, two NOR2 as inverters, A21OI, NAND2, INV_2 | eco13-route-1 |
+| Spare cells left | 432 in 48 groups | 426: 47 groups whole, `spare_4_4` with a NAND2, a MUX2 and a buffer | eco13-route-1 |
+| Cells added / removed / moved / resized | | 0 / 0 / 0 / 0 | signoff-eco13-1 |
+| Nets routed again | | 12 (6 new, 6 with changed pins), no other net's wiring changed | signoff-eco13-1, eco13-route-1 |
+| Masks changed | | 9: Metal1 to Metal5 and Via1 to Via4; base layers, TopVia1, TopMetal1, TopVia2, TopMetal2 unchanged | eco13-route-1 (`make eco13-masks`), signoff-eco13-1 |
+| `[frozen]` against 1.2's routed top | | base_layers, pins, outline, clock_tree, TopMetal1, TopVia1, TopMetal2, TopVia2: 0 changes; the clock tree's one `except` is the flush flop on leaf `clknet_leaf_9_clk` | signoff-eco13-1 |
+| Setup, slow corner, every mode | +0.695 ns | +0.695 ns (touched paths +2.744 ns, 1.2: +2.844) | signoff-eco-1, signoff-eco13-1, eco13-route-1 |
+| Hold, fast corner, every mode | +0.070 ns | +0.070 ns (touched paths +0.133 ns, 1.2: +0.367) | signoff-eco-1, signoff-eco13-1, eco13-route-1 |
+| Static drop at the workload | 0.830% | 0.830% | signoff-eco-1, signoff-eco13-1 |
+| Both levels at 1.25 times the workload, VDD / VSS | 1.082% / 0.829% | 1.082% / 0.829% | own-checks-eco-1, own-checks-eco13-1 |
+| Worst current, 1.25 times the workload | 41.0% of the DC limit | 41.0% | own-checks-eco-1, own-checks-eco13-1 |
+| Power at the workload | 173.5 mW | 173.5 mW | signoff-eco-1, signoff-eco13-1 |
+| Flat timing, setup func / shift, hold | +0.777 / +0.230, +0.085 ns | +0.777 / +0.230, +0.085 ns | own-checks-eco-1, own-checks-eco13-1 |
+| Stricter antenna deck, worst gate | 199.9 | 199.9, none at 200 or more | own-checks-eco-1, own-checks-eco13-1 |
+| Mutants, all / control; coverage, lines / branches | 86.7% / 95%; 98.6% / 97.3% | 86.7% / 95%; 98.6% / 97.3% | signoff-eco-1, signoff-eco13-1 |
+| Bench | 12 runs | 12 runs holding 16 tests; on 1.2's RTL the restart run fails (48 errors), on 1.3's all pass | eco13-bench-1, signoff-eco13-1 |
+
+Open or weak:
+
+* The partition still sends the records of a batch that runs when the search is turned off; the top discards
+  them. The fix in `cs_history` belongs to the partition's next hardening, and the partition has no spare cells.
+* The flush flop is a spare without a scan input and is on no chain: a test generator sees `search_flush` as
+  unknown at capture, which costs the faults of its 6 cells and of `peak_valid` high (integration notes, section
+  Test). No test generator was run to count them.
+* 426 of the 432 spare cells are left, 47 groups whole; group `spare_4_4` keeps a NAND2, a MUX2 and a buffer but
+  no flop or inverter.
+* The bench's restart tests cover restarts within the first batch of a search and the copy of one case; a restart
+  late in a long search, one while a copy waits, and the flush after an MBIST clear are not run, and the
+  assertions leave the MBIST clear out (`eco/bench_runs13.rst`, section What is not checked). Four of the twelve
+  runs now hold two tests each, since sign-off allows a bench twelve runs.
+* The ECO's incremental route writes no congestion markers of its own (`tools/README.rst`), so its congestion report
+  holds 1.2's; the route's 0 DRC violations and sign-off's DRC stand for it.
+* The limitations of releases 1.2 and 1.1 below stand, the area aim among them.
 
 ## Release 1.2
 
-**Status: signed off, release 1.2 (tag `v1.2`, commit ed8887e).** The functional ECO passes the whole sign-off
+**Release 1.2 (tag `v1.2`, commit ed8887e), signed off.** The functional ECO passes the whole sign-off
 (run signoff-eco-1, SIGNOFF PASS, 32 checks, 5 of 5 faults caught), and the own checks pass on its netlists (run
 own-checks-eco-1). The release run release-3, `make signoff SIGNOFF_ARGS=--release` from a clean clone of `v1.2`
 with an empty build folder, started 2 h 23 min into a session, gave SIGNOFF PASS for the partition, for release
@@ -147,33 +224,33 @@ Figures are from the run named in each row (runs in `runs/README.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off, whole | SIGNOFF PASS | PASS, 29 checks | signoff-partition-6, 647cc03 |
-| Top sign-off, whole | SIGNOFF PASS | release 1.2 (ECO): PASS, 32 checks, 5 of 5 faults caught; release 1.1: PASS, 31 checks | signoff-eco-1, aa6a4e2; signoff-top-6, 54d3048 |
-| Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top, the three runs for the end of tracking among them | signoff-eco-1, aa6a4e2 |
-| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition-6, signoff-eco-1 |
-| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition-6, signoff-eco-1 |
-| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-eco-1, aa6a4e2 |
+| Partition sign-off, whole | SIGNOFF PASS | PASS, 30 checks (29 in signoff-partition-6) | signoff-partition-7, b919793; signoff-partition-6, 647cc03 |
+| Top sign-off, whole | SIGNOFF PASS | release 1.3 (metal-only ECO): PASS, 32 checks, 5 of 5 faults caught; release 1.2: PASS, 32 checks; release 1.1: PASS, 31 checks | signoff-eco13-1, b919793; signoff-eco-1, aa6a4e2; signoff-top-6, 54d3048 |
+| Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top, twelve runs with the restart and tracking tests of release 1.3 among them | signoff-eco13-1, b919793 |
+| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition-7, signoff-eco13-1 |
+| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition-7, signoff-eco13-1 |
+| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-eco13-1, b919793 |
 | Secondary step cycles, candidate / tracking | at most 66,355 (10% of 73,728 to spare) | 29,952 / 5,876 | step-timing-1, 0e19128 |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 |
 | Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,673 placed and routed | signoff-partition-6, 647cc03 |
 | Top's own size, logic cells | at most 45,000 (estimate 15,000; release aim 32,000) | 42,868 | signoff-top-6, 54d3048 |
 | Secondary step, logic cells | release aim 13,000 | 25,307 (missed) | step-cells-2, 647cc03 |
 | Partition routed setup and hold | no negative slack, every mode and corner | +0.821 ns and +0.081 ns | signoff-partition-6, 647cc03 |
-| Top routed setup and hold | no negative slack; hold at least +20 ps; release 1.2 keeps +0.680 ns of setup | +0.695 ns and +0.070 ns (1.1: +0.703 and +0.092) | signoff-eco-1, aa6a4e2 |
-| Flat timing, both netlists with their SPEF | no negative slack | setup +0.777 ns (func), +0.230 ns (shift), hold +0.085 ns | own-checks-eco-1, aa6a4e2 |
-| Equivalence of the top's netlists with the RTL | full proof (own check) | the ECO's synthesized and routed netlists proven equal to the patched RTL | own-checks-eco-1, aa6a4e2 |
+| Top routed setup and hold | no negative slack; hold at least +20 ps; releases 1.2 and 1.3 keep +0.680 ns of setup | +0.695 ns and +0.070 ns (1.2 the same, 1.1: +0.703 and +0.092) | signoff-eco13-1, b919793 |
+| Flat timing, both netlists with their SPEF | no negative slack | setup +0.777 ns (func), +0.230 ns (shift), hold +0.085 ns | own-checks-eco13-1, b919793 |
+| Equivalence of the top's netlists with the RTL | full proof (own check) | the metal-only ECO's synthesized and routed netlists proven equal to the patched RTL of 1.3 | own-checks-eco13-1, b919793 |
 | Partition utilization | 52% routed (51.5% to 52.5%) | 51.80% | signoff-partition-6, own-checks-3 |
 | Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-6, 647cc03 |
 | Top die | at most 8,350,000 um2 | 2,458.56 x 3,296.16 um, 8,103,807 um2 | signoff-top-6, 54d3048 |
 | Channels between partitions | at most 30 um | 29.76 um | own-checks-3, 54d3048 |
 | Partition static IR drop at the workload | 0.6% | 0.036% (partition alone, from its own pins) | signoff-partition-6, 647cc03 |
-| Top static IR drop at the workload (taps only) | 1.0% | 0.830% | signoff-eco-1, aa6a4e2 |
-| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 1.082%, VSS 0.829% | own-checks-eco-1, aa6a4e2 |
-| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 41.0% (east VDD tap), none above 50% | own-checks-eco-1, aa6a4e2 |
-| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass | own-checks-eco-1, aa6a4e2 |
-| DRC, LVS, antenna | clean | clean at both levels | signoff-partition-6, signoff-eco-1 |
-| Stricter antenna deck, top GDS | ratio at most 220 may stand | worst 199.9, none at 200 or more | own-checks-eco-1, aa6a4e2 |
-| Power at the workload | | top 173.5 mW, with each partition at 32.1 mW | signoff-eco-1, signoff-partition-6 |
+| Top static IR drop at the workload (taps only) | 1.0% | 0.830% | signoff-eco13-1, b919793 |
+| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 1.082%, VSS 0.829% | own-checks-eco13-1, b919793 |
+| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 41.0% (east VDD tap), none above 50% | own-checks-eco13-1, b919793 |
+| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass; the flush flop of 1.3 is on no chain | own-checks-eco13-1, b919793 |
+| DRC, LVS, antenna | clean | clean at both levels | signoff-partition-7, signoff-eco13-1 |
+| Stricter antenna deck, top GDS | ratio at most 220 may stand | worst 199.9, none at 200 or more | own-checks-eco13-1, b919793 |
+| Power at the workload | | top 173.5 mW, with each partition at 32.1 mW | signoff-eco13-1, signoff-partition-7 |
 
 ## Layout of the repository
 
@@ -181,10 +258,10 @@ Figures are from the run named in each row (runs in `runs/README.rst`).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (`cs_pkg.sv` holds the sizes, LANES among them) |
 | `tb/`, `tests/` | the self-checking top-level testbench, its test plan, the generated NR test signals (`tests/cases/`) and the deliberate faults (`tests/faults/`) |
-| `eco/` | release 1.2's RTL fix and new bench runs as patches to copies of `rtl/` and `tb/`, and the runs' description |
+| `eco/` | the RTL fixes and new bench runs of releases 1.2 and 1.3 as patches to copies of `rtl/` and `tb/` (1.3's apply after 1.2's), and the runs' descriptions |
 | `model/` | the bit-exact reference model and the SSB signal generator |
 | `constraints/` | the SDC of each level, one file for the modes `func`, `shift` and `mbist` |
-| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for each level, the ECO stage of release 1.2 (`flow/livorno_cs_eco/`), and the own checks' make include |
+| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for each level, the ECO stage of release 1.2 (`flow/livorno_cs_eco/`), the metal-only ECO of release 1.3 (`flow/livorno_cs_eco13/`), and the own checks' make include |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan shift, reset values, MBIST and TAP on the netlist, utilization, channels, flat timing, grid current) |
 | `signoff/`, `designs/` | sign-off configuration of each level, the locked limits and the pending list |
 | `doc/` | the specification, the interface specification, the design review and the integration notes |
@@ -201,20 +278,25 @@ The test command, which CI runs on every landing through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks at both levels and on release 1.2's patched RTL
-and bench, takes the partition through placement (the
+It runs sign-off's lock, design, bench, coverage and mutant checks at both levels and on the patched RTL and bench
+of releases 1.2 and 1.3, takes the partition through placement (the
 flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 proves the placed netlist equal to the RTL, runs `signoff run --early` at both levels (the partition on its placed
 DEF, the top on its synthesized netlist), and holds the placed partition to its floorplan and scan targets.
 
 Other targets: `make synth`, `make place` (both levels), `make gds-cs_antenna` and `make gds-top` (release 1.1's
 top), `make eco-gds`, which builds release 1.2's ECO on that top (`make eco-src`, `eco-synth` and `eco-patch` for its
-stages, `make eco-frozen` to write its `[frozen]` table), `make own-checks` and `make own-checks-eco` (with `make
-own-checks-self-test`), `make signoff`, which rebuilds every level, runs the whole sign-off of the partition, of
-release 1.1's top and of the ECO (`SIGNOFF_ARGS=--release` for the release bars) and the own checks on both tops,
-`make handoff-eco HANDOFF_RUN=NAME` for release 1.2's hand-off, `make handoff HANDOFF_RUN=NAME`, which writes
-the views of both levels, the grid reports, the MBIST and TAP logs and a manifest to `build/handoff`, and
-`make compare-ports`, which compares the top's Liberty views with flat timing at every port group, `make step-cells`,
-which synthesizes each unit of the secondary step and the candidate list by itself, and `make step-timing`, which
-measures the step's cycles in simulation and runs the bench with the step stalled. Layouts repeat
+stages, `make eco-frozen` to write its `[frozen]` table), `make eco13-gds`, which makes release 1.3's metal-only ECO
+on 1.2's routed top (`make eco13-src` and `eco13-synth` for the patched copies and their synthesis, `eco13-masks` for
+the layers that changed, `eco13-paths` for the timing of the touched paths, `image-eco13` for its picture), `make
+own-checks`, `own-checks-eco` and `own-checks-eco13` (with `make own-checks-self-test`), `make signoff`, which rebuilds
+every level, runs the whole sign-off of the partition and of release 1.3's top (`SIGNOFF_ARGS=--release` for the
+release bars), the own checks on that top, and checks that the rebuilt GDS of releases 1.1 and 1.2 keep the checksums
+of their release run (`make check-release-gds`), `make signoff-all`, which signs off all four layouts and runs the
+own checks on the three tops (about four hours), `make handoff-eco13 HANDOFF_RUN=NAME` for release 1.3's hand-off
+(`make handoff-eco` and `make handoff` for releases 1.2 and 1.1), which writes the views of both levels, the grid
+reports, the MBIST and TAP logs and a manifest to `build/handoff`, and `make compare-ports`, which compares the top's
+Liberty views with flat timing at every port group, `make step-cells`, which synthesizes each unit of the secondary
+step and the candidate list by itself, and `make step-timing`, which measures the step's cycles in simulation and
+runs the bench with the step stalled. Layouts repeat
 exactly only at a fixed thread count; `THREADS` defaults to 8, at which the signed-off layouts were built.
