@@ -187,7 +187,7 @@ early-$(TOP): $(TOP_SYNTH)/$(TOP).v
 # metal-only ECO's and the own checks on it. Releases 1.1 and 1.2 are rebuilt on the way, and their GDS must keep the
 # checksums of their release run. A failing run does not stop the next, so one pass lists every miss, and the target
 # still fails if any of them failed.
-signoff: gds-$(PARTITION) eco13-gds eco13-src
+signoff: gds-$(PARTITION) eco13-gds eco13-src eco13-synth
 	status=0; \
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_eco13.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -196,7 +196,7 @@ signoff: gds-$(PARTITION) eco13-gds eco13-src
 	exit $$status
 
 # The same with the sign-off of releases 1.1 and 1.2 and their own checks, about four hours
-signoff-all: gds-$(PARTITION) gds-top eco-gds eco-src eco13-gds eco13-src
+signoff-all: gds-$(PARTITION) gds-top eco-gds eco-src eco13-gds eco13-src eco13-synth
 	status=0; \
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \

@@ -101,7 +101,7 @@ eco13-masks: $(ECO13_REPORTS)/masks.rpt
 .PHONY: eco13-route eco13-gds eco13-masks
 
 # The own checks on the ECO's netlists and layout
-own-checks-eco13: eco13-masks
+own-checks-eco13: eco13-masks eco13-synth
 	$(MAKE) --no-print-directory own-checks CHECK_TOP_DIR=$(ECO13_RESULTS) OWN_CHECKS=$(BUILD)/own_checks_eco13 \
 	  CHECK_TOP_RTL="$(ECO13_RTL)" TOP_EQUIV_SYNTH=$(ECO13_SYNTH)/$(TOP).v TOP_EQUIV_STAGES=$(ECO13_SYNTH)/stages \
 	  GRID_TOP_FILES=$(BUILD)/signoff/$(TOP)_eco13/ir
