@@ -855,3 +855,36 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - eco13.rst
+   * - release-4
+     - 10e46f3 (first v1.3)
+     - both
+     - make signoff --release from a clean clone: partition PASS (30); the ECO FAIL (gatesim, size, equiv, record), since make signoff did not build the ECO's synthesized netlist; stopped during the own checks; fixed in 91036df
+     - +0.695 (ECO), +0.821 (partition)
+     - 0.000
+     - +0.070 (ECO), +0.081 (partition)
+     - 0
+     - 0
+     - 923,455 and 566,985
+     - release.rst
+   * - ci-12
+     - 10e46f3
+     - both
+     - CI, passed in 72 min 32 s on 7 cores beside release-4, with release 1.3's bench, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst
+   * - release-5
+     - 91036df (v1.3)
+     - both
+     - make signoff --release from a clean clone: SIGNOFF PASS for the partition (30) and the metal-only ECO (33, record compared), own checks on its top PASS, 1.1's and 1.2's GDS equal release-3's, 1 h 45 min 31 s; hand-off release-5 equal to handoff-4
+     - +0.695 (ECO), +0.821 (partition)
+     - 0.000
+     - +0.070 (ECO), +0.081 (partition)
+     - 0
+     - 0
+     - 923,455 and 566,985
+     - release.rst

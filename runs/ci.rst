@@ -57,3 +57,9 @@ The eleventh dry run (commit ed8887e, the release commit of 1.2) passed in 39 mi
 release-3. It adds the ECO's bench, coverage and mutant checks on the patched RTL and bench (``make bench`` reaches
 them through ``make eco-src``, which needs ``patch``, now in the CI's package list). The ECO's bench of 18 items took
 84 s of runs and its mutant check 2,362 s; the mutant survivors were those of signoff-eco-1.
+
+The twelfth dry run (commit 10e46f3, the first commit tagged ``v1.3``) passed in 72 min 32 s (4,352 s), on 7 of the
+15 cores beside the release run release-4. It adds release 1.3's bench, coverage and mutant checks on the patched RTL
+and bench through ``make eco13-src``; that mutant check took 2,582 s, and its survivors were those of
+signoff-eco13-1. Commit 91036df, the release commit, changes only the prerequisites of ``make signoff``, ``make
+signoff-all`` and ``make own-checks-eco13``, none of which CI runs, so no dry run was made on it.

@@ -1,6 +1,66 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the metal-only ECO of ``runs/eco13.rst``. The partition, its views and the tops of
+releases 1.1 and 1.2 are built as before, and the ECO is made on 1.2's routed top. The release run rebuilds 1.1's
+and 1.2's tops and compares their GDS checksums with release-3's (``make check-release-gds``) instead of signing
+them off again, which with all four sign-offs and the own checks on three tops would take about four hours (``make
+signoff-all``).
+
+Release commit 91036df, tagged ``v1.3``. The commits after it change only ``runs/`` and the README's record of these
+runs.
+
+First release run, run release-4 (failed)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a clean clone of 10e46f3, the first commit tagged ``v1.3``,
+with an empty build folder, started 2 h 6 min into the session at 17:37:07, on 8 of the 15 cores beside the CI dry
+run ci-12. The partition's sign-off passed (``SIGNOFF PASS cs_antenna: 30 passed``), and the ECO's failed::
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail measured: 1 recorded figures were not measured: synth_cells
+   SIGNOFF FAIL livorno_cs_eco13 (not signed off): 29 passed; failed: gatesim, size, equiv, record; not applicable: rebuilt
+
+``make signoff`` had built the patched RTL and every layout but not the netlist synthesized from the patched RTL
+(``build/eco13/synth/livorno_cs.v``, ``[files] synth``), which the working build had from ``make eco13-synth`` and
+which size, equiv, gatesim and the record's ``synth_cells`` read. The own checks would have missed it as well. The
+run was stopped during its own checks at 19:08. Commit 91036df makes ``make signoff``, ``make signoff-all`` and
+``make own-checks-eco13`` build it, and the tag moved there.
+
+Release run, run release-5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a clean clone of 91036df with an empty build folder, started
+3 h 39 min into the session at 19:10:32, with nothing else running: synthesis and layout of the partition, of
+release 1.1's top and of 1.2's ECO, the metal-only ECO on it and the netlist synthesized from the patched RTL, the
+whole sign-off of the partition and of the ECO with the release bars (the record check compares
+``runs/signoff.csv``), the own checks on the ECO's top, and the checksums of 1.1's and 1.2's rebuilt GDS. It ended
+at 20:56:03, exit 0: wall time 1 h 45 min 31 s (6,331 s), of which the partition's sign-off took about 27 min, the ECO's 58 min and the own checks 16 min. Both verdicts are SIGNOFF PASS with the figures of signoff-partition-7
+and signoff-eco13-1, every own check passed, and the GDS of releases 1.1 and 1.2 kept release-3's checksums. The
+GDS files equal the working build's by sha256: partition af9a21496c13f30c..., the ECO 8b4bda1294814fa9....
+Verdicts and the ECO's check lines::
+
+   SIGNOFF PASS cs_antenna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  equiv        6 of 6 items passed, 166 s
+   PASS  bench        18 of 18 items passed, 189 s
+   PASS  slack        69 of 69 items passed, 270 s
+   PASS  frozen       9 of 9 items passed, 284 s
+   PASS  rtl          7 of 7 items passed, 1182 s
+   PASS  gatesim      24 of 24 items passed, 1618 s
+   PASS  mutants      2 of 2 items passed, 2717 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 362 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS livorno_cs_eco13: 33 passed; not applicable: rebuilt
+   release GDS: releases 1.1 and 1.2 rebuilt with their released checksums
+
+``make handoff-eco13 HANDOFF_RUN=release-5`` in the same clone, with the tracked files clean at 91036df: 20 files and ``MANIFEST.txt``.
+Every view equals that of handoff-4; only the MBIST and TAP logs differ, by the folder named in their first line.
+
 Release 1.2
 -----------
 

@@ -17,10 +17,16 @@ the spine (picture below).
 
 ## Release 1.3
 
-**Status: signed off, release 1.3 (tag `v1.3`).** The metal-only ECO passes the whole sign-off (run
+**Status: signed off, release 1.3 (tag `v1.3`, commit 91036df).** The metal-only ECO passes the whole sign-off (run
 signoff-eco13-1, SIGNOFF PASS, 32 checks, 5 of 5 faults caught, the frozen items and the ECO's goals met), the
 partition's sign-off passes as released (run signoff-partition-7, SIGNOFF PASS, 30 checks), and the own checks
-pass on the ECO's netlists (run own-checks-eco13-1). The release run from a clean clone of the tagged commit is recorded in `runs/release.rst`.The pending list is empty.
+pass on the ECO's netlists (run own-checks-eco13-1). The release run release-5, `make signoff SIGNOFF_ARGS=--release` from a clean clone of `v1.3` with an
+empty build folder, started 3 h 39 min into a session, gave SIGNOFF PASS for the partition (30 checks) and the ECO
+(33 checks, record compared), every own check passed, and the rebuilt GDS of releases 1.1 and 1.2 kept their
+checksums, in 1 h 45 min 31 s; its GDS files and hand-off equal the working build's (`runs/release.rst`). It
+checked 1.1's and 1.2's tops by their GDS checksums instead of signing them off again, since all four sign-offs take about four hours
+(`make signoff-all`). A first release run (release-4) failed because `make signoff` did not build the ECO's
+synthesized netlist; 91036df fixed it. CI passed on 10e46f3 (run ci-12). The pending list is empty.
 
 Release 1.2 held a defect in the search path at the top, found by reading the RTL against the specification. A low
 CTRL.search_en stops only new batches in the partitions: the correlator batch that is running goes on through its
