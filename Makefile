@@ -30,14 +30,18 @@ all: place
 
 # Content stamps: a stamp is rewritten only when the hash of its inputs changes, so a stage reruns
 # on a change of content and never on a touched file.
-STAMPS := $(BUILD)/stamps
+STAMPS ?= $(BUILD)/stamps
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(sort $(HASHED_$*)) | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Synthesis
-PARTITION_SYNTH := $(BUILD)/$(PARTITION)/synth
+# A later hardening of the partition builds in a folder, with a flow configuration and stamps, of its own
+PARTITION_BUILD ?= $(BUILD)/$(PARTITION)
+PARTITION_CONFIG ?= flow/$(PARTITION)/config.mk
+PARTITION_FLOW_DIRS ?= flow/$(PARTITION)
+PARTITION_SYNTH := $(PARTITION_BUILD)/synth
 HASHED_partition_synth = $(PARTITION_RTL) constraints/$(PARTITION).sdc tools/synth.tcl tools/tools.mk
 $(PARTITION_SYNTH)/$(PARTITION).v: $(STAMPS)/partition_synth.hash
 	@test -n "$(PARTITION_RTL)" || { echo "no RTL listed in $(PARTITION_JSON)"; false; }
@@ -75,16 +79,17 @@ step-cells: $(foreach unit,$(STEP_UNITS),$(STEP_CELLS)/$(unit)/results.txt) $(ST
 synth: $(PARTITION_SYNTH)/$(PARTITION).v $(if $(wildcard constraints/$(TOP).sdc),$(TOP_SYNTH)/$(TOP).v)
 
 # Partition layout through detailed placement, on the OpenROAD flow's stages
-PARTITION_FLOW := $(BUILD)/$(PARTITION)/flow
+PARTITION_FLOW := $(PARTITION_BUILD)/flow
 PARTITION_RESULTS := $(PARTITION_FLOW)/results/ihp-sg13g2/$(PARTITION)/base
 PARTITION_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
                     3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 # The flow's stages write some files as side effects, so they run one after the other
 FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/$(PARTITION)/config.mk) WORK_HOME=$(abspath $(PARTITION_FLOW)) \
+  DESIGN_CONFIG=$(abspath $(PARTITION_CONFIG)) WORK_HOME=$(abspath $(PARTITION_FLOW)) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) $(LAYOUT_FLOW_VARS) \
   -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.v -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.sdc
-HASHED_partition_place = $(PARTITION_SYNTH)/$(PARTITION).v constraints/$(PARTITION).sdc $(wildcard flow/$(PARTITION)/* flow/scripts/*)
+HASHED_partition_place = $(PARTITION_SYNTH)/$(PARTITION).v constraints/$(PARTITION).sdc $(wildcard $(addsuffix /*,$(PARTITION_FLOW_DIRS)) flow/scripts/*) \
+  $(PARTITION_PLACE_INPUTS)
 $(STAMPS)/partition_place.hash: $(PARTITION_SYNTH)/$(PARTITION).v
 $(PARTITION_RESULTS)/3_place.def: $(STAMPS)/partition_place.hash
 	rm -rf $(PARTITION_FLOW) && mkdir -p $(PARTITION_RESULTS)
@@ -133,34 +138,35 @@ route-$(PARTITION): $(PARTITION_RESULTS)/6_final.def
 gds-$(PARTITION): $(PARTITION_RESULTS)/6_final.gds
 
 # Picture of the routed partition
-$(BUILD)/$(PARTITION)/$(PARTITION)_routed.png: $(PARTITION_RESULTS)/6_final.def flow/scripts/layout_image.tcl
+$(PARTITION_BUILD)/$(PARTITION)_routed.png: $(PARTITION_RESULTS)/6_final.def flow/scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_PIXELS=$(or $(LAYOUT_PIXELS),360) \
 	  LAYOUT_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" \
 	  openroad -no_init -exit flow/scripts/layout_image.tcl > $(@:.png=.log) 2>&1 || (tail $(@:.png=.log); false)
 
-image-$(PARTITION): $(BUILD)/$(PARTITION)/$(PARTITION)_routed.png
+image-$(PARTITION): $(PARTITION_BUILD)/$(PARTITION)_routed.png
 
 # Partition views and the top's layout
 -include flow/$(TOP)/top.mk
 -include flow/$(TOP)/route.mk
 -include flow/$(TOP)_eco/eco.mk
 -include flow/$(TOP)_eco13/eco13.mk
+-include flow/$(PARTITION)14/rel14.mk
 
 place: place-$(PARTITION) $(if $(wildcard flow/$(TOP)/top.mk),place-top)
 
 # Equivalence of the placed partition's netlist with its RTL
-$(BUILD)/$(PARTITION)/equivalence/passed: $(PARTITION_RESULTS)/3_place.def
-	$(call prove_equal,$(PARTITION),$(BUILD)/$(PARTITION)/equivalence,$(PARTITION_RESULTS)/3_place.v,$(PARTITION_RTL),$(PARTITION_SYNTH)/stages)
+$(PARTITION_BUILD)/equivalence/passed: $(PARTITION_RESULTS)/3_place.def
+	$(call prove_equal,$(PARTITION),$(PARTITION_BUILD)/equivalence,$(PARTITION_RESULTS)/3_place.v,$(PARTITION_RTL),$(PARTITION_SYNTH)/stages)
 	touch $@
 
-equiv: $(BUILD)/$(PARTITION)/equivalence/passed
+equiv: $(PARTITION_BUILD)/equivalence/passed
 
 # The same proof on the routed netlist
-$(BUILD)/$(PARTITION)/equivalence_routed/passed: $(PARTITION_RESULTS)/6_final.def
-	$(call prove_equal,$(PARTITION),$(BUILD)/$(PARTITION)/equivalence_routed,$(PARTITION_RESULTS)/6_final.v,$(PARTITION_RTL),$(PARTITION_SYNTH)/stages)
+$(PARTITION_BUILD)/equivalence_routed/passed: $(PARTITION_RESULTS)/6_final.def
+	$(call prove_equal,$(PARTITION),$(PARTITION_BUILD)/equivalence_routed,$(PARTITION_RESULTS)/6_final.v,$(PARTITION_RTL),$(PARTITION_SYNTH)/stages)
 	touch $@
 
-equiv-route: $(BUILD)/$(PARTITION)/equivalence_routed/passed
+equiv-route: $(PARTITION_BUILD)/equivalence_routed/passed
 
 # Floorplan and scan targets on the placed partition, then the check's own self-test on damaged copies
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py --def $(PARTITION_RESULTS)/3_place.def \
