@@ -32,36 +32,38 @@
  // Hypotheses h and 4-h use conjugate weights, so they share the same four products. Each port
 -// keeps the partial sums in a sixteen-entry ring that turns once per cycle, which brings a lane's
 -// partial sum back exactly when its next segment sum arrives, sixteen cycles later.
-+// keeps the partial sums in sixteen entries that stay in place, and a pointer that turns once per
-+// active cycle names the entry that is read and written back, which brings a lane's partial sum back
-+// exactly when its next segment sum arrives, sixteen cycles later. Only the named entry is clocked.
++// keeps the partial sums in a sixteen-entry ring, which brings a lane's partial sum back exactly when
++// its next segment sum arrives, sixteen active cycles later. The ring is four banks of four entries
++// that take turns, so each bank shifts only once in four cycles.
  module cs_rotator
    import cs_pkg::*;
  (
-@@ -459,11 +460,22 @@
+@@ -459,11 +460,24 @@
      end
  
      // Stage 6: accumulation ring
-+    // The entries do not move: ring_sel names, one-hot, the entry that is read as the head and written back with
-+    // the tail, and turns once per active cycle, so an entry written now is read again sixteen active cycles later.
-+    // Each entry has a clock gate of its own that opens only in its cycle, and the pointer stops with the ring
-+    // while the search is idle.
++    // Entry k of the ring lies in bank k mod 4. bank_sel names, one-hot, the bank whose head is read in this cycle;
++    // that bank alone shifts, taking the tail at its back, and the selection turns once per active cycle. A sum
++    // written now moves one place in each of its bank's turns and is read again sixteen active cycles later.
++    localparam int BANKS = 4;
++    localparam int DEPTH = RING / BANKS;
++
      logic [HYPS-1:0][1:0][ACC_W-1:0] head;
      logic [HYPS-1:0][1:0][ACC_W-1:0] sum;
      logic [HYPS-1:0][1:0][ACC_W-1:0] tail;
-+    logic [RING-1:0] ring_sel;
-+    logic [RING-1:0][HYPS-1:0][1:0][ACC_W-1:0] slot;
++    logic [BANKS-1:0] bank_sel;
++    logic [BANKS-1:0][DEPTH-1:0][HYPS-1:0][1:0][ACC_W-1:0] bank;
 +    logic sel_clk;
  
      always_comb begin
 +      head = '0;
-+      for (int k = 0; k < RING; k++) begin
-+        head = head | (slot[k] & {(HYPS * 2 * ACC_W){ring_sel[k]}});
++      for (int b = 0; b < BANKS; b++) begin
++        head = head | (bank[b][0] & {(HYPS * 2 * ACC_W){bank_sel[b]}});
 +      end
        for (int h = 0; h < HYPS; h++) begin
          for (int c = 0; c < 2; c++) begin
            sum[h][c] = head[h][c] + ACC_W'(signed'(rot[h][c]));
-@@ -478,26 +490,38 @@
+@@ -478,26 +492,38 @@
        end
      end
  
@@ -74,36 +76,36 @@
 +      .test_enable (scan_en),
 +      .gated_clk   (sel_clk)
 +    );
- 
--      cs_clock_gate u_ring_gate (
++
 +    always_ff @(posedge sel_clk or negedge rst_n) begin
 +      if (!rst_n) begin
-+        ring_sel <= RING'(1);
++        bank_sel <= BANKS'(1);
 +      end else begin
-+        ring_sel <= {ring_sel[RING-2:0], ring_sel[RING-1]};
++        bank_sel <= {bank_sel[BANKS-2:0], bank_sel[BANKS-1]};
 +      end
 +    end
 +
-+    for (genvar k = 0; k < RING; k++) begin : g_slot
-+      logic slot_clk;
-+
-+      cs_clock_gate u_slot_gate (
++    for (genvar b = 0; b < BANKS; b++) begin : g_bank
++      logic bank_clk;
+ 
+-      cs_clock_gate u_ring_gate (
++      cs_clock_gate u_bank_gate (
          .clk         (clk),
 -        .enable      (active),
-+        .enable      (active && ring_sel[k]),
++        .enable      (active && bank_sel[b]),
          .test_enable (scan_en),
 -        .gated_clk   (ring_clk)
-+        .gated_clk   (slot_clk)
++        .gated_clk   (bank_clk)
        );
  
 -      always_ff @(posedge ring_clk or negedge rst_n) begin
-+      always_ff @(posedge slot_clk or negedge rst_n) begin
++      always_ff @(posedge bank_clk or negedge rst_n) begin
          if (!rst_n) begin
 -          entry <= '0;
-+          slot[k] <= '0;
++          bank[b] <= '0;
          end else begin
 -          entry <= {tail[h], entry[RING-1:1]};
-+          slot[k] <= tail;
++          bank[b] <= {tail, bank[b][DEPTH-1:1]};
          end
        end
 -
