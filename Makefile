@@ -25,7 +25,7 @@ rtl_of = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sy
 PARTITION_RTL := $(call rtl_of,$(PARTITION_JSON))
 TOP_RTL := $(call rtl_of,$(TOP_JSON))
 
-.PHONY: step-cells all ci synth place place-$(PARTITION) route-$(PARTITION) gds-$(PARTITION) image-$(PARTITION) equiv-route early early-$(PARTITION) early-$(TOP) check bench equiv signoff signoff-all clean FORCE
+.PHONY: step-cells all ci signoff-13 bench-newest synth place place-$(PARTITION) route-$(PARTITION) gds-$(PARTITION) image-$(PARTITION) equiv-route early early-$(PARTITION) early-$(TOP) check bench equiv signoff signoff-all clean FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when the hash of its inputs changes, so a stage reruns
@@ -41,6 +41,7 @@ $(STAMPS)/%.hash: FORCE
 PARTITION_BUILD ?= $(BUILD)/$(PARTITION)
 PARTITION_CONFIG ?= flow/$(PARTITION)/config.mk
 PARTITION_FLOW_DIRS ?= flow/$(PARTITION)
+PARTITION_FLOW_SDC ?= constraints/$(PARTITION).sdc
 PARTITION_SYNTH := $(PARTITION_BUILD)/synth
 HASHED_partition_synth = $(PARTITION_RTL) constraints/$(PARTITION).sdc tools/synth.tcl tools/tools.mk
 $(PARTITION_SYNTH)/$(PARTITION).v: $(STAMPS)/partition_synth.hash
@@ -94,7 +95,7 @@ $(STAMPS)/partition_place.hash: $(PARTITION_SYNTH)/$(PARTITION).v
 $(PARTITION_RESULTS)/3_place.def: $(STAMPS)/partition_place.hash
 	rm -rf $(PARTITION_FLOW) && mkdir -p $(PARTITION_RESULTS)
 	cp $(PARTITION_SYNTH)/$(PARTITION).v $(PARTITION_RESULTS)/1_2_yosys.v
-	cp constraints/$(PARTITION).sdc $(PARTITION_RESULTS)/1_2_yosys.sdc
+	cat $(PARTITION_FLOW_SDC) > $(PARTITION_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) $(abspath $(PARTITION_RESULTS))/3_place.odb
 	@! grep -h -E 'not found|matches nothing|does nothing|no objects' $(PARTITION_FLOW)/logs/ihp-sg13g2/$(PARTITION)/base/*.log \
 	  || { echo "layout: a constraint matched nothing"; false; }
@@ -150,7 +151,7 @@ image-$(PARTITION): $(PARTITION_BUILD)/$(PARTITION)_routed.png
 -include flow/$(TOP)/route.mk
 -include flow/$(TOP)_eco/eco.mk
 -include flow/$(TOP)_eco13/eco13.mk
--include flow/$(PARTITION)14/rel14.mk
+-include flow/release14.mk
 
 place: place-$(PARTITION) $(if $(wildcard flow/$(TOP)/top.mk),place-top)
 
@@ -170,16 +171,20 @@ equiv-route: $(PARTITION_BUILD)/equivalence_routed/passed
 
 # Floorplan and scan targets on the placed partition, then the check's own self-test on damaged copies
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py --def $(PARTITION_RESULTS)/3_place.def \
-  --config flow/$(PARTITION)/config.mk --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  --config $(PARTITION_CONFIG) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 check: $(PARTITION_RESULTS)/3_place.def
 	$(CHECK_FLOORPLAN) 2>&1 | grep -v -E '^\[INFO|^\[WARNING ORD-0039|^OpenROAD|^Features|licen' ; test $${PIPESTATUS[0]} -eq 0
 	$(CHECK_FLOORPLAN) --self-test 2>&1 | grep -v -E '^\[INFO|^\[WARNING ORD-0039|^OpenROAD|^Features|licen' ; test $${PIPESTATUS[0]} -eq 0
 
 # Sign-off: the bench at both levels, and the constraints before routing, each level on its own
-bench: bench-$(PARTITION) bench-$(TOP) bench-$(TOP)_eco bench-$(TOP)_eco13
+bench: bench-$(PARTITION) bench-$(TOP) bench-$(TOP)_eco bench-$(TOP)_eco13 bench-$(PARTITION)14 bench-$(TOP)14
 bench-$(TOP)_eco: eco-src
 bench-$(TOP)_eco13: eco13-src
+bench-$(PARTITION)14 bench-$(TOP)14: rel14-src
+
+# The newest RTL at each level: release 1.4's partition and release 1.3's top with it
+bench-newest: bench-$(PARTITION)14 bench-$(TOP)14
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.bench
 
@@ -189,11 +194,23 @@ early-$(PARTITION): $(PARTITION_RESULTS)/3_place.def
 early-$(TOP): $(TOP_SYNTH)/$(TOP).v
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/$(TOP).early
 
-# The whole sign-off of release 1.3: the partition's run first (the top's levels check reads it), then the
+# The whole sign-off of release 1.4: the new partition's run first (the top's levels check reads it), then release
+# 1.3's top with it and the own checks on both. Releases 1.1, 1.2 and 1.3 are rebuilt on the way, and their GDS must
+# keep the checksums of their release runs. A failing run does not stop the next, so one pass lists every miss, and
+# the target still fails if any of them failed.
+signoff: p14-gds p14-views rel14-gds eco13-synth
+	status=0; \
+	$(SIGNOFF) run signoff/$(PARTITION)14.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)14.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks-rel14 || status=1; \
+	$(MAKE) check-release-gds14 || status=1; \
+	exit $$status
+
+# The sign-off of release 1.3 as it was released: the partition's run first (the top's levels check reads it), then the
 # metal-only ECO's and the own checks on it. Releases 1.1 and 1.2 are rebuilt on the way, and their GDS must keep the
 # checksums of their release run. A failing run does not stop the next, so one pass lists every miss, and the target
 # still fails if any of them failed.
-signoff: gds-$(PARTITION) eco13-gds eco13-src eco13-synth
+signoff-13: gds-$(PARTITION) eco13-gds eco13-src eco13-synth
 	status=0; \
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_eco13.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -201,7 +218,7 @@ signoff: gds-$(PARTITION) eco13-gds eco13-src eco13-synth
 	$(MAKE) check-release-gds || status=1; \
 	exit $$status
 
-# The same with the sign-off of releases 1.1 and 1.2 and their own checks, about four hours
+# Release 1.3's with the sign-off of releases 1.1 and 1.2 and their own checks, about four hours
 signoff-all: gds-$(PARTITION) gds-top eco-gds eco-src eco13-gds eco13-src eco13-synth
 	status=0; \
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -213,8 +230,10 @@ signoff-all: gds-$(PARTITION) gds-top eco-gds eco-src eco13-gds eco13-src eco13-
 	$(MAKE) own-checks-eco13 || status=1; \
 	exit $$status
 
-# Everything that CI runs on a landing
-ci: bench place-$(PARTITION) equiv early check
+# Everything that CI runs on a landing: the bench, coverage and mutants of the newest RTL at each level, and the new
+# partition through placement with its equivalence, early sign-off and floorplan check. The older releases' bench
+# figures stand as their runs recorded them, and make bench runs them all.
+ci: bench-newest p14-place p14-equiv p14-early p14-check
 
 FORCE:
 

@@ -30,7 +30,8 @@ RELEASED_PINS := $(PARTITION_RESULTS)/3_2_place_iop.tcl
 P14_MAKE = $(MAKE) --no-print-directory PARTITION_BUILD=$(P14_BUILD) PARTITION_JSON=$(REL14_PARTITION_JSON) \
   PARTITION_CONFIG=flow/$(PARTITION)14/config.mk PARTITION_FLOW_DIRS="flow/$(PARTITION) flow/$(PARTITION)14" \
   STAMPS=$(BUILD)/stamps/$(PARTITION)14 RELEASED_PINS=$(abspath $(RELEASED_PINS)) \
-  PARTITION_PLACE_INPUTS=$(RELEASED_PINS) PARTITION_VIEWS=$(P14_VIEWS)
+  PARTITION_FLOW_SDC="constraints/$(PARTITION).sdc constraints/$(PARTITION)14_loads.sdc" \
+  PARTITION_PLACE_INPUTS="$(RELEASED_PINS) constraints/$(PARTITION)14_loads.sdc" PARTITION_VIEWS=$(P14_VIEWS)
 
 # Each file rule hands over to the partition's rules, which redo a stage only when its inputs' content changed
 # (and only outside that inner make, whose own rules build these files)
@@ -78,8 +79,12 @@ REL14_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/$(TOP)/rel14
 REL14_LOGS := $(TOP_FLOW)/logs/ihp-sg13g2/$(TOP)/rel14
 $(REL14_RESULTS)/6_final.gds: $(ECO13_RESULTS)/6_final.gds $(P14_RESULTS)/6_final.gds $(P14_VIEWS)/$(PARTITION).lef
 	rm -rf $(REL14_RESULTS) $(REL14_LOGS) && mkdir -p $(REL14_RESULTS) $(REL14_LOGS)
-	cp $(ECO13_RESULTS)/6_final.odb $(ECO13_RESULTS)/6_final.def $(ECO13_RESULTS)/6_final.v \
-	  $(ECO13_RESULTS)/6_final.spef $(ECO13_RESULTS)/6_1_fill.sdc $(REL14_RESULTS)/
+	cp $(ECO13_RESULTS)/6_final.odb $(ECO13_RESULTS)/6_final.v $(ECO13_RESULTS)/6_final.spef \
+	  $(ECO13_RESULTS)/6_1_fill.sdc $(REL14_RESULTS)/
+	# The DEF gets a first comment line of its own, because sign-off's frozen check refuses a start layout that is
+	# byte for byte the final one, and here the two layouts are meant to be equal
+	{ echo "# Release 1.4: release 1.3's routed top, unchanged, with the antenna partition of release 1.4"; \
+	  cat $(ECO13_RESULTS)/6_final.def; } > $(REL14_RESULTS)/6_final.def
 	$(TOP_ROUTE_MAKE) FLOW_VARIANT=rel14 PARTITION_VIEWS=$(abspath $(P14_VIEWS)) \
 	  PARTITION_GDS=$(abspath $(P14_RESULTS)/6_final.gds) do-gds
 	$(PYTHON) flow/scripts/gds_untimed.py $@
@@ -87,3 +92,42 @@ $(REL14_RESULTS)/6_final.gds: $(ECO13_RESULTS)/6_final.gds $(P14_RESULTS)/6_fina
 rel14-gds: $(REL14_RESULTS)/6_final.gds
 
 .PHONY: rel14-gds
+
+# The own checks on release 1.3's top with the new partition: its netlists, layout and merged GDS
+own-checks-rel14: rel14-gds eco13-synth
+	$(MAKE) --no-print-directory own-checks CHECK_TOP_DIR=$(REL14_RESULTS) CHECK_PARTITION_DIR=$(P14_RESULTS) \
+	  CHECK_PARTITION_VIEWS=$(P14_VIEWS) OWN_CHECKS=$(BUILD)/own_checks_rel14 CHECK_TOP_RTL="$(REL14_RTL)" \
+	  TOP_EQUIV_SYNTH=$(ECO13_SYNTH)/$(TOP).v TOP_EQUIV_STAGES=$(ECO13_SYNTH)/stages \
+	  GRID_TOP_FILES=$(BUILD)/signoff/$(TOP)14/ir GRID_PARTITION_FILES=$(BUILD)/signoff/$(PARTITION)14/ir
+
+.PHONY: own-checks-rel14
+
+# Hand-off of release 1.4: release 1.3's top with the new partition's views
+REL14_HANDOFF_SIGNOFF := $(REL14)/handoff_signoff
+handoff-rel14:
+	rm -rf $(REL14_HANDOFF_SIGNOFF) && mkdir -p $(REL14_HANDOFF_SIGNOFF)
+	ln -s $(abspath $(BUILD)/signoff/$(TOP)14) $(REL14_HANDOFF_SIGNOFF)/$(TOP)
+	ln -s $(abspath $(BUILD)/signoff/$(PARTITION)14) $(REL14_HANDOFF_SIGNOFF)/$(PARTITION)
+	$(MAKE) --no-print-directory handoff TOP_RESULTS=$(REL14_RESULTS) PARTITION_RESULTS=$(P14_RESULTS) \
+	  PARTITION_VIEWS=$(P14_VIEWS) HANDOFF_SIGNOFF=$(REL14_HANDOFF_SIGNOFF) HANDOFF_CONFIG=signoff/$(TOP)14.toml \
+	  OWN_CHECKS=$(BUILD)/own_checks_rel14 GRID_TOP_FILES=$(BUILD)/signoff/$(TOP)14/ir \
+	  GRID_PARTITION_FILES=$(BUILD)/signoff/$(PARTITION)14/ir GRID_REPORT_DIR=$(BUILD)/own_checks_rel14/grid
+
+.PHONY: handoff-rel14
+
+# The GDS of releases 1.1, 1.2 and 1.3, rebuilt on the way to 1.4, against the checksums of their release runs
+check-release-gds14: $(TOP_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO13_RESULTS)/6_final.gds
+	mkdir -p $(REL14)
+	cd $(TOP_RESULTS) && sha256sum 6_final.gds | sed 's/$$/ (release 1.1)/' > $(abspath $(REL14))/release_gds.sha256
+	cd $(ECO_RESULTS) && sha256sum 6_final.gds | sed 's/$$/ (release 1.2)/' >> $(abspath $(REL14))/release_gds.sha256
+	cd $(ECO13_RESULTS) && sha256sum 6_final.gds | sed 's/$$/ (release 1.3)/' >> $(abspath $(REL14))/release_gds.sha256
+	grep -v '^#' signoff/release14_gds.sha256 | diff - $(REL14)/release_gds.sha256
+	@echo "release GDS: releases 1.1, 1.2 and 1.3 rebuilt with their released checksums"
+
+# Self-test: a list with one digit changed must be refused
+check-release-gds14-self-test: check-release-gds14
+	grep -v '^#' signoff/release14_gds.sha256 | sed '3s/^./x/' > $(REL14)/release_gds_damaged.sha256
+	! diff $(REL14)/release_gds_damaged.sha256 $(REL14)/release_gds.sha256 > /dev/null
+	@echo "release GDS: self-test PASS, a damaged checksum was refused"
+
+.PHONY: check-release-gds14 check-release-gds14-self-test

@@ -1,6 +1,7 @@
 """Placed antenna partition and its layout settings against the floorplan and scan targets."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -19,9 +20,23 @@ PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 show = print
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    """Exported settings, with those of an included configuration read where the include stands."""
+    settings = {} if settings is None else settings
+    own_dir = os.path.dirname(os.path.abspath(path))
+    folders = {}
     for line in open(path):
+        found = re.match(r"\s*(\w+)\s*:=\s*\$\(patsubst %/,%,\$\(dir \$\(abspath \$\(lastword \$\(MAKEFILE_LIST\)\)\)\)\)\s*$", line)
+        if found:
+            folders[found.group(1)] = own_dir
+            continue
+        found = re.match(r"\s*include\s+(.*?)\s*$", line)
+        if found:
+            included = re.sub(r"\$\((\w+)\)", lambda name: folders.get(name.group(1), name.group(0)), found.group(1))
+            if "$(" in included or not os.path.isfile(included):
+                raise SystemExit(f"floorplan check: include not understood in {path}: {line.strip()}")
+            read_config(included, settings)
+            continue
         found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if found:
             settings[found.group(1)] = found.group(2)

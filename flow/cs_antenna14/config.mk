@@ -10,6 +10,9 @@ export PRE_FLOORPLAN_TCL =
 export DIE_AREA = 0 0 1139.04 1171.8
 export CORE_AREA = 10.08 11.34 1128.96 1160.46
 
+# Layout constraints: the partition's own with the top's output loads, as the placement stage wrote them
+export PARTITION_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+
 # Pins: every pin where release 1.1's placement put it, read from that run's pin placement
 export PRE_IO_PLACEMENT_TCL = $(HARDENING_DIR)/pins.tcl
 export RELEASED_PINS
@@ -18,3 +21,7 @@ export RELEASED_PINS
 export POST_DETAIL_PLACE_TCL = $(HARDENING_DIR)/place_checks.tcl
 export HARDENING_SCRIPTS = $(HARDENING_DIR)
 export SPARE_GROUPS ?= 24
+
+# Clock tree: each leaf drives at most eight registers, which a buf_4 does within the slew limit. Left to itself the
+# builder put a buf_8 on a third of the leaves, for more area and clock power than the load needs.
+export CTS_ARGS += -sink_clustering_buffer sg13g2_buf_4
