@@ -106,6 +106,12 @@ its records. They belong to no search. The top discards every record of a batch 
 last enabled, including those that arrive after the search is enabled again (search specification, section Resets
 and search enable), so the first window of a new search judges only positions of its own grid.
 
+This is the partition's contract with the top: a batch, once begun, runs to its end, and the top discards the records
+of a batch that began before the search was enabled. The top's flush rests on it, since the last record of a batch
+reaches ``comb_valid`` exactly when the registered ``metric_busy`` falls. Stopping a batch inside ``cs_history`` on a
+low ``search_en`` would break that alignment, and it would save nothing at the workload, where the search runs
+throughout.
+
 The last sample that a batch needs is ``P0 + LANES + 126``. Its strobe starts the batch, which then runs the three
 sequences one after the other, 128 + LANES broadcast cycles each. In broadcast cycle ``k`` of sequence ``q`` the
 quantized sample ``r[P0 + k]`` goes to every lane, and lane ``i`` adds ``r[P0 + k] conj(c_q[k - i])`` for
@@ -227,8 +233,10 @@ Accumulation and metric
 -----------------------
 
 The five totals are ``T_h = sum over s of R_hs``. Each port keeps its partial totals in a ring of 16 entries that
-moves one entry per cycle, so a lane's partial total comes back exactly 16 cycles later, when its next segment
-sum arrives. ``|R| <= 257`` and ``|T| <= 2056``, so the 13-bit totals cannot overflow. The metric is
+moves one entry per active cycle, so a lane's partial total comes back exactly 16 cycles later, when its next
+segment sum arrives. The ring is built as four banks of four entries that take turns: entry ``k`` lies in bank
+``k mod 4``, and in each cycle only the bank whose head is read shifts, taking the new total at its back. Each bank
+is thus clocked once in four cycles, where a plain ring of 2,080 flops would be clocked in every cycle of a search. ``|R| <= 257`` and ``|T| <= 2056``, so the 13-bit totals cannot overflow. The metric is
 
     M_h = min((T_hI^2 + T_hQ^2) >> 8, 65535)
 
