@@ -195,7 +195,7 @@ early-$(TOP): $(TOP_SYNTH)/$(TOP).v
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/$(TOP).early
 
 # The whole sign-off of release 1.4: the new partition's run first (the top's levels check reads it), then release
-# 1.3's top with it and the own checks on both. Releases 1.1, 1.2 and 1.3 are rebuilt on the way, and their GDS must
+# 1.3's top with it, the own checks on both and the proofs of the partition's changes. Releases 1.1, 1.2 and 1.3 are rebuilt on the way, and their GDS must
 # keep the checksums of their release runs. A failing run does not stop the next, so one pass lists every miss, and
 # the target still fails if any of them failed.
 signoff: p14-gds p14-views rel14-gds eco13-synth
@@ -203,6 +203,7 @@ signoff: p14-gds p14-views rel14-gds eco13-synth
 	$(SIGNOFF) run signoff/$(PARTITION)14.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)14.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks-rel14 || status=1; \
+	$(MAKE) check-formal-rel14 || status=1; \
 	$(MAKE) check-release-gds14 || status=1; \
 	exit $$status
 
@@ -230,10 +231,11 @@ signoff-all: gds-$(PARTITION) gds-top eco-gds eco-src eco13-gds eco13-src eco13-
 	$(MAKE) own-checks-eco13 || status=1; \
 	exit $$status
 
-# Everything that CI runs on a landing: the bench, coverage and mutants of the newest RTL at each level, and the new
-# partition through placement with its equivalence, early sign-off and floorplan check. The older releases' bench
-# figures stand as their runs recorded them, and make bench runs them all.
-ci: bench-newest p14-place p14-equiv p14-early p14-check
+# Everything that CI runs on a landing: the bench, coverage and mutants of the newest RTL at each level, the new
+# partition through placement with its equivalence, early sign-off and floorplan check, and the top's early sign-off
+# with the new partition's views. The older releases' bench figures stand as their runs recorded them, and make
+# bench runs them all.
+ci: bench-newest p14-place p14-equiv p14-early p14-check rel14-early-top
 
 FORCE:
 
@@ -242,3 +244,4 @@ clean:
 
 # Checks of our own beside sign-off
 include flow/checks.mk
+include flow/formal.mk

@@ -62,7 +62,11 @@ p14-early: $(P14_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/$(PARTITION)14.toml -j $(THREADS) --early $(P14_RESULTS)/3_place.def \
 	  --out $(BUILD)/signoff/$(PARTITION)14.early
 
-.PHONY: p14-synth p14-place p14-route p14-gds p14-views p14-equiv p14-check p14-early
+# The top with the new partition, early: release 1.3's synthesized netlist against the new views
+rel14-early-top: $(ECO13_SYNTH)/$(TOP).v $(P14_VIEWS)/$(PARTITION).lef
+	$(SIGNOFF) run signoff/$(TOP)14.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/$(TOP)14.early
+
+.PHONY: rel14-early-top p14-synth p14-place p14-route p14-gds p14-views p14-equiv p14-check p14-early
 
 # The new partition's abstract against release 1.1's: the LEF, line by line
 $(P14_VIEWS)/lef.diff: $(P14_VIEWS)/$(PARTITION).lef $(PARTITION_VIEWS)/$(PARTITION).lef
@@ -94,8 +98,9 @@ rel14-gds: $(REL14_RESULTS)/6_final.gds
 .PHONY: rel14-gds
 
 # The own checks on release 1.3's top with the new partition: its netlists, layout and merged GDS
+REL14_OWN_CHECKS ?= own-checks
 own-checks-rel14: rel14-gds eco13-synth
-	$(MAKE) --no-print-directory own-checks CHECK_TOP_DIR=$(REL14_RESULTS) CHECK_PARTITION_DIR=$(P14_RESULTS) \
+	$(MAKE) --no-print-directory $(REL14_OWN_CHECKS) CHECK_TOP_DIR=$(REL14_RESULTS) CHECK_PARTITION_DIR=$(P14_RESULTS) \
 	  CHECK_PARTITION_VIEWS=$(P14_VIEWS) OWN_CHECKS=$(BUILD)/own_checks_rel14 CHECK_TOP_RTL="$(REL14_RTL)" \
 	  TOP_EQUIV_SYNTH=$(ECO13_SYNTH)/$(TOP).v TOP_EQUIV_STAGES=$(ECO13_SYNTH)/stages \
 	  GRID_TOP_FILES=$(BUILD)/signoff/$(TOP)14/ir GRID_PARTITION_FILES=$(BUILD)/signoff/$(PARTITION)14/ir
@@ -131,3 +136,11 @@ check-release-gds14-self-test: check-release-gds14
 	@echo "release GDS: self-test PASS, a damaged checksum was refused"
 
 .PHONY: check-release-gds14 check-release-gds14-self-test
+
+# Picture of the new partition, reduced to 64 colours (ImageMagick) for the repository's copy in doc/images
+P14_IMAGE := $(P14_BUILD)/$(PARTITION)_routed.png
+image-p14: $(P14_RESULTS)/6_final.def
+	$(P14_MAKE) image-$(PARTITION)
+	convert $(P14_IMAGE) -strip -colors 64 PNG8:$(REL14)/$(PARTITION)14_routed.png
+
+.PHONY: image-p14
