@@ -1,17 +1,33 @@
 --- rtl/cs_antenna.sv
 +++ rtl/cs_antenna.sv
-@@ -276,10 +276,22 @@
+@@ -276,10 +276,38 @@
      .bist_dout    (bist_dout)
    );
  
 +  // The engine's registers all hold while it is idle and no start comes (its busy flag is high exactly while it is
 +  // out of its idle state), so its clock stops then. Its read data register alone would follow the SRAM outputs
-+  // when idle, but nothing reads it there: the compare takes it only two cycles after a BIST read.
++  // when idle, but nothing reads it there: the compare takes it only two cycles after a BIST read. The enable comes
++  // from registers on the free-running clock, the start and its copy a cycle later to cover the cycle in which busy
++  // rises, and busy a cycle late, which opens the gate for one idle cycle after the run. Taken straight from the
++  // engine, busy would close a loop through the gate that zero-delay simulation of the top's netlist resolves in
++  // the wrong order, so that the engine reads the SRAMs one cycle early.
 +  logic mbist_clk;
++  logic mbist_start_d;
++  logic mbist_busy_d;
++
++  always_ff @(posedge clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      mbist_start_d <= 1'b0;
++      mbist_busy_d <= 1'b0;
++    end else begin
++      mbist_start_d <= mbist_start_q;
++      mbist_busy_d <= mbist_busy_int;
++    end
++  end
 +
 +  cs_clock_gate u_mbist_gate (
 +    .clk         (clk),
-+    .enable      (mbist_busy_int || mbist_start_q),
++    .enable      (mbist_start_q || mbist_start_d || mbist_busy_d),
 +    .test_enable (scan_en),
 +    .gated_clk   (mbist_clk)
 +  );

@@ -38,13 +38,13 @@ check-formal-rel14: rel14-src eco13-src
 	@grep -h -E 'summary: (Elapsed clock|successful)|DONE' $(FORMAL)/rotator/sby.log $(FORMAL)/mbist/sby.log
 
 # Self-test: the same proofs on damaged copies must find a counterexample from reset (sby's FAIL, exit 2).
-# Bank 0 of the rotator is clocked in every active cycle, and the March engine's gate opens on busy alone.
+# Bank 0 of the rotator is clocked in every active cycle, and the March engine's gate misses the cycle after a start.
 check-formal-rel14-self-test: rel14-src eco13-src
 	$(call formal_rotator,$(FORMAL)/rotator_damaged,-e 's/(active && bank_sel\[b\])/(active \&\& (bank_sel[b] || b == 0))/')
 	! cmp -s $(FORMAL_NEW_RTL)/cs_rotator.sv $(FORMAL)/rotator_damaged/src/cs_rotator.sv
 	cd $(FORMAL)/rotator_damaged && sby -f rotator.sby damaged > sby.log 2>&1; test $$? -eq 2 || (tail -20 sby.log; false)
 	grep -q 'counterexample trace \[basecase\]' $(FORMAL)/rotator_damaged/sby.log
-	$(call formal_mbist,$(FORMAL)/mbist_damaged,-e 's/(new_ports.busy || start)/(new_ports.busy)/')
+	$(call formal_mbist,$(FORMAL)/mbist_damaged,-e 's/(start || start_d || busy_d)/(start || busy_d)/')
 	! cmp -s $(FORMAL_SOURCES)/mbist_miter.sv $(FORMAL)/mbist_damaged/src/mbist_miter.sv
 	cd $(FORMAL)/mbist_damaged && sby -f mbist.sby damaged > sby.log 2>&1; test $$? -eq 2 || (tail -20 sby.log; false)
 	grep -q 'counterexample trace \[basecase\]' $(FORMAL)/mbist_damaged/sby.log

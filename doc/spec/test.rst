@@ -88,7 +88,7 @@ MBIST
 Engine
 ~~~~~~
 
-``cs_mbist`` drives N SRAMs through the macros' own BIST ports, all with the same operations. The top has one engine for its three SRAMs and each partition has one for its two ring SRAMs. The partition's engine is clocked through a clock gate that is open while the engine is busy or a start arrives, since all its registers hold while it is idle. The engine runs March C- twice, first with a solid background and then with a checkerboard that alternates from word to word, and writes with the byte mask all ones.
+``cs_mbist`` drives N SRAMs through the macros' own BIST ports, all with the same operations. The top has one engine for its three SRAMs and each partition has one for its two ring SRAMs. The partition's engine is clocked through a clock gate that is open from a start until one cycle after the engine's busy flag falls, since all its registers hold while it is idle. The gate's enable is built from registers on the free-running clock (the start, the start one cycle later and busy one cycle later). The engine runs March C- twice, first with a solid background and then with a checkerboard that alternates from word to word, and writes with the byte mask all ones.
 
 .. list-table::
    :header-rows: 1

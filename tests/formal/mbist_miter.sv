@@ -57,11 +57,24 @@ module mbist_miter (
     .bist_dout (bist_dout)
   );
 
+  // The gate's enable as cs_antenna builds it, from registers on the free-running clock
   logic mbist_clk;
+  logic start_d;
+  logic busy_d;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_d <= 1'b0;
+      busy_d <= 1'b0;
+    end else begin
+      start_d <= start;
+      busy_d <= new_ports.busy;
+    end
+  end
 
   cs_clock_gate mbist_gate (
     .clk         (clk),
-    .enable      (new_ports.busy || start),
+    .enable      (start || start_d || busy_d),
     .test_enable (1'b0),
     .gated_clk   (mbist_clk)
   );
@@ -150,6 +163,14 @@ module mbist_miter (
     end
     if (old_mbist.state == IDLE) begin
       assert (!old_mbist.check_valid[1]);
+    end
+  end
+
+  // Gate open outside idle
+  // A running engine was either running or started in the cycle before, so one of the delayed enables is set.
+  always_comb begin
+    if (rst_n && new_mbist.state != IDLE) begin
+      assert (busy_d || start_d);
     end
   end
 
