@@ -888,3 +888,289 @@ decided something is in the file named in the last column.
      - 0
      - 923,455 and 566,985
      - release.rst
+   * - p14-route-1
+     - 0da0b7a (flow of 7593bd2, uncommitted)
+     - partition
+     - GDS; ring of sixteen entries in place, first attempt; 54% of the unchanged core
+     - +0.768 (flow)
+     - 0
+     - +0.079 (flow)
+     - 0
+     - 0
+     - 599,937
+     - power14.rst
+   * - p14-power-1
+     - 0da0b7a (flow of 7593bd2, uncommitted)
+     - partition
+     - sign-off's power check alone on p14-route-1: 22.24 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power14.rst
+   * - signoff-partition14-0
+     - 7593bd2
+     - partition
+     - whole sign-off of p14-route-1, stopped after 16 checks had passed (frozen among them), since the layout was replaced
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power14.rst
+   * - top14-slack-1
+     - 7593bd2
+     - top
+     - frozen, slack and electrical with the views of p14-route-1: slack +0.695 / +0.070; FAIL frozen (start layout equal to the final one) and capacitance at u_antenna3/rb_data[7] 313.3 of 300 fF
+     - +0.695
+     - 0
+     - +0.070
+     - n/a
+     - n/a
+     - n/a
+     - power14.rst
+   * - p14-route-2
+     - e9e6632 (flow of 7593bd2)
+     - partition
+     - GDS; ring in four banks; 52.65% of the core, over the band
+     - +0.717 (flow)
+     - 0
+     - +0.077 (flow)
+     - 0
+     - 0
+     - 577,906
+     - power14.rst
+   * - p14-route-3
+     - 931a490
+     - partition
+     - GDS; outputs sized for 0.2 pF, clock leaves buf_4; 52.40%
+     - +0.741 (flow)
+     - 0
+     - +0.079 (flow)
+     - 0
+     - 0
+     - 574,758
+     - power14.rst
+   * - p14-power-3
+     - 931a490
+     - partition
+     - sign-off's power check alone on p14-route-3: 20.54 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power14.rst
+   * - top14-slack-3
+     - 931a490
+     - top
+     - slack and electrical with the views of p14-route-3: PASS
+     - +0.695
+     - 0
+     - +0.070
+     - n/a
+     - n/a
+     - n/a
+     - power14.rst
+   * - top14-frozen-2
+     - 931a490 (DEF header in flow/release14.mk uncommitted)
+     - top
+     - frozen alone against 1.3's routed top: 19 of 19 items, 0 changes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power14.rst
+   * - bench-rel14-1
+     - e9e6632
+     - both
+     - release 1.3's twelve bench runs on the new RTL, by hand: all BENCH PASS in the bench simulator, and with seed 1 in the team's simulator (0.8 to 26 s a run)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power14.rst
+   * - formal-rel14-1
+     - e9e6632
+     - partition
+     - proofs of the banked ring and the March engine's gate against 1.3's at their ports: PASS (rotator 94 to 114 s, engine under 1 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tests/formal/README.rst
+   * - formal-rel14-self-test-1
+     - e9e6632
+     - partition
+     - the same proofs on damaged copies: both FAIL from reset, as they must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tests/formal/README.rst
+   * - signoff-partition14-1
+     - 931a490
+     - partition
+     - whole sign-off of the new partition, PASS (30 checks), --record; 33 min 35 s at 10 jobs; frozen outline, pins and pin order 0 changes; power 20.539 mW
+     - +0.722
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 574,758
+     - power14.rst
+   * - own-checks-rel14-0
+     - 931a490 (layout of p14-route-3)
+     - both
+     - own checks on the layout of p14-route-3, all but the top's equivalence: PASS (scan, reset, MBIST, utilization 52.40%, channels, taps, flat timing +0.741 / +0.216 setup, +0.079 hold; grid 0.765% / 0.620%); the antenna deck was stopped when the layout was replaced
+     - +0.741 (flat)
+     - 0.000
+     - +0.079 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - power14.rst
+   * - signoff-top14-1
+     - 931a490
+     - top
+     - whole sign-off of 1.3's top with the partition of p14-route-3, FAIL (31 of 32): gatesim, test=registers+resets, MBIST_RESULT after overlapping starts, with the first gate of the March engine; power 127.24 mW
+     - +0.695
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 923,455
+     - power14.rst
+   * - gatesim-rel14-probe-1
+     - 931a490, with cs_antenna changed by hand
+     - top
+     - the top's gate-level simulation of signoff-top14-1 rebuilt by hand with the partition's RTL without the engine's gate and with its enable from registers on the free-running clock: both pass test=registers+resets with seeds 1 and 2, the second all twelve runs with seed 3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power14.rst
+   * - p14-route-4
+     - 772016c
+     - partition
+     - GDS; the released layout, the engine's gate enable from registers on the free-running clock; 52.24%
+     - +0.766 (flow)
+     - 0
+     - +0.076 (flow)
+     - 0
+     - 0
+     - 572,712
+     - power14.rst
+   * - formal-rel14-2
+     - 772016c
+     - partition
+     - proofs of the banked ring and the engine's new gate against 1.3's: PASS in 1 min 18 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tests/formal/README.rst
+   * - formal-rel14-self-test-2
+     - 772016c
+     - partition
+     - the same on damaged copies: both FAIL from reset, as they must, in 5 min 55 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tests/formal/README.rst
+   * - signoff-partition14-2
+     - 772016c
+     - partition
+     - whole sign-off of the released partition, PASS (30 checks), --record; 34 min 22 s at 11 jobs beside ci-13; frozen outline, pins and pin order 0 changes; power 20.973 mW
+     - +0.732
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 572,712
+     - power14.rst
+   * - ci-13
+     - 772016c
+     - both
+     - CI, passed in 34 min 22 s beside signoff-partition14-2: the newest RTL's bench, coverage and mutants at both levels, the new partition through placement, equivalence, early sign-off at both levels, floorplan check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst
+   * - p14-lef-diff-1
+     - 772016c
+     - partition
+     - make p14-lef-diff: the new LEF against release 1.1's, only antenna statements of pins differ (runs/power14.rst, section Abstract)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power14.rst
+   * - p14-grid-compare-1
+     - 772016c
+     - partition
+     - by hand: supply pins and Metal5 and TopMetal1 supply wiring of the routed DEF against release 1.1's, equal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power14.rst
+   * - signoff-top14-2
+     - 772016c
+     - top
+     - whole sign-off of 1.3's top with the released partition, PASS (32 checks), --record; 42 min 38 s at 12 jobs; frozen 19 items 0 changes, goals 0 cells added, removed, moved, resized, 0 nets rerouted; 5 of 5 faults; power 128.97 mW, static drop 0.591%
+     - +0.695
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 923,455
+     - power14.rst
+   * - own-checks-rel14-1
+     - 772016c
+     - both
+     - own checks on 1.3's top with the released partition, all PASS: scan shift, reset values, MBIST and TAP on the netlists, utilization 52.24%, channels, taps, flat timing, stricter antenna deck (worst 199.4, none at 200), the top's equivalence proof, grid 0.774% / 0.628% with the worst current 31.4%; 23 min 13 s and 1 min for the grid after signoff-top14-2's drop
+     - +0.766 (flat)
+     - 0.000
+     - +0.091 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - power14.rst
+   * - handoff-5
+     - 772016c (documents uncommitted)
+     - both
+     - make handoff-rel14: 20 files; the top's netlist and SPEF equal 1.3's, its LEF and SDC release-3's; the partition's files are new
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power14.rst

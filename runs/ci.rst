@@ -63,3 +63,10 @@ The twelfth dry run (commit 10e46f3, the first commit tagged ``v1.3``) passed in
 and bench through ``make eco13-src``; that mutant check took 2,582 s, and its survivors were those of
 signoff-eco13-1. Commit 91036df, the release commit, changes only the prerequisites of ``make signoff``, ``make
 signoff-all`` and ``make own-checks-eco13``, none of which CI runs, so no dry run was made on it.
+
+From release 1.4 CI runs the bench, coverage and mutant checks of the newest RTL at each level only (``make
+bench-newest``: the new partition, and release 1.3's top with it), takes the new partition through placement with
+its equivalence proof, early sign-off and floorplan check, and runs the top's early sign-off with the new views. The
+older releases' figures stand as their runs recorded them. The thirteenth dry run (commit 772016c) passed in 34 min
+22 s (2,062 s) at ``THREADS=5``, beside the partition's sign-off run signoff-partition14-2 at 11 jobs, against 72 min
+32 s for ci-12. The mutant survivors were those of signoff-partition14-2 and signoff-eco13-1.

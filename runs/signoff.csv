@@ -15,6 +15,22 @@ cs_antenna,setup_slack_ns,0.820978
 cs_antenna,synth_cells,19083
 cs_antenna,timed_endpoints,56933
 cs_antenna,wire_length_um,1.12307e+06
+cs_antenna14,bench_peak_end_ns,1.12007e+06
+cs_antenna14,bench_peak_start_ns,499950
+cs_antenna14,bench_search_load_pct,87.3
+cs_antenna14,cell_area_um2,572712
+cs_antenna14,core_area_um2,1.28573e+06
+cs_antenna14,die_area_um2,1.33473e+06
+cs_antenna14,excepted_endpoints,12444
+cs_antenna14,exceptions,9
+cs_antenna14,hold_slack_ns,0.067966
+cs_antenna14,max_delays_ns,7.2
+cs_antenna14,period_ns,7.233
+cs_antenna14,power_mw,20.9729
+cs_antenna14,setup_slack_ns,0.732165
+cs_antenna14,synth_cells,19522
+cs_antenna14,timed_endpoints,56990
+cs_antenna14,wire_length_um,1.24505e+06
 livorno_cs,bench_peak_end_ns,1.12007e+06
 livorno_cs,bench_peak_start_ns,499950
 livorno_cs,bench_search_load_pct,87.3
@@ -31,6 +47,22 @@ livorno_cs,setup_slack_ns,0.703398
 livorno_cs,synth_cells,44844
 livorno_cs,timed_endpoints,71207
 livorno_cs,wire_length_um,4.10824e+06
+livorno_cs14,bench_peak_end_ns,1.12007e+06
+livorno_cs14,bench_peak_start_ns,499950
+livorno_cs14,bench_search_load_pct,87.3
+livorno_cs14,cell_area_um2,923455
+livorno_cs14,core_area_um2,1.95015e+06
+livorno_cs14,die_area_um2,8.10381e+06
+livorno_cs14,excepted_endpoints,16418
+livorno_cs14,exceptions,15
+livorno_cs14,hold_slack_ns,0.070022
+livorno_cs14,max_delays_ns,7.2
+livorno_cs14,period_ns,7.233
+livorno_cs14,power_mw,128.974
+livorno_cs14,setup_slack_ns,0.694651
+livorno_cs14,synth_cells,44823
+livorno_cs14,timed_endpoints,71213
+livorno_cs14,wire_length_um,4.20406e+06
 livorno_cs_eco,bench_peak_end_ns,1.12007e+06
 livorno_cs_eco,bench_peak_start_ns,499950
 livorno_cs_eco,bench_search_load_pct,87.3
