@@ -9,7 +9,7 @@ Views
 -----
 
 ``make handoff HANDOFF_RUN=NAME`` writes the views of the routed, signed-off block to ``build/handoff``, one folder
-for each level, and fails on any view whose checksum differs from the one its sign-off recorded. ``MANIFEST.txt``
+for each level (``make handoff-rel14`` for release 1.4, with the new partition's views), and fails on any view whose checksum differs from the one its sign-off recorded. ``MANIFEST.txt``
 names each file with the run and commit that made it and its sha256.
 
 .. list-table::
@@ -90,8 +90,9 @@ and the chip's grid must land on it with its full width. Tap centres, in um from
 
 The north taps lie 26.46 um lower than in release 1.0, with the block's outline. At 1.25 times the peak workload
 the east taps carry the most current, 105.0 mA on VDD (41.0% of the DC limit) and 87.3 mA on VSS (34.1%), and no
-strap, via or tap of either level carries more than 50% of its limit (run own-checks-3). The block draws 173.5 mW
-at the peak workload, of which each partition draws 32.1 mW (runs signoff-top-6 and signoff-partition-6).
+strap, via or tap of either level carries more than 50% of its limit (run own-checks-3). From release 1.4 the block
+draws 128.97 mW at the peak workload, of which each partition draws 21.0 mW (runs signoff-top14-2 and
+signoff-partition14-2); release 1.3 drew 173.5 mW with 32.1 mW in each partition, and the grid was sized for that.
 
 The drop inside the block, both levels added, is 1.081% of 1.2 V on VDD and 0.829% on VSS at 1.25 times the peak
 workload (run own-checks-3). The chip's grid up to the taps comes on top of that.
@@ -216,7 +217,8 @@ From release 1.2 the top carries 48 groups of spare cells on the spine, so that 
 metal alone. The groups stand on a grid of 8 columns by 6 rows over the spine (about 299 by 136 um), and a point that
 falls on an SRAM or a fence moves along its row to the next free spot. Every input of a group is tied to a tie-low
 cell of its own, every output is open, and the cells are marked do-not-touch. The flip-flops are outside the scan
-chains and the clock tree, with their clock tied low. The partition has no spare cells yet.
+chains and the clock tree, with their clock tied low. From release 1.4 each partition has spare cells of its own
+(below).
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +261,26 @@ NAND2 ``spare_4_4_1``, MUX2 ``spare_4_4_5`` and buffer ``spare_4_4_7`` are left,
 flop ``spare_4_4_flop`` now holds ``search_flush``: its clock is the core clock's leaf net ``clknet_leaf_9_clk``
 and its reset the core reset (net ``net5368``), and it is on no scan chain (section Test).
 
+From release 1.4 each partition carries 24 groups of the same mix, 240 cells or 1.0% of its 24,834 placed cells.
+They stand beside its control logic: sorted by name, the partition's control registers (its port registers, the
+history's and sample counter's control, the ring's and the March engine's registers) are cut into 24 runs, and each
+group is placed on the middle register of its run and legalized there. Ten groups lie by the partition's own
+registers, most near the pins on the spine edge, eight by the history's control, three by the March engine, two by
+the sample input and one by the ring. The groups are named ``spare_0`` to ``spare_23``, their cells ``spare_N_0`` to
+``_7``, ``spare_N_flop`` and ``spare_N_tie``, and their tie nets ``spare_N_low``. They were added after the scan
+chains were stitched, so their flip-flops are on no chain, and the partition's LEF and pins are unchanged by them.
+The list with each group's place is in the log of the partition's detailed placement (``make p14-place``).
+
 Known margins
 -------------
+
+The block meets every sign-off limit. The thinnest margins of release 1.4 are the top's setup slack of +0.695 ns,
+the partition's hold slack of +0.068 ns and the top's own of +0.070 ns, and the drop of both levels of 0.774%
+against 2% on VDD (runs signoff-partition14-2, signoff-top14-2 and own-checks-rel14-1). Flat timing of both levels
+gives +0.766 / +0.174, +0.091 ns (run own-checks-rel14-1). The partition's clock reaches its registers 0.07 ns earlier than in
+releases 1.1 to 1.3 (1.511 against 1.578 ns at the slow corner), so a chip that budgets the partition's pins should
+read the new Liberty views. The figures of release 1.3 follow.
+
 
 The block meets every sign-off limit. The thinnest margins of release 1.3 are the top's setup slack of +0.695 ns,
 the hold slack of +0.081 ns at the partition's sample inputs and +0.070 ns inside the top (a scan path), and the drop

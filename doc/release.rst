@@ -1,13 +1,90 @@
-Livorno-CS release 1.3
+Livorno-CS release 1.4
 ======================
 
-Release 1.3 is the NR network-listen cell searcher as one hard block, ``livorno_cs``, in IHP SG13G2 at 138.24 MHz.
-It holds four copies of the hardened antenna partition ``cs_antenna`` and eleven 256x32 SRAMs. It is release 1.2
-with one functional fix at the top, made as a metal-only ECO on 1.2's routed top with six of its spare cells: no
-cell is added, removed, moved or resized, and the base layers, TopMetal1, TopMetal2 and their vias are 1.2's. The
-partition is 1.1's, unchanged. Both levels pass the whole sign-off in the modes ``func``, ``shift`` and ``mbist``.
-The release commit is tagged ``v1.3``; the README gives the commit of each figure and the run table in ``runs/`` the
-runs themselves. Releases 1.2, 1.1 and 1.0 stay buildable from their tags ``v1.2``, ``v1.1`` and ``v1.0``.
+Release 1.4 is the NR network-listen cell searcher as one hard block, ``livorno_cs``, in IHP SG13G2 at 138.24 MHz.
+It holds four copies of the hardened antenna partition ``cs_antenna`` and eleven 256x32 SRAMs. It is release 1.3
+with the partition hardened again for power, inside the abstract that release 1.1 released: the outline, the pins
+(shapes, layers and order) and the grid pins are 1.1's, so release 1.3's routed top takes the new partition without a
+change of its own. Both levels pass the whole sign-off in the modes ``func``, ``shift`` and ``mbist`` in the working
+build (commit 772016c); the release run from a clean clone and the tag ``v1.4`` are still to come. The README gives
+the commit of each figure and the run table in ``runs/`` the runs themselves. Releases 1.3, 1.2, 1.1 and 1.0 stay
+buildable from their tags, and ``make signoff-13``, ``make eco13-gds``, ``make eco-gds`` and ``make gds-top`` rebuild
+1.3, 1.2 and 1.1 from this release's checkout.
+
+What changed against 1.3
+------------------------
+
+Function, ports, registers and the report format are those of 1.3; release 1.3's bench passes unchanged at the top
+and on the netlists. Inside the partition, the rotator's accumulation ring is four banks of four entries that take
+turns instead of sixteen entries that all shift in every cycle, the March engine's clock stops while it is idle, and
+the clock tree's leaves are smaller. The partition carries spare cells of its own. The partition draws 20.97 mW at
+the peak workload instead of 32.11 mW, and the block 128.97 mW instead of 173.5 mW (``runs/power14.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+     - Runs
+   * - Partition power at the peak workload
+     - 32.11 mW
+     - 20.97 mW
+     - signoff-partition-7, signoff-partition14-2
+   * - Block power at the peak workload
+     - 173.5 mW
+     - 128.97 mW
+     - signoff-eco13-1, signoff-top14-2
+   * - Partition setup slack, slow corner, every mode
+     - +0.821 ns
+     - +0.732 ns
+     - signoff-partition-7, signoff-partition14-2
+   * - Partition hold slack, fast corner, every mode
+     - +0.081 ns
+     - +0.068 ns
+     - signoff-partition-7, signoff-partition14-2
+   * - Partition clock arrival at its registers, slow / fast
+     - 1.578 / 0.647 ns
+     - 1.511 / 0.646 ns
+     - signoff-partition-7, signoff-partition14-2
+   * - Top setup slack, slow corner, every mode
+     - +0.695 ns
+     - +0.695 ns
+     - signoff-eco13-1, signoff-top14-2
+   * - Top hold slack, fast corner, every mode
+     - +0.070 ns
+     - +0.070 ns
+     - signoff-eco13-1, signoff-top14-2
+   * - Flat timing, setup ``func`` / ``shift``, hold
+     - +0.777 / +0.230, +0.085 ns
+     - +0.766 / +0.174, +0.091 ns
+     - own-checks-eco13-1, own-checks-rel14-1
+   * - Drop of both levels at 1.25 times the workload, VDD / VSS
+     - 1.082% / 0.829%
+     - 0.774% / 0.628%
+     - own-checks-eco13-1, own-checks-rel14-1
+   * - Worst current against the DC limit at 1.25 times the workload
+     - 41.0%
+     - 31.4% of the DC limit
+     - own-checks-eco13-1, own-checks-rel14-1
+   * - Partition utilization
+     - 51.80%
+     - 52.24%
+     - signoff-partition-7, signoff-partition14-2
+   * - Spare cells in each partition
+     - none
+     - 240 in 24 groups
+     - p14-route-4
+
+The top's netlist, placement, cells, fill, pins, outline, clock tree and every wire and via on every routing and cut
+layer are 1.3's, as sign-off's ``[frozen]`` check confirms against 1.3's routed database, and no cell or net of the
+top changed. The partition's outline, pins and pin order are 1.1's by the same check against 1.1's routed partition.
+A chip that holds release 1.3 takes 1.4 with new masks inside the four partitions only. The chip's floorplan and
+clock plan for 1.3 hold unchanged, and its power plan can use the lower figure.
+
+The partition's clock arrives 0.07 ns earlier at its registers than in 1.3 (1.511 against 1.578 ns at the slow
+corner), and release 1.3's top keeps its slack with it. A chip that times the partition's pins by its own budget
+should read them from the new Liberty views.
 
 What changed against 1.2
 ------------------------
@@ -197,13 +274,13 @@ The secondary step's area was recovered at its 1.0 cycle count, and the top was 
 Views
 -----
 
-``make handoff-eco13 HANDOFF_RUN=NAME`` writes the views of release 1.3 from the signed-off layouts to
-``build/handoff`` and fails on any view that differs from the one its sign-off checked (``make handoff-eco`` and
-``make handoff`` do the same for releases 1.2 and 1.1). In release 1.3 the partition's eight files and the top's LEF
-and SDC are those of 1.2, byte for byte (run handoff-4 against release-3); the top's GDS, netlist, SPEF and
-Liberty views are new. ``MANIFEST.txt`` names every file with its run, commit
-and sha256. The top's GDS is written without time stamps, like the partition's, so two builds of the same layout
-give the same file.
+``make handoff-rel14 HANDOFF_RUN=NAME`` writes the views of release 1.4 from the signed-off layouts to
+``build/handoff`` and fails on any view that differs from the one its sign-off checked (``make handoff-eco13``,
+``make handoff-eco`` and ``make handoff`` do the same for releases 1.3, 1.2 and 1.1). In release 1.4 the top's
+netlist, SPEF, SDC and LEF are 1.3's; its GDS holds the new partition, and its Liberty views are written again
+with the new partition's. The partition's files are all new, and its LEF equals 1.1's but for the pins' antenna
+figures. ``MANIFEST.txt`` names every file with its run, commit and sha256. The top's GDS is written without time
+stamps, like the partition's, so two builds of the same layout give the same file.
 
 .. list-table::
    :header-rows: 1
@@ -212,12 +289,11 @@ give the same file.
      - Files
    * - ``livorno_cs/``
      - GDS with the partitions and SRAMs merged in, LEF (2,458.56 x 3,296.16 um, as in 1.1), Liberty at slow (1.08 V,
-       125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), routed netlist, SPEF and SDC, all from the metal-only
-       ECO's layout (run signoff-eco13-1)
+       125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), routed netlist, SPEF and SDC, all from release
+       1.3's routed top with the partition of release 1.4 (run signoff-top14-2)
    * - ``cs_antenna/``
-     - the partition's GDS, LEF (1,139.04 x 1,171.80 um, run signoff-partition-6), Liberty at the three corners,
-       which are the views that the top's sign-off used, and its routed netlist, SPEF and SDC, every file equal
-       to release 1.0's by sha256 (runs release-1 and handoff-2)
+     - the partition's GDS, LEF (1,139.04 x 1,171.80 um, as in 1.1), Liberty at the three corners, which are the
+       views that the top's sign-off used, and its routed netlist, SPEF and SDC (run signoff-partition14-2)
    * - ``reports/``
      - the grid check's drop and current reports at 1.25 times the peak workload, and the logs of MBIST over all
        eleven SRAMs and of the TAP run on the routed netlists
@@ -252,14 +328,17 @@ For chip-level timing, read the netlists and SPEF of both levels flat (``read_sp
 Known limitations
 -----------------
 
-* The partition still sends the records of a batch that runs when the search is turned off, and the top discards
-  them (the flush of release 1.3). The fix inside the partition, the batch stopped in ``cs_history`` on a low
-  ``search_en``, is left for the partition's next hardening. The partition has no spare cells.
+* Release 1.4 is signed off in the working build only: the release run from a clean clone with an empty build folder
+  (``make signoff SIGNOFF_ARGS=--release``), the tag ``v1.4`` and the release hand-off are still to come.
+* The partition's hold slack is +0.068 ns and its setup slack +0.732 ns (1.1: +0.081 and +0.821 ns).
+* Three of the partition's 30 sampled mutants and three of its 20 control mutants survive, the same ones as in 1.1
+  (a clock gate forced open changes only power). The bench is locked for this release, so no test was added.
+* Enables on the partition's registers that change once a sample would save about 1.5 mW more and were not taken.
 * The flush flop of release 1.3 is a spare without a scan input and is on no scan chain. A test generator sees its
   output as unknown at capture and cannot test the flop, its five gates and ``peak_valid`` high (integration notes,
   section Test). No test generator was run, so the coverage lost is not measured.
-* 426 spare cells are left; group ``spare_4_4``, the one nearest the peak search's input, keeps no flop and no
-  inverter.
+* 426 spare cells are left at the top; group ``spare_4_4``, the one nearest the peak search's input, keeps no flop
+  and no inverter. Each partition has 240 of its own.
 * The restart tests place every restart in the first batch of a search; a restart late in a long search, one while
   a copy waits, and the flush after an MBIST clear are not run (``eco/bench_runs13.rst``).
 * The ECO copied 855 cells of the resynthesized RTL and 613 shield buffers for a change of a few lines, since

@@ -13,11 +13,100 @@ The picture is the routed top level of release 1.2, the ECO's layout of run eco-
 `flow/scripts/layout_image.tcl` with the supply nets hidden. The four partitions sit two by two around the spine,
 which holds the top's logic, its three SRAMs and the spare cells. Release 1.1's layout (run route-top-6) is in
 `doc/images/livorno_cs_routed.png`. Release 1.3 changes this layout in metal alone, on twelve nets near the top of
-the spine (picture below).
+the spine, and release 1.4 changes only the inside of the four partitions (pictures below).
+
+## Release 1.4
+
+**Status: release 1.4 passes sign-off at both levels in the working build (commit 772016c); the release run from a
+clean clone, the tag `v1.4` and the release hand-off are still to come.** Release 1.4 is release 1.3 with the
+antenna partition hardened again for power inside its released abstract. The new partition passes the whole sign-off (run signoff-partition14-2, SIGNOFF PASS, 30 checks,
+its outline, pins and pin order equal to release 1.1's by a `[frozen]` table), and release 1.3's routed top takes it
+without a change of its own (run signoff-top14-2, SIGNOFF PASS, 32 checks, 5 of 5 faults caught, its `[frozen]` table against 1.3's routed top and its goals of no change met). The own checks pass on both levels' netlists and layouts (run own-checks-rel14-1), the proofs of the partition's changes pass (run formal-rel14-2), and the hand-off of the working build (run handoff-5) holds both levels' views. CI passed on 772016c in 34 min 22 s (run ci-13), against 72 min for release 1.3. The pending list is empty.
+
+![Routed partition of release 1.4](doc/images/cs_antenna14_routed.png)
+
+The picture is the new partition, from the layout of run p14-route-4 (commit 772016c), drawn by
+`flow/scripts/layout_image.tcl` with the supply nets hidden: the two ring SRAMs on the outer edge, the pins on the
+spine edge below.
+
+The four partitions drew 128.4 of the top's 173.5 mW at the peak workload, 32.1 mW each, and 69% of that was the
+internal power of registers clocked in every cycle (`runs/power14.rst` has the breakdown by kind and by unit, from
+sign-off's own power check). The rotator's accumulation ring alone held 2,080 flops that shifted in every cycle of a
+search, 11.5 mW. We took three measures:
+
+* The ring is four banks of four entries that take turns: each bank shifts once in four active cycles, and the head
+  is a 4-to-1 choice. A sum still comes back sixteen active cycles after it was written. A first attempt with all
+  sixteen entries in place and clocked one at a time saved a little more but took the partition to 54% of its core.
+* The partition's March engine is clocked through a clock gate that is open from a start until one cycle after the
+  run. A first version took its enable straight from the engine's busy flag; the top's gate-level simulation then
+  failed an MBIST test (run signoff-top14-1), and the released gate takes its enable from registers on the
+  free-running clock (`runs/power14.rst`, section The March engine's gate).
+* The clock tree's leaves drive their eight registers with buf_4 instead of buf_8 for a third of them.
+
+Function at the partition's pins is unchanged. Release 1.3's twelve bench runs pass on the new RTL in the bench
+simulator and, with seed 1, in the team's simulator, and in sign-off at both levels and on the netlists. The ring
+and the engine's gate are also proved equal to release 1.3's at their ports (`tests/formal`). The RTL change is
+`eco/rtl14.patch`, after release 1.3's patches. The partition's flow (`flow/cs_antenna14/config.mk`, `make p14-gds`)
+keeps release 1.1's die and core, places every pin from 1.1's pin placement, sizes the output drivers for the top's
+wires (0.2 pF) and adds the spare cells. The top's routed database, netlist and parasitics are 1.3's, copied, and its
+GDS is merged again with the new partition (`make rel14-gds`).
+
+The partition's open item of release 1.3 is closed without a change. A batch, once begun, runs to its end, and the
+top discards the records of a batch that began before the search was enabled. That is now the partition's contract
+in the specification (correlator specification, section Batches and the broadcast). The top's flush rests on it,
+since the last record of a batch reaches `comb_valid` exactly when the registered `metric_busy` falls. Stopping the
+batch inside `cs_history` on a low `search_en` would break that alignment, and it would save nothing at the
+workload, where the search runs throughout.
+
+Figures of runs signoff-partition14-2, signoff-top14-2 and own-checks-rel14-1 (commit 772016c) and the layout of
+p14-route-4, against release 1.3 (runs in `runs/README.rst`, the record in `runs/power14.rst`). The
+new partition's port timing stays within its port budgets in its own sign-off.
+
+| Figure | Release 1.3 | Release 1.4 | Runs |
+|---|---|---|---|
+| Partition power at the workload | 32.11 mW | 20.97 mW (aim at most 27.3) | signoff-partition-7, signoff-partition14-2 |
+| Top power at the workload | 173.5 mW | 128.97 mW | signoff-eco13-1, signoff-top14-2 |
+| Ring flops / March engine / clock trunk | 11.51 / 1.17 / 2.25 mW | 3.62 / 0.09 / 1.88 mW | signoff-partition-7, signoff-partition14-2 |
+| Partition setup, slow corner, every mode | +0.821 ns | +0.732 ns (func and mbist; shift +1.679) | signoff-partition-7, signoff-partition14-2 |
+| Partition hold, fast corner, every mode | +0.081 ns | +0.068 ns | signoff-partition-7, signoff-partition14-2 |
+| Partition clock arrival, slow / fast | 1.578 / 0.647 ns | 1.511 / 0.646 ns | signoff-partition-7, signoff-partition14-2 |
+| Partition static drop at the workload | 0.036% | 0.032% (limit 0.6%) | signoff-partition-7, signoff-partition14-2 |
+| Partition utilization, cells and SRAMs over the core | 51.80% | 52.24% (52% planned, band 51.5 to 52.5%) | signoff-partition-7, own-checks-rel14-1 |
+| Partition cells, synthesized / placed | 19,083 / 23,673 | 19,522 / 24,633 | signoff-partition-7, signoff-partition14-2 |
+| Partition spare cells | none | 240 in 24 groups, 1.0% of its cells | p14-route-4 |
+| Outline, pins, pin order against 1.1 | | 0 changes | signoff-partition14-2 |
+| LEF against 1.1 | | equal but for the antenna lines of the pins | p14-lef-diff-1 |
+| Top against 1.3 (netlist, placement, base layers, pins, outline, clock tree, every routing and cut layer) | | 0 changes in all 19 items; cells added, removed, moved and resized 0, nets routed again 0 | signoff-top14-2 |
+| Top setup, slow corner, every mode | +0.695 ns | +0.695 ns | signoff-eco13-1, signoff-top14-2 |
+| Top hold, fast corner, every mode | +0.070 ns | +0.070 ns | signoff-eco13-1, signoff-top14-2 |
+| Flat timing, setup func / shift, hold | +0.777 / +0.230, +0.085 ns | +0.766 / +0.174, +0.091 ns | own-checks-eco13-1, own-checks-rel14-1 |
+| Both levels at 1.25 times the workload, VDD / VSS | 1.082% / 0.829% | 0.774% / 0.628% | own-checks-eco13-1, own-checks-rel14-1 |
+| Worst current, 1.25 times the workload | 41.0% of the DC limit | 31.4% of the DC limit | own-checks-eco13-1, own-checks-rel14-1 |
+| Stricter antenna deck, merged GDS | 199.9, none at 200 | worst 199.4, none at 200 or more | own-checks-eco13-1, own-checks-rel14-1 |
+| Partition mutants, all / control; coverage, lines / branches | 90% / 85%; 99.5% / 98.3% | 90% / 85%; 99.5% / 98.3% | signoff-partition-7, signoff-partition14-2 |
+
+Open or weak:
+
+* Release 1.4 is signed off in the working build only. The release run (`make signoff SIGNOFF_ARGS=--release` from a
+  clean clone with an empty build folder, about two hours), the tag `v1.4` and the release hand-off are still to
+  come; the hand-off handoff-5 was written from the working build before its documents were committed.
+* The partition's hold margin fell from +0.081 to +0.068 ns and its setup margin from +0.821 to +0.732 ns in the new
+  layout; both stay above the release's bars (+20 ps and +0.36 ns). The worst paths were not compared one by one
+  with 1.1's. Its clock arrives 0.07 ns earlier than 1.1's at the slow corner (1.511 against 1.578 ns).
+* The LEF differs from 1.1's in the pins' antenna figures, which describe the new wiring inside the partition
+  (`make p14-lef-diff`). Shapes, layers, order and obstructions are equal.
+* The partition's mutant survivors are release 1.1's: of all modules, a clock gate forced open (it changes only
+  power) and two registers without their reset; of the control logic, three in the history's batch grid and
+  overrun flag. The bench is locked for this release, so no test was added for them.
+* The enables on registers that change once a sample (about 1.5 mW) were not taken, since the aim was met.
+* The first gate of the March engine passed the partition's sign-off but failed the top's gate-level simulation
+  (run signoff-top14-1). The likely cause, a loop through the gate that the simulation resolves in the wrong order,
+  was not traced further; the released gate avoids the loop.
+* The limitations of releases 1.3, 1.2 and 1.1 below stand, the area aim among them.
 
 ## Release 1.3
 
-**Status: signed off, release 1.3 (tag `v1.3`, commit 91036df).** The metal-only ECO passes the whole sign-off (run
+**Release 1.3 (tag `v1.3`, commit 91036df), signed off.** The metal-only ECO passes the whole sign-off (run
 signoff-eco13-1, SIGNOFF PASS, 32 checks, 5 of 5 faults caught, the frozen items and the ECO's goals met), the
 partition's sign-off passes as released (run signoff-partition-7, SIGNOFF PASS, 30 checks), and the own checks
 pass on the ECO's netlists (run own-checks-eco13-1). The release run release-5, `make signoff SIGNOFF_ARGS=--release` from a clean clone of `v1.3` with an
@@ -230,45 +319,45 @@ Figures are from the run named in each row (runs in `runs/README.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off, whole | SIGNOFF PASS | PASS, 30 checks (29 in signoff-partition-6) | signoff-partition-7, b919793; signoff-partition-6, 647cc03 |
-| Top sign-off, whole | SIGNOFF PASS | release 1.3 (metal-only ECO): PASS, 32 checks, 5 of 5 faults caught; release 1.2: PASS, 32 checks; release 1.1: PASS, 31 checks | signoff-eco13-1, b919793; signoff-eco-1, aa6a4e2; signoff-top-6, 54d3048 |
-| Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top, twelve runs with the restart and tracking tests of release 1.3 among them | signoff-eco13-1, b919793 |
-| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition-7, signoff-eco13-1 |
-| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition-7, signoff-eco13-1 |
+| Partition sign-off, whole | SIGNOFF PASS | release 1.4: PASS, 30 checks, its frozen outline and pins and its power goal met; 1.1's partition: PASS, 30 checks | signoff-partition14-2, 772016c; signoff-partition-7, b919793 |
+| Top sign-off, whole | SIGNOFF PASS | release 1.4 (1.3's top with the new partition): PASS, 32 checks, 5 of 5 faults caught, no change against 1.3's routed top; release 1.3 (metal-only ECO): PASS, 32 checks, 5 of 5 faults caught; release 1.2: PASS, 32 checks; release 1.1: PASS, 31 checks | signoff-eco13-1, b919793; signoff-eco-1, aa6a4e2; signoff-top-6, 54d3048 |
+| Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top and 15 of 15 at the partition, release 1.3's twelve runs | signoff-top14-2, signoff-partition14-2 |
+| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition14-2, signoff-top14-2 |
+| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition14-2, signoff-top14-2 |
 | Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-eco13-1, b919793 |
 | Secondary step cycles, candidate / tracking | at most 66,355 (10% of 73,728 to spare) | 29,952 / 5,876 | step-timing-1, 0e19128 |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 |
-| Partition size | 16,000 placed instances (estimate) | 19,083 cells synthesized, 23,673 placed and routed | signoff-partition-6, 647cc03 |
+| Partition size | 16,000 placed instances (estimate) | 19,522 cells synthesized, 24,633 placed and routed (1.1: 19,083 and 23,673) | signoff-partition14-2, 772016c |
 | Top's own size, logic cells | at most 45,000 (estimate 15,000; release aim 32,000) | 42,868 | signoff-top-6, 54d3048 |
 | Secondary step, logic cells | release aim 13,000 | 25,307 (missed) | step-cells-2, 647cc03 |
-| Partition routed setup and hold | no negative slack, every mode and corner | +0.821 ns and +0.081 ns | signoff-partition-6, 647cc03 |
-| Top routed setup and hold | no negative slack; hold at least +20 ps; releases 1.2 and 1.3 keep +0.680 ns of setup | +0.695 ns and +0.070 ns (1.2 the same, 1.1: +0.703 and +0.092) | signoff-eco13-1, b919793 |
-| Flat timing, both netlists with their SPEF | no negative slack | setup +0.777 ns (func), +0.230 ns (shift), hold +0.085 ns | own-checks-eco13-1, b919793 |
-| Equivalence of the top's netlists with the RTL | full proof (own check) | the metal-only ECO's synthesized and routed netlists proven equal to the patched RTL of 1.3 | own-checks-eco13-1, b919793 |
-| Partition utilization | 52% routed (51.5% to 52.5%) | 51.80% | signoff-partition-6, own-checks-3 |
+| Partition routed setup and hold | no negative slack, every mode and corner; release 1.4: at least +0.36 ns and +20 ps | +0.732 ns and +0.068 ns (1.1: +0.821 and +0.081) | signoff-partition14-2, 772016c |
+| Top routed setup and hold | no negative slack; hold at least +20 ps; releases 1.2 to 1.4 keep +0.680 ns of setup | +0.695 ns and +0.070 ns (1.3 and 1.2: +0.695 and +0.070, 1.1: +0.703 and +0.092) | signoff-top14-2, 772016c |
+| Flat timing, both netlists with their SPEF | no negative slack | setup +0.766 ns (func), +0.174 ns (shift), hold +0.091 ns | own-checks-rel14-1, 772016c |
+| Equivalence of the top's netlists with the RTL | full proof (own check) | the metal-only ECO's synthesized and routed netlists proven equal to the RTL of 1.3, which 1.4's top keeps | own-checks-rel14-1, 772016c |
+| Partition utilization | 52% routed (51.5% to 52.5%) | 52.24% inside 1.1's outline (1.1: 51.80%) | signoff-partition14-2, own-checks-rel14-1 |
 | Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-6, 647cc03 |
 | Top die | at most 8,350,000 um2 | 2,458.56 x 3,296.16 um, 8,103,807 um2 | signoff-top-6, 54d3048 |
 | Channels between partitions | at most 30 um | 29.76 um | own-checks-3, 54d3048 |
-| Partition static IR drop at the workload | 0.6% | 0.036% (partition alone, from its own pins) | signoff-partition-6, 647cc03 |
-| Top static IR drop at the workload (taps only) | 1.0% | 0.830% | signoff-eco13-1, b919793 |
-| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 1.082%, VSS 0.829% | own-checks-eco13-1, b919793 |
-| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 41.0% (east VDD tap), none above 50% | own-checks-eco13-1, b919793 |
-| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass; the flush flop of 1.3 is on no chain | own-checks-eco13-1, b919793 |
-| DRC, LVS, antenna | clean | clean at both levels | signoff-partition-7, signoff-eco13-1 |
-| Stricter antenna deck, top GDS | ratio at most 220 may stand | worst 199.9, none at 200 or more | own-checks-eco13-1, b919793 |
-| Power at the workload | | top 173.5 mW, with each partition at 32.1 mW | signoff-eco13-1, signoff-partition-7 |
+| Partition static IR drop at the workload | 0.6% | 0.032% (partition alone, from its own pins) | signoff-partition14-2, 772016c |
+| Top static IR drop at the workload (taps only) | 1.0% | 0.591% (1.3: 0.830%) | signoff-top14-2, 772016c |
+| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 0.774%, VSS 0.628% | own-checks-rel14-1, 772016c |
+| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 31.4% (east VDD tap), none above 50% | own-checks-rel14-1, 772016c |
+| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass; the flush flop of 1.3 and the partitions' spare flops are on no chain | own-checks-rel14-1, 772016c |
+| DRC, LVS, antenna | clean | clean at both levels | signoff-partition14-2, signoff-top14-2 |
+| Stricter antenna deck, top GDS | ratio at most 220 may stand; none at 200 or more (release 1.4) | worst 199.4, none at 200 or more | own-checks-rel14-1, 772016c |
+| Power at the workload | partition at most 27.3 mW, top at most about 154 mW (release 1.4) | top 128.97 mW, with each partition at 20.97 mW (1.3: 173.5 and 32.1 mW) | signoff-top14-2, signoff-partition14-2 |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (`cs_pkg.sv` holds the sizes, LANES among them) |
-| `tb/`, `tests/` | the self-checking top-level testbench, its test plan, the generated NR test signals (`tests/cases/`) and the deliberate faults (`tests/faults/`) |
-| `eco/` | the RTL fixes and new bench runs of releases 1.2 and 1.3 as patches to copies of `rtl/` and `tb/` (1.3's apply after 1.2's), and the runs' descriptions |
+| `tb/`, `tests/` | the self-checking top-level testbench, its test plan, the generated NR test signals (`tests/cases/`), the deliberate faults (`tests/faults/`) and the proofs of release 1.4's partition changes (`tests/formal/`) |
+| `eco/` | the RTL fixes and new bench runs of releases 1.2 and 1.3 and release 1.4's partition change, as patches to copies of `rtl/` and `tb/` that apply one after the other, and the runs' descriptions |
 | `model/` | the bit-exact reference model and the SSB signal generator |
 | `constraints/` | the SDC of each level, one file for the modes `func`, `shift` and `mbist` |
-| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for each level, the ECO stage of release 1.2 (`flow/livorno_cs_eco/`), the metal-only ECO of release 1.3 (`flow/livorno_cs_eco13/`), and the own checks' make include |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, reset values, MBIST and TAP on the netlist, utilization, channels, flat timing, grid current) |
+| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts for each level, the ECO stage of release 1.2 (`flow/livorno_cs_eco/`), the metal-only ECO of release 1.3 (`flow/livorno_cs_eco13/`), release 1.4's partition (`flow/cs_antenna14/`) and make include (`flow/release14.mk`), and the own checks' make includes |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, reset values, MBIST and TAP on the netlist, utilization, channels, flat timing, grid current) and the partition's power breakdown |
 | `signoff/`, `designs/` | sign-off configuration of each level, the locked limits and the pending list |
 | `doc/` | the specification, the interface specification, the design review and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -284,25 +373,34 @@ The test command, which CI runs on every landing through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks at both levels and on the patched RTL and bench
-of releases 1.2 and 1.3, takes the partition through placement (the
-flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
-proves the placed netlist equal to the RTL, runs `signoff run --early` at both levels (the partition on its placed
-DEF, the top on its synthesized netlist), and holds the placed partition to its floorplan and scan targets.
+It runs sign-off's lock, design, bench, coverage and mutant checks on the newest RTL at each level (release 1.4's
+partition, and release 1.3's top with it), takes the new partition through placement (the flow fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), proves the
+placed netlist equal to the RTL, runs `signoff run --early` at both levels (the partition on its placed DEF, the top
+on its synthesized netlist with the new partition's views), and holds the placed partition to its floorplan and scan
+targets. The older releases' bench, coverage and mutant figures stand as their runs recorded them (`runs/README.rst`),
+and `make bench` runs them all again.
 
-Other targets: `make synth`, `make place` (both levels), `make gds-cs_antenna` and `make gds-top` (release 1.1's
-top), `make eco-gds`, which builds release 1.2's ECO on that top (`make eco-src`, `eco-synth` and `eco-patch` for its
-stages, `make eco-frozen` to write its `[frozen]` table), `make eco13-gds`, which makes release 1.3's metal-only ECO
-on 1.2's routed top (`make eco13-src` and `eco13-synth` for the patched copies and their synthesis, `eco13-masks` for
-the layers that changed, `eco13-paths` for the timing of the touched paths, `image-eco13` for its picture), `make
-own-checks`, `own-checks-eco` and `own-checks-eco13` (with `make own-checks-self-test`), `make signoff`, which rebuilds
-every level, runs the whole sign-off of the partition and of release 1.3's top (`SIGNOFF_ARGS=--release` for the
-release bars), the own checks on that top, and checks that the rebuilt GDS of releases 1.1 and 1.2 keep the checksums
-of their release run (`make check-release-gds`), `make signoff-all`, which signs off all four layouts and runs the
-own checks on the three tops (about four hours), `make handoff-eco13 HANDOFF_RUN=NAME` for release 1.3's hand-off
-(`make handoff-eco` and `make handoff` for releases 1.2 and 1.1), which writes the views of both levels, the grid
-reports, the MBIST and TAP logs and a manifest to `build/handoff`, and `make compare-ports`, which compares the top's
-Liberty views with flat timing at every port group, `make step-cells`, which synthesizes each unit of the secondary
-step and the candidate list by itself, and `make step-timing`, which measures the step's cycles in simulation and
-runs the bench with the step stalled. Layouts repeat
-exactly only at a fixed thread count; `THREADS` defaults to 8, at which the signed-off layouts were built.
+Release 1.4 is built and signed off by `make signoff` (`SIGNOFF_ARGS=--release` for the release bars): it rebuilds
+release 1.1's partition, whose pin placement the new one takes, releases 1.1 to 1.3's tops on the way, the new
+partition (`make p14-gds`, with `p14-synth`, `p14-place`, `p14-route` and `p14-views` for its stages) and release
+1.3's top merged with it (`make rel14-gds`), then runs the whole sign-off of the new partition and of that top, the
+own checks on both (`make own-checks-rel14`), the proofs of the partition's changes (`make check-formal-rel14`, with
+`check-formal-rel14-self-test`), and checks that the rebuilt GDS of releases 1.1, 1.2 and 1.3 keep the checksums of
+their release runs (`make check-release-gds14`). `make handoff-rel14 HANDOFF_RUN=NAME` writes release 1.4's views,
+the grid reports, the MBIST and TAP logs and a manifest to `build/handoff`; `make p14-lef-diff` compares the new
+partition's LEF with 1.1's, and `make image-p14` draws its picture.
+
+The older releases build from this checkout: `make signoff-13` signs off release 1.3 as it was released, `make
+eco13-gds` builds its metal-only ECO on 1.2's routed top (`make eco13-src` and `eco13-synth` for the patched copies and
+their synthesis, `eco13-masks` for the layers that changed, `eco13-paths` for the timing of the touched paths,
+`image-eco13` for its picture), `make eco-gds` builds release 1.2's ECO on 1.1's top (`make eco-src`, `eco-synth` and
+`eco-patch` for its stages, `make eco-frozen` to write its `[frozen]` table), and `make gds-cs_antenna` and `make
+gds-top` build release 1.1's partition and top. `make signoff-all` signs off the four layouts of releases 1.1 to 1.3
+and runs the own checks on their three tops (about four hours), and `make handoff-eco13`, `handoff-eco` and `handoff`
+write their hand-offs. Release 1.0 builds from its tag `v1.0` (and each release from its own tag, `v1.1` to `v1.4`).
+Other targets: `make synth`, `make place` (both levels of release 1.1), `make own-checks`, `own-checks-eco` and
+`own-checks-eco13` (with `make own-checks-self-test`), `make compare-ports`, which compares the top's Liberty views
+with flat timing at every port group, `make step-cells`, which synthesizes each unit of the secondary step and the
+candidate list by itself, and `make step-timing`, which measures the step's cycles in simulation and runs the bench
+with the step stalled. Layouts repeat exactly only at a fixed thread count; `THREADS` defaults to 8, at which the signed-off layouts were built.
