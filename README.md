@@ -398,7 +398,7 @@ their synthesis, `eco13-masks` for the layers that changed, `eco13-paths` for th
 `eco-patch` for its stages, `make eco-frozen` to write its `[frozen]` table), and `make gds-cs_antenna` and `make
 gds-top` build release 1.1's partition and top. `make signoff-all` signs off the four layouts of releases 1.1 to 1.3
 and runs the own checks on their three tops (about four hours), and `make handoff-eco13`, `handoff-eco` and `handoff`
-write their hand-offs. Release 1.0 builds from its tag `v1.0` (and each release from its own tag, `v1.1` to `v1.4`).
+write their hand-offs. Release 1.0 builds from its tag `v1.0` (and releases 1.1 to 1.3 from theirs, `v1.1` to `v1.3`).
 Other targets: `make synth`, `make place` (both levels of release 1.1), `make own-checks`, `own-checks-eco` and
 `own-checks-eco13` (with `make own-checks-self-test`), `make compare-ports`, which compares the top's Liberty views
 with flat timing at every port group, `make step-cells`, which synthesizes each unit of the secondary step and the
