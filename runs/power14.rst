@@ -197,3 +197,32 @@ Only the changed lines are counted. The grid's pins and straps were also compare
 (run p14-grid-compare-1): the supply pins (59 shapes on TopMetal1) and the supply wiring on Metal5 (16,178 shapes)
 and TopMetal1 are equal, line for line after sorting. The top's antenna checks read these figures (sign-off's antenna check and the
 stricter deck on the merged GDS, runs signoff-top14-2 and own-checks-rel14-1).
+
+Sign-off
+--------
+
+Excerpts of runs signoff-partition14-2 and signoff-top14-2 (commit 772016c), the partition's first::
+
+   PASS  frozen       3 of 3 items passed, 92 s
+   PASS  slack        60 of 60 items passed, 92 s
+   PASS  lvs          10 of 10 items passed, 414 s
+   PASS  power        3 of 3 items passed, 896 s
+   PASS  bench        15 of 15 items passed, 1151 s
+   PASS  ir           2 of 2 items passed, 1185 s
+   PASS  drc          3 of 3 items passed, 1417 s
+   PASS  gatesim      24 of 24 items passed, 1636 s
+   PASS  mutants      2 of 2 items passed, 2057 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS cs_antenna14: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   PASS  slack        69 of 69 items passed, 155 s
+   PASS  frozen       19 of 19 items passed, 271 s
+   PASS  power        6 of 6 items passed, 612 s
+   PASS  ir           2 of 2 items passed, 881 s
+   PASS  gatesim      24 of 24 items passed, 1312 s
+   PASS  mutants      2 of 2 items passed, 2026 s
+   PASS  drc          3 of 3 items passed, 2343 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 206 s
+   SIGNOFF PASS livorno_cs14: 32 passed; not applicable: rebuilt, record
