@@ -6,7 +6,8 @@ It holds four copies of the hardened antenna partition ``cs_antenna`` and eleven
 with the partition hardened again for power, inside the abstract that release 1.1 released: the outline, the pins
 (shapes, layers and order) and the grid pins are 1.1's, so release 1.3's routed top takes the new partition without a
 change of its own. Both levels pass the whole sign-off in the modes ``func``, ``shift`` and ``mbist`` in the working
-build (commit 772016c); the release run from a clean clone and the tag ``v1.4`` are still to come. The README gives
+build (commit 772016c) and in the release run from a clean clone of the tag ``v1.4`` (run release-6, commit
+294472d, the same code: both SIGNOFF PASS with the release bars, figures and GDS files equal). The README gives
 the commit of each figure and the run table in ``runs/`` the runs themselves. Releases 1.3, 1.2, 1.1 and 1.0 stay
 buildable from their tags, and ``make signoff-13``, ``make eco13-gds``, ``make eco-gds`` and ``make gds-top`` rebuild
 1.3, 1.2 and 1.1 from this release's checkout.
@@ -328,8 +329,6 @@ For chip-level timing, read the netlists and SPEF of both levels flat (``read_sp
 Known limitations
 -----------------
 
-* Release 1.4 is signed off in the working build only: the release run from a clean clone with an empty build folder
-  (``make signoff SIGNOFF_ARGS=--release``), the tag ``v1.4`` and the release hand-off are still to come.
 * The partition's hold slack is +0.068 ns and its setup slack +0.732 ns (1.1: +0.081 and +0.821 ns).
 * Three of the partition's 30 sampled mutants and three of its 20 control mutants survive, the same ones as in 1.1
   (a clock gate forced open changes only power). The bench is locked for this release, so no test was added.

@@ -1174,3 +1174,14 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - power14.rst
+   * - release-6
+     - 294472d (v1.4)
+     - both
+     - make signoff --release from a clean clone: SIGNOFF PASS for the new partition (31, record compared) and 1.3's top with it (33, record compared, frozen 19 items 0 changes, goals met, 5 of 5 faults), own checks PASS, proofs PASS, 1.1's, 1.2's and 1.3's GDS equal their release runs'; 1 h 43 min 40 s; hand-off release-6 equal to handoff-5
+     - +0.695 (top), +0.732 (partition)
+     - 0.000
+     - +0.070 (top), +0.068 (partition)
+     - 0
+     - 0
+     - 923,455 and 572,712
+     - release.rst

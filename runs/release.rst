@@ -1,6 +1,57 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the antenna partition hardened again for power inside release 1.1's abstract
+(``runs/power14.rst``). The release run builds the new partition, its views and the GDS of release 1.3's routed top
+merged with it, signs off both levels with the release bars, runs the own checks on the top with the new partition
+and the proofs of ``tests/formal``, and rebuilds the tops of releases 1.1, 1.2 and 1.3 to compare their GDS
+checksums with their release runs' (``make check-release-gds14``) instead of signing them off again.
+
+Release commit 294472d, tagged ``v1.4``; its code is that of 772016c, on which the working build's runs were made,
+and the commits between change only documents and ``runs/``. The commits after it change only ``runs/``, the README
+and the release notes' record of these runs.
+
+Release run, run release-6
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a clean clone of 294472d with an empty build folder, started
+at the session's first minute, at 03:09:58, with nothing else running. It ended at 04:53:38, exit 0: wall time
+1 h 43 min 40 s (6,220 s). Synthesis and layout of both partitions (1.1's and the new one), 1.1's top, 1.2's and
+1.3's ECOs and the new top's GDS took 6 min, the partition's sign-off 30 min (03:15:40 to 03:45:44), the top's
+43 min (to 04:29:12), the own checks 23 min (to 04:52:06), the proofs 1 min and the GDS checksums the last 30 s.
+Both verdicts are SIGNOFF PASS, with the figures of signoff-partition14-2 and signoff-top14-2 (partition 20.973 mW,
+setup +0.732 ns, hold +0.068 ns; top 128.974 mW, setup +0.695 ns, hold +0.070 ns), and the record check compared
+18 of 18 recorded figures with ``runs/signoff.csv`` at each level. Every own check passed with own-checks-rel14-1's
+figures (scan shift on 6 and 32 chains, MBIST and TAP on the netlists, grid 0.774% / 0.628%, utilization 52.24%,
+flat timing, stricter antenna deck, the top's equivalence proof), both proofs passed, and the GDS of releases 1.1,
+1.2 and 1.3 kept their released checksums. The GDS files equal the working build's by sha256: partition
+113a966102546556..., top 1949cb8660cbfe0b.... Verdicts and check lines::
+
+   SIGNOFF PASS cs_antenna14: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  slack        69 of 69 items passed, 227 s
+   PASS  frozen       19 of 19 items passed, 255 s
+   PASS  power        6 of 6 items passed, 689 s
+   PASS  lvs          11 of 11 items passed, 839 s
+   PASS  drc          3 of 3 items passed, 980 s
+   PASS  ir           2 of 2 items passed, 1128 s
+   PASS  gatesim      24 of 24 items passed, 1571 s
+   PASS  mutants      2 of 2 items passed, 2313 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 291 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS livorno_cs14: 33 passed; not applicable: rebuilt
+   release GDS: releases 1.1, 1.2 and 1.3 rebuilt with their released checksums
+
+The partition's 31 checks are the 30 of signoff-partition14-2 and the record check, which applies only with
+``--release``; likewise the top's 33.
+
+``make handoff-rel14 HANDOFF_RUN=release-6`` in the same clone, with the tracked files clean at 294472d: 20 files and
+``MANIFEST.txt`` in 21 s. Every view equals that of handoff-5; only the MBIST and TAP logs differ, by the folder
+named in their first line.
+
 Release 1.3
 -----------
 

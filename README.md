@@ -17,11 +17,14 @@ the spine, and release 1.4 changes only the inside of the four partitions (pictu
 
 ## Release 1.4
 
-**Status: release 1.4 passes sign-off at both levels in the working build (commit 772016c); the release run from a
-clean clone, the tag `v1.4` and the release hand-off are still to come.** Release 1.4 is release 1.3 with the
+**Status: release 1.4 is signed off (tag `v1.4`, commit 294472d).** The release run release-6, `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of `v1.4` with an empty build folder, passed in 1 h 43 min 40 s: SIGNOFF
+PASS for the new partition (31 checks) and for release 1.3's top with it (33 checks, 5 of 5 faults caught), each with
+its record compared, every own check and proof passed, and the GDS of releases 1.1, 1.2 and 1.3 rebuilt with their
+released checksums (`runs/release.rst`). Release 1.4 is release 1.3 with the
 antenna partition hardened again for power inside its released abstract. The new partition passes the whole sign-off (run signoff-partition14-2, SIGNOFF PASS, 30 checks,
 its outline, pins and pin order equal to release 1.1's by a `[frozen]` table), and release 1.3's routed top takes it
-without a change of its own (run signoff-top14-2, SIGNOFF PASS, 32 checks, 5 of 5 faults caught, its `[frozen]` table against 1.3's routed top and its goals of no change met). The own checks pass on both levels' netlists and layouts (run own-checks-rel14-1), the proofs of the partition's changes pass (run formal-rel14-2), and the hand-off of the working build (run handoff-5) holds both levels' views. CI passed on 772016c in 34 min 22 s (run ci-13), against 72 min for release 1.3. The pending list is empty.
+without a change of its own (run signoff-top14-2, SIGNOFF PASS, 32 checks, 5 of 5 faults caught, its `[frozen]` table against 1.3's routed top and its goals of no change met). The own checks pass on both levels' netlists and layouts (run own-checks-rel14-1), the proofs of the partition's changes pass (run formal-rel14-2), and the release hand-off (run release-6, equal in every view to handoff-5 of the working build) holds both levels' views. CI passed on 772016c in 34 min 22 s (run ci-13), against 72 min for release 1.3. The pending list is empty.
 
 ![Routed partition of release 1.4](doc/images/cs_antenna14_routed.png)
 
@@ -59,7 +62,8 @@ batch inside `cs_history` on a low `search_en` would break that alignment, and i
 workload, where the search runs throughout.
 
 Figures of runs signoff-partition14-2, signoff-top14-2 and own-checks-rel14-1 (commit 772016c) and the layout of
-p14-route-4, against release 1.3 (runs in `runs/README.rst`, the record in `runs/power14.rst`). The
+p14-route-4, against release 1.3 (runs in `runs/README.rst`, the record in `runs/power14.rst`). The release run
+release-6 (commit 294472d, the same code) gave the same figures and GDS files equal by sha256. The
 new partition's port timing stays within its port budgets in its own sign-off.
 
 | Figure | Release 1.3 | Release 1.4 | Runs |
@@ -87,9 +91,6 @@ new partition's port timing stays within its port budgets in its own sign-off.
 
 Open or weak:
 
-* Release 1.4 is signed off in the working build only. The release run (`make signoff SIGNOFF_ARGS=--release` from a
-  clean clone with an empty build folder, about two hours), the tag `v1.4` and the release hand-off are still to
-  come; the hand-off handoff-5 was written from the working build before its documents were committed.
 * The partition's hold margin fell from +0.081 to +0.068 ns and its setup margin from +0.821 to +0.732 ns in the new
   layout; both stay above the release's bars (+20 ps and +0.36 ns). The worst paths were not compared one by one
   with 1.1's. Its clock arrives 0.07 ns earlier than 1.1's at the slow corner (1.511 against 1.578 ns).
@@ -387,7 +388,8 @@ partition (`make p14-gds`, with `p14-synth`, `p14-place`, `p14-route` and `p14-v
 1.3's top merged with it (`make rel14-gds`), then runs the whole sign-off of the new partition and of that top, the
 own checks on both (`make own-checks-rel14`), the proofs of the partition's changes (`make check-formal-rel14`, with
 `check-formal-rel14-self-test`), and checks that the rebuilt GDS of releases 1.1, 1.2 and 1.3 keep the checksums of
-their release runs (`make check-release-gds14`). `make handoff-rel14 HANDOFF_RUN=NAME` writes release 1.4's views,
+their release runs (`make check-release-gds14`); from a clean clone at `THREADS=8` that took 1 h 43 min 40 s (run
+release-6). `make handoff-rel14 HANDOFF_RUN=NAME` writes release 1.4's views,
 the grid reports, the MBIST and TAP logs and a manifest to `build/handoff`; `make p14-lef-diff` compares the new
 partition's LEF with 1.1's, and `make image-p14` draws its picture.
 
