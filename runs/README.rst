@@ -1185,3 +1185,14 @@ decided something is in the file named in the last column.
      - 0
      - 923,455 and 572,712
      - release.rst
+   * - ci-14
+     - 67bad4e
+     - both
+     - CI, passed in 28 min 12 s with nothing else running: the newest RTL's bench, coverage and mutants at both levels, the new partition through placement, equivalence, early sign-off at both levels, floorplan check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst

@@ -70,3 +70,9 @@ its equivalence proof, early sign-off and floorplan check, and runs the top's ea
 older releases' figures stand as their runs recorded them. The thirteenth dry run (commit 772016c) passed in 34 min
 22 s (2,062 s) at ``THREADS=5``, beside the partition's sign-off run signoff-partition14-2 at 11 jobs, against 72 min
 32 s for ci-12. The mutant survivors were those of signoff-partition14-2 and signoff-eco13-1.
+
+The fourteenth dry run (commit 67bad4e, after the release run's record) passed in 28 min 12 s (1,692 s) at
+``THREADS=5`` with nothing else running. A first attempt on the same commit, started with an emptied environment
+as well as an empty HOME, stopped at synthesis because the flow's home folder is read from the machine's environment
+(``FLOW_HOME``); CI keeps that environment, so the attempt counts as no run of CI. The build still depends on that
+variable from outside.

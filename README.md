@@ -24,7 +24,7 @@ its record compared, every own check and proof passed, and the GDS of releases 1
 released checksums (`runs/release.rst`). Release 1.4 is release 1.3 with the
 antenna partition hardened again for power inside its released abstract. The new partition passes the whole sign-off (run signoff-partition14-2, SIGNOFF PASS, 30 checks,
 its outline, pins and pin order equal to release 1.1's by a `[frozen]` table), and release 1.3's routed top takes it
-without a change of its own (run signoff-top14-2, SIGNOFF PASS, 32 checks, 5 of 5 faults caught, its `[frozen]` table against 1.3's routed top and its goals of no change met). The own checks pass on both levels' netlists and layouts (run own-checks-rel14-1), the proofs of the partition's changes pass (run formal-rel14-2), and the release hand-off (run release-6, equal in every view to handoff-5 of the working build) holds both levels' views. CI passed on 772016c in 34 min 22 s (run ci-13), against 72 min for release 1.3. The pending list is empty.
+without a change of its own (run signoff-top14-2, SIGNOFF PASS, 32 checks, 5 of 5 faults caught, its `[frozen]` table against 1.3's routed top and its goals of no change met). The own checks pass on both levels' netlists and layouts (run own-checks-rel14-1), the proofs of the partition's changes pass (run formal-rel14-2), and the release hand-off (run release-6, equal in every view to handoff-5 of the working build) holds both levels' views. CI passed on 772016c in 34 min 22 s (run ci-13) and on 67bad4e, after the release run's record, in 28 min 12 s (run ci-14), against 72 min for release 1.3. The pending list is empty.
 
 ![Routed partition of release 1.4](doc/images/cs_antenna14_routed.png)
 
