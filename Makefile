@@ -41,13 +41,14 @@ $(STAMPS)/%.hash: FORCE
 PARTITION_BUILD ?= $(BUILD)/$(PARTITION)
 PARTITION_CONFIG ?= flow/$(PARTITION)/config.mk
 PARTITION_FLOW_DIRS ?= flow/$(PARTITION)
-PARTITION_FLOW_SDC ?= constraints/$(PARTITION).sdc
+PARTITION_SDC_MAIN ?= constraints/$(PARTITION).sdc
+PARTITION_FLOW_SDC ?= $(PARTITION_SDC_MAIN)
 PARTITION_SYNTH := $(PARTITION_BUILD)/synth
-HASHED_partition_synth = $(PARTITION_RTL) constraints/$(PARTITION).sdc tools/synth.tcl tools/tools.mk
+HASHED_partition_synth = $(PARTITION_RTL) $(PARTITION_SDC_MAIN) tools/synth.tcl tools/tools.mk
 $(PARTITION_SYNTH)/$(PARTITION).v: $(STAMPS)/partition_synth.hash
 	@test -n "$(PARTITION_RTL)" || { echo "no RTL listed in $(PARTITION_JSON)"; false; }
 	rm -rf $(PARTITION_SYNTH) && mkdir -p $(PARTITION_SYNTH)
-	$(call synthesize,$(PARTITION),$(PARTITION_SYNTH),constraints/$(PARTITION).sdc,$(PARTITION_RTL))
+	$(call synthesize,$(PARTITION),$(PARTITION_SYNTH),$(PARTITION_SDC_MAIN),$(PARTITION_RTL))
 
 TOP_SYNTH := $(BUILD)/$(TOP)/synth
 $(TOP_SYNTH)/$(TOP).v: export SYNTH_BLACKBOXES = $(PARTITION)
@@ -89,7 +90,7 @@ FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(PARTITION_CONFIG)) WORK_HOME=$(abspath $(PARTITION_FLOW)) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) $(LAYOUT_FLOW_VARS) \
   -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.v -o $(abspath $(PARTITION_RESULTS))/1_2_yosys.sdc
-HASHED_partition_place = $(PARTITION_SYNTH)/$(PARTITION).v constraints/$(PARTITION).sdc $(wildcard $(addsuffix /*,$(PARTITION_FLOW_DIRS)) flow/scripts/*) \
+HASHED_partition_place = $(PARTITION_SYNTH)/$(PARTITION).v $(PARTITION_SDC_MAIN) $(wildcard $(addsuffix /*,$(PARTITION_FLOW_DIRS)) flow/scripts/*) \
   $(PARTITION_PLACE_INPUTS)
 $(STAMPS)/partition_place.hash: $(PARTITION_SYNTH)/$(PARTITION).v
 $(PARTITION_RESULTS)/3_place.def: $(STAMPS)/partition_place.hash
@@ -123,7 +124,7 @@ $(PARTITION_RESULTS)/6_final.def: $(PARTITION_RESULTS)/3_place.def
 	  || { echo "layout: a constraint matched nothing"; false; }
 	@test -s $(PARTITION_RESULTS)/6_final.v -a -s $(PARTITION_RESULTS)/6_final.spef
 	$(foreach corner,slow fast,REPORT_CORNER=$(corner) REPORT_LIBS="$(route_libs_$(corner))" \
-	  DATABASE=$(PARTITION_RESULTS)/6_final.odb SPEF=$(PARTITION_RESULTS)/6_final.spef SDC=constraints/$(PARTITION).sdc \
+	  DATABASE=$(PARTITION_RESULTS)/6_final.odb SPEF=$(PARTITION_RESULTS)/6_final.spef SDC=$(PARTITION_SDC_MAIN) \
 	  $(call layout_run,flow/scripts/route_report.tcl) > $(PARTITION_REPORTS)/6_timing_$(corner).rpt 2>&1 \
 	  || (tail $(PARTITION_REPORTS)/6_timing_$(corner).rpt; false);)
 	@grep -h -E '^(slow|fast): setup' $(PARTITION_REPORTS)/6_timing_*.rpt | tee $(PARTITION_REPORTS)/6_summary.rpt
@@ -152,6 +153,7 @@ image-$(PARTITION): $(PARTITION_BUILD)/$(PARTITION)_routed.png
 -include flow/$(TOP)_eco/eco.mk
 -include flow/$(TOP)_eco13/eco13.mk
 -include flow/release14.mk
+-include flow/release15.mk
 
 place: place-$(PARTITION) $(if $(wildcard flow/$(TOP)/top.mk),place-top)
 

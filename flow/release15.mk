@@ -1,0 +1,177 @@
+# Release 1.5: the 153.6 MHz grade (6.510 ns, 40 core cycles a sample). Both levels are implemented again from
+# release 1.4's RTL, each by a flow of its own beside the released ones, whose flows and databases stay as they are.
+# Included by the Makefile after release14.mk, whose variables it uses.
+
+REL15 := $(BUILD)/rel15
+REL15_JSON := designs/$(TOP)153.json
+REL15_PARTITION_JSON := designs/$(PARTITION)153.json
+REL15_RTL := $(call rtl_of,$(REL15_JSON))
+P153_SDC := constraints/$(PARTITION)153.sdc
+T153_SDC := constraints/$(TOP)153.sdc
+
+# RTL: release 1.4's, with the grade's own patch where there is one
+REL15_RTL_PATCH := $(wildcard eco/rtl15.patch)
+HASHED_rel15_rtl = $(HASHED_rel14_rtl) $(REL15_RTL_PATCH)
+$(REL15)/src/rtl/applied: $(STAMPS)/rel15_rtl.hash $(REL14)/src/rtl/applied
+	rm -rf $(REL15)/src/rtl && mkdir -p $(REL15)/src
+	cp -r $(REL14)/src/rtl $(REL15)/src/rtl
+	rm -f $(REL15)/src/rtl/applied
+	$(if $(REL15_RTL_PATCH),cd $(REL15)/src && patch -p0 --quiet --no-backup-if-mismatch < $(abspath $(REL15_RTL_PATCH)))
+	touch $@
+
+# Bench: release 1.3's, which stays locked, with the grade's setting of cycles a sample in a patch after it
+HASHED_rel15_tb = $(HASHED_eco13_tb) eco/tb15.patch
+$(REL15)/src/tb/applied: $(STAMPS)/rel15_tb.hash $(ECO13)/src/tb/applied
+	rm -rf $(REL15)/src/tb && mkdir -p $(REL15)/src
+	cp -r $(ECO13)/src/tb $(REL15)/src/tb
+	rm -f $(REL15)/src/tb/applied
+	cd $(REL15)/src && patch -p0 --quiet --no-backup-if-mismatch < $(abspath eco/tb15.patch)
+	touch $@
+
+rel15-src: $(REL15)/src/rtl/applied $(REL15)/src/tb/applied eco13-src
+
+.PHONY: rel15-src
+
+# The grade's partition, through the partition's own rules with its own build folder, flow settings and stamps. Its
+# pins start at the places of release 1.1's pin placement, and its outline is 1.1's (flow/$(PARTITION)153/config.mk).
+P153_BUILD := $(BUILD)/$(PARTITION)153
+P153_RESULTS := $(P153_BUILD)/flow/results/ihp-sg13g2/$(PARTITION)/base
+P153_VIEWS := $(P153_BUILD)/views
+P153_PINS ?= $(RELEASED_PINS)
+P153_MAKE = $(MAKE) --no-print-directory PARTITION_BUILD=$(P153_BUILD) PARTITION_JSON=$(REL15_PARTITION_JSON) \
+  PARTITION_CONFIG=flow/$(PARTITION)153/config.mk \
+  PARTITION_FLOW_DIRS="flow/$(PARTITION) flow/$(PARTITION)14 flow/$(PARTITION)153" \
+  STAMPS=$(BUILD)/stamps/$(PARTITION)153 RELEASED_PINS=$(abspath $(P153_PINS)) PARTITION_SDC_MAIN=$(P153_SDC) \
+  PARTITION_PLACE_INPUTS="$(P153_PINS)"
+
+ifneq ($(PARTITION_BUILD),$(P153_BUILD))
+ifneq ($(PARTITION_BUILD),$(P14_BUILD))
+$(P153_BUILD)/synth/$(PARTITION).v: $(REL15)/src/rtl/applied FORCE
+	$(P153_MAKE) $@
+$(P153_RESULTS)/3_place.def: $(P153_BUILD)/synth/$(PARTITION).v $(PARTITION_RESULTS)/3_place.def FORCE
+	$(P153_MAKE) place-$(PARTITION)
+$(P153_RESULTS)/6_final.def: $(P153_RESULTS)/3_place.def FORCE
+	$(P153_MAKE) route-$(PARTITION)
+$(P153_RESULTS)/6_final.gds: $(P153_RESULTS)/6_final.def FORCE
+	$(P153_MAKE) gds-$(PARTITION)
+endif
+endif
+
+p153-synth: $(P153_BUILD)/synth/$(PARTITION).v
+p153-place: $(P153_RESULTS)/3_place.def
+p153-route: $(P153_RESULTS)/6_final.def
+p153-gds: $(P153_RESULTS)/6_final.gds
+p153-equiv: $(P153_RESULTS)/3_place.def
+	$(P153_MAKE) equiv
+p153-equiv-route: $(P153_RESULTS)/6_final.def
+	$(P153_MAKE) equiv-route
+p153-check: $(P153_RESULTS)/3_place.def
+	$(P153_MAKE) check
+p153-early: $(P153_RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/$(PARTITION)153.toml -j $(THREADS) --early $(P153_RESULTS)/3_place.def \
+	  --out $(BUILD)/signoff/$(PARTITION)153.early
+
+.PHONY: p153-synth p153-place p153-route p153-gds p153-equiv p153-equiv-route p153-check p153-early
+
+# The grade's partition views, one session for each corner, from the grade's constraints without set_driving_cell
+HASHED_p153_views = $(P153_RESULTS)/6_final.def $(P153_SDC) flow/$(TOP)/partition_views.tcl
+$(STAMPS)/p153_views.hash: $(P153_RESULTS)/6_final.def
+$(P153_VIEWS)/$(PARTITION).lef: $(STAMPS)/p153_views.hash
+	rm -rf $(P153_VIEWS) && mkdir -p $(P153_VIEWS)
+	grep -v set_driving_cell $(P153_SDC) > $(P153_VIEWS)/$(PARTITION).sdc
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(view_libs_$(corner))" \
+	  DATABASE=$(P153_RESULTS)/6_final.odb VIEW_SPEF=$(P153_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(P153_VIEWS)/$(PARTITION).sdc \
+	  VIEW_LIBERTY=$(P153_VIEWS)/$(PARTITION)_$(corner).lib $(if $(filter slow,$(corner)),VIEW_LEF=$@) \
+	  $(call layout_run,flow/$(TOP)/partition_views.tcl) > $(P153_VIEWS)/$(corner).log 2>&1 \
+	  || (tail $(P153_VIEWS)/$(corner).log; false);)
+
+p153-views: $(P153_VIEWS)/$(PARTITION).lef
+
+.PHONY: p153-views
+
+# The grade's top: synthesis of release 1.4's RTL at 6.510 ns against the grade's partition views
+T153 := $(BUILD)/$(TOP)153
+T153_SYNTH := $(T153)/synth
+$(T153_SYNTH)/$(TOP).v: export SYNTH_BLACKBOXES = $(PARTITION)
+$(T153_SYNTH)/$(TOP).v: export SYNTH_BLOCK_LIBERTY = $(P153_VIEWS)/$(PARTITION)_slow.lib
+$(T153_SYNTH)/$(TOP).v: export SYNTH_BLOCK_LEF = $(P153_VIEWS)/$(PARTITION).lef
+HASHED_t153_synth = $(REL15_RTL) $(T153_SDC) tools/synth.tcl tools/tools.mk \
+  $(wildcard $(P153_VIEWS)/$(PARTITION)_slow.lib $(P153_VIEWS)/$(PARTITION).lef)
+$(STAMPS)/t153_synth.hash: $(REL15)/src/rtl/applied $(P153_VIEWS)/$(PARTITION).lef
+$(T153_SYNTH)/$(TOP).v: $(STAMPS)/t153_synth.hash
+	rm -rf $(T153_SYNTH) && mkdir -p $(T153_SYNTH)
+	$(call synthesize,$(TOP),$(T153_SYNTH),$(T153_SDC),$(REL15_RTL))
+
+t153-synth: $(T153_SYNTH)/$(TOP).v
+
+# The grade's top through detailed placement, in release 1.1's die, on the OpenROAD flow's stages
+T153_FLOW := $(T153)/flow
+T153_RESULTS := $(T153_FLOW)/results/ihp-sg13g2/$(TOP)/base
+T153_LOGS := $(T153_FLOW)/logs/ihp-sg13g2/$(TOP)/base
+T153_REPORTS := $(T153_FLOW)/reports/ihp-sg13g2/$(TOP)/base
+T153_FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  WORK_HOME=$(abspath $(T153_FLOW)) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) $(LAYOUT_FLOW_VARS) \
+  PARTITION_VIEWS=$(abspath $(P153_VIEWS)) PARTITION_GDS=$(abspath $(P153_RESULTS)/6_final.gds)
+HASHED_t153_place = $(T153_SYNTH)/$(TOP).v $(T153_SDC) \
+  $(wildcard flow/$(TOP)/* flow/$(TOP)153/* flow/scripts/* $(P153_VIEWS)/*.lef $(P153_VIEWS)/*.lib)
+$(STAMPS)/t153_place.hash: $(T153_SYNTH)/$(TOP).v $(P153_VIEWS)/$(PARTITION).lef
+$(T153_RESULTS)/3_place.def: $(STAMPS)/t153_place.hash
+	rm -rf $(T153_FLOW) && mkdir -p $(T153_RESULTS)
+	cp $(T153_SYNTH)/$(TOP).v $(T153_RESULTS)/1_2_yosys.v
+	cp $(T153_SDC) $(T153_RESULTS)/1_2_yosys.sdc
+	$(T153_FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/$(TOP)153/config.mk) \
+	  -o $(abspath $(T153_RESULTS))/1_2_yosys.v -o $(abspath $(T153_RESULTS))/1_2_yosys.sdc \
+	  $(abspath $(T153_RESULTS))/3_place.odb
+	@! grep -h -E 'not found|matches nothing|no objects' $(T153_LOGS)/*.log \
+	  || { echo "layout: a constraint matched nothing"; false; }
+	$(foreach stage,$(TOP_STAGES),DATABASE=$(T153_RESULTS)/$(stage).odb DEF=$(T153_RESULTS)/$(stage).def \
+	  $(call layout_run,flow/scripts/write_views.tcl) > $(T153_RESULTS)/$(stage).views.log 2>&1 \
+	  || (tail $(T153_RESULTS)/$(stage).views.log; false);)
+	DATABASE=$(T153_RESULTS)/3_place.odb DEF=$(T153_RESULTS)/3_place.def NETLIST=$(T153_RESULTS)/3_place.v \
+	  $(call layout_run,flow/scripts/write_views.tcl) > $(T153_RESULTS)/3_place.views.log 2>&1 \
+	  || (tail $(T153_RESULTS)/3_place.views.log; false)
+
+t153-place: $(T153_RESULTS)/3_place.def
+
+# Supply sources for sign-off, as the grade's floorplan placed the taps, committed with their generator
+t153-power-sources: $(T153_RESULTS)/3_place.def
+	sed "s/copied here by 'make power-sources'/copied here by 'make t153-power-sources'/" $(T153_RESULTS)/power_sources.toml \
+	  > signoff/$(TOP)153.power.toml
+
+# Clock tree, routing, fill, final netlist and parasitics, then a DEF and netlist of every stage, and the routed
+# timing at each corner with the partition's view of that corner
+t153_libs_slow := $(view_libs_slow) $(P153_VIEWS)/$(PARTITION)_slow.lib
+t153_libs_fast := $(view_libs_fast) $(P153_VIEWS)/$(PARTITION)_fast.lib
+HASHED_t153_route = $(T153_SDC) $(wildcard flow/$(TOP)153/*)
+$(T153_RESULTS)/6_final.def: $(T153_RESULTS)/3_place.def $(STAMPS)/t153_route.hash
+	rm -f $(T153_RESULTS)/[456]_* $(T153_LOGS)/[456]_* $(T153_REPORTS)/[456]_*
+	$(T153_FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/$(TOP)153/route_config.mk) \
+	  -o $(abspath $(T153_RESULTS))/3_place.odb -o $(abspath $(T153_RESULTS))/2_floorplan.sdc \
+	  $(abspath $(T153_RESULTS))/6_final.def
+	@! grep -h -E 'not found|matches nothing|no objects' $(T153_LOGS)/[456]_*.log \
+	  || { echo "layout: a constraint matched nothing"; false; }
+	@test -s $(T153_RESULTS)/6_final.v -a -s $(T153_RESULTS)/6_final.spef
+	$(foreach stage,$(TOP_ROUTE_STAGES),DATABASE=$(T153_RESULTS)/$(stage).odb DEF=$(T153_RESULTS)/$(stage).def \
+	  NETLIST=$(T153_RESULTS)/$(stage).v $(call layout_run,flow/scripts/write_views.tcl) \
+	  > $(T153_RESULTS)/$(stage).views.log 2>&1 || (tail $(T153_RESULTS)/$(stage).views.log; false);)
+	$(foreach corner,slow fast,REPORT_CORNER=$(corner) REPORT_LIBS="$(t153_libs_$(corner))" \
+	  DATABASE=$(T153_RESULTS)/6_final.odb SPEF=$(T153_RESULTS)/6_final.spef SDC=$(T153_SDC) \
+	  $(call layout_run,flow/$(TOP)/routed_timing.tcl) > $(T153_REPORTS)/6_timing_$(corner).rpt 2>&1 \
+	  || (tail $(T153_REPORTS)/6_timing_$(corner).rpt; false);)
+	@grep -h -E '^(slow|fast): setup' $(T153_REPORTS)/6_timing_*.rpt | tee $(T153_REPORTS)/6_summary.rpt
+	@grep -h -A12 'Final congestion report' $(T153_LOGS)/5_1_grt.log | grep '^Total' | tail -1 | tee -a $(T153_REPORTS)/6_summary.rpt
+	@grep -h -E 'Number of violations' $(T153_LOGS)/5_2_route.log | tail -1 | tee -a $(T153_REPORTS)/6_summary.rpt
+
+# GDS, merged with the SRAM's and the grade's routed partition, written again without time stamps
+$(T153_RESULTS)/6_final.gds: $(T153_RESULTS)/6_final.def $(P153_RESULTS)/6_final.gds
+	$(T153_FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/$(TOP)153/route_config.mk) \
+	  -o $(abspath $(T153_RESULTS))/3_place.odb -o $(abspath $(T153_RESULTS))/2_floorplan.sdc $(abspath $@)
+	$(PYTHON) flow/scripts/gds_untimed.py $@
+
+t153-route: $(T153_RESULTS)/6_final.def
+t153-gds: $(T153_RESULTS)/6_final.gds
+t153-early: $(T153_SYNTH)/$(TOP).v $(P153_VIEWS)/$(PARTITION).lef
+	$(SIGNOFF) run signoff/$(TOP)153.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/$(TOP)153.early
+
+.PHONY: t153-synth t153-place t153-power-sources t153-route t153-gds t153-early
