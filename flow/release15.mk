@@ -175,3 +175,16 @@ t153-early: $(T153_SYNTH)/$(TOP).v $(P153_VIEWS)/$(PARTITION).lef
 	$(SIGNOFF) run signoff/$(TOP)153.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/$(TOP)153.early
 
 .PHONY: t153-synth t153-place t153-power-sources t153-route t153-gds t153-early
+
+# Pictures of the grade's routed levels, reduced to 64 colours for the repository's copies in doc/images
+T153_IMAGE := $(T153)/$(TOP)153_routed.png
+$(T153_IMAGE): $(T153_RESULTS)/6_final.def flow/scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_PIXELS=$(or $(LAYOUT_PIXELS),520) \
+	  LAYOUT_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(P153_VIEWS)/$(PARTITION).lef" \
+	  openroad -no_init -exit flow/scripts/layout_image.tcl > $(@:.png=.log) 2>&1 || (tail $(@:.png=.log); false)
+	convert $@ -strip -colors 64 PNG8:$(REL15)/$(TOP)153_routed.png
+
+image-t153: $(T153_IMAGE)
+
+.PHONY: image-t153

@@ -17,3 +17,7 @@ export CORE_AREA = 35.04 37.8 2423.52 3258.36
 export POST_DETAIL_PLACE_TCL = $(GRADE_DIR)/place_spares.tcl
 export SPARE_COLUMNS = 8
 export SPARE_ROWS = 6
+
+# Clock tree: the released repair, but each SRAM clock pin moves SRAM_CLOCK_LEVELS tree levels up instead of one
+export POST_CTS_TCL = $(GRADE_DIR)/cts_repair.tcl
+export SRAM_CLOCK_LEVELS = 2
