@@ -35,6 +35,9 @@ CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).def
 CHECK_PARTITION_VIEWS ?= $(BUILD)/cs_antenna/views
 CHECK_PARTITION_LEF ?= $(CHECK_PARTITION_VIEWS)/cs_antenna.lef
 CHECK_NETLISTS := --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_PARTITION_NETLIST)
+CHECK_TOP_SDC ?= constraints/livorno_cs.sdc
+CHECK_PARTITION_SDC ?= constraints/cs_antenna.sdc
+CHECK_POWER_SOURCES ?= signoff/livorno_cs.power.toml
 CHECK_TOP_RTL ?= $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/livorno_cs.json 2>/dev/null)
 
 .PHONY: own-checks own-checks-self-test check-scan check-reset check-mbist check-grid check-grid-estimate \
@@ -128,13 +131,13 @@ GRID_ESTIMATE := $(OWN_CHECKS)/grid
 check-grid-estimate:
 	rm -rf $(GRID_ESTIMATE) && mkdir -p $(GRID_ESTIMATE)/partition $(GRID_ESTIMATE)/top
 	GRID_LEFS="$(CHECK_LEFS)" GRID_LIBS="$(CHECK_TYP_LIBS)" GRID_DEF=$(CHECK_PARTITION_DEF) \
-	  GRID_SDC=constraints/cs_antenna.sdc GRID_ACTIVITY=$(GRID_ACTIVITY) GRID_BLOCKS= GRID_BLOCK_POWER_W=0 \
+	  GRID_SDC=$(CHECK_PARTITION_SDC) GRID_ACTIVITY=$(GRID_ACTIVITY) GRID_BLOCKS= GRID_BLOCK_POWER_W=0 \
 	  GRID_OUT=$(GRID_ESTIMATE)/partition $(CHECK_LAYOUT_RUN) scripts/grid_currents.tcl \
 	  > $(GRID_ESTIMATE)/partition/grid.log 2>&1 || (tail $(GRID_ESTIMATE)/partition/grid.log; false)
 	power=$$(awk '/^Total power/ {print $$4; exit}' $(GRID_ESTIMATE)/partition/grid.log); \
 	test -n "$$power" || { echo "grid: no partition power in $(GRID_ESTIMATE)/partition/grid.log"; false; }; \
 	GRID_LEFS="$(CHECK_LEFS) $(CHECK_PARTITION_LEF)" GRID_LIBS="$(CHECK_TYP_LIBS) $(CHECK_PARTITION_VIEWS)/cs_antenna_typ.lib" \
-	  GRID_DEF=$(CHECK_TOP_DEF) GRID_SDC=constraints/livorno_cs.sdc GRID_ACTIVITY=$(GRID_ACTIVITY) \
+	  GRID_DEF=$(CHECK_TOP_DEF) GRID_SDC=$(CHECK_TOP_SDC) GRID_ACTIVITY=$(GRID_ACTIVITY) \
 	  GRID_BLOCKS="u_antenna0 u_antenna1 u_antenna2 u_antenna3" GRID_BLOCK_POWER_W=$$power \
 	  GRID_OUT=$(GRID_ESTIMATE)/top $(CHECK_LAYOUT_RUN) scripts/grid_currents.tcl \
 	  > $(GRID_ESTIMATE)/top/grid.log 2>&1 || (tail $(GRID_ESTIMATE)/top/grid.log; false)
@@ -143,9 +146,9 @@ check-grid-estimate:
 
 # Supply taps: the sign-off configuration's sources against the tap pins of the top's layout, and the plan's places
 check-taps:
-	$(PYTHON) scripts/check_taps.py --def $(CHECK_TOP_DEF) --sources signoff/livorno_cs.power.toml
+	$(PYTHON) scripts/check_taps.py --def $(CHECK_TOP_DEF) --sources $(CHECK_POWER_SOURCES)
 check-taps-self-test:
-	$(PYTHON) scripts/check_taps.py --def $(CHECK_TOP_DEF) --sources signoff/livorno_cs.power.toml --self-test
+	$(PYTHON) scripts/check_taps.py --def $(CHECK_TOP_DEF) --sources $(CHECK_POWER_SOURCES) --self-test
 
 # The kit's antenna deck counts a diode that only a higher metal joins, and signoff reads no antenna values in the
 # partitions' abstracts. This stricter copy of the deck, made from the kit's own at run time, counts a net's metal
@@ -200,7 +203,7 @@ FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --top-netlist $(CHECK_TOP_NETLIST
   $(addprefix --lef ,$(CHECK_LEFS)) --partition-lef $(CHECK_PARTITION_LEF) \
   --partition-lib $(CHECK_PARTITION_VIEWS)/cs_antenna_slow.lib \
   $(addprefix --slow-lib ,$(CHECK_SLOW_LIBS)) $(addprefix --fast-lib ,$(CHECK_FAST_LIBS)) \
-  --sdc constraints/livorno_cs.sdc --run "$(CHECK_LAYOUT_RUN)" --jobs $(CHECK_JOBS)
+  --sdc $(CHECK_TOP_SDC) --run "$(CHECK_LAYOUT_RUN)" --jobs $(CHECK_JOBS)
 check-timing:
 	$(FLAT_TIMING) --work $(OWN_CHECKS)/timing
 check-timing-self-test:
@@ -213,7 +216,7 @@ compare-ports:
 	$(PYTHON) scripts/compare_port_views.py $(PORT_VIEWS) --top-netlist $(CHECK_TOP_NETLIST) \
 	  --partition-netlist $(CHECK_PARTITION_NETLIST) --top-spef '$(CHECK_TOP_SPEF)' --partition-spef '$(CHECK_PARTITION_SPEF)' \
 	  $(addprefix --slow-lib ,$(CHECK_SLOW_LIBS)) $(addprefix --fast-lib ,$(CHECK_FAST_LIBS)) \
-	  --sdc constraints/livorno_cs.sdc --run "$(CHECK_LAYOUT_RUN)" --jobs $(CHECK_JOBS) --work $(OWN_CHECKS)/ports
+	  --sdc $(CHECK_TOP_SDC) --run "$(CHECK_LAYOUT_RUN)" --jobs $(CHECK_JOBS) --work $(OWN_CHECKS)/ports
 
 .PHONY: compare-ports
 

@@ -15,6 +15,7 @@ FIGURES = {
     "setup_tns": r"^tns max (\S+)",
     "hold_wns": r"^worst slack min (\S+)",
     "hold_tns": r"^tns min (\S+)",
+    "reset_wns": r"^reset pins worst slack (\S+)",
 }
 
 
@@ -126,7 +127,7 @@ def main():
 
     results = {}
     failed = []
-    print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>9} {'hold TNS':>10}")
+    print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>9} {'hold TNS':>10} {'reset WNS':>10}")
     for (mode, corner), (log, job) in jobs.items():
         text = job.result()
         figures = {}
@@ -141,11 +142,11 @@ def main():
             continue
         results[(mode, corner)] = figures
         print(f"{mode:6} {corner:6} {figures['setup_wns']:10.3f} {figures['setup_tns']:11.3f} "
-              f"{figures['hold_wns']:9.3f} {figures['hold_tns']:10.3f}")
+              f"{figures['hold_wns']:9.3f} {figures['hold_tns']:10.3f} {figures['reset_wns']:10.3f}")
         unannotated = re.search(r"(\d+) nets have no parasitics", text)
         if unannotated:
             notes.append(f"{mode} {corner}: {unannotated.group(1)} nets without parasitics, which report_parasitic_annotation lists")
-        if figures["setup_wns"] < 0 or figures["hold_wns"] < 0:
+        if figures["setup_wns"] < 0 or figures["hold_wns"] < 0 or figures["reset_wns"] < 0:
             failed.append((mode, corner))
     for note in dict.fromkeys(notes):
         print(f"flat timing: note: {note}")

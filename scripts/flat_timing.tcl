@@ -28,6 +28,16 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+# Reset pins, by themselves: their bound is not the core period
+set reset_paths [find_timing_paths -from [get_ports {rst_n presetn fwd_rst_n trst_n}] -path_delay max -sort_by_slack]
+if {[llength $reset_paths] == 0} {
+    error "flat timing: no timed path from the reset pins"
+}
+set reset_path [lindex $reset_paths 0]
+puts [format "reset pins worst slack %.3f from %s to %s" [get_property $reset_path slack] \
+    [get_full_name [get_property $reset_path startpoint]] [get_full_name [get_property $reset_path endpoint]]]
+report_checks -from [get_ports {rst_n presetn fwd_rst_n trst_n}] -path_delay max -digits 3
+
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 report_checks -path_delay max -digits 3 -fields {slew capacitance fanout}
