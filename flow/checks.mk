@@ -72,9 +72,10 @@ check-equiv-top-self-test:
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator "$(CHECK_GATE_SIMULATOR)" $(CHECK_MODELS) \
   --tie scan_en=1 --tie test_mode=1 --tie rst_n=1 --tie presetn=1 --tie fwd_rst_n=1 --tie trst_n=0 \
   --clock clk --clock pclk --clock fwd_clk
+CHECK_ON_CHAIN ?=
 check-scan:
 	$(SCAN_SHIFT) --netlist $(CHECK_PARTITION_NETLIST) --top cs_antenna --work $(OWN_CHECKS)/scan/partition
-	$(SCAN_SHIFT) $(CHECK_NETLISTS) --top livorno_cs --work $(OWN_CHECKS)/scan/top
+	$(SCAN_SHIFT) $(CHECK_NETLISTS) --top livorno_cs --work $(OWN_CHECKS)/scan/top $(foreach flop,$(CHECK_ON_CHAIN),--on-chain '$(flop)')
 check-scan-self-test:
 	$(SCAN_SHIFT) --netlist $(CHECK_PARTITION_NETLIST) --top cs_antenna --work $(OWN_CHECKS)/scan/partition --self-test
 	$(SCAN_SHIFT) $(CHECK_NETLISTS) --top livorno_cs --work $(OWN_CHECKS)/scan/top --self-test

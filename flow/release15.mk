@@ -188,3 +188,61 @@ $(T153_IMAGE): $(T153_RESULTS)/6_final.def flow/scripts/layout_image.tcl
 image-t153: $(T153_IMAGE)
 
 .PHONY: image-t153
+
+# The own checks on the grade's layouts: scan shift, reset values, MBIST and TAP on the netlists, grid, utilization,
+# channels, flat timing, taps, the stricter antenna deck and the top's full equivalence proof
+own-checks-153: t153-gds t153-synth
+	$(MAKE) --no-print-directory own-checks CHECK_TOP_DIR=$(T153_RESULTS) CHECK_PARTITION_DIR=$(P153_RESULTS) \
+	  CHECK_PARTITION_VIEWS=$(P153_VIEWS) OWN_CHECKS=$(BUILD)/own_checks_153 CHECK_TOP_RTL="$(REL15_RTL)" \
+	  TOP_EQUIV_SYNTH=$(T153_SYNTH)/$(TOP).v TOP_EQUIV_STAGES=$(T153_SYNTH)/stages \
+	  GRID_TOP_FILES=$(BUILD)/signoff/$(TOP)153/ir GRID_PARTITION_FILES=$(BUILD)/signoff/$(PARTITION)153/ir \
+	  CHECK_TOP_SDC=$(T153_SDC) CHECK_PARTITION_SDC=$(P153_SDC) CHECK_POWER_SOURCES=signoff/$(TOP)153.power.toml \
+	  CHECK_ON_CHAIN='search_flush$$$$_DFF_PP0_'
+
+.PHONY: own-checks-153
+
+# The locked bench of release 1.3, unchanged at 6.510 ns, on the RTL and on both netlists of each level: sign-off's
+# bench and gatesim checks, run from configurations whose bench is the locked one
+locked-bench-153: rel15-src t153-gds p153-gds
+	status=0; \
+	$(SIGNOFF) run signoff/$(PARTITION)153_locked.toml -j $(THREADS) --only lock,design,bench,gatesim \
+	  --out $(BUILD)/signoff/$(PARTITION)153_locked || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)153_locked.toml -j $(THREADS) --only lock,design,bench,gatesim \
+	  --out $(BUILD)/signoff/$(TOP)153_locked || status=1; \
+	exit $$status
+
+.PHONY: locked-bench-153
+
+# The GDS of releases 1.1 to 1.4, rebuilt on the way, against the checksums of their release runs
+check-release-gds15: $(TOP_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO13_RESULTS)/6_final.gds \
+  $(REL14_RESULTS)/6_final.gds $(P14_RESULTS)/6_final.gds
+	mkdir -p $(REL15)
+	cd $(TOP_RESULTS) && sha256sum 6_final.gds | sed 's/$$/ (release 1.1 top)/' > $(abspath $(REL15))/release_gds.sha256
+	cd $(ECO_RESULTS) && sha256sum 6_final.gds | sed 's/$$/ (release 1.2 top)/' >> $(abspath $(REL15))/release_gds.sha256
+	cd $(ECO13_RESULTS) && sha256sum 6_final.gds | sed 's/$$/ (release 1.3 top)/' >> $(abspath $(REL15))/release_gds.sha256
+	cd $(REL14_RESULTS) && sha256sum 6_final.gds | sed 's/$$/ (release 1.4 top)/' >> $(abspath $(REL15))/release_gds.sha256
+	cd $(P14_RESULTS) && sha256sum 6_final.gds | sed 's/$$/ (release 1.4 partition)/' >> $(abspath $(REL15))/release_gds.sha256
+	grep -v '^#' signoff/release15_gds.sha256 | diff - $(REL15)/release_gds.sha256
+	@echo "release GDS: releases 1.1 to 1.4 rebuilt with their released checksums"
+
+# Self-test: a list with one digit changed must be refused
+check-release-gds15-self-test: check-release-gds15
+	grep -v '^#' signoff/release15_gds.sha256 | sed '4s/^./x/' > $(REL15)/release_gds_damaged.sha256
+	! diff $(REL15)/release_gds_damaged.sha256 $(REL15)/release_gds.sha256 > /dev/null
+	@echo "release GDS: self-test PASS, a damaged checksum was refused"
+
+.PHONY: check-release-gds15 check-release-gds15-self-test
+
+# The whole sign-off of release 1.5: the grade's partition first (the top's levels check reads it), then the grade's
+# top, the own checks, the locked bench at 6.510 ns, and the GDS of releases 1.1 to 1.4 against their checksums. A
+# failing run does not stop the next, so one pass lists every miss, and the target still fails if any failed.
+signoff-15: p153-gds p153-views t153-gds t153-synth rel15-src
+	status=0; \
+	$(SIGNOFF) run signoff/$(PARTITION)153.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)153.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks-153 || status=1; \
+	$(MAKE) locked-bench-153 || status=1; \
+	$(MAKE) check-release-gds15 || status=1; \
+	exit $$status
+
+.PHONY: signoff-15

@@ -230,6 +230,12 @@ def check(args, modules, damaged):
         raise ChainError(f"{len(missing)} scan flops are on no chain, first {missing[0]}")
     if len(flops_on_chains) != sum(length for length, _, _ in chains.values()):
         raise ChainError("a flop is on two chains")
+    for name in args.on_chain:
+        holding = [index for index, (_, _, flops) in chains.items() if name in flops]
+        if not holding:
+            raise ChainError(f"the flop {name} is on no chain")
+        position = chains[holding[0]][2].index(name)
+        report.append(f"chain {holding[0]}: holds {name} at place {position + 1} of {chains[holding[0]][0]}")
 
     longest = max(length for length, _, _ in chains.values())
     flush = longest + 2
@@ -271,6 +277,7 @@ def main():
     parser.add_argument("--flop-delay", type=float, default=gate_sim.FLOP_DELAY_NS, help="ns, 0 for none")
     parser.add_argument("--work", required=True)
     parser.add_argument("--self-test", action="store_true", help="tie one shift input low and expect a failure")
+    parser.add_argument("--on-chain", action="append", default=[], help="a flop, by instance path, that must be on a chain")
     args = parser.parse_args()
 
     modules = {}

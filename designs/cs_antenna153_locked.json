@@ -1,0 +1,96 @@
+{
+ "top": "cs_antenna",
+ "files": [
+  "build/rel15/src/rtl/cs_pkg.sv",
+  "build/rel15/src/rtl/cs_sync.sv",
+  "build/rel15/src/rtl/cs_reset_sync.sv",
+  "build/rel15/src/rtl/cs_clock_gate.sv",
+  "build/rel15/src/rtl/cs_sram_256x32.sv",
+  "build/rel15/src/rtl/cs_mbist.sv",
+  "build/rel15/src/rtl/cs_sample_in.sv",
+  "build/rel15/src/rtl/cs_pss_coeff.sv",
+  "build/rel15/src/rtl/cs_history.sv",
+  "build/rel15/src/rtl/cs_lane.sv",
+  "build/rel15/src/rtl/cs_rotator.sv",
+  "build/rel15/src/rtl/cs_metric.sv",
+  "build/rel15/src/rtl/cs_ring.sv",
+  "build/rel15/src/rtl/cs_antenna.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 6.51,
+   "target_ns": 6.51
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "livorno_cs_tb",
+  "files": [
+   "build/rel15/src/rtl/cs_apb_regs.sv",
+   "build/rel15/src/rtl/cs_chan_est.sv",
+   "build/rel15/src/rtl/cs_combine.sv",
+   "build/rel15/src/rtl/cs_fft128.sv",
+   "build/rel15/src/rtl/cs_fine_timing.sv",
+   "build/rel15/src/rtl/cs_fwd_pipe.sv",
+   "build/rel15/src/rtl/cs_mbist_ctrl.sv",
+   "build/rel15/src/rtl/cs_peak.sv",
+   "build/rel15/src/rtl/cs_readback.sv",
+   "build/rel15/src/rtl/cs_report.sv",
+   "build/rel15/src/rtl/cs_sample_stage.sv",
+   "build/rel15/src/rtl/cs_sss_gen.sv",
+   "build/rel15/src/rtl/cs_sss_match.sv",
+   "build/rel15/src/rtl/cs_tap.sv",
+   "build/rel15/src/rtl/cs_track.sv",
+   "build/rel15/src/rtl/livorno_cs.sv",
+   "build/eco13/src/tb/cs_tb_forward.sv",
+   "build/eco13/src/tb/cs_tb_report_sink.sv",
+   "build/eco13/src/tb/livorno_cs_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_antenna0",
+  "plusargs": [
+   "+test=workload",
+   "+test=multicell",
+   "+test=skew+lanes",
+   "+test=aligned",
+   "+test=track",
+   "+test=tap",
+   "+test=registers+resets",
+   "+test=track_off",
+   "+test=track_switch",
+   "+test=track_mbist",
+   "+test=restart+restart_phases",
+   "+test=track_off_wait+track_mbist_job"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/partition.py",
+ "macros": [
+  "RM_IHPSG13_1P_256x32_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/cs_antenna153/config.mk",
+  "sdc": [
+   "constraints/cs_antenna153.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "area",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
