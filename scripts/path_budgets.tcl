@@ -38,6 +38,7 @@ if {$::env(PATH_LEVEL) eq "partition"} {
     "result SRAM read, any end" [list -from $result_sram] \
     "FFT SRAM read" [list -from [get_cells {u_secondary.u_fft_sram.u_macro}]] \
     "channel SRAM read" [list -from [get_cells {u_secondary.u_chan_sram.u_macro}]] \
+    "into the top SRAMs" [list -to [get_cells {u_report.u_result_sram.u_macro u_secondary.u_*_sram.u_macro}]] \
     "report and fcw ports" [list -to [get_ports {report_* fcw_*}]] \
     "sample ports" [list -from [get_ports {sample*}]] \
     "report_ready" [list -from [get_ports report_ready]] \

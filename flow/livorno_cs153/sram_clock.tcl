@@ -2,8 +2,8 @@
 # The released top moves each SRAM clock pin from its leaf buffer onto the net that drives it. At 6.510 ns that is
 # not enough: the result SRAM's read into report_data (5.5 ns of access at the slow corner) then has +0.068 ns in
 # sign-off, with the SRAM clocked no earlier than the flops, since the parent net is heavily loaded. Each pin moves
-# SRAM_CLOCK_LEVELS buffers up the tree instead, and the SRAM inputs, which have nanoseconds to spare, pay for it. A
-# buffer is removed only when no load is left on it.
+# SRAM_CLOCK_LEVELS buffers up the tree instead, and the SRAM inputs, which have more than a nanosecond to spare,
+# pay for it. A buffer is removed only when no load is left on it.
 
 set block [ord::get_db_block]
 set levels $::env(SRAM_CLOCK_LEVELS)
