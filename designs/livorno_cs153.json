@@ -90,18 +90,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=multicell",
-   "+test=skew+lanes",
-   "+test=aligned",
-   "+test=track",
-   "+test=tap",
-   "+test=registers+resets",
-   "+test=track_off",
-   "+test=track_switch",
-   "+test=track_mbist",
-   "+test=restart+restart_phases",
-   "+test=track_off_wait+track_mbist_job"
+   "+test=workload +cycles_per_sample=40",
+   "+test=multicell +cycles_per_sample=40",
+   "+test=skew+lanes +cycles_per_sample=40",
+   "+test=aligned +cycles_per_sample=40",
+   "+test=track +cycles_per_sample=40",
+   "+test=tap+track_loop +cycles_per_sample=40",
+   "+test=registers+resets +cycles_per_sample=40",
+   "+test=track_off +cycles_per_sample=40",
+   "+test=track_switch +cycles_per_sample=40",
+   "+test=track_mbist +cycles_per_sample=40",
+   "+test=restart+restart_phases +cycles_per_sample=40",
+   "+test=track_off_wait+track_mbist_job +cycles_per_sample=40"
   ]
  },
  "spec": "doc/specification.rst",

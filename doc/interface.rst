@@ -10,7 +10,8 @@ testbench checks against. The data path inside is given in the specification.
 Clocks
 ------
 
-The four clocks are asynchronous to each other. Every port belongs to exactly one of them.
+The four clocks are asynchronous to each other. Every port belongs to exactly one of them. Both grades take samples
+at 3.84 Msps, so a sample period is about 260.4 ns in either.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +20,8 @@ The four clocks are asynchronous to each other. Every port belongs to exactly on
      - Period
      - Domain
    * - ``clk``
-     - 7.233 ns (138.24 MHz, 36 cycles per sample)
+     - 7.233 ns (138.24 MHz, 36 cycles per sample), or 6.510 ns (153.6 MHz, 40 cycles per sample) in the 153.6 MHz
+       grade
      - samples, reports, control word, every core register
    * - ``pclk``
      - 20 ns
@@ -208,20 +210,21 @@ or lose a report, and ``bsr_scan_out`` is ``tdi`` passed through to the pad ring
 Samples
 -------
 
-Each antenna delivers one sample per period of 36 clk cycles. The sample stage groups the four valids of one period
-into a slot, and the four partitions then take the slot's samples in the same cycle. A slot opens at the first valid
-of any antenna while no slot is open (cycle t0). Valids in cycles t0 to t0+17 join it, and the slot closes when all
-four antennas have delivered or after cycle t0+17, whichever is first. The user's rule is therefore that the four
-valids of one sample period lie within 17 cycles of the first one.
+Each antenna delivers one sample per period of 36 clk cycles, or 40 in the 153.6 MHz grade. The sample stage groups
+the four valids of one period into a slot, and the four partitions then take the slot's samples in the same cycle. A
+slot opens at the first valid of any antenna while no slot is open (cycle t0). Valids in cycles t0 to t0+17 join it,
+and the slot closes when all four antennas have delivered or after cycle t0+17, whichever is first. The user's rule
+is therefore that the four valids of one sample period lie within 17 cycles of the first one, in either grade.
 
 An antenna that has not delivered when the slot closes contributes a zero sample, its MISS_COUNT increments and the
 miss sticky flag (STATUS[7]) sets. A second valid of an antenna that has already delivered into the open slot is
 discarded and counted as a miss of that antenna. A valid in cycle t0+18 or later opens the next slot.
 
-Example: antenna 0 is valid in cycles 0, 36 and 72, and antennas 1 to 3 in cycles 10, 46 and 82. Every slot closes
-at its antenna-3 valid (10, 46, 82) with all four samples and no miss. With antennas 1 to 3 at 18, 54 and 90
-instead, every slot closes after cycle 17 with only antenna 0, and the next slot opens at cycle 18 with antennas 1
-to 3 alone. Every antenna then counts one miss per period, and the sample count advances twice per period.
+Example, at 36 cycles a sample: antenna 0 is valid in cycles 0, 36 and 72, and antennas 1 to 3 in cycles 10, 46 and
+82. Every slot closes at its antenna-3 valid (10, 46, 82) with all four samples and no miss. With antennas 1 to 3 at
+18, 54 and 90 instead, every slot closes after cycle 17 with only antenna 0, and the next slot opens at cycle 18
+with antennas 1 to 3 alone. Every antenna then counts one miss per period, and the sample count advances twice per
+period.
 
 The first slot after the core reset is sample count 0, and every slot adds one (24 bits, wrapping). Timing positions
 in reports are these counts.
@@ -478,7 +481,8 @@ The counters saturate at 0xFFFF. Every counter and sticky flag (MISS_COUNT, STAT
 BUSY_MAX, LIST_DROP_COUNT, BURST_SKIP_COUNT, REPORT_DROP_COUNT, CELL_COUNT) is cleared when a search starts, and by
 the core reset. A search starts when CTRL.search_en goes from 0 to 1, or when MBIST ends with it set. STATUS[6] is
 cleared by an accepted MBIST start. A busy run for BUSY_MAX is a run of cycles in which at least one partition
-reports its correlator busy. The search load is BUSY_MAX / (36 LANES), with LANES from BUILD.
+reports its correlator busy. The search load is BUSY_MAX / (C LANES), with LANES from BUILD and C the clk cycles per
+sample (36, or 40 in the 153.6 MHz grade).
 
 RESULT_BUF holds a report as two words: the low word (report bits 31:0) at 2k and the high word at 2k+1, for queue
 slot k (0 to 63). The tracking history keeps the last 64 tracking reports in the same layout at 128 + 2k, written in

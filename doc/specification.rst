@@ -199,6 +199,63 @@ partition. Current density on every strap, via and tap stays within 70% of the t
 times the peak power. The peak workload is acquisition with all four partitions searching, the FFT and SSS match
 running, and random data on the forward bus.
 
+153.6 MHz grade
+---------------
+
+The second grade runs the same RTL at 153.6 MHz (6.510 ns), which is 40 core cycles per sample instead of 36. No unit
+counts the cycles of a sample period. Four things are counted in cycles, and each of them holds at 40 cycles a
+sample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counted in cycles
+     - 36 cycles a sample
+     - 40 cycles a sample
+   * - sample slot, from its first valid
+     - 17
+     - 17
+   * - correlator batch of 14 positions (``metric_busy``), against the cycles in which its samples arrive
+     - 440 of 504
+     - 440 of 560
+   * - secondary step, from the freezing sample's strobe to the next job
+     - 29,961 (832 samples)
+     - 29,961 (749 samples)
+   * - MBIST run (busy)
+     - 5,137
+     - 5,137
+
+Slot window. A slot opens at a valid, takes the valids of the next 17 cycles and closes at the fourth valid or after
+cycle t0+17. It never looks at the period, so the user's rule stays that the four valids of one period lie within 17
+cycles of the first. At 40 cycles a period leaves 23 cycles between the last valid of one period and the first of the
+next, where 36 leaves 19.
+
+Search load. A batch broadcasts for 3 (128 + LANES) cycles, 426 at LANES 14, and keeps ``metric_busy`` high for 440.
+Its 14 samples arrive over 40 x 14 = 560 cycles, so the broadcast takes 76.1% of them and the load BUSY_MAX / (40
+LANES) is 78.6%, which the workload run reads at the ports (``search_load_pct`` 78.57). A batch overruns only when it
+is ready 441 cycles or less after the one before, which would take samples 31.5 cycles apart or closer.
+
+Secondary step. Once the rings are frozen the step runs on its own cycle count, 29,952 cycles for a candidate and
+5,876 for a tracking measurement (secondary step section, Cycle count). In simulation the result comes 29,958
+cycles after the strobe of the sample that froze the rings, and the step takes its next job 3 cycles later. At 40
+cycles a sample the count has then moved 749 samples past the freezing sample, where it moves 832 at 36. A tracking
+measurement ends 147 samples after the freeze (163 at 36). The shortest burst period of 2,048 samples is 81,920
+cycles at 40 cycles a sample, so a candidate's step takes 36.6% of it, within the budget of 90% (73,728 cycles).
+
+Burst capture. The step samples the count when it takes a candidate and captures the first burst at least 64 samples
+ahead. After an entry whose burst came at sample B, the next entry therefore captures a burst at B + D only when D is
+at least 456 + 749 + 64 = 1,269 samples at 40 cycles a sample, against 1,352 at 36, and otherwise the same cell's
+burst one period later. A list can thus report other bursts of its cells at 40 cycles than at 36, each one still
+correct. The model takes the step's length in cycles and derives the samples from it. The grade's case
+``multicell_40`` places two entries about 1,310 samples after the one before, so that they capture at 40 cycles a
+sample the bursts that they would miss at 36 (Testbench runs of the 153.6 MHz grade). For tracking the 64-sample
+lead is never short: an identification ends 456 + 749 = 1,205 samples after its burst, and the tracker's first burst
+is one period, at least 2,048 samples, after it.
+
+MBIST. A run lasts 5,137 core cycles at either grade (33.4 us at 6.510 ns), and the search and tracking are held off
+while it runs. The reset lengths of the interface specification are given in nanoseconds, and a shorter core period
+only leaves more cycles within them.
+
 .. include:: spec/correlator.rst
 
 .. include:: spec/search.rst

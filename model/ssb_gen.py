@@ -2,6 +2,7 @@
 """NR SS burst test signals for the top-level testbench."""
 
 import argparse
+import copy
 import math
 import os
 import re
@@ -27,6 +28,8 @@ REPORT_BASE = 0x0C0
 REPORT_MAX = 0x140
 FFT_BASE = 0x200
 CHAN_BASE = 0x300
+TRACK_BASE = REPORT_MAX
+TRACK_MAX = 16
 CASE_WORDS = 0x400
 MAX_CELLS = 12
 MAX_DROPS = 4
@@ -34,7 +37,7 @@ MAX_DROPS = 4
 CONFIG_FIELDS = [
     "lanes", "loop", "run", "window", "burst_period", "threshold", "qshift", "carrier_mhz",
     "skew0", "skew1", "skew2", "skew3", "drops", "drop0", "drop1", "drop2", "drop3",
-    "cells", "model", "seed", "reset_end", "drift",
+    "cells", "model", "seed", "reset_end", "drift", "cycles",
 ]
 COUNT_FIELDS = [
     "miss0", "miss1", "miss2", "miss3", "overrun", "list_drop", "burst_skip", "report_drop", "cell_count",
@@ -185,9 +188,10 @@ def lost_valids(case):
     """Valids the core never sees: the case's drops, and those driven before the core reset ends."""
     lost = set(tuple(d) for d in case.get("drop", []))
     skew = case.get("skew", [0, 0, 0, 0])
+    cycles = case.get("cycles", CYCLES_PER_SAMPLE)
     for a in range(4):
         n = 0
-        while n * CYCLES_PER_SAMPLE + skew[a] < case.get("reset_end", 0):
+        while n * cycles + skew[a] < case.get("reset_end", 0):
             lost.add((n, a))
             n += 1
     return lost
@@ -196,10 +200,11 @@ def lost_valids(case):
 def valid_cycles(case):
     """Port cycles of every antenna's valids, relative to the first sample period."""
     lost = lost_valids(case)
+    spacing = case.get("cycles", CYCLES_PER_SAMPLE)
     cycles = []
     for a in range(4):
         skew = case.get("skew", [0, 0, 0, 0])[a]
-        cycles.append([n * CYCLES_PER_SAMPLE + skew for n in range(case["run"]) if (n, a) not in lost])
+        cycles.append([n * spacing + skew for n in range(case["run"]) if (n, a) not in lost])
     return cycles
 
 
@@ -291,9 +296,38 @@ def build_cases(lanes):
     for seed, (name, case) in enumerate(cases.items()):
         case["name"] = name
         case["seed"] = 100 + seed
+        case["cycles"] = CYCLES_PER_SAMPLE
         case.setdefault("skew", [0, 0, 0, 0])
         case.setdefault("drop", [])
         case.setdefault("carrier_mhz", 3500)
+    return cases
+
+
+GRADE_CYCLES = 40
+
+
+def grade_cases(lanes):
+    """Cases of the 153.6 MHz grade, 40 cycles a sample, named NAME_40, with expected values formed at 40 cycles.
+    Each takes the cells and seed of its 36-cycle case, and three differ from it.
+
+    multicell_40: the step takes 29,961 cycles from the freezing sample to the next job, 832 samples at 36 cycles
+    and 749 at 40. A candidate takes the first burst at least 64 samples after that, so a burst that comes about
+    1,310 samples after the previous entry's (456 + 749 + 64 = 1,269 at the least, 456 + 832 + 64 = 1,352 at 36) is
+    taken at 40 cycles and missed at 36, by about 41 samples either way. Entries 1 and 2 follow that rule, entry 3
+    lies well clear of it.
+    skew_40: antenna 1 leads, and antennas 3, 0 and 2 follow 5, 11 and 17 cycles later, the last one at the end of
+    the 17-cycle slot.
+    track_40: also holds the first three bursts that the tracker measures after its lock."""
+    base = build_cases(lanes)
+    cases = {}
+    for name, case in base.items():
+        grade = copy.deepcopy(case)
+        grade["name"] = f"{name}_{GRADE_CYCLES}"
+        grade["cycles"] = GRADE_CYCLES
+        cases[grade["name"]] = grade
+    cases["multicell_40"].update(run=7650, slots=[100, 1410, 672, 1000])
+    cases["skew_40"].update(skew=[11, 0, 17, 5])
+    cases["track_40"].update(track_bursts=3)
     return cases
 
 
@@ -312,7 +346,8 @@ def model_expectation(case, streams, lanes):
         return None
     return runner(streams=streams, valid_cycles=valid_cycles(case), lanes=lanes, qshift=case["qshift"],
                   window=case["window"], threshold=case["threshold"], burst_period=case["burst_period"],
-                  carrier_mhz=case["carrier_mhz"])
+                  carrier_mhz=case["carrier_mhz"], cycles_per_sample=case["cycles"],
+                  track_bursts=case.get("track_bursts", 0))
 
 
 def cell_peaks(case, streams, lanes):
@@ -404,7 +439,8 @@ def write_case(case, lanes, command, out_root):
                   burst_period=case["burst_period"], threshold=case["threshold"], qshift=case["qshift"],
                   carrier_mhz=case["carrier_mhz"], drops=len(case["drop"]), cells=len(case["cells"]),
                   model=0 if expected is None else 1, seed=case["seed"], reset_end=case.get("reset_end", 0),
-                  drift=int(case.get("drift", False)))
+                  drift=int(case.get("drift", False)),
+                  cycles=0 if case["cycles"] == CYCLES_PER_SAMPLE else case["cycles"])
     for a in range(4):
         config[f"skew{a}"] = case["skew"][a]
     for k, (sample, antenna) in enumerate(case["drop"][:MAX_DROPS]):
@@ -429,7 +465,7 @@ def write_case(case, lanes, command, out_root):
                                             | (entry["hyp"] << 2) | entry["seq"])
         for k, field in enumerate(COUNT_FIELDS):
             image[COUNT_BASE + k] = expected.get("counters", {}).get(field, 0)
-        reports = expected.get("reports", [])[:REPORT_MAX - 1]
+        reports = expected.get("reports", [])[:REPORT_MAX - REPORT_BASE - 1]
         image[REPORT_BASE] = len(reports)
         for k, word in enumerate(reports):
             image[REPORT_BASE + 1 + k] = word
@@ -437,6 +473,12 @@ def write_case(case, lanes, command, out_root):
             image[FFT_BASE + k] = word
         for k, word in enumerate(expected.get("chan_image", [])[:256]):
             image[CHAN_BASE + k] = word
+        tracked = expected.get("tracked", [])[:TRACK_MAX]
+        if tracked:
+            image[TRACK_BASE] = len(tracked)
+            for k, burst in enumerate(tracked):
+                image[TRACK_BASE + 1 + 2 * k] = burst["word"]
+                image[TRACK_BASE + 2 + 2 * k] = ((burst["residual_hz"] & 0xFFFF) << 24) | burst["fcw"]
 
     with open(os.path.join(folder, "case.hex"), "w") as f:
         f.write(header)
@@ -455,10 +497,19 @@ def main():
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--list", action="store_true", help="list the cases and stop")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--cycles-per-sample", type=int, default=CYCLES_PER_SAMPLE,
+                        choices=[CYCLES_PER_SAMPLE, GRADE_CYCLES],
+                        help="core cycles per sample: 36 for the cases of 138.24 MHz, 40 for the NAME_40 cases of "
+                             "the 153.6 MHz grade")
     args = parser.parse_args()
 
     lanes = lanes_of_package()
-    cases = build_cases(lanes)
+    if args.cycles_per_sample == CYCLES_PER_SAMPLE:
+        cases = build_cases(lanes)
+        option = ""
+    else:
+        cases = grade_cases(lanes)
+        option = f" --cycles-per-sample {args.cycles_per_sample}"
     if args.list:
         print("\n".join(cases))
         return
@@ -466,8 +517,8 @@ def main():
     for name in chosen:
         if name not in cases:
             parser.error(f"unknown case {name}")
-    command = "model/ssb_gen.py" + ("" if not args.cases else " " + " ".join(args.cases))
-    print(f"LANES {lanes}")
+    command = "model/ssb_gen.py" + option + ("" if not args.cases else " " + " ".join(args.cases))
+    print(f"LANES {lanes}, {args.cycles_per_sample} cycles a sample")
     for name in chosen:
         write_case(cases[name], lanes, command, args.out)
 

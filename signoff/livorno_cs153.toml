@@ -127,36 +127,60 @@ scheme = "synchroniser"
 from = ["u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail", "u_mbist_ctrl.refused"]
 reason = "MBIST status into the tck domain, quasi-static: the fail bits settle 9 cycles before done rises"
 
+# Release 1.3's locked bench at the grade's 6.510 ns with its own twelve runs: 36 cycles a sample, so every
+# cycle of a run is as at 138.24 MHz
+[[extra_bench]]
+top = "livorno_cs_tb"
+files = [
+  "build/eco13/src/tb/cs_tb_forward.sv",
+  "build/eco13/src/tb/cs_tb_report_sink.sv",
+  "build/eco13/src/tb/livorno_cs_tb.sv"
+]
+plusargs = [
+  "+test=workload",
+  "+test=multicell",
+  "+test=skew+lanes",
+  "+test=aligned",
+  "+test=track",
+  "+test=tap",
+  "+test=registers+resets",
+  "+test=track_off",
+  "+test=track_switch",
+  "+test=track_mbist",
+  "+test=restart+restart_phases",
+  "+test=track_off_wait+track_mbist_job"
+]
+
 # Faults planted in the RTL, each caught by the testbench run that covers its risk
 # Forward bus one stage too deep
 [[fault]]
 patch = "tests/faults/forward_three_stages.patch"
 build = "make rel15-src"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=workload,cycles_per_sample=40"
 
 # TAP reset through a release synchronizer (design review S4)
 [[fault]]
 patch = "tests/faults/tap_reset_sync.patch"
 build = "make rel15-src"
-fails = "bench:run/test=tap"
+fails = "bench:run/test=tap+track_loop,cycles_per_sample=40"
 
 # 35-cycle sample slot (design review S1)
 [[fault]]
 patch = "tests/faults/slot_35_cycles.patch"
 build = "make rel15-src"
-fails = "bench:run/test=aligned"
+fails = "bench:run/test=aligned,cycles_per_sample=40"
 
 # Channel estimate SRAM left out of MBIST
 [[fault]]
 patch = "tests/faults/mbist_skip_sram.patch"
 build = "make rel15-src"
-fails = "bench:run/test=track"
+fails = "bench:run/test=track,cycles_per_sample=40"
 
 # Candidate copy overwritten while in use (design review S2)
 [[fault]]
 patch = "tests/faults/candidate_overwrite.patch"
 build = "make rel15-src"
-fails = "bench:run/test=aligned"
+fails = "bench:run/test=aligned,cycles_per_sample=40"
 
 # Power enters only at the five VDD and five VSS taps on TopMetal2: [power] sources are written by the floorplan
 # (flow/livorno_cs/taps.tcl) of the grade's top into signoff/livorno_cs153.power.toml, and `make check-taps-153` compares them with the layout.
