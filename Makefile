@@ -25,7 +25,7 @@ rtl_of = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sy
 PARTITION_RTL := $(call rtl_of,$(PARTITION_JSON))
 TOP_RTL := $(call rtl_of,$(TOP_JSON))
 
-.PHONY: step-cells all ci signoff-13 bench-newest synth place place-$(PARTITION) route-$(PARTITION) gds-$(PARTITION) image-$(PARTITION) equiv-route early early-$(PARTITION) early-$(TOP) check bench equiv signoff signoff-all clean FORCE
+.PHONY: step-cells all ci signoff-13 signoff-14 bench-newest synth place place-$(PARTITION) route-$(PARTITION) gds-$(PARTITION) image-$(PARTITION) equiv-route early early-$(PARTITION) early-$(TOP) check bench equiv signoff signoff-all clean FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when the hash of its inputs changes, so a stage reruns
@@ -180,13 +180,16 @@ check: $(PARTITION_RESULTS)/3_place.def
 	$(CHECK_FLOORPLAN) --self-test 2>&1 | grep -v -E '^\[INFO|^\[WARNING ORD-0039|^OpenROAD|^Features|licen' ; test $${PIPESTATUS[0]} -eq 0
 
 # Sign-off: the bench at both levels, and the constraints before routing, each level on its own
-bench: bench-$(PARTITION) bench-$(TOP) bench-$(TOP)_eco bench-$(TOP)_eco13 bench-$(PARTITION)14 bench-$(TOP)14
+bench: bench-$(PARTITION) bench-$(TOP) bench-$(TOP)_eco bench-$(TOP)_eco13 bench-$(PARTITION)14 bench-$(TOP)14 \
+  bench-$(PARTITION)153 bench-$(TOP)153
 bench-$(TOP)_eco: eco-src
 bench-$(TOP)_eco13: eco13-src
 bench-$(PARTITION)14 bench-$(TOP)14: rel14-src
+bench-$(PARTITION)153 bench-$(TOP)153: rel15-src
 
-# The newest RTL at each level: release 1.4's partition and release 1.3's top with it
-bench-newest: bench-$(PARTITION)14 bench-$(TOP)14
+# The newest RTL at each level: release 1.4's, in the 153.6 MHz grade's configurations, whose bench runs at 40 cycles
+# a sample and whose extra bench is release 1.3's locked one at 6.510 ns
+bench-newest: bench-$(PARTITION)153 bench-$(TOP)153
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.bench
 
@@ -196,11 +199,14 @@ early-$(PARTITION): $(PARTITION_RESULTS)/3_place.def
 early-$(TOP): $(TOP_SYNTH)/$(TOP).v
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/$(TOP).early
 
+# The whole sign-off of release 1.5, the 153.6 MHz grade (make signoff-15 in flow/release15.mk)
+signoff: signoff-15
+
 # The whole sign-off of release 1.4: the new partition's run first (the top's levels check reads it), then release
 # 1.3's top with it, the own checks on both and the proofs of the partition's changes. Releases 1.1, 1.2 and 1.3 are rebuilt on the way, and their GDS must
 # keep the checksums of their release runs. A failing run does not stop the next, so one pass lists every miss, and
 # the target still fails if any of them failed.
-signoff: p14-gds p14-views rel14-gds eco13-synth
+signoff-14: p14-gds p14-views rel14-gds eco13-synth
 	status=0; \
 	$(SIGNOFF) run signoff/$(PARTITION)14.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)14.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -233,11 +239,11 @@ signoff-all: gds-$(PARTITION) gds-top eco-gds eco-src eco13-gds eco13-src eco13-
 	$(MAKE) own-checks-eco13 || status=1; \
 	exit $$status
 
-# Everything that CI runs on a landing: the bench, coverage and mutants of the newest RTL at each level, the new
-# partition through placement with its equivalence, early sign-off and floorplan check, and the top's early sign-off
-# with the new partition's views. The older releases' bench figures stand as their runs recorded them, and make
-# bench runs them all.
-ci: bench-newest p14-place p14-equiv p14-early p14-check rel14-early-top
+# Everything that CI runs on a landing: the bench, coverage and mutants of the newest RTL at each level, with the
+# 153.6 MHz grade's bench at 40 cycles a sample and the locked bench at 6.510 ns, and the grade's partition through
+# placement with its equivalence, early sign-off and floorplan check. The older releases' bench figures stand as
+# their runs recorded them, and make bench runs them all.
+ci: bench-newest p153-place p153-equiv p153-early p153-check
 
 FORCE:
 
