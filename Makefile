@@ -253,3 +253,4 @@ clean:
 # Checks of our own beside sign-off
 include flow/checks.mk
 include flow/formal.mk
+include flow/clock_gate.mk

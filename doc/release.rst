@@ -255,9 +255,11 @@ These are the limitations of release 1.4. The first five are new in it, and the 
   release, so no test was added for them.
 * Enables on the partition's registers that change once a sample would save about 1.5 mW more, by the estimate
   made from the power breakdown of run signoff-partition-7, and were not taken, since the aim was met.
-* The first clock gate of the March engine passed the partition's sign-off but failed the top's gate-level
-  simulation (run signoff-top14-1). The likely cause, a loop through the gate that the simulation resolves in the
-  wrong order, was not traced further. The released gate avoids the loop.
+* The first clock gate of the March engine failed the top's gate-level simulation (run signoff-top14-1). The
+  cause is the random start state of a partition whose reset synchronizer starts at 0, so that its RTL registers
+  see no falling reset and the closed gate keeps the engine's start values (`K1 record <../runs/k1_mbist_gate.rst>`__).
+  The released gate makes this less likely but still fails from some start values (run probe-k1-16), while
+  sign-off's own starts pass. Silicon does not see it, since the flops' reset is a level.
 * The area aim of release 1.1 is missed. The secondary step is 25,307 cells against an aim of 13,000, and the top's
   own logic 42,868 against 32,000 (runs step-cells-2 and signoff-top-6). A slower step of half the cells fits the
   specification's cycle budget of 66,355 cycles, but the bench's cases with several candidates were generated for

@@ -8,9 +8,9 @@
 +  // out of its idle state), so its clock stops then. Its read data register alone would follow the SRAM outputs
 +  // when idle, but nothing reads it there: the compare takes it only two cycles after a BIST read. The enable comes
 +  // from registers on the free-running clock, the start and its copy a cycle later to cover the cycle in which busy
-+  // rises, and busy a cycle late, which opens the gate for one idle cycle after the run. Taken straight from the
-+  // engine, busy would close a loop through the gate that zero-delay simulation of the top's netlist resolves in
-+  // the wrong order, so that the engine reads the SRAMs one cycle early.
++  // rises, and busy a cycle late, which opens the gate for one idle cycle after the run. These registers are reset
++  // with the core, so the gate stays closed while core_rst_n is low. A simulation that starts with core_rst_n already
++  // low, without a falling edge, can thus leave the engine's registers at their start values until the gate opens.
 +  logic mbist_clk;
 +  logic mbist_start_d;
 +  logic mbist_busy_d;

@@ -213,6 +213,13 @@ locked-bench-153: rel15-src t153-gds p153-gds
 
 .PHONY: locked-bench-153
 
+# The March engine's clock gate enable check on the grade's routed partition, at the slow and the fast corner
+check-clock-gate-153: p153-route
+	$(MAKE) --no-print-directory check-clock-gate CLOCK_GATE_RESULTS=$(P153_RESULTS) CLOCK_GATE_SDC=$(P153_SDC) \
+	  CLOCK_GATE_WORK=$(BUILD)/clock_gate_153
+
+.PHONY: check-clock-gate-153
+
 # The GDS of releases 1.1 to 1.4, rebuilt on the way, against the checksums of their release runs
 check-release-gds15: $(TOP_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO13_RESULTS)/6_final.gds \
   $(REL14_RESULTS)/6_final.gds $(P14_RESULTS)/6_final.gds
@@ -242,6 +249,7 @@ signoff-15: p153-gds p153-views t153-gds t153-synth rel15-src
 	$(SIGNOFF) run signoff/$(TOP)153.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks-153 || status=1; \
 	$(MAKE) locked-bench-153 || status=1; \
+	$(MAKE) check-clock-gate-153 || status=1; \
 	$(MAKE) check-release-gds15 || status=1; \
 	exit $$status
 

@@ -107,9 +107,11 @@ mbist_start_q``). The partition passed its whole sign-off with it (run signoff-p
 
 The RTL alone passed the same test from random start states, and so did the partition's netlist inside the top's
 RTL. The busy flag comes from a register behind the gate itself, so the enable closed a loop through the gate's
-latch. The likely cause is that the simulation of the top's netlist resolves that loop in an order in which the
-engine reads the SRAMs one cycle early, so that one partition's fail bits were set; we did not trace the
-simulator's order further. We built the same simulation by hand with two changes of
+latch. That loop was not the cause. A later trace (The March engine's gate in gate-level simulation, section
+Cause) showed that a partition whose core reset is already low when a run starts from a random state sees no
+falling edge of it, so the engine's registers, behind a gate that is closed through the reset, keep their start
+values and that partition's fail bits are set. The released gate only makes an engine left unreset less likely
+(same record, section The released gate). We built the same simulation by hand with two changes of
 ``cs_antenna`` (run gatesim-rel14-probe-1): without the gate, and with the enable taken from registers on the
 free-running clock (the start, the start one cycle later and busy one cycle later). Both passed the test with seeds
 1 and 2, and the second passed all twelve runs with seed 3. The second is the released gate. It opens the engine's

@@ -79,9 +79,13 @@ Open or weak:
   and overrun flag. The bench is locked for this release, so no test was added for them.
 * The enables on registers that change once a sample (about 1.5 mW, estimated from the power breakdown of run
   signoff-partition-7 in the [power record](runs/power14.rst)) were not taken, since the aim was met.
-* The first gate of the March engine passed the partition's sign-off but failed the top's gate-level simulation
-  (run signoff-top14-1). The likely cause, a loop through the gate that the simulation resolves in the wrong order,
-  was not traced further. The released gate avoids the loop.
+* The first gate of the March engine failed the top's gate-level simulation (run signoff-top14-1). The cause is the
+  random start state, not the loop through the gate (record [K1](runs/k1_mbist_gate.rst), probes probe-k1-5 to
+  probe-k1-17): a partition whose reset synchronizer starts at 0 never sees a falling core reset, so its RTL
+  registers reset only at clock edges, and with the gate closed the engine keeps its start values. The released
+  gate makes this less likely but not impossible: from other start values (Verilator seeds 4, 42 and 48, run
+  probe-k1-16) it fails the same way, while sign-off's own starts pass. Silicon does not see it, since the flops'
+  reset is a level. The gate is not changed in this release.
 * The limitations of releases 1.3, 1.2 and 1.1 stand, the area aim among them. They are listed in the release notes,
   section Known limitations.
 
