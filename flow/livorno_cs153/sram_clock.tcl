@@ -3,10 +3,13 @@
 # not enough: the result SRAM's read into report_data (5.5 ns of access at the slow corner) then has +0.068 ns in
 # sign-off, with the SRAM clocked no earlier than the flops, since the parent net is heavily loaded. Each pin moves
 # SRAM_CLOCK_LEVELS buffers up the tree instead, and the SRAM inputs, which have more than a nanosecond to spare,
-# pay for it. A buffer is removed only when no load is left on it.
+# pay for it. A net takes the pins only if its driver stays within the fanout limit of 8, so an SRAM whose net at
+# that level is full takes the nearest level that has room, one more at most. A buffer is removed only when no
+# load is left on it.
 
 set block [ord::get_db_block]
 set levels $::env(SRAM_CLOCK_LEVELS)
+set max_levels [expr {$levels + 1}]
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK" && [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -15,46 +18,66 @@ foreach inst [$block getInsts] {
 }
 
 set moved 0
+set fanout_limit 8
 foreach inst $srams {
+  # The SRAM's clock pins climb together, as long as the net they reach stays within Liberty's fanout limit
+  set terms {}
   foreach term_name {A_CLK A_BIST_CLK} {
     set term [$inst findITerm $term_name]
-    set net [$term getNet]
-    set leaf_net $net
-    set climbed 0
-    while {$climbed < $levels && $net ne "NULL"} {
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
-        break
-      }
-      set input_net "NULL"
-      foreach other [$driver getITerms] {
-        if {[$other isInputSignal]} {
-          set input_net [$other getNet]
-        }
-      }
-      if {$input_net eq "NULL"} {
-        break
-      }
-      set net $input_net
-      incr climbed
+    if {[$term getNet] ne "NULL"} {
+      lappend terms $term
     }
-    if {$climbed == 0} {
-      continue
+  }
+  if {[llength $terms] == 0} {
+    continue
+  }
+  set leaf_net [[lindex $terms 0] getNet]
+  set leaf_alone [expr {[llength [$leaf_net getITerms]] == [llength $terms] + 1}]
+
+  # Nets up the tree, with their other loads; the buffer below the first goes once the pins leave it
+  set net $leaf_net
+  set candidates {}
+  for {set level 1} {$level <= $max_levels} {incr level} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
     }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    set input_net "NULL"
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal]} {
+        set input_net [$other getNet]
+      }
+    }
+    if {$input_net eq "NULL"} {
+      break
+    }
+    set loads [expr {[llength [$input_net getITerms]] - 1 - ($level == 1 && $leaf_alone)}]
+    puts "sram_clock: [$inst getName] level $level, [$input_net getName] has $loads other loads"
+    if {$loads + [llength $terms] <= $fanout_limit} {
+      lappend candidates [list [expr {abs($level - $levels)}] $level $input_net]
+    }
+    set net $input_net
+  }
+  if {[llength $candidates] == 0} {
+    puts "sram_clock: [$inst getName] stays on its leaf, no net above it has room"
+    continue
+  }
+  lassign [lindex [lsort -integer -index 0 $candidates] 0] distance climbed net
+  foreach term $terms {
+    set old_net [$term getNet]
     $term disconnect
     $term connect $net
-    if {[llength [$leaf_net getITerms]] == 1} {
-      set leaf_buffer [[lindex [$leaf_net getITerms] 0] getInst]
-      odb::dbInst_destroy $leaf_buffer
-      odb::dbNet_destroy $leaf_net
+    if {[llength [$old_net getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$old_net getITerms] 0] getInst]
+      odb::dbNet_destroy $old_net
     }
     incr moved
-    puts "sram_clock: [$inst getName]/$term_name $climbed levels up, onto [$net getName]"
+    puts "sram_clock: [$inst getName]/[[$term getMTerm] getName] $climbed levels up, onto [$net getName]"
   }
 }
 if {$moved == 0} {
