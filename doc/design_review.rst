@@ -193,3 +193,50 @@ F1 to F8 follow, each with the run or check that shows it closed, or marked open
        cases were generated for the 1.0 step and fail once it is 4,000 cycles longer (step-timing-1).
      - partly closed: 1,622 cells recovered, aim of 32,000 missed
 
+
+Speed grade review
+------------------
+
+The plan of the 153.6 MHz grade (6.510 ns, 40 core cycles a sample) was read against the built design before its
+layouts. The findings T1 to T4 follow, each with the run or check that shows it closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Shown by
+   * - T1
+     - The bench and the model fixed 36 cycles a sample, so at 6.510 ns the bench never simulated the grade, and
+       the model's step of 700 samples decided which burst the next candidate of a list captures.
+     - serious
+     - Cycles a sample are a bench setting (``eco/tb15.patch``) and a model argument. The model derives the step's
+       samples from its measured 29,961 cycles (749 samples at 40, 832 at 36). Eight cases are generated at 40,
+       ``multicell_40`` among them with bursts that only the 40-cycle step captures. The locked bench runs unchanged
+       at 6.510 ns.
+     - closed: the grade's twelve runs at both levels (bench15-cs_antenna153, bench15-livorno_cs153), the locked
+       bench's runs at 6.510 ns on RTL and both netlists (locked-p153-1, locked-t153-1)
+   * - T2
+     - Both levels bounded the reset pins by one core period, and the shift-mode path from ``rst_n`` through a
+       partition's reset bypass would miss the plan's 6.5 ns.
+     - serious
+     - The reset pins are not crossings. Both levels keep their 7.2 ns bound, with the reason written in the
+       constraints, and flat timing reports the reset pins by themselves in every mode.
+     - closed: flat-153-1 (shift +0.489 ns against 7.2 ns), flat-153-bad-1 (fails at 5.0 ns)
+   * - T3
+     - The SRAM read budget left out the 1.05 derate on the access time, and two reads end in port registers far
+       from their SRAMs.
+     - minor
+     - The partition's ``rb_data`` is placed beside the ring SRAMs. At the top the result and channel SRAMs' clock
+       pins move two tree levels up, where the nets stay within the fanout limit, and the SRAM inputs pay for it,
+       after a fence for ``report_data`` and a moved result SRAM were tried and dropped.
+     - closed: signoff-partition153-2 (setup +0.257 ns, ring read +0.275 ns in the flow), signoff-top153-2 (setup
+       +0.296 ns, every top SRAM read +0.331 ns or more in the flow)
+   * - T4
+     - The partition core left 0.26 points below the band's 52.5% after release 1.4.
+     - minor
+     - The grade's synthesis came out 63 cells smaller, and no closure step added area beyond 1.4's.
+     - closed: 52.16% routed, ``make check-utilization`` on p153-route-1

@@ -271,6 +271,51 @@ the sample input and one by the ring. The groups are named ``spare_0`` to ``spar
 chains were stitched, so their flip-flops are on no chain, and the partition's LEF and pins are unchanged by them.
 The list with each group's place is in the log of the partition's detailed placement (``make p14-place``).
 
+Speed grades
+------------
+
+The block comes in two grades of one RTL. They share the outline, the pins, the tap plan, the modes and every port
+budget in nanoseconds, and differ in the core clock and therefore in the core cycles of a sample period. The samples
+arrive at 3.84 Msps in both, and the four valids of one period must lie within 17 core cycles of the first in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 138.24 MHz grade (release 1.4)
+     - 153.6 MHz grade (release 1.5)
+   * - ``clk`` period
+     - 7.233 ns
+     - 6.510 ns
+   * - Core cycles a sample
+     - 36
+     - 40
+   * - Levels, sign-off configurations
+     - ``cs_antenna14``, ``livorno_cs14``
+     - ``cs_antenna153``, ``livorno_cs153``
+   * - Constraints
+     - ``constraints/livorno_cs.sdc``, ``constraints/cs_antenna.sdc``
+     - ``constraints/livorno_cs153.sdc``, ``constraints/cs_antenna153.sdc``
+   * - Hand-off
+     - ``make handoff-rel14``
+     - ``make handoff-153``, with the constraints also written out flat for each mode
+   * - Power at the peak workload
+     - 128.97 mW, 20.97 mW a partition (signoff-top14-2)
+     - 136.9 mW, 21.85 mW a partition (signoff-top153-2, signoff-partition153-2)
+
+The port budgets are those of the section Port timing of the views in nanoseconds: samples 2.9 ns, reports and the
+control word 3.6 ns, APB 8.0 ns and the forward bus 4.0 ns outside the block. At 6.510 ns that leaves the block 3.4
+ns from a sample port to its register and 2.7 ns from a report register to its port, with 0.2 ns of uncertainty.
+Crossings between the clocks are bounded by one core period (6.5 ns in the 153.6 MHz grade), and the reset pins keep
+their 7.2 ns bound in both grades, since they are not crossings. Each grade's timing views are written from its own
+routed layouts and constraints and must only be used with that grade's clock. A chip that clocks the 138.24 MHz
+grade faster is not covered by its views.
+
+For the grid the 153.6 MHz grade draws 136.9 mW at the peak workload (run signoff-top153-2), 6% more than release
+1.4. The drop inside the block at 1.25 times that is 0.823% of 1.2 V on VDD and 0.662% on VSS, and the east VDD tap
+carries the most current, 85.9 mA or 33.6% of its DC limit (run own-checks-153-2). The grid note above holds for
+both grades with the figures of each.
+
 Known margins
 -------------
 

@@ -12,6 +12,67 @@ names its run, and the `run table <../runs/README.rst>`__ gives the commit of ea
 1.0 stay buildable from their tags, and ``make signoff-13``, ``make eco13-gds``, ``make eco-gds`` and ``make
 gds-top`` rebuild 1.3, 1.2 and 1.1 from this release's checkout (section Building the releases).
 
+Release 1.5, the 153.6 MHz grade
+--------------------------------
+
+Release 1.5 is the same block closed at 153.6 MHz (6.510 ns), 40 core cycles a sample, for a chip that takes its
+core clock from the 153.6 MHz output of its reference PLL. Its RTL is release 1.4's, and both levels are implemented
+again from it at the new period, each by a flow of its own beside the released ones (``make p153-gds``, ``make
+t153-gds``), in the released outlines and with the pins on their released sides. The top is built from RTL that
+holds the fixes of releases 1.2 and 1.3, so the flush flop is an ordinary flop on scan chain 4 and the tracking fix
+is the shared enable, not an ECO. The 138.24 MHz grade stays as released, and ``make signoff-14`` still builds and
+signs it off.
+
+In the working build the partition passes the whole sign-off (run signoff-partition153-2, commit 81ed189, SIGNOFF
+PASS, 30 checks). The top passes 31 checks of its whole sign-off (run signoff-top153-2, commit 0887f9b), 5 of 5
+faults caught by the grade's runs among them, and fails only levels: the comment in the partition's RTL patch that
+states the first March gate's failure cause was corrected after the partition's run (`K1 record
+<../runs/k1_mbist_gate.rst>`__), so the partition's report no longer matches the RTL text, although the synthesized
+netlist and the layout are unchanged. The partition's run on the corrected text and the top's after it are still to
+come. The own checks pass (run own-checks-153-2), release 1.3's locked bench passes unchanged at 6.510 ns on the RTL
+and on both netlists of each level (runs locked-p153-1 and locked-t153-1), and the March engine's clock gate meets
+its enable check at both corners (run clock-gate-153-1). The sign-off with the release bars on the release commit,
+the release run from a clean clone, the hand-off and the tag ``v1.5`` are still to come, so release 1.5 is not
+released yet. The layouts and their closure are in the `grade's record <../runs/grade153.rst>`__ and the bench in
+`Testbench runs of the 153.6 MHz grade <../eco/bench_runs15.rst>`__.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 153.6 MHz grade
+     - Run
+   * - Partition setup / hold, every mode
+     - +0.257 ns at slow / +0.076 ns at fast
+     - signoff-partition153-2
+   * - Top setup / hold, every mode
+     - +0.296 ns at slow / +0.073 ns at fast
+     - signoff-top153-2
+   * - Flat timing, setup func / shift / hold, reset pins in shift
+     - +0.275 / +0.347 / +0.103 ns, +0.347 ns against 7.2 ns
+     - own-checks-153-2
+   * - Partition utilization
+     - 52.16% (band 51.5% to 52.5%)
+     - own-checks-153-2
+   * - Power at the peak workload (40 cycles a sample)
+     - partition 21.85 mW, top 136.9 mW (estimate 23.3 and 143 mW)
+     - signoff-partition153-2, signoff-top153-2
+   * - Static drop at the workload
+     - partition 0.036% / 0.041% (limit 0.6%), top 0.622% / 0.488% (limit 1.0%)
+     - signoff-partition153-2, signoff-top153-2
+   * - Both levels at 1.25 times the workload
+     - VDD 0.823%, VSS 0.662%, worst tap 33.6% of the DC limit
+     - own-checks-153-2
+   * - Stricter antenna deck, merged GDS
+     - worst 197.4, none at 200 or more
+     - own-checks-153-2
+   * - Coverage, lines / branches
+     - partition 99.5% / 98.3%, top 98.6% / 97.2%
+     - signoff-partition153-2, signoff-top153-2
+   * - Mutants, all / control
+     - partition 27 of 30 / 17 of 20, top 26 of 30 / 19 of 20
+     - signoff-partition153-2, signoff-top153-2
+
 Release 1.4
 -----------
 
@@ -698,8 +759,8 @@ the same slack (+0.680 and +0.089 ns, run rebuild-v1.0).
 Building the releases
 ---------------------
 
-Release 1.4 is built and signed off by ``make signoff``, as the README describes. From a clean clone at
-``THREADS=8`` that took 1 h 43 min 40 s (run release-6). The older releases build from this checkout by the
+Release 1.4 is built and signed off by ``make signoff-14`` (``make signoff`` until release 1.5's grade took that
+name). From a clean clone at ``THREADS=8`` that took 1 h 43 min 40 s (run release-6). The older releases build from this checkout by the
 targets below, and from their tags ``v1.0`` to ``v1.3``. The older releases' bench, coverage and mutant figures stand
 as their runs recorded them (`run table <../runs/README.rst>`__), and ``make bench`` runs them all again.
 

@@ -1196,3 +1196,267 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ci.rst
+   * - p153-place-1
+     - 343a101
+     - partition (153.6 MHz)
+     - detailed placement, 19,461 cells synthesized at 6.510 ns
+     - +0.150 (flow, ring read)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 531,929 (synthesis)
+     - grade153.rst
+   * - p153-route-1
+     - 343a101
+     - partition (153.6 MHz)
+     - routed, 52.16% of the core
+     - +0.275 (flow)
+     - 0.000
+     - +0.094 (flow)
+     - 0
+     - 0
+     - 571,645
+     - grade153.rst
+   * - p153-timing-1
+     - 343a101
+     - partition (153.6 MHz)
+     - sign-off's timing groups alone
+     - +0.257
+     - 0.000
+     - +0.076
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst
+   * - t153-place-1
+     - 343a101
+     - top (153.6 MHz)
+     - detailed placement, 43,714 logic cells synthesized
+     - -1.681 (before repair)
+     - -212.1
+     - -0.360
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst
+   * - t153-route-1
+     - 343a101
+     - top (153.6 MHz)
+     - routed in release 1.1's die
+     - +0.144 (flow)
+     - 0.000
+     - +0.093 (flow)
+     - 0
+     - 0
+     - n/a
+     - grade153.rst
+   * - t153-timing-1
+     - 343a101
+     - top (153.6 MHz)
+     - sign-off's timing groups alone, result SRAM read binds
+     - +0.068
+     - 0.000
+     - +0.078
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst
+   * - t153-route-2
+     - 343a101 (floorplan uncommitted)
+     - top (153.6 MHz)
+     - result SRAM beside the channel, dropped
+     - +0.351 (flow)
+     - n/a
+     - n/a
+     - 7 (Metal3)
+     - 0
+     - n/a
+     - grade153.rst
+   * - t153-route-3
+     - 343a101 (floorplan uncommitted)
+     - top (153.6 MHz)
+     - report_data fenced beside the SRAM, dropped
+     - -0.013 (flow)
+     - -0.013
+     - +0.101 (flow)
+     - 0
+     - 0
+     - n/a
+     - grade153.rst
+   * - t153-route-4
+     - 0f78546
+     - top (153.6 MHz)
+     - SRAM clock pins two tree levels up, kept
+     - +0.368 (flow)
+     - 0.000
+     - +0.106 (flow)
+     - 2
+     - 0
+     - n/a
+     - grade153.rst
+   * - t153-timing-2
+     - 0f78546
+     - top (153.6 MHz)
+     - sign-off's timing groups alone
+     - +0.320
+     - 0.000
+     - +0.087
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst
+   * - flat-153-1
+     - b2b01c2
+     - both (153.6 MHz)
+     - flat timing, own check, reset pins reported: PASS; with the reset bound at 5.0 ns it fails (flat-153-bad-1)
+     - +0.275 (func), +0.489 (shift)
+     - 0.000
+     - +0.104
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst
+   * - scan-153-1
+     - 07a2e0f
+     - both (153.6 MHz)
+     - scan shift, 33 chains PASS, flush flop on chain 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst
+   * - locked-p153-1
+     - 07a2e0f
+     - partition (153.6 MHz)
+     - locked bench at 6.510 ns: bench 15 of 15, gatesim 24 of 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst
+   * - locked-t153-1
+     - 07a2e0f
+     - top (153.6 MHz)
+     - locked bench at 6.510 ns: bench 18 of 18, gatesim 24 of 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst
+   * - signoff-partition153-1
+     - 81ed189
+     - partition (153.6 MHz)
+     - whole sign-off: 30 passed, record failed (no row yet)
+     - +0.257
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - 571,640
+     - grade153.rst
+   * - t153-route-6
+     - 0887f9b
+     - top (153.6 MHz)
+     - SRAM clock pins only onto nets within the fanout limit, final layout
+     - +0.331 (flow)
+     - 0.000
+     - +0.103 (flow)
+     - 2
+     - 0
+     - n/a
+     - grade153.rst
+   * - signoff-top153-1
+     - 0f78546
+     - top (153.6 MHz)
+     - whole sign-off: electrical (fanout 9 on an SRAM clock net) failed; drc, lvs, power, ir and levels without the partition's report
+     - +0.320
+     - 0.000
+     - +0.087
+     - 2
+     - 0
+     - 931,640
+     - grade153.rst
+   * - signoff-partition153-2
+     - 81ed189
+     - partition (153.6 MHz)
+     - whole sign-off with --record: SIGNOFF PASS, 30 checks, 21.85 mW
+     - +0.257
+     - 0.000
+     - +0.076
+     - 0
+     - 0
+     - 571,645
+     - grade153.rst
+   * - signoff-top153-2
+     - 0887f9b
+     - top (153.6 MHz)
+     - whole sign-off with --record: 31 checks pass, 5 of 5 faults, 136.9 mW; levels fails on the partition's RTL comment change after its run
+     - +0.296
+     - 0.000
+     - +0.073
+     - 2
+     - 0
+     - 937,920
+     - grade153.rst
+   * - own-checks-153-2
+     - 0887f9b
+     - both (153.6 MHz)
+     - own checks on the final layouts: scan (flush flop on chain 4), reset, MBIST, TAP, utilization, channels, flat timing, taps, stricter antenna 197.4, full equivalence, grid VDD 0.823% / VSS 0.662%, 33.6% of the DC limit: all PASS
+     - +0.275 (flat)
+     - 0.000
+     - +0.103 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst
+   * - clock-gate-153-1
+     - d0c689a
+     - partition (153.6 MHz)
+     - March gate enable check: setup +4.594 / +5.608 ns, hold +1.076 / +0.418 ns at slow / fast
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst
+   * - bench15-cs_antenna153, bench15-livorno_cs153
+     - 776b7ab (files uncommitted)
+     - both (153.6 MHz)
+     - the grade's bench at 40 cycles a sample with the locked bench as extra bench: lock, design, bench, coverage and mutants PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco/bench_runs15.rst
+   * - probe-k1-1 to probe-k1-17
+     - working tree
+     - top (1.4 RTL)
+     - probe runs of the first March gate's gate-level failure
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - k1_mbist_gate.rst
+   * - handoff-153-1
+     - ccadfe1 (documents uncommitted)
+     - both (153.6 MHz)
+     - make handoff-153 with HANDOFF_UNSIGNED=allow, a trial of the grade's hand-off marked not signed off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst

@@ -31,6 +31,22 @@ cs_antenna14,setup_slack_ns,0.732165
 cs_antenna14,synth_cells,19522
 cs_antenna14,timed_endpoints,56990
 cs_antenna14,wire_length_um,1.24505e+06
+cs_antenna153,bench_peak_end_ns,1.11611e+06
+cs_antenna153,bench_peak_start_ns,496070
+cs_antenna153,bench_search_load_pct,78.57
+cs_antenna153,cell_area_um2,571645
+cs_antenna153,core_area_um2,1.28573e+06
+cs_antenna153,die_area_um2,1.33473e+06
+cs_antenna153,excepted_endpoints,12444
+cs_antenna153,exceptions,9
+cs_antenna153,hold_slack_ns,0.076003
+cs_antenna153,max_delays_ns,7.2
+cs_antenna153,period_ns,6.51
+cs_antenna153,power_mw,21.8474
+cs_antenna153,setup_slack_ns,0.257281
+cs_antenna153,synth_cells,19459
+cs_antenna153,timed_endpoints,56990
+cs_antenna153,wire_length_um,1.22633e+06
 livorno_cs,bench_peak_end_ns,1.12007e+06
 livorno_cs,bench_peak_start_ns,499950
 livorno_cs,bench_search_load_pct,87.3
@@ -63,6 +79,22 @@ livorno_cs14,setup_slack_ns,0.694651
 livorno_cs14,synth_cells,44823
 livorno_cs14,timed_endpoints,71213
 livorno_cs14,wire_length_um,4.20406e+06
+livorno_cs153,bench_peak_end_ns,1.11611e+06
+livorno_cs153,bench_peak_start_ns,496070
+livorno_cs153,bench_search_load_pct,78.57
+livorno_cs153,cell_area_um2,937918
+livorno_cs153,core_area_um2,1.95015e+06
+livorno_cs153,die_area_um2,8.10381e+06
+livorno_cs153,excepted_endpoints,16418
+livorno_cs153,exceptions,15
+livorno_cs153,hold_slack_ns,0.07264
+livorno_cs153,max_delays_ns,13.7
+livorno_cs153,period_ns,6.51
+livorno_cs153,power_mw,136.912
+livorno_cs153,setup_slack_ns,0.296186
+livorno_cs153,synth_cells,45941
+livorno_cs153,timed_endpoints,71217
+livorno_cs153,wire_length_um,4.18046e+06
 livorno_cs_eco,bench_peak_end_ns,1.12007e+06
 livorno_cs_eco,bench_peak_start_ns,499950
 livorno_cs_eco,bench_search_load_pct,87.3

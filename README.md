@@ -8,14 +8,15 @@ repeater's 136-bit forward IQ bus passes through it in exactly two register stag
 as a top level (`livorno_cs`) with four copies of one hardened antenna partition (`cs_antenna`) and eleven 256x32
 SRAMs.
 
-There are two speed grades. The 138.24 MHz grade (7.233 ns, 36 core cycles a sample) is release 1.4. The 153.6 MHz
-grade (6.510 ns, 40 core cycles a sample) will be release 1.5 and is being implemented now.
+There are two speed grades of one RTL. The 138.24 MHz grade (7.233 ns, 36 core cycles a sample) is release 1.4. The
+153.6 MHz grade (6.510 ns, 40 core cycles a sample) is release 1.5, signed off in the working build and not yet
+released.
 
-![Routed top level](doc/images/livorno_cs_eco_routed.png)
+![Routed top level of the 153.6 MHz grade](doc/images/livorno_cs153_routed.png)
 
-The picture is the routed top level of run eco-route-2 (commit aa6a4e2) without the supply nets. The four
-partitions sit two by two around the spine, which holds the top's logic, its three SRAMs and the spare cells.
-Release 1.3 changed twelve nets near the top of the spine, and release 1.4 only the inside of the partitions.
+The picture is the routed top level of the 153.6 MHz grade (run t153-route-6, commit 0887f9b) without the supply
+nets. The four partitions sit two by two around the spine, which holds the top's logic, its three SRAMs and the
+spare cells. The 138.24 MHz grade has the same floorplan ([release notes](doc/release.rst)).
 
 ## Targets and results
 
@@ -25,49 +26,70 @@ grade (levels `cs_antenna153` and `livorno_cs153`) is held to the locked limits 
 and `signoff/livorno_cs153.limits.toml`, which equal those of 138.24 MHz but for `clk` at 6.510 ns, and to the
 timing bars in the table. Its other targets are those of release 1.4.
 
-| Target | Specification | 138.24 MHz, release 1.4 | Run, commit | 153.6 MHz |
+| Target | Specification | 138.24 MHz, release 1.4 | Run, commit | 153.6 MHz, release 1.5 (run; partition on 81ed189, top on 0887f9b) |
 |---|---|---|---|---|
-| Partition sign-off, whole | SIGNOFF PASS | PASS, 30 checks, its frozen outline and pins and its power goal met | signoff-partition14-2, 772016c | open |
-| Top sign-off, whole | SIGNOFF PASS | PASS, 32 checks, 5 of 5 faults caught, no change against 1.3's routed top | signoff-top14-2, 772016c | open |
-| Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top and 15 of 15 at the partition, release 1.3's twelve runs | signoff-top14-2, signoff-partition14-2, 772016c | open |
-| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition14-2, signoff-top14-2, 772016c | open |
-| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition14-2, signoff-top14-2, 772016c | open |
-| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-eco13-1, b919793 | open |
-| Secondary step cycles, candidate / tracking | at most 66,355 (10% of 73,728 to spare) | 29,952 / 5,876 | step-timing-1, 0e19128 | open |
-| LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 | open |
-| Partition size | 16,000 placed instances (estimate) | 19,522 cells synthesized, 24,633 placed and routed | signoff-partition14-2, 772016c | open |
-| Top's own size, logic cells | at most 45,000 (estimate 15,000, release aim 32,000) | 42,868 | signoff-top-6, 54d3048 | open |
-| Secondary step, logic cells | release aim 13,000 | 25,307 (missed) | step-cells-2, 647cc03 | open |
-| Partition routed setup / hold | no negative slack in every mode and corner, at least +0.36 ns / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.732 / +0.068 ns | signoff-partition14-2, 772016c | open |
-| Top routed setup / hold | no negative slack, at least +0.680 ns (kept since 1.2) / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.695 / +0.070 ns | signoff-top14-2, 772016c | open |
-| Flat timing, both netlists with their SPEF | no negative slack, at least +0.065 ns / +20 ps (153.6 MHz) | setup +0.766 ns (func), +0.174 ns (shift), hold +0.091 ns | own-checks-rel14-1, 772016c | open |
-| Equivalence of the top's netlists with the RTL | full proof (own check) | the metal-only ECO's synthesized and routed netlists proven equal to the RTL of 1.3, which 1.4's top keeps | own-checks-rel14-1, 772016c | open |
-| Partition utilization | 52% routed (51.5% to 52.5%) | 52.24% inside 1.1's outline | signoff-partition14-2, own-checks-rel14-1, 772016c | open |
-| Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-6, 647cc03 | open |
-| Top die | at most 8,350,000 um2 | 2,458.56 x 3,296.16 um, 8,103,807 um2 | signoff-top-6, 54d3048 | open |
-| Channels between partitions | at most 30 um | 29.76 um | own-checks-3, 54d3048 | open |
-| Partition static IR drop at the workload | 0.6% | 0.032% (partition alone, from its own pins) | signoff-partition14-2, 772016c | open |
-| Top static IR drop at the workload (taps only) | 1.0% | 0.591% | signoff-top14-2, 772016c | open |
-| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 0.774%, VSS 0.628% | own-checks-rel14-1, 772016c | open |
-| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 31.4% (east VDD tap), none above 50% | own-checks-rel14-1, 772016c | open |
-| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass, with the flush flop of 1.3 and the partitions' spare flops on no chain | own-checks-rel14-1, 772016c | open |
-| DRC, LVS, antenna | clean | clean at both levels | signoff-partition14-2, signoff-top14-2, 772016c | open |
-| Stricter antenna deck, top GDS | ratio at most 220 may stand, none at 200 or more (release 1.4) | worst 199.4, none at 200 or more | own-checks-rel14-1, 772016c | open |
-| Power at the workload | partition at most 27.3 mW, top at most about 154 mW (release 1.4) | top 128.97 mW, with each partition at 20.97 mW | signoff-top14-2, signoff-partition14-2, 772016c | open |
+| Partition sign-off, whole | SIGNOFF PASS | PASS, 30 checks, its frozen outline and pins and its power goal met | signoff-partition14-2, 772016c | PASS, 30 checks, outline held to 1.4's (signoff-partition153-2) |
+| Top sign-off, whole | SIGNOFF PASS | PASS, 32 checks, 5 of 5 faults caught, no change against 1.3's routed top | signoff-top14-2, 772016c | 31 checks pass, 5 of 5 faults caught by the grade's runs, levels fails on a comment-only change of the partition's RTL after its run (signoff-top153-2) |
+| Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top and 15 of 15 at the partition, release 1.3's twelve runs | signoff-top14-2, signoff-partition14-2, 772016c | the grade's twelve runs at 40 cycles a sample pass at both levels, and 1.3's locked twelve at 6.510 ns on RTL and both netlists (signoff-top153-2, signoff-partition153-2, locked-p153-1, locked-t153-1) |
+| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition14-2, signoff-top14-2, 772016c | partition 90% / 85%, top 86.7% / 95% (signoff-partition153-2, signoff-top153-2) |
+| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition14-2, signoff-top14-2, 772016c | partition 99.5% / 98.3%, top 98.6% / 97.2% (signoff-partition153-2, signoff-top153-2) |
+| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-eco13-1, b919793 | 78.57 at 40 cycles a sample (signoff-partition153-2) |
+| Secondary step cycles, candidate / tracking | at most 66,355 (10% of 73,728 to spare) | 29,952 / 5,876 | step-timing-1, 0e19128 | the same 29,952 / 5,876 cycles (same RTL), 36.6% of the 81,920 cycles of the shortest burst period (bench15-probe-1) |
+| LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 | 14 (same RTL) |
+| Partition size | 16,000 placed instances (estimate) | 19,522 cells synthesized, 24,633 placed and routed | signoff-partition14-2, 772016c | 19,459 cells synthesized, 24,508 placed and routed (signoff-partition153-2) |
+| Top's own size, logic cells | at most 45,000 (estimate 15,000, release aim 32,000) | 42,868 | signoff-top-6, 54d3048 | 43,714 (signoff-top153-2) |
+| Secondary step, logic cells | release aim 13,000 | 25,307 (missed) | step-cells-2, 647cc03 | same RTL as 1.4 (missed) |
+| Partition routed setup / hold | no negative slack in every mode and corner, at least +0.36 ns / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.732 / +0.068 ns | signoff-partition14-2, 772016c | +0.257 / +0.076 ns (signoff-partition153-2) |
+| Top routed setup / hold | no negative slack, at least +0.680 ns (kept since 1.2) / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.695 / +0.070 ns | signoff-top14-2, 772016c | +0.296 / +0.073 ns (signoff-top153-2) |
+| Flat timing, both netlists with their SPEF | no negative slack, at least +0.065 ns / +20 ps (153.6 MHz) | setup +0.766 ns (func), +0.174 ns (shift), hold +0.091 ns | own-checks-rel14-1, 772016c | setup +0.275 ns (func), +0.347 ns (shift, also the reset pins against 7.2 ns), hold +0.103 ns (own-checks-153-2) |
+| Equivalence of the top's netlists with the RTL | full proof (own check) | the metal-only ECO's synthesized and routed netlists proven equal to the RTL of 1.3, which 1.4's top keeps | own-checks-rel14-1, 772016c | synthesized and routed netlists proven equal to the RTL (own-checks-153-2) |
+| Partition utilization | 52% routed (51.5% to 52.5%) | 52.24% inside 1.1's outline | signoff-partition14-2, own-checks-rel14-1, 772016c | 52.16% in 1.1's outline (signoff-partition153-2, own-checks-153-2) |
+| Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-6, 647cc03 | 1,139.04 x 1,171.80 um, as 1.4 (signoff-partition153-2) |
+| Top die | at most 8,350,000 um2 | 2,458.56 x 3,296.16 um, 8,103,807 um2 | signoff-top-6, 54d3048 | 2,458.56 x 3,296.16 um, as 1.4 (signoff-top153-2) |
+| Channels between partitions | at most 30 um | 29.76 um | own-checks-3, 54d3048 | 29.76 um (own-checks-153-2) |
+| Partition static IR drop at the workload | 0.6% | 0.032% (partition alone, from its own pins) | signoff-partition14-2, 772016c | VDD 0.036%, VSS 0.041% (signoff-partition153-2) |
+| Top static IR drop at the workload (taps only) | 1.0% | 0.591% | signoff-top14-2, 772016c | VDD 0.622%, VSS 0.488% (signoff-top153-2) |
+| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 0.774%, VSS 0.628% | own-checks-rel14-1, 772016c | VDD 0.823%, VSS 0.662% (own-checks-153-2) |
+| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 31.4% (east VDD tap), none above 50% | own-checks-rel14-1, 772016c | worst 33.6% (east VDD tap), none above 50% (own-checks-153-2) |
+| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass, with the flush flop of 1.3 and the partitions' spare flops on no chain | own-checks-rel14-1, 772016c | pass, with the flush flop on chain 4 (own-checks-153-2) |
+| DRC, LVS, antenna | clean | clean at both levels | signoff-partition14-2, signoff-top14-2, 772016c | clean at both levels (signoff-partition153-2, signoff-top153-2) |
+| Stricter antenna deck, top GDS | ratio at most 220 may stand, none at 200 or more (release 1.4) | worst 199.4, none at 200 or more | own-checks-rel14-1, 772016c | worst 197.4, none at 200 or more (own-checks-153-2) |
+| Power at the workload | partition at most 27.3 mW, top at most about 154 mW (release 1.4) | top 128.97 mW, with each partition at 20.97 mW | signoff-top14-2, signoff-partition14-2, 772016c | partition 21.85 mW, top 136.9 mW (estimate 23.3 and 143 mW) (signoff-partition153-2, signoff-top153-2) |
 
 ## Status
 
-Release 1.4 (tag `v1.4`, commit 294472d) is signed off. The figures above come from commit 772016c unless a row
-names another, and commit 294472d holds the same code. The release run release-6 ran `make signoff
-SIGNOFF_ARGS=--release` from a clean clone of `v1.4` with an empty build folder and passed in 1 h 43 min 40 s. It
-gave SIGNOFF PASS for the partition (31 checks) and for release 1.3's top with it (33 checks), the same figures, and
-GDS files equal to the working build's by sha256. CI passed on 67bad4e in 28 min 12 s (run ci-14). The pending list
-is empty. The [release notes](doc/release.rst) hold the history of releases 1.0 to 1.4, the hand-off views, the modes
-and the known limitations.
+The 153.6 MHz grade is signed off at the partition and passes every check but one at the top in the working build.
+The partition's whole sign-off passes (run signoff-partition153-2, commit 81ed189, SIGNOFF PASS, 30 checks). The
+top's (run signoff-top153-2, commit 0887f9b) passes 31 checks, 5 of 5 faults among them, and fails only levels:
+between the partition's run and the top's, the comment that states the first March gate's failure cause was
+corrected in the partition's RTL patch (comment lines only; the synthesized netlist and the layout are unchanged),
+so the partition's report no longer matches the RTL text. The partition's whole run on the corrected text and the
+top's run after it are still to come, so the top is not signed off. The own checks pass (run own-checks-153-2),
+and release 1.3's locked bench passes unchanged at 6.510 ns on RTL and both netlists (runs locked-p153-1 and
+locked-t153-1). The sign-off with the release bars, the release run from a clean clone, the hand-off on the release
+commit and the tag `v1.5` are still to come, so release 1.5 is not released. The layouts and their closure are in
+the [grade's record](runs/grade153.rst).
+
+Release 1.4 (tag `v1.4`, commit 294472d) is signed off, with its figures from commit 772016c unless a row names
+another. Its release run release-6 passed from a clean clone in 1 h 43 min 40 s with GDS files equal to the working
+build's by sha256. The pending list is empty. The [release notes](doc/release.rst) hold the history of releases 1.0
+to 1.5, the hand-off views, the modes and the known limitations.
 
 Open or weak:
 
-* The 153.6 MHz grade (release 1.5) is being implemented, and none of its figures have been measured yet.
+* Release 1.5 is not released: the top's whole sign-off on the partition's corrected RTL text, its `signoff run
+  --release` on the release commit, the release run from a clean clone, the grade's hand-off on it and the tag
+  `v1.5` have not been run.
+* The plan took the secondary step as 25,200 cycles (630 samples at 40 cycles a sample). The RTL takes its next job
+  29,961 cycles after the freezing sample (run bench15-probe-1), 749 samples at 40, and the model and the grade's
+  cases use that ([bench record](eco/bench_runs15.rst)). `multicell_40` has about 41 samples of margin either way.
+* In the grade's bench the top's mutant figure sits exactly at the bar (26 of 30), and one branch of the APB block
+  that 1.4's bench reached (`cs_apb_regs`, the `else` of `!ack_p`) is no longer reached at the faster core clock.
+  `track_loop`'s no-skip check was never seen to fail. The bench runs take 71 to 73 s together against sign-off's
+  40 s note.
+* The grade's top SRAM clocks: the FFT SRAM stays on its leaf, since every net up to three levels above it already
+  drives 7 loads, so its read has +0.346 ns in the flow against +0.520 for the channel SRAM (run t153-route-6).
+  Global routing of the final top left an overflow of 2, which detailed routing cleared.
 * The partition's hold margin fell from +0.081 to +0.068 ns and its setup margin from +0.821 to +0.732 ns in the new
   layout (runs signoff-partition-7 and signoff-partition14-2). Both stay above the release's bars (+20 ps and
   +0.36 ns). The worst paths were not compared one by one with 1.1's. Its clock arrives 0.07 ns earlier than 1.1's
@@ -97,18 +119,24 @@ SIGNOFF PASS. The programs behind synthesis, the router, the simulator and the e
 with their versions and steps in [Team tools](tools/README.rst).
 
 CI runs `make ci` on every landing (`.ci/run`). It runs sign-off's lock, design, bench, coverage and mutant checks
-on the newest RTL at each level (release 1.4's partition, and release 1.3's top with it). It takes the new partition
-through placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply, and proves the placed netlist equal to the RTL. It then runs `signoff run --early` on the
-placed partition and on the top's synthesized netlist with the partition's views, and holds the placed partition to
-its floorplan and scan targets.
+on the newest RTL at each level in the 153.6 MHz grade's configurations, with the grade's bench at 40 cycles a
+sample and release 1.3's locked bench at 6.510 ns. It takes the grade's partition through placement, which fails on
+an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, proves the
+placed netlist equal to the RTL, runs `signoff run --early` on it, and holds it to its floorplan and scan targets.
 
-`make signoff` builds and signs off release 1.4 (`SIGNOFF_ARGS=--release` for the release bars). It rebuilds
-release 1.1's partition, whose pin placement the new one takes, and the tops of releases 1.1 to 1.3, then the new
-partition (`make p14-gds`, with `p14-synth`, `p14-place`, `p14-route` and `p14-views`) and release 1.3's top merged
+`make signoff` builds and signs off release 1.5 (`SIGNOFF_ARGS=--release` for the release bars): the grade's
+partition and top (`make p153-gds`, `p153-views`, `t153-gds`), their sign-off, the own checks
+(`make own-checks-153`), the locked bench on both levels (`make locked-bench-153`), the clock gate's enable check
+(`make check-clock-gate-153`), and the GDS of releases 1.1 to 1.4 rebuilt against their released checksums
+(`make check-release-gds15`, so the older releases are checked by checksum, not signed off again). `make
+handoff-153 HANDOFF_RUN=NAME` writes the grade's hand-off to `build/handoff153`. `make signoff-14` is release 1.4's
+sign-off, as it was released.
+
+`make signoff-14` rebuilds release 1.1's partition, whose pin placement the 1.4 partition takes, and the tops of
+releases 1.1 to 1.3, then the 1.4 partition (`make p14-gds`, with `p14-synth`, `p14-place`, `p14-route` and `p14-views`) and release 1.3's top merged
 with it (`make rel14-gds`). It signs off both levels and runs the own checks (`make own-checks-rel14`), the proofs of
 the partition's changes (`make check-formal-rel14`) and the checksums of the rebuilt GDS of releases 1.1 to 1.3
 (`make check-release-gds14`). `make handoff-rel14 HANDOFF_RUN=NAME` writes the hand-off to `build/handoff`. Layouts
 repeat exactly only at a fixed thread count, and `THREADS` defaults to 8, at which the signed-off layouts were built.
-The older releases build from their tags (`v1.0` to `v1.3`) and from this checkout by the targets in the release
+The older releases build from their tags (`v1.0` to `v1.4`) and from this checkout by the targets in the release
 notes.
