@@ -137,8 +137,9 @@ build/rel15/src/rtl/cs_antenna.sv". The partition ran on commit 81ed189, and the
 states the cause of the first March gate's failure was corrected after it (commit d0c689a, `K1 record
 <k1_mbist_gate.rst>`__). The change is to comment lines alone: the partition's synthesized netlist came out the
 same, so its placement and layout were not run again, but the RTL text that the partition's report names has
-changed. A whole partition run on the corrected text (signoff-partition153-3) was started and the top's run after
-it is still to come, so the top is not signed off in this record.
+changed. Release 1.4's partition, synthesized again from the corrected text, kept its released GDS checksum
+(113a9661...). A whole partition run on the corrected text (signoff-partition153-3) was started but did not finish
+before this record was written, and the top's run after it is still to come, so the top is not signed off here.
 
 Power at 6.510 ns rises less than the plan's 40/36. The workload plays the same samples at the same rate, so only
 the clock network and the registers that run on every cycle scale with the clock: the partition draws 21.85 mW
@@ -185,3 +186,12 @@ stricter antenna deck on the merged GDS (worst gate 197.4, none at 200 or more);
 synthesized and routed netlists equal to the RTL; and the grid. All pass. The March gate's enable check on the
 grade's partition (run clock-gate-153-1, ``make check-clock-gate-153``) gives setup +4.594 ns and hold +1.076 ns at
 slow, +5.608 ns and +0.418 ns at fast.
+
+Hand-off trial
+--------------
+
+``make handoff-153 HANDOFF_RUN=handoff-153-1 HANDOFF_UNSIGNED=allow`` wrote 26 files and ``MANIFEST.txt`` to
+``build/handoff153``: both levels' GDS, LEF, Liberty at three corners, netlists, SPEF and constraints, each level's
+constraints written out flat for func, shift and mbist, the grid reports and the MBIST and TAP logs. The manifest
+marks it NOT SIGNED OFF, because the top's sign-off ended FAIL on levels, so it is a trial of the recipe and not a
+hand-off.
