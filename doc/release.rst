@@ -90,7 +90,7 @@ own check and proof passed, and the GDS of releases 1.1, 1.2 and 1.3 were rebuil
 Its figures equal the working build's, its GDS files equal the working build's by sha256, and its hand-off equals
 handoff-5 of the working build in every view (`Releases <../runs/release.rst>`__, section Release 1.4). CI passed on
 772016c in 34 min 22 s (run ci-13) and on 67bad4e, after the release run's record, in 28 min 12 s (run ci-14),
-against 72 min for release 1.3 (run ci-12). The pending list is empty.
+against 72 min for release 1.3 (run ci-12). The pending list was empty at release 1.4.
 
 What changed against 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~

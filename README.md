@@ -72,8 +72,9 @@ the [grade's record](runs/grade153.rst).
 
 Release 1.4 (tag `v1.4`, commit 294472d) is signed off, with its figures from commit 772016c unless a row names
 another. Its release run release-6 passed from a clean clone in 1 h 43 min 40 s with GDS files equal to the working
-build's by sha256. The pending list is empty. The [release notes](doc/release.rst) hold the history of releases 1.0
-to 1.5, the hand-off views, the modes and the known limitations.
+build's by sha256. The pending list holds one row, the grade's top levels check above. The [release
+notes](doc/release.rst) hold the history of releases 1.0 to 1.5, the hand-off views, the modes and the known
+limitations.
 
 Open or weak:
 
