@@ -1460,3 +1460,58 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - grade153.rst
+   * - t153-route-5
+     - 48d8c40
+     - top (153.6 MHz)
+     - the layout of t153-route-4 built again after a comment change of its scripts: DEF equal by sha256
+     - +0.368 (flow)
+     - 0.000
+     - +0.106 (flow)
+     - 2
+     - 0
+     - n/a
+     - grade153.rst
+   * - p153-equiv-1, p153-check-1, p153-early-1
+     - 81ed189
+     - partition (153.6 MHz)
+     - placed netlist proven equal to the RTL, floorplan check and its self-test, early sign-off: all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst
+   * - flat-153-bad-1
+     - b2b01c2
+     - both (153.6 MHz)
+     - flat timing with the reset bound lowered to 5.0 ns in a copy of the constraints: FAIL in shift at slow, -1.711 ns, as it must
+     - -1.711 (shift)
+     - -2606.3
+     - +0.278
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst
+   * - p153-layout-1, t153-layout-1
+     - 0f78546
+     - both (153.6 MHz)
+     - sign-off's layout and logic checks alone before the bench was ready: partition 13 passed; top failed drc, lvs and goals for want of the partition's report and bench figures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst
+   * - signoff-partition153-3
+     - 49d45cd
+     - partition (153.6 MHz)
+     - whole sign-off on the corrected RTL text, stopped at the bench check before the session's end: no verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade153.rst

@@ -132,6 +132,28 @@ Mutants, all / control         27 of 30 / 17 of 20                26 of 30 / 19 
 Faults                         none listed                        5 of 5, each by a run at 40 cycles a sample
 ============================== ================================== ===========================================
 
+Excerpts of the two runs' reports (last lines of each, and the top's timing, layout and project lines):
+
+.. code-block:: text
+
+   signoff-partition153-2
+   PASS  mutants      2 of 2 items passed, 3393 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cs_antenna153: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   signoff-top153-2
+   PASS  electrical   28 of 28 items passed, 229 s
+   PASS  slack        69 of 69 items passed, 242 s
+   PASS  power        6 of 6 items passed, 620 s
+   PASS  ir           2 of 2 items passed, 896 s
+   PASS  lvs          11 of 11 items passed, 952 s
+   PASS  drc          3 of 3 items passed, 2957 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail cs_antenna: build/signoff/cs_antenna153/report.json says PASS, but changed since: build/rel15/src/rtl/cs_antenna.sv
+   PASS  faults       5 of 5 items passed, 259 s
+   SIGNOFF FAIL livorno_cs153 (not signed off): 31 passed; failed: levels; not applicable: rebuilt, record
+
 The top's levels check failed: "build/signoff/cs_antenna153/report.json says PASS, but changed since:
 build/rel15/src/rtl/cs_antenna.sv". The partition ran on commit 81ed189, and the comment in ``eco/rtl14.patch`` that
 states the cause of the first March gate's failure was corrected after it (commit d0c689a, `K1 record
