@@ -1472,7 +1472,7 @@ decided something is in the file named in the last column.
      - n/a
      - grade153.rst
    * - p153-equiv-1, p153-check-1, p153-early-1
-     - 81ed189
+     - 07a2e0f (equivalence, floorplan) and 776b7ab (early sign-off)
      - partition (153.6 MHz)
      - placed netlist proven equal to the RTL, floorplan check and its self-test, early sign-off: all pass
      - n/a
