@@ -124,6 +124,8 @@ on the newest RTL at each level in the 153.6 MHz grade's configurations, with th
 sample and release 1.3's locked bench at 6.510 ns. It takes the grade's partition through placement, which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, proves the
 placed netlist equal to the RTL, runs `signoff run --early` on it, and holds it to its floorplan and scan targets.
+It routes the grade's partition for its views and runs `signoff run --early` on the grade's synthesized top
+(`make t153-early`), so a change to the top's constraints or supply taps is checked on landing.
 
 `make signoff` builds and signs off release 1.5 (`SIGNOFF_ARGS=--release` for the release bars): the grade's
 partition and top (`make p153-gds`, `p153-views`, `t153-gds`), their sign-off, the own checks
