@@ -253,7 +253,7 @@ leave in the order in which their results were formed.
      - sample count of the first useful PSS sample
    * - [27:23]
      - frac
-     - fine timing, signed, 1/16 sample, -8 to 8
+     - fine timing, signed, 1/16 sample, -8 to 8: the true timing is pos + frac/16, rounded to the nearest 1/16
    * - [22:7]
      - freq_hz
      - frequency offset, signed, Hz
@@ -264,6 +264,11 @@ leave in the order in which their results were formed.
 A tracking report (kind 10) carries the tracked cell's PCI, the measured position and fine timing, the frequency the
 burst was derotated by plus the measured residual, and the leading-one index of the pass-1 metric.
 
+With the queue empty, ``report_valid`` rises 6 clk cycles after an identification result and 8 after a tracking
+result, whose history words are written first. A tracking result comes 5,882 clk cycles after the strobe of the
+sample that froze the rings, or 5,879 when pass 1 ends its fraction after one step (see the specification's secondary
+step section, Cycle count). A RESULT_BUF read can delay both by a cycle (see Where requests meet).
+
 The queue holds 64 reports, counted from the cycle after a result is formed until the cycle after its report is
 taken at the port (the output register included). A result formed while 64 are held is dropped, REPORT_DROP_COUNT
 increments, and the queued reports are kept in order. Every identified cell increments CELL_COUNT whether its report
@@ -273,8 +278,8 @@ Frequency control word
 ----------------------
 
 ``fcw_word`` changes only in a cycle in which ``fcw_strobe`` is high, and ``fcw_strobe`` is high for one cycle per
-measured burst while a cell is tracked. A skipped burst gives no strobe, holds the word and increments
-BURST_SKIP_COUNT. ``fcw_word`` is 0 after the core reset.
+measured burst while a cell is tracked, 6 clk cycles after the tracking result. A skipped burst gives no strobe,
+holds the word and increments BURST_SKIP_COUNT. ``fcw_word`` is 0 after the core reset.
 
 Tracking starts at the first identified cell after CTRL.track_en is set, or at the first identified cell whose PCI
 is TRACK_PCI when CTRL.track_pci_en is also set. The tracker keeps the cell's frequency offset f (16-bit signed Hz,
@@ -295,13 +300,17 @@ and right after each answer. RESIDUAL holds r of the last measured burst. Cleari
 returns the tracker to its initial state, and ``fcw_word`` keeps its last value. The MBIST clear ends tracking in the
 same way.
 
-Once tracking has ended, no kind-10 report, ``fcw_strobe`` or skip count comes from the cell that was tracked. A
-request that the secondary step holds at that moment is dropped, and a tracking job that is already running goes to
-its end but gives neither a report nor an answer. We drop the request rather than run it late because its position
+Once tracking has ended, no kind-10 report is formed, and no ``fcw_strobe`` or skip count comes, for the cell that
+was tracked. A request that the secondary step holds at that moment is dropped, and a tracking job that is already
+running goes to its end but gives neither a report nor an answer. When tracking ends between a tracking result and
+its ``fcw_strobe``, the result's report is queued and RESIDUAL takes its r, but no strobe comes and ``fcw_word``
+keeps its value. We drop the request rather than run it late because its position
 and frequency belong to a lock that no longer exists. Run after the end of tracking, it would give a report that
 nobody asked for, and if the tracker had locked on another cell in the meantime, that cell would take the old cell's
 measurement as its own. When tracking and identification
-want the same burst they take bursts in turn, as the specification's secondary step section states. With the search
+want the same burst they take bursts in turn, as the specification's secondary step section states. A request
+answered with a skip measured no burst, so it keeps the tracker's turn: after an identification the next burst
+measured is the tracker's, and at most two bursts pass between two strobes while candidates wait. With the search
 running, the tracked cell is usually found again in every window, so it gets a measurement and a strobe on every
 other burst and the bursts in between count as skipped. For a strobe at every burst, clear CTRL.search_en once
 STATUS[1] is set. A candidate copy that is already waiting then takes one more burst.
@@ -313,9 +322,12 @@ Registers
 ---------
 
 The register block is an APB4 slave. Addresses are byte addresses of 32-bit words. ID and BUILD live in the pclk
-domain, and they and every transfer that ends in an address error take one wait state. Every other register is held
-in the core domain and is reached through a request and acknowledge handshake. PREADY stays low until the core has
-answered, which takes 5 to 7 wait states, back-to-back accesses included. ``apb_pprot`` is ignored. ``apb_penable``
+domain, and they, every write of a read-only register and every transfer that ends in an address error take one
+wait state. Every other register is held in the core domain and is reached through a request and acknowledge
+handshake. PREADY stays low until the core has answered, which takes 5 to 7 wait states, back-to-back accesses
+included. In the 153.6 MHz grade an access to an SRAM window that is refused because MBIST runs can take 4, since
+the core answers it a cycle sooner than a register read. A RESULT_BUF read that meets the writes of a result can
+take up to 10 (see Where requests meet). ``apb_pprot`` is ignored. ``apb_penable``
 is not read: the slave takes a transfer from ``apb_psel`` in its setup phase and raises PREADY no earlier than the
 access phase. Writes honour ``apb_pstrb`` byte by byte on RW registers, and bits outside a field read 0 and ignore
 writes; since no RW field lies above bit 23, ``apb_pstrb[3]`` and ``apb_pwdata[31:24]`` are not read either.
@@ -354,18 +366,22 @@ A transfer completes with PSLVERR, and changes nothing, when:
      - STATUS
      - RO
      - 0
-     - [0] searching, [1] tracking, [2] secondary step busy, [3] candidate copy waiting, [4] MBIST busy,
-       [5] MBIST done, [6] MBIST refused, [7] sample miss sticky, [8] overrun sticky
+     - [0] searching (the search enable in effect, so 0 while MBIST runs with CTRL.search_en set), [1] tracking,
+       [2] secondary step busy, [3] candidate copy waiting (from the end of fine timing over a copy until the result
+       of its last entry), [4] MBIST busy, [5] MBIST done, [6] MBIST refused, [7] sample miss sticky, [8] overrun
+       sticky
    * - 0x010
      - WINDOW
      - RW
      - 76800
-     - [23:0] search window in positions
+     - [23:0] search window in positions, at least BURST_PERIOD: a shorter window lists only the cells whose
+       bursts fall into it, and the secondary step, taking the first list that ends once it is free, can take the
+       same cell's list every time
    * - 0x014
      - BURST_PERIOD
      - RW
      - 76800
-     - [23:0] SS burst period in samples, 2048 or more
+     - [23:0] SS burst period in samples, must be 2048 or more
    * - 0x018
      - THRESHOLD
      - RW
@@ -375,7 +391,7 @@ A transfer completes with PSLVERR, and changes nothing, when:
      - QSHIFT
      - RW
      - 8
-     - [3:0] quantizer shift
+     - [3:0] quantizer shift, written only while CTRL.search_en is 0, since the partitions take it at every sample
    * - 0x020
      - CARRIER
      - RW
@@ -455,7 +471,8 @@ A transfer completes with PSLVERR, and changes nothing, when:
      - CAND_i word 2
      - RO
      - 0
-     - [1:0] seq (N_ID2), [4:2] hypothesis, [9:5] frac, [31] entry valid
+     - [1:0] seq (N_ID2), [4:2] hypothesis, [9:5] frac, [31] entry valid; with bit 31 at 0, words 0 to 2 of the
+       entry have no meaning
    * - 0x08C + 16i
      - CAND_i word 3
      - RO
@@ -470,7 +487,8 @@ A transfer completes with PSLVERR, and changes nothing, when:
      - CHAN_BUF
      - RO
      - 
-     - channel estimate SRAM words 0 to 255
+     - channel estimate SRAM words 0 to 255: word 64a + g holds antenna a's estimate of subcarrier group g
+       (0 to 15) as the specification's secondary step section gives it; words 64a + 16 to 64a + 63 are not written
    * - 0xC00 .. 0xFFC
      - RESULT_BUF
      - RO
@@ -485,8 +503,10 @@ reports its correlator busy. The search load is BUSY_MAX / (C LANES), with LANES
 sample (36, or 40 in the 153.6 MHz grade).
 
 RESULT_BUF holds a report as two words: the low word (report bits 31:0) at 2k and the high word at 2k+1, for queue
-slot k (0 to 63). The tracking history keeps the last 64 tracking reports in the same layout at 128 + 2k, written in
-turn from k = 0 after the core reset or the MBIST clear.
+slot k (0 to 63). The queue slots are used in turn from slot 0 after the core reset and after the MBIST clear. The
+tracking history keeps the last 64 tracking reports in the same layout at 128 + 2k, written in turn from k = 0 after
+the core reset or the MBIST clear. A result that the full queue drops is written nowhere, the tracking history
+included.
 
 Where requests meet
 -------------------
@@ -505,6 +525,11 @@ Where requests meet
   ``report_valid`` and ``fcw_strobe`` stay low.
 * A full report queue with ``report_ready`` low. The result is dropped and counted, and nothing queued is lost.
 * Two results in the same cycle cannot occur, because the secondary step forms one result at a time.
+* A RESULT_BUF read against a result's writes. The result SRAM serves a result's writes first (two words, four for a
+  tracking report with its history entry), then the fetch of the next report into the output register (three
+  cycles), then the read. A read that meets a result therefore waits up to 7 clk cycles more, and takes up to 10
+  wait states (8 or 9 were seen in simulation). A result formed while a read is being served is written one cycle
+  later, and its report and ``fcw_strobe`` come one cycle later.
 * TAP and APB both starting MBIST, in the same cycle or while a run started by the other is in progress. There is
   exactly one run, and both interfaces show its busy, done and fail bits. A start that meets a busy run is neither
   refused nor counted.
@@ -542,13 +567,17 @@ What a reset of one domain alone does:
 
 * ``rst_n`` returns every core register, counter and unit to its reset value, empties the report queue (queued
   reports are lost), and stops any MBIST run. Meanwhile ``report_valid`` and ``fcw_strobe`` are low, ``fcw_word`` is
-  0, the sample ports are ignored, and APB accesses to core registers complete with PSLVERR. An APB access that is
-  in flight when ``rst_n`` asserts also completes with PSLVERR (a write may or may not have been applied, and the
-  reset returns the register to its reset value either way). ID and BUILD still answer. The TAP, the forward bus and
-  the APB side are unaffected.
+  0, the sample ports are ignored, and APB accesses to core registers complete with PSLVERR. An APB access in
+  flight whose answer the core has not yet sent when ``rst_n`` asserts completes with PSLVERR (a write may or may
+  not have been applied, and the reset returns the register to its reset value either way). One whose answer is
+  already on its way completes with that answer, whole, with PREADY within 3 pclk cycles of the assertion, since
+  the core's held answer has no reset. ID and BUILD still answer. A TAP MBIST start that the core has not yet taken
+  is acknowledged after the release and runs nothing. The TAP, the forward bus and the APB side are unaffected.
 * ``presetn`` clears the APB side only. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 meanwhile. A core
-  access in flight is performed at most once, depending on whether the core had already seen it, and its answer is
-  discarded. Core registers keep their values.
+  access in flight is performed at most once, as the master set it up, depending on whether the core had already
+  seen it, and its answer is discarded: the held address, data and strobes have no reset, and the next request can
+  be raised only 3 pclk cycles after the release, long after the core has taken or missed the old one. Core
+  registers keep their values.
 * ``fwd_rst_n`` clears both forward stages, so ``fwd_out`` is 0 from the assertion. The first word taken after the
   release is ``fwd_in`` at the third rising ``fwd_clk`` edge after ``fwd_rst_n`` rises, and ``fwd_out`` stays 0
   until that word reaches it. Nothing else changes.
@@ -560,6 +589,9 @@ The first cycles after a reset:
 * After ``rst_n`` rises, the first slot after the release is sample count 0. APB accesses to core registers complete
   with PSLVERR until the core's ready state has reached the APB side, which takes at most 6 clk cycles and 3 pclk
   cycles (about 105 ns) after ``rst_n`` rises. An access whose setup phase begins later completes normally.
+* The core takes a TAP MBIST start only once it has seen the request low after ``rst_n`` rises (from the third clk
+  cycle on). A request held through the reset, or raised within the first clk cycles after it, is acknowledged, so
+  the TAP drops it, and nothing runs.
 * After ``presetn`` rises, a transfer that the master starts while the APB side is still in reset is held with
   ``apb_pready`` low and then completes normally. The APB side waits two more pclk cycles for its view of the core
   to settle, so the first core access after ``presetn`` completes normally.

@@ -218,7 +218,8 @@ sample:
    * - correlator batch of 14 positions (``metric_busy``), against the cycles in which its samples arrive
      - 440 of 504
      - 440 of 560
-   * - secondary step, from the freezing sample's strobe to the next job
+   * - secondary step, from the freezing sample's strobe to the next job (3 fewer when pass 1's fraction ends after
+       one step)
      - 29,961 (832 samples)
      - 29,961 (749 samples)
    * - MBIST run (busy)
@@ -237,7 +238,9 @@ is ready 441 cycles or less after the one before, which would take samples 31.5 
 
 Secondary step. Once the rings are frozen the step runs on its own cycle count, 29,952 cycles for a candidate and
 5,876 for a tracking measurement (secondary step section, Cycle count). In simulation the result comes 29,958
-cycles after the strobe of the sample that froze the rings, and the step takes its next job 3 cycles later. At 40
+cycles after the strobe of the sample that froze the rings, and the step takes its next job 3 cycles later. When
+pass 1's fraction is found after one step instead of four (``j*`` at 0 or 8, equal neighbours, or the clamp), the
+result comes 3 cycles sooner, 29,955 cycles after the strobe, and a tracking result 5,879 instead of 5,882. At 40
 cycles a sample the count has then moved 749 samples past the freezing sample, where it moves 832 at 36. A tracking
 measurement ends 147 samples after the freeze (163 at 36). The shortest burst period of 2,048 samples is 81,920
 cycles at 40 cycles a sample, so a candidate's step takes 36.6% of it, within the budget of 90% (73,728 cycles).

@@ -229,20 +229,23 @@ At the end of a window the live list is handled as follows:
 * If a copy is still waiting or in process, the live list is dropped and LIST_DROP_COUNT increments (16 bits, saturating).
 * An empty live list is neither copied nor counted.
 
-Then the live list clears and the next window starts with the record that ended the window. A ``cand_done`` in the same cycle as a window end is taken after it, so that window is dropped. When the record that ends the window is in cycle ``n`` at the ``cs_combine`` inputs, the working copy holds the list from cycle ``n + 8`` on.
+Then the live list clears and the next window starts with the record that ended the window. When the record that ends the window is in cycle ``n`` at the ``cs_combine`` inputs, the window ends in cycle ``n + 7`` and the working copy holds the list from cycle ``n + 8`` on. A ``cand_done`` in cycle ``n + 7`` or later is taken after the window's end, so that window's list is dropped. ``cand_done`` comes in the cycle after the result of the copy's last entry.
 
 Fine timing
 -----------
 
-For each entry of a new copy, ``cs_fine_timing`` computes the offset of the true peak from ``pos`` in 1/16 sample by three-point interpolation:
+For each entry of a new copy, ``cs_fine_timing`` computes the offset of the true peak from ``pos`` in 1/16 sample from the entry's metric and its larger neighbour:
 
 .. code-block:: text
 
-   frac = trunc(16 (m_plus - m_minus) / (2 (2 metric - m_minus - m_plus)))
+   side   = max(m_minus, m_plus)
+   |frac| = largest q in 1..8 with 1024 side >= C_q metric, else 0
+   C_q    = 1, 10, 36, 80, 160, 288, 512, 768                      (q = 1..8)
+   frac   = +|frac| when m_plus > m_minus, -|frac| when m_minus > m_plus, 0 when they are equal
 
-The quotient is truncated toward zero, clamped to -8 to +8, and is 0 when the denominator is 0. ``frac`` is a signed 5-bit number. A positive value means the peak lies after ``pos``. For example, metric 1000 with ``m_minus`` 600 and ``m_plus`` 800 gives 3200 / 1200, so ``frac`` = +2, and metric 100 with ``m_minus`` 0 and ``m_plus`` 100 gives 8, the clamp.
+The metric is a squared correlation, and for a PSS that fills the band its main lobe is close to ``sinc^2(d)``, about one sample wide, with ``d`` the offset of the true peak. For a sinc the larger neighbour's amplitude over the peak's is ``r = d / (1 - d)``, so ``d = r / (1 + r)`` exactly. ``C_q`` is ``1024 ((2q - 1) / (33 - 2q))^2``, the squared ratio halfway between steps ``q - 1`` and ``q``, rounded to at most two powers of two (exact values 1.07, 11.0, 35.1, 80.3, 157, 281, 479 and 797), so ``frac`` is the offset rounded to the nearest 1/16, with each step boundary within 0.13/16 of the exact one. A three-point parabola through the metric would not serve: for a true offset of 0.25 the neighbours are 0.04 and 0.11 of the peak, and the parabola gives 0.31/16. ``frac`` is a signed 5-bit number. A positive value means the peak lies after ``pos``. For example, metric 1000 with ``m_minus`` 40 and ``m_plus`` 111 gives 113,664 against 80,000 for q = 4 and 160,000 for q = 5, so ``frac`` = +4, and metric 100 with ``m_minus`` 0 and ``m_plus`` 100 gives +8, the clamp.
 
-The unit divides serially, one quotient bit per cycle, and needs at most seven cycles per entry from its start to its result. The entries run in list order, so ``cand_ready`` rises at most 70 cycles after the copy.
+The unit makes the tests serially, one a cycle: q = 8 first, which ends the search when it passes, and then the bits 2, 1 and 0 of ``|frac|``, each by the test of the bits found so far with that bit set. It needs at most seven cycles per entry from its start to its result. The entries run in list order, so ``cand_ready`` rises at most 70 cycles after the copy.
 
 Candidate interface
 -------------------

@@ -8,7 +8,7 @@ The units are ``cs_readback`` (sequencer, burst prediction, capture and read-bac
 Burst prediction and capture
 ----------------------------
 
-A candidate at position ``pos`` repeats every burst period ``T`` (the BURST_PERIOD register, used as 2,048 when it is smaller). When the unit takes a candidate it samples the current sample count ``now`` and looks for the first whole multiple ``E = kT`` (k of 1 or more) for which ``pos + E - now``, taken as a signed 24-bit number, is at least 64 samples. This lead leaves time to arm the capture before the burst arrives.
+A candidate at position ``pos`` repeats every burst period ``T`` (the BURST_PERIOD register, 2,048 or more). When the unit takes a candidate it samples the sample count ``now``, the count of the last sample strobed before the cycle that follows the take, and looks for the first whole multiple ``E = kT`` (k of 1 or more) for which ``pos + E - now``, taken as a signed 24-bit number, is at least 64 samples. This lead leaves time to arm the capture before the burst arrives.
 
 The reference clock of the repeater is off by the same fraction as the carrier, so the sample clock drifts with the frequency offset. A cell seen at ``+f`` Hz means our clock runs slow by ``f / f_c``, and ``E`` nominal samples are counted as ``E (1 - f / f_c)``. We correct the predicted position by the hypothesis frequency ``f_h = (hyp - 2) 10`` kHz and the carrier ``C`` in MHz (CARRIER register):
 
@@ -56,7 +56,7 @@ Pass 1 derotates by the hypothesis frequency ``f_h`` and correlates with the sig
 
 A constant phase does not change ``M``, so the phase origin of each read does not matter here. Reading the ring 36 times costs about 5,000 cycles, but we need only one correlator instead of nine.
 
-The best offset ``j*`` is the largest ``M``, a tie going to the lower ``j``, and the measured position is ``P = Q - 4 + j*``. The fraction is found as in fine timing: ``frac = trunc(16 (M+ - M-) / (2 (2 M - M- - M+)))`` with ``M-`` and ``M+`` the metrics at ``j* - 1`` and ``j* + 1``, clamped to [-8, 8], and 0 when the denominator is 0 or ``j*`` is 0 or 8.
+The best offset ``j*`` is the largest ``M``, a tie going to the lower ``j``, and the measured position is ``P = Q - 4 + j*``. The fraction is found as in fine timing (search section), from ``M`` at ``j*`` and the larger of ``M-`` and ``M+``, the metrics at ``j* - 1`` and ``j* + 1``. It is 0 when ``j*`` is 0 or 8 or when ``M- = M+``. The four threshold tests run one a cycle, q = 8 first: when ``j*`` is 0 or 8, when ``M- = M+`` or when the q = 8 test passes (the clamp), the fraction is found after one step instead of four, and the result comes 3 cycles sooner (see Cycle count).
 
 A second read of 128 samples from ``P`` (phase origin at ``P``) gives the two half sums of each antenna at that one offset. ``A_a`` covers t = 0 to 63 and ``B_a`` covers t = 64 to 127 (23 bits each). With ``a = A >> 7`` and ``b = B >> 7`` (16 bits each part) we form
 
@@ -105,12 +105,13 @@ The PSS FFT of every antenna is turned into the channel estimate before any SSS 
 
 .. code-block:: text
 
-   H_a[n] = sat8(round(Y_a[n xor 64] d(n) >> sh))      n = 0..126, H_a[127] = 0
-   round(v >> 0) = v,  round(v >> s) = (v + 2^(s-1)) >> s
+   S_a[g] = sum_{n = 8g .. min(8g + 7, 126)} Y_a[n xor 64] d(n)       g = 0..15  (20 bits)
+   H_a[n] = sat8(round(S_a[n >> 3] >> (sh + 3)))                        n = 0..126, H_a[127] = 0
+   round(v >> s) = (v + 2^(s-1)) >> s                                  (arithmetic shift)
 
-The shift is common to all four antennas, so the weights of the combining keep the ratios between antennas. For full-scale samples (``L`` = 14) a typical ``|H|`` is about 18, which leaves a factor of seven for frequency-selective peaks before saturation.
+The estimate is the mean over each group of eight adjacent subcarriers. The other cells of a site send their PSS at the same time, and another cell's PSS times ``d(n)`` changes sign from subcarrier to subcarrier, so the mean suppresses it, while a flat or slowly varying channel passes. Taken subcarrier by subcarrier, the estimate would carry every other cell's PSS as an error as large as the wanted channel, and the combining would weigh the other cells' SSS with it. Element 127 is not in the sum, and group 15 sums seven elements and is still divided by 8. The shift is common to all four antennas, so the weights of the combining keep the ratios between antennas. For full-scale samples (``L`` = 14) a typical ``|H|`` is about 18, which leaves a factor of seven for frequency-selective peaks before saturation.
 
-The channel SRAM holds two elements per word. Word ``64 a + w`` of antenna ``a`` holds elements ``2w`` and ``2w + 1``:
+The channel SRAM holds one word per group. Word ``64 a + g`` of antenna ``a`` holds group ``g`` (0 to 15) in both halves, and words ``64 a + 16`` to ``64 a + 63`` are not written. The group's word is written in the cycle after its eighth element:
 
 .. list-table::
    :header-rows: 1
@@ -118,13 +119,13 @@ The channel SRAM holds two elements per word. Word ``64 a + w`` of antenna ``a``
    * - Bits
      - Content
    * - [31:24]
-     - H_I of element 2w+1
+     - H_I of group g
    * - [23:16]
-     - H_Q of element 2w+1
+     - H_Q of group g
    * - [15:8]
-     - H_I of element 2w
+     - H_I of group g
    * - [7:0]
-     - H_Q of element 2w
+     - H_Q of group g
 
 Combining
 ---------
@@ -135,7 +136,7 @@ After the four channel estimates, the SSS of every antenna goes through the FFT 
 
    U[n] = sat16(U[n] + round((conj(H_a[n]) Y_a[n xor 64]) >> (sh + 2)))     n = 0..127, U starts at 0
 
-Word 255 (n = 127) is always written as 0, because ``H[127]`` is 0. Each element takes a slot of 3 cycles (read Y, read U, write U), 384 cycles for an antenna.
+Element ``n`` reads word ``64 a + (n >> 3)`` and takes ``H = 0`` for n = 127, so word 255 (n = 127) is always written as 0. Each element takes a slot of 3 cycles (read Y, read U, write U), 384 cycles for an antenna.
 
 SSS match
 ---------
@@ -240,7 +241,7 @@ The tracker asks for one burst at a time. The unit runs the capture and pass 1 o
 Sharing bursts
 --------------
 
-The unit runs one job at a time. While ``trk_active`` is low, candidates are taken as they come. While it is high, identification and tracking take bursts in turn: after an identification the unit waits for the next tracking request before it takes another candidate, and after a tracking job a waiting candidate goes first. A request that arrives during a job is held (one deep). The held request is dropped when ``trk_active`` falls, and a tracking job that ends after ``trk_active`` has fallen raises neither ``res_valid`` nor ``trk_resp_valid``, as the interface specification states in its section on the frequency control word. ``trk_active`` can rise again only on an identification result, which no tracking job gives, so its level at the job's end tells whether tracking ended during the job. Note that a candidate then captures the burst after the one the tracker was given, because its prediction needs the 64-sample lead.
+The unit runs one job at a time. While ``trk_active`` is low, candidates are taken as they come. While it is high, identification and tracking take bursts in turn: after an identification the unit waits for the next tracking request before it takes another candidate, and after a tracking job a waiting candidate goes first. A request answered with a skip measured no burst and keeps the tracker's turn, so after an identification the next measured burst is the tracker's, and at most two bursts pass between two measurements while candidates wait (an identification that takes the tracker's burst, the skip, then the measurement). A request that arrives during a job is held (one deep). The held request is dropped when ``trk_active`` falls, and a tracking job that ends after ``trk_active`` has fallen raises neither ``res_valid`` nor ``trk_resp_valid``, as the interface specification states in its section on the frequency control word. ``trk_active`` can rise again only on an identification result, which no tracking job gives, so its level at the job's end tells whether tracking ended during the job. Note that a candidate then captures the burst after the one the tracker was given, because its prediction needs the 64-sample lead.
 
 The rings are released (``cap_release``) as soon as the last sample of the job has been read, that is after the SSS of antenna 3 or after the second read of pass 1 for tracking. The partitions go on searching while their rings are frozen.
 
@@ -273,6 +274,8 @@ Counted from the frozen rings to the result, as measured in simulation of the RT
      - 29,952
    * - total for a tracking measurement
      - 5,876
+
+The step does not run a fixed count. When pass 1's fraction is found after one step (``j*`` at 0 or 8, ``M- = M+``, or the clamp), the result comes 3 cycles sooner: 29,949 and 5,873 cycles. Counted from the strobe of the sample that froze the rings, a candidate's result comes 29,958 cycles later, or 29,955, and a tracking result 5,882, or 5,879.
 
 The budget is one whole step between two bursts at the shortest burst period of 2,048 samples, 73,728 cycles, with at least 10% of it to spare, so a step may take at most 66,355 cycles. A candidate takes 29,952 cycles (about 832 samples, 40.6% of the period) and a tracking measurement 5,876 (8.0%). The rings are released 21,659 cycles after they froze. The capture itself waits for the burst, which is up to one burst period.
 

@@ -250,7 +250,7 @@ Every data register shifts from ``tdi`` towards ``tdo`` with bit 0 out first. Th
      - [0]
      - a 1 in Update-DR starts MBIST
 
-The MBIST_CTRL update raises a request that crosses into the core domain as a four-phase handshake. The core synchronizes the request, starts on its rising edge and returns the synchronized level as the acknowledge, and the TAP drops the request once the acknowledge has come back through its own synchronizer. The round trip takes a few ``tck`` cycles. A second 1 updated before it completes is dropped, which the one-run rule would discard anyway. We avoid a toggle here on purpose, because ``trst_n`` returning a toggle flop from 1 to 0 would look like a new start to the core. A ``trst_n`` during the handshake drops a request that the core has not yet seen.
+The MBIST_CTRL update raises a request that crosses into the core domain as a four-phase handshake. The core synchronizes the request, starts on its rising edge and returns the synchronized level as the acknowledge, and the TAP drops the request once the acknowledge has come back through its own synchronizer. While the core is out of reset the request falls at the third rising ``tck`` edge after the one that leaves Update-DR, and MBIST_CTRL captures 1 until then. The core takes a start only after it has seen the request low since its reset, so a request held through a core reset, which the core in reset cannot acknowledge, is acknowledged after the release and runs nothing. A second 1 updated before it completes is dropped, which the one-run rule would discard anyway. We avoid a toggle here on purpose, because ``trst_n`` returning a toggle flop from 1 to 0 would look like a new start to the core. A ``trst_n`` during the handshake drops a request that the core has not yet seen.
 
 The MBIST status crosses as 14 separate synchronized bits. This is safe because the status is quasi-static. The fail bits are final 9 core cycles before ``done`` rises, and nothing changes again until the next start, so a capture that shows done set always shows the final fail bits. A capture taken within a few cycles of a start can mix old and new busy and done values. Software polls until done is set and then uses the fail bits from the same capture.
 
