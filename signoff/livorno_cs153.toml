@@ -113,7 +113,7 @@ reason = "request and acknowledge of the APB handshake, each through cs_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.req_*", "u_apb_regs.resp_*"]
-reason = "address, write data and response are held from the request until the acknowledge returns"
+reason = "address, write data and strobes are loaded only as the request rises and the response only as the acknowledge rises, and neither has a reset, so under presetn, rst_n or neither they hold still from the request until the acknowledge returns"
 
 # TAP and MBIST controller: the start request into clk, its acknowledge back into tck, and the status into tck,
 # each bit through its own cs_sync
