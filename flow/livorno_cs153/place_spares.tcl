@@ -1,5 +1,5 @@
 # Placed top of the 153.6 MHz grade: the released top's placement checks and timing report, then the spare cells on
-# the spine, legalized with the rest
+# the spine, legalized with the rest, and the port buffers kept from the timing repair (port_buffers.tcl)
 # Each group has two NAND2, two NOR2, an AOI21, a 2:1 mux, an inverter, a buffer and a flip-flop with reset, all
 # inputs on one tie-low cell of its own and every output open, as in release 1.2's ECO. The groups stand on a grid
 # of SPARE_COLUMNS by SPARE_ROWS over the spine between the two rows of partitions, and a point that falls on an SRAM
@@ -105,3 +105,4 @@ detailed_placement
 check_placement -verbose
 puts "spares: $cells cells in [expr {$spare_columns * $spare_rows}] groups on the spine,\
       [format %.1f [expr {($spine_high - $spine_low) / double([$block getDbUnitsPerMicron])}]] um high"
+source [file join [file dirname [info script]] port_buffers.tcl]
