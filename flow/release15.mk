@@ -19,13 +19,16 @@ $(REL15)/src/rtl/applied: $(STAMPS)/rel15_rtl.hash $(REL14)/src/rtl/applied
 	$(if $(REL15_RTL_PATCH),cd $(REL15)/src && patch -p0 --quiet --no-backup-if-mismatch < $(abspath $(REL15_RTL_PATCH)))
 	touch $@
 
-# Bench: release 1.3's, which stays locked, with the grade's setting of cycles a sample in a patch after it
-HASHED_rel15_tb = $(HASHED_eco13_tb) eco/tb15.patch
+# Bench: release 1.3's, which stays locked, with the grade's setting of cycles a sample in a patch after it, and the
+# tests of the corrected RTL in a patch after that
+REL15_TB_PATCH := $(wildcard eco/tb16.patch)
+HASHED_rel15_tb = $(HASHED_eco13_tb) eco/tb15.patch $(REL15_TB_PATCH)
 $(REL15)/src/tb/applied: $(STAMPS)/rel15_tb.hash $(ECO13)/src/tb/applied
 	rm -rf $(REL15)/src/tb && mkdir -p $(REL15)/src
 	cp -r $(ECO13)/src/tb $(REL15)/src/tb
 	rm -f $(REL15)/src/tb/applied
 	cd $(REL15)/src && patch -p0 --quiet --no-backup-if-mismatch < $(abspath eco/tb15.patch)
+	$(if $(REL15_TB_PATCH),cd $(REL15)/src && patch -p0 --quiet --no-backup-if-mismatch < $(abspath $(REL15_TB_PATCH)))
 	touch $@
 
 rel15-src: $(REL15)/src/rtl/applied $(REL15)/src/tb/applied eco13-src
@@ -242,8 +245,9 @@ check-release-gds15-self-test: check-release-gds15
 
 # The whole sign-off of release 1.5: the grade's partition first (the top's levels check reads it), then the grade's
 # top, the own checks, the locked bench at 6.510 ns, and the GDS of releases 1.1 to 1.4 against their checksums. A
-# failing run does not stop the next, so one pass lists every miss, and the target still fails if any failed.
-signoff-15: p153-gds p153-views t153-gds t153-synth rel15-src
+# failing run does not stop the next, so one pass lists every miss, and the target still fails if any failed. The
+# routed DEF of release 1.4's partition and of release 1.1's top are the frozen checks' starting points.
+signoff-15: p153-gds p153-views t153-gds t153-synth rel15-src $(P14_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 	status=0; \
 	$(SIGNOFF) run signoff/$(PARTITION)153.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)153.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
