@@ -32,14 +32,16 @@ COUNT_MASK = (1 << 24) - 1
 
 # Core cycles from the strobe of the sample that freezes the rings to the secondary step's next job, after a
 # candidate and after a tracking measurement, as simulation of release 1.4's RTL gives them (29,952 and 5,876 cycles
-# from the frozen rings to the result, and a few cycles each side)
+# from the frozen rings to the result, and a few cycles each side). A pass 1 whose fraction is found after its first
+# test ends 3 cycles sooner.
 STEP_CYCLES = 29961
 TRACK_STEP_CYCLES = 5884
+EARLY_FRACTION_CYCLES = 3
 
 
-def step_samples(cycles_per_sample, cycles=STEP_CYCLES):
+def step_samples(cycles_per_sample, cycles=STEP_CYCLES, early=False):
     """Samples from the freezing sample to the count at which the step takes its next job."""
-    return cycles // cycles_per_sample
+    return (cycles - (EARLY_FRACTION_CYCLES if early else 0)) // cycles_per_sample
 
 
 def record_time(pos, lanes):
@@ -97,7 +99,7 @@ def identify_copy(copy, start, streams, burst_period, carrier_mhz, images, cycle
         result, images[0], images[1] = secondary.secondary_step(
             rings, candidate, now, burst_period, carrier_mhz, images[0], images[1])
         results.append(result)
-        now = cap_count + step_samples(cycles_per_sample)
+        now = cap_count + step_samples(cycles_per_sample, early=result["pass_one"]["early"])
     return results, now
 
 
@@ -181,7 +183,7 @@ def track_from_lock(copy, start, streams, burst_period, carrier_mhz, cycles_per_
         result = secondary.track(rings, position, track.to_signed(freq_hz, 16), pci)
         word, request = tracker.on_measurement(result["pos"], result["residual_hz"] & 0xFFFF)
         measured.append(dict(word=result["word"], fcw=word, residual_hz=result["residual_hz"]))
-        now = cap_count + step_samples(cycles_per_sample, TRACK_STEP_CYCLES)
+        now = cap_count + step_samples(cycles_per_sample, TRACK_STEP_CYCLES, result["pass_one"]["early"])
     return measured
 
 

@@ -99,16 +99,21 @@ def best_hypothesis(values):
 
 # Fine timing
 
+# C_q for q = 1..8: 1024 ((2q - 1) / (33 - 2q))^2, the squared ratio of a sinc's neighbour to its peak halfway
+# between steps q - 1 and q, rounded to at most two powers of two
+FRACTION_STEPS = (1, 10, 36, 80, 160, 288, 512, 768)
+
+
 def fine_timing(metric, m_minus, m_plus):
-    """Peak offset in 1/16 sample, truncated toward zero, clamped to +-8."""
-    numerator = 16 * (m_plus - m_minus)
-    denominator = 2 * (2 * metric - m_minus - m_plus)
-    if denominator == 0:
+    """Peak offset in 1/16 sample, -8 to +8: the largest q with 1024 side >= C_q metric, with the side's sign."""
+    if m_minus == m_plus:
         return 0
-    quotient = min(abs(numerator) // abs(denominator), 8)
-    if (numerator < 0) != (denominator < 0):
-        quotient = -quotient
-    return quotient
+    side = max(m_minus, m_plus)
+    size = 0
+    for q, step in enumerate(FRACTION_STEPS, 1):
+        if 1024 * side >= step * metric:
+            size = q
+    return size if m_plus > m_minus else -size
 
 
 # Peak list

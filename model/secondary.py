@@ -2,6 +2,8 @@
 
 import math
 
+import search
+
 SAMPLE_RATE = 3840000
 COUNT_MASK = (1 << 24) - 1
 MIN_PERIOD = 2048
@@ -184,12 +186,7 @@ def derotated(rings, antenna, start, length, increment, first=0):
 
 
 def fine_fraction(minus, centre, plus):
-    numerator = 16 * (plus - minus)
-    denominator = 2 * (2 * centre - minus - plus)
-    if denominator == 0:
-        return 0
-    magnitude = min(abs(numerator) // denominator, 8)
-    return -magnitude if numerator < 0 else magnitude
+    return search.fine_timing(centre, minus, plus)
 
 
 CORDIC_ATAN = [int(math.floor(math.atan(2.0 ** -i) * 65536 / (2 * math.pi) + 0.5)) for i in range(CORDIC_STEPS)]
@@ -234,6 +231,9 @@ def pass_one(rings, position, seq, freq_hz):
         frac = fine_fraction(metric[best - 1], metric[best], metric[best + 1])
     found = (start + best) & COUNT_MASK
 
+    # The fraction's tests end after the first one at the edges, for equal neighbours and at the clamp
+    early = best in (0, 8) or metric[best - 1] == metric[best + 1] or abs(frac) == 8
+
     zi = 0
     zq = 0
     for antenna in range(4):
@@ -250,6 +250,7 @@ def pass_one(rings, position, seq, freq_hz):
         "best": best,
         "pos": found,
         "frac": frac,
+        "early": early,
         "level": level.bit_length(),
         "z": (zi, zq),
         "angle": angle,
@@ -302,22 +303,36 @@ def channel_shift(level):
     return max(0, level - 10)
 
 
+def channel_estimate(y, seq, shift):
+    """H of elements 0..127 from one PSS FFT: the bins times d(n), summed over each group of eight elements and
+    divided by 8 with the channel shift. Group 15 has seven elements, and H[127] is 0."""
+    h = []
+    for group in range(16):
+        sum_i = 0
+        sum_q = 0
+        for n in range(8 * group, min(8 * group + 8, 127)):
+            d = d_pss(n, seq)
+            yi, yq = y[n ^ 64]
+            sum_i += yi * d
+            sum_q += yq * d
+        value = (saturate(round_shift(sum_i, shift + 3), 8), saturate(round_shift(sum_q, shift + 3), 8))
+        h.extend([value] * 8)
+    h[127] = (0, 0)
+    return h
+
+
 def pass_two(rings, found, seq, freq_hz, level, fft_image, chan_image):
     increment = nco_increment(freq_hz)
     shift = channel_shift(level)
     channel = []
     for antenna in range(4):
         y = load_and_fft(rings, antenna, found, increment, 0)
-        h = []
-        for n in range(128):
-            if n == 127:
-                h.append((0, 0))
-                continue
-            d = d_pss(n, seq)
-            yi, yq = y[n ^ 64]
-            h.append((saturate(round_shift(yi * d, shift), 8), saturate(round_shift(yq * d, shift), 8)))
-        for w in range(64):
-            chan_image[antenna * 64 + w] = (pack_iq(h[2 * w + 1], 8) << 16) | pack_iq(h[2 * w], 8)
+        h = channel_estimate(y, seq, shift)
+
+        # One word per group, the value in both halves; words 16 to 63 of the antenna are left as they are
+        for group in range(16):
+            half = pack_iq(h[8 * group], 8)
+            chan_image[antenna * 64 + group] = (half << 16) | half
         channel.append(h)
         fft_image[0:128] = [pack_iq(v, 16) for v in y]
 
@@ -363,10 +378,15 @@ def report_word(result):
             | (result["quality"] & 0x7F))
 
 
+# The step writes words 0 to 15 of each antenna's 64 in the channel SRAM. The bench runs MBIST before each search
+# whose buffers it reads, so the other words hold the March test's last background, the checkerboard.
+MARCH_BACKGROUND = [0xAAAAAAAA if k % 2 else 0x55555555 for k in range(256)]
+
+
 def identify(rings, position, seq, hyp, fft_image=None, chan_image=None):
     """One candidate whose burst has been captured at the predicted position."""
     fft_image = fft_image if fft_image is not None else [0] * 256
-    chan_image = chan_image if chan_image is not None else [0] * 256
+    chan_image = chan_image if chan_image is not None else list(MARCH_BACKGROUND)
     first = pass_one(rings, position, seq, (hyp - 2) * 10000)
     u, shift = pass_two(rings, first["pos"], seq, first["freq_hz"], first["level"], fft_image, chan_image)
     nid1, score = sss_match(u, seq)

@@ -159,7 +159,7 @@ def antenna_streams(case, rng):
             bins = ssb_bins(cell["pci"], rng)
         else:
             x, frac = cell_waveform(cell, loop, rng)
-        amplitude = 10 ** (cell.get("power_db", 0.0) / 20)
+        amplitude = cell.get("amplitude", 10 ** (cell.get("power_db", 0.0) / 20))
         rotation = np.exp(2j * np.pi * cell.get("freq_hz", 0.0) * k / SAMPLE_RATE)
         for a in range(4):
             gain = cell["gains"][a] if "gains" in cell else np.exp(2j * np.pi * rng.random())
@@ -293,9 +293,37 @@ def build_cases(lanes):
         cells=[dict(pci=random_pci(rng, 0), pos=300.0, freq_hz=-10000.0, every=2048),
                dict(pci=random_pci(rng, 1), pos=303.0, freq_hz=20000.0, every=2048, power_db=-2.0)])
 
+    # Three cells of one site, one on each N_ID2, with their PSS on the same sample and no noise. In every PSS bin
+    # of one cell lie the PSS bins of the other two, which the channel estimate has to average out. Seed 299 draws
+    # antenna gains for which an estimate taken element by element reports PCI 260 as 815.
+    cases["cotimed"] = dict(
+        loop=2048, run=8450, window=2000, burst_period=2048, noise_db=None, threshold=3000, seed=299,
+        cells=[dict(pci=36, pos=1000.0, freq_hz=0.0, spread=[0, 0, 0, 0]),
+               dict(pci=148, pos=1000.0, freq_hz=0.0, power_db=-0.3, spread=[0, 0, 0, 0]),
+               dict(pci=260, pos=1000.0, freq_hz=0.0, power_db=-0.6, spread=[0, 0, 0, 0])])
+
+    # Fine timing between samples: one cell 0.24 of a sample early and one 0.24 late, with no antenna delay and
+    # 30 LSB of noise added after the scaling. The second cell's first list is dropped while the first is
+    # identified, and its next one comes after that identification.
+    cases["fraction"] = dict(
+        loop=2048, run=7300, window=200, burst_period=2048, noise_db=None, noise_lsb=30.0, threshold=3000,
+        cells=[dict(pci=random_pci(rng, 1), pos=600.0 - 0.24, freq_hz=0.0, spread=[0, 0, 0, 0]),
+               dict(pci=random_pci(rng, 2), pos=1900.0 + 0.24, freq_hz=0.0, spread=[0, 0, 0, 0])])
+
+    # Bursts shared by tracking and identification: four cells 420 samples apart without noise, so that every list
+    # holds four candidates and candidates wait while the first cell is tracked. Their amplitudes fall from 170 to
+    # 110, and the level is raised to an RMS of 1,000 so that the weakest peak still clears THRESHOLD 3000. Only the
+    # last PBCH symbol of the fourth cell runs over the loop's end, where its offset turns the phase.
+    cases["sharing"] = dict(
+        loop=2048, run=18 * 2048, window=2000, burst_period=2048, noise_db=None, threshold=3000, rms=1000.0,
+        cells=[dict(pci=random_pci(rng, 0), pos=300.0, freq_hz=3000.0, amplitude=170.0),
+               dict(pci=random_pci(rng, 1), pos=720.0, freq_hz=-7000.0, amplitude=150.0),
+               dict(pci=random_pci(rng, 2), pos=1140.0, freq_hz=11000.0, amplitude=130.0),
+               dict(pci=random_pci(rng, 0), pos=1560.0, freq_hz=-12000.0, amplitude=110.0)])
+
     for seed, (name, case) in enumerate(cases.items()):
         case["name"] = name
-        case["seed"] = 100 + seed
+        case.setdefault("seed", 100 + seed)
         case["cycles"] = CYCLES_PER_SAMPLE
         case.setdefault("skew", [0, 0, 0, 0])
         case.setdefault("drop", [])
@@ -392,10 +420,16 @@ def hex_line(value, digits):
 
 
 def sampled(case):
+    """14-bit words of the case, scaled to an RMS of 600 per component (or the case's rms). Noise given in LSB
+    (noise_lsb, per component) is added after the scaling."""
     rng = np.random.default_rng(case["seed"])
     analog = antenna_streams(case, rng)
     rms = np.sqrt(np.mean(np.abs(analog) ** 2) / 2)
-    return to_words(analog, 600.0 / rms)
+    scale = case.get("rms", 600.0) / rms
+    if "noise_lsb" in case:
+        noise = case["noise_lsb"] * (rng.standard_normal(analog.shape) + 1j * rng.standard_normal(analog.shape))
+        return to_words(analog * scale + noise, 1.0)
+    return to_words(analog, scale)
 
 
 def place_in_list_order(case, lanes):
@@ -421,7 +455,8 @@ def write_case(case, lanes, command, out_root):
     if "slots" in case:
         place_in_list_order(case, lanes)
     words = sampled(case)
-    case["threshold"] = estimate_threshold(case, words, lanes)
+    if "threshold" not in case:
+        case["threshold"] = estimate_threshold(case, words, lanes)
     streams = presented(words, case)
     expected = model_expectation(case, streams, lanes)
 
