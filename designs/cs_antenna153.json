@@ -61,15 +61,15 @@
   "plusargs": [
    "+test=workload +cycles_per_sample=40",
    "+test=multicell +cycles_per_sample=40",
-   "+test=skew+lanes +cycles_per_sample=40",
-   "+test=aligned +cycles_per_sample=40",
+   "+test=skew+lanes+cotimed +cycles_per_sample=40",
+   "+test=aligned+fraction +cycles_per_sample=40",
    "+test=track +cycles_per_sample=40",
    "+test=tap+track_loop +cycles_per_sample=40",
-   "+test=registers+resets +cycles_per_sample=40",
+   "+test=mbist_reset+registers+resets+crossing +cycles_per_sample=40",
    "+test=track_off +cycles_per_sample=40",
    "+test=track_switch +cycles_per_sample=40",
    "+test=track_mbist +cycles_per_sample=40",
-   "+test=restart+restart_phases +cycles_per_sample=40",
+   "+test=restart+restart_phases+sharing +cycles_per_sample=40",
    "+test=track_off_wait+track_mbist_job +cycles_per_sample=40"
   ]
  },

@@ -61,42 +61,8 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode routes rst_n straight to every flop reset, static while the chains shift"
 
-# Release 1.3's locked bench at the grade's 6.510 ns with its own twelve runs: 36 cycles a sample, so every
-# cycle of a run is as at 138.24 MHz
-[[extra_bench]]
-top = "livorno_cs_tb"
-files = [
-  "build/rel15/src/rtl/cs_apb_regs.sv",
-  "build/rel15/src/rtl/cs_chan_est.sv",
-  "build/rel15/src/rtl/cs_combine.sv",
-  "build/rel15/src/rtl/cs_fft128.sv",
-  "build/rel15/src/rtl/cs_fine_timing.sv",
-  "build/rel15/src/rtl/cs_fwd_pipe.sv",
-  "build/rel15/src/rtl/cs_mbist_ctrl.sv",
-  "build/rel15/src/rtl/cs_peak.sv",
-  "build/rel15/src/rtl/cs_readback.sv",
-  "build/rel15/src/rtl/cs_report.sv",
-  "build/rel15/src/rtl/cs_sample_stage.sv",
-  "build/rel15/src/rtl/cs_sss_gen.sv",
-  "build/rel15/src/rtl/cs_sss_match.sv",
-  "build/rel15/src/rtl/cs_tap.sv",
-  "build/rel15/src/rtl/cs_track.sv",
-  "build/rel15/src/rtl/livorno_cs.sv",
-  "build/eco13/src/tb/cs_tb_forward.sv",
-  "build/eco13/src/tb/cs_tb_report_sink.sv",
-  "build/eco13/src/tb/livorno_cs_tb.sv"
-]
-plusargs = [
-  "+test=workload",
-  "+test=multicell",
-  "+test=skew+lanes",
-  "+test=aligned",
-  "+test=track",
-  "+test=tap",
-  "+test=registers+resets",
-  "+test=track_off",
-  "+test=track_switch",
-  "+test=track_mbist",
-  "+test=restart+restart_phases",
-  "+test=track_off_wait+track_mbist_job"
-]
+# Release 1.3's locked bench is not a bench of this level: two of its runs hold fine timing fractions of the
+# three-point formula in tables of its own (MIRROR_FRAC, RESTART_FRAC, RESTART_REPORT), which the mended fine timing
+# changes, and the locked files are not edited. The grade's bench is the locked bench with its patches, those
+# tables formed again with the model. make locked-bench-153 runs the locked bench alone, with those two runs as
+# listed misses.
