@@ -118,9 +118,11 @@ README says which checks of a run are still open.
      - Tracking and candidate identification need the ring for overlapping bursts, and the plan did not say which
        wins.
      - medium
-     - Conflicting bursts alternate between tracking and identification. The tracker holds its frequency word and
-       predicts timing across a skipped burst.
-     - ``track`` (search during tracking, burst skip counted)
+     - Conflicting bursts alternate between tracking and identification, and a request answered with a skip keeps
+       the tracker's turn, so at most two bursts pass between two measurements while candidates wait. The tracker
+       holds its frequency word and predicts timing across a skipped burst.
+     - ``sharing`` (four cells while tracking, at most two bursts between two measurements), ``track`` (search
+       during tracking, burst skip counted)
 
 Reading of the first full pass
 ------------------------------
