@@ -321,3 +321,34 @@ handoff-153:
 	$(PYTHON) scripts/handoff.py $(HANDOFF153_ITEMS)
 
 .PHONY: handoff-153
+
+# The APB crossing checker (tests/crossing), which reads the register block's held fields from inside the design, in
+# a build of its own with the grade's bench: the crossing test with every reset sweep on the mended RTL, which must
+# pass with the checker bound, and on release 1.4's RTL, whose resets clear the held fields, which must fail
+CROSSING153 := $(BUILD)/crossing153
+CROSSING153_RUN := +test=crossing +cycles_per_sample=40 +period_ns=6.51 +crossing_checker
+CROSSING153_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+crossing153_list = { echo -DFUNCTIONAL; echo $(1)/cs_pkg.sv; ls $(1)/*.sv | grep -v cs_pkg.sv; \
+  for f in $(CROSSING153_MODELS) $(addprefix $(REL15)/src/tb/,cs_tb_forward.sv cs_tb_report_sink.sv livorno_cs_tb.sv) \
+  tests/crossing/cs_tb_crossing_check.sv; do echo $$f; done; } > $(2)
+
+check-crossing-153: rel15-src
+	rm -rf $(CROSSING153) && mkdir -p $(CROSSING153)
+	$(call crossing153_list,$(REL15)/src/rtl,$(CROSSING153)/mended.f)
+	$(call simulate,$(CROSSING153)/mended.f,livorno_cs_tb,1) $(CROSSING153_RUN) > $(CROSSING153)/mended.log 2>&1 || true
+	@grep -h "followed by the crossing checker" $(CROSSING153)/mended.log
+	@grep -q '^BENCH PASS' $(CROSSING153)/mended.log || { tail -5 $(CROSSING153)/mended.log; echo "crossing: FAIL"; false; }
+	@echo "crossing: PASS, the held fields hold still under either reset on the mended RTL"
+
+check-crossing-153-self-test: check-crossing-153
+	$(call crossing153_list,$(REL14)/src/rtl,$(CROSSING153)/release14.f)
+	$(call simulate,$(CROSSING153)/release14.f,livorno_cs_tb,1) $(CROSSING153_RUN) > $(CROSSING153)/release14.log 2>&1 || true
+	@grep -m2 -h "changed to" $(CROSSING153)/release14.log || true
+	@! grep -q '^BENCH PASS' $(CROSSING153)/release14.log || { echo "crossing: self-test FAIL, release 1.4's RTL passed"; false; }
+	@grep -q '^BENCH FAIL' $(CROSSING153)/release14.log || { tail -5 $(CROSSING153)/release14.log; echo "crossing: self-test FAIL, no verdict"; false; }
+	@echo "crossing: self-test PASS, release 1.4's RTL fails the check"
+
+.PHONY: check-crossing-153 check-crossing-153-self-test
