@@ -296,8 +296,12 @@ the ``simulate`` macro of ``tools/tools.mk`` with seed 1.
 What is not checked
 -------------------
 
-* The crossing checker reads ``cs_apb_regs`` from inside the design, which the rest of the bench never does. In a
-  netlist the bind has no target, so the gate-level runs of ``crossing`` check only the registers.
+* The crossing checker reads ``cs_apb_regs`` from inside the design, which sign-off's design check refuses in a
+  bench, so it runs only in the own check ``make check-crossing-153`` (``tests/crossing``): on the mended RTL 160
+  resets, 2,074 requests and 2,051 responses followed, BENCH PASS (run crossing-153-1), and on release 1.4's RTL
+  ``APB request fields 017000002a9f changed to 000000000000 before the core side copied them``, BENCH FAIL. A build
+  without the checker and with ``+crossing_checker`` fails ``the crossing checker followed no transfer: it is not
+  bound``. Sign-off's runs of ``crossing``, and its gate-level runs, check only the registers.
 * The SRAM words of ``mbist_reset`` are sharp only while no March test has run, so only its first trial shows a run
   by them. The other seven rely on MBIST_RESULT, STATUS and the TAP's MBIST_STATUS.
 * ``sharing`` compares only its first copy with the model, which does not share bursts. Its gap check allows two
