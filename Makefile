@@ -242,9 +242,10 @@ signoff-all: gds-$(PARTITION) gds-top eco-gds eco-src eco13-gds eco13-src eco13-
 # Everything that CI runs on a landing: the bench, coverage and mutants of the newest RTL at each level, with the
 # 153.6 MHz grade's bench at 40 cycles a sample and the locked bench at 6.510 ns, the grade's partition through
 # placement with its equivalence, early sign-off and floorplan check, and the early sign-off of the grade's top on
-# its synthesized netlist against the partition's views, which routes the partition on the way. The older
-# releases' bench figures stand as their runs recorded them, and make bench runs them all.
-ci: bench-newest p153-place p153-equiv p153-early p153-check t153-early
+# its synthesized netlist against the partition's views, which routes the partition on the way, and the APB
+# crossing checker with its self-test. The older releases' bench figures stand as their runs recorded them, and make
+# bench runs them all.
+ci: bench-newest p153-place p153-equiv p153-early p153-check t153-early check-crossing-153-self-test
 
 FORCE:
 
