@@ -29,12 +29,13 @@ TOP_RTL := $(call rtl_of,$(TOP_JSON))
 all: place
 
 # Content stamps: a stamp is rewritten only when the hash of its inputs changes, so a stage reruns
-# on a change of content and never on a touched file.
+# on a change of content and never on a touched file. Each writer takes a file of its own, so two makes that
+# judge the same stamp at once (make -j, or a second make beside a first) do not meet.
 STAMPS ?= $(BUILD)/stamps
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(HASHED_$*)) | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.$$$$.new; sha256sum $(sort $(HASHED_$*)) | sha256sum > $$new && \
+	  { cmp -s $$new $@ && rm -f $$new || mv -f $$new $@; }
 
 # Synthesis
 # A later hardening of the partition builds in a folder, with a flow configuration and stamps, of its own

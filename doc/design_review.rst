@@ -218,9 +218,10 @@ layouts. The findings T1 to T4 follow, each with the run or check that shows it 
      - Cycles a sample are a bench setting (``eco/tb15.patch``) and a model argument. The model derives the step's
        samples from its measured 29,961 cycles (749 samples at 40, 832 at 36). Eight cases are generated at 40,
        ``multicell_40`` among them with bursts that only the 40-cycle step captures. The locked bench runs unchanged
-       at 6.510 ns.
-     - closed: the grade's twelve runs at both levels (bench15-cs_antenna153, bench15-livorno_cs153), the locked
-       bench's runs at 6.510 ns on RTL and both netlists (locked-p153-1, locked-t153-1)
+       at 6.510 ns (``make locked-bench-153``); on the mended RTL two of its runs fail on its own tables of
+       fine timing fractions, which the mended fine timing changes.
+     - closed: the grade's twelve runs at both levels (signoff-partition153-4, signoff-top153-3); the locked
+       bench at 6.510 ns passes ten of twelve runs on the mended RTL (locked-p153-2, locked-t153-2)
    * - T2
      - Both levels bounded the reset pins by one core period, and the shift-mode path from ``rst_n`` through a
        partition's reset bypass would miss the plan's 6.5 ns.

@@ -214,9 +214,10 @@ on the corrected RTL there too (run bench16-corrected-36).
 The locked bench
 ----------------
 
-Run bench16-locked-1 built release 1.3's bench (``tb/`` with ``eco/tb.patch`` and ``eco/tb13.patch``) against the
-corrected RTL and ran its twelve runs with ``+period_ns=6.51``, four at a time, with the cases as written above. Nine
-passed and three failed, each on an expectation that the bench holds itself and that the corrections change:
+``make locked-bench-153`` runs release 1.3's bench alone (``tb/`` with ``eco/tb.patch`` and ``eco/tb13.patch``) as
+sign-off's bench on the mended RTL, with its twelve runs at 36 cycles a sample and 6.510 ns, and with the cases as
+written above. At the partition (run locked-p153-2) ten of its twelve runs pass, and two fail, each on a table of
+fractions that the locked bench holds itself and that the mended fine timing changes:
 
 .. list-table::
    :header-rows: 1
@@ -224,24 +225,23 @@ passed and three failed, each on an expectation that the bench holds itself and 
    * - Run
      - Result
      - Why
-   * - ``test=workload``
-     - FAIL
-     - 192 errors, all for CHAN_BUF words 16 to 63 of an antenna, which the step does not write and which hold the
-       March test's words (``CHAN_BUF word 16 is 55555555, model 00000000``); every model word of the step agrees
    * - ``test=skew+lanes``
      - FAIL
-     - the mirrored search's ``MIRROR_FRAC`` table (``mirrored CAND_0: metric 212 pos 66 word2 800003a8, model
-       ... frac 0``)
+     - the mirrored search's ``MIRROR_FRAC`` table: ``mirrored CAND_0: metric 212 pos 66 word2 800003a8, model metric
+       212 pos 66 seq 0 hyp 2 frac 0``
    * - ``test=restart+restart_phases``
      - FAIL
-     - the ``RESTART_FRAC`` table in all five phases and ``RESTART_REPORT`` (``first report 7690009f42004d13, model
-       7690009f40004d13``)
-   * - the other nine
+     - the ``RESTART_FRAC`` table and ``RESTART_REPORT``: ``restart before the sequence-1 records: CAND_0 metric 7621
+       pos 500 word2 80000088, model ... frac 0``
+   * - the other ten
      - PASS
      -
 
-The grade's bench holds these tables formed again with the model, and the failures stay in the locked bench, which is
-not changed.
+The grade's bench holds these tables formed again with the model. The two failures stay in the locked bench, whose
+files are not changed, as listed misses, and the locked bench is no longer an extra bench of the grade's sign-off.
+An earlier run of the same bench (bench16-locked-1) also failed ``workload`` on CHAN_BUF words 16 to 63, which the
+step does not write and which the model then held at 0; the model now holds them at the March test's background,
+and ``workload`` passes.
 
 Each new check, seen failing
 ----------------------------
