@@ -274,8 +274,11 @@ The list with each group's place is in the log of the partition's detailed place
 Speed grades
 ------------
 
-The block comes in two grades of one RTL. They share the outline, the pins, the tap plan, the modes and every port
-budget in nanoseconds, and differ in the core clock and therefore in the core cycles of a sample period. The samples
+The block comes in two grades. The 153.6 MHz grade's RTL is release 1.4's with five functional faults mended (release
+notes, Release 1.5), so its reports differ from the 138.24 MHz grade's in ``frac`` and, where cells of one site
+meet, in the PCI, and its channel SRAM window holds one word per subcarrier group. The grades share the outline, the
+pins, the tap plan, the modes and every port budget in nanoseconds, and differ in the core clock and therefore in the
+core cycles of a sample period. The samples
 arrive at 3.84 Msps in both, and the four valids of one period must lie within 17 core cycles of the first in both.
 
 .. list-table::

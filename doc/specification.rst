@@ -202,7 +202,7 @@ running, and random data on the forward bus.
 153.6 MHz grade
 ---------------
 
-The second grade runs the same RTL at 153.6 MHz (6.510 ns), which is 40 core cycles per sample instead of 36. No unit
+The second grade runs at 153.6 MHz (6.510 ns), which is 40 core cycles per sample instead of 36. No unit
 counts the cycles of a sample period. Four things are counted in cycles, and each of them holds at 40 cycles a
 sample:
 

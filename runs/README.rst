@@ -1515,3 +1515,102 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - grade153.rst
+   * - t153-early-1
+     - 28ca25e
+     - top (153.6 MHz)
+     - signoff run --early on the synthesized top of the mended RTL: lock, constrained, exceptions and sdc pass in 79 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mend153.rst
+   * - t153-route-7
+     - 28ca25e
+     - top (153.6 MHz)
+     - mended RTL, synthesis to GDS (45,518 cells synthesized)
+     - +0.423
+     - 0.000
+     - +0.101
+     - 0
+     - 0
+     - n/a
+     - mend153.rst
+   * - t153-pre-1
+     - 28ca25e
+     - top (153.6 MHz)
+     - sign-off's layout and logic checks on t153-route-7: 15 pass; electrical fails on six sample3_iq ports whose buffers the repair removed; frozen, drc, lvs, power and ir could not run (no partition report, no release 1.1 DEF, bench cases not yet written again)
+     - +0.371 (sign-off)
+     - n/a
+     - +0.094 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - mend153.rst
+   * - t153-route-8
+     - f694c84
+     - top (153.6 MHz)
+     - mended RTL with the port buffers kept, synthesis to GDS; final layout
+     - +0.410
+     - 0.000
+     - +0.102
+     - 1 (global route), cleared
+     - 0
+     - n/a
+     - mend153.rst
+   * - t153-elec-1
+     - f694c84
+     - top (153.6 MHz)
+     - sign-off's electrical, slack and routing checks on t153-route-8: all pass (28, 69, 6 items)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mend153.rst
+   * - release-gds15-2
+     - 9b65146
+     - tops 1.1 to 1.4, partition 1.4
+     - make check-release-gds15-self-test from an empty build folder: the five GDS equal their released checksums, and a damaged list is refused
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mend153.rst
+   * - crossing-153-1
+     - 38fdc1b
+     - top (153.6 MHz)
+     - make check-crossing-153-self-test: the crossing checker passes on the mended RTL (160 resets, 2,074 requests, 2,051 responses) and fails on release 1.4's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ../eco/bench_runs16.rst
+   * - locked-p153-2, locked-t153-2
+     - 38fdc1b
+     - both (153.6 MHz)
+     - release 1.3's locked bench alone on the mended RTL at 6.510 ns: 10 of 12 runs pass; skew+lanes and restart+restart_phases fail on the bench's own tables of three-point fractions (listed misses)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ../eco/bench_runs16.rst
+   * - clock-gate-153-2
+     - 38fdc1b
+     - partition (153.6 MHz)
+     - the March gate's enable check on the grade's partition (unchanged layout): setup +4.594 / +5.608 ns, hold +1.076 / +0.418 ns at slow / fast
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mend153.rst

@@ -31,8 +31,8 @@ cs_antenna14,setup_slack_ns,0.732165
 cs_antenna14,synth_cells,19522
 cs_antenna14,timed_endpoints,56990
 cs_antenna14,wire_length_um,1.24505e+06
-cs_antenna153,bench_peak_end_ns,1.11611e+06
-cs_antenna153,bench_peak_start_ns,496070
+cs_antenna153,bench_peak_end_ns,1.15617e+06
+cs_antenna153,bench_peak_start_ns,536130
 cs_antenna153,bench_search_load_pct,78.57
 cs_antenna153,cell_area_um2,571645
 cs_antenna153,core_area_um2,1.28573e+06
@@ -42,7 +42,7 @@ cs_antenna153,exceptions,9
 cs_antenna153,hold_slack_ns,0.076003
 cs_antenna153,max_delays_ns,7.2
 cs_antenna153,period_ns,6.51
-cs_antenna153,power_mw,21.8474
+cs_antenna153,power_mw,21.5541
 cs_antenna153,setup_slack_ns,0.257281
 cs_antenna153,synth_cells,19459
 cs_antenna153,timed_endpoints,56990

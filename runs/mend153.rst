@@ -1,0 +1,88 @@
+Mended RTL in the 153.6 MHz grade
+=================================
+
+Release 1.4's RTL, which the 153.6 MHz grade takes, had five functional faults: the channel estimate taken
+subcarrier by subcarrier (the other cells of a site then gave wrong PCIs), fine timing by a parabola through a
+squared correlation (frac 0 for offsets up to a third of a sample), a TAP MBIST start held through a core reset that
+ran after it, a skipped tracking request that handed the turn to the next candidate, and held APB crossing fields
+that the other side's reset cleared. ``eco/rtl15.patch`` mends them, as the specification now states (secondary
+step, Channel estimate and Sharing bursts; search, Fine timing; interface, Resets). The bench's tests of them are in
+`Bench runs of the corrected RTL <../eco/bench_runs16.rst>`__. Every run here is at 8 threads.
+
+The partition's RTL is not changed, so the grade's partition is not laid out again: rebuilt from the committed files
+it gives the same GDS as before (sha256 a44aa724...), and its whole sign-off runs again for the top's levels check,
+on the mended bench. The top is implemented again from synthesis in its released die.
+
+Top layouts
+-----------
+
+Synthesis at 6.510 ns against the grade's partition views gave 45,518 cells (sign-off's figure), against 45,941 for
+the unmended RTL: pass 1's and fine timing's dividers became threshold tests of shifted copies of the metric, and
+the channel estimate writes one word per group instead of one per pair.
+
+The first layout (run t153-route-7, commit 28ca25e) routed with no overflow and no violation, with the flow's setup
++0.423 ns at slow and hold +0.101 ns at fast. Sign-off's layout and logic checks on it (run t153-pre-1, 15 passed)
+failed electrical on one item: ``6 ports meet logic with no buffer or pad between: sample3_iq[10], sample3_iq[11],
+sample3_iq[18], sample3_iq[19], sample3_iq[20] and 1 more``. Placement had buffered every port (334 inputs, 299
+outputs), but the timing repair after global routing removed 255 buffers, among them those of six sample inputs,
+which then drove AOI gates of the sample stage directly. The flow now marks every buffer on a signal port net
+do-not-touch after detailed placement (``flow/livorno_cs153/port_buffers.tcl``, 633 buffers, clock ports aside).
+
+The second layout (run t153-route-8, commit f694c84) is the final one. Global routing left an overflow of 1 (one
+vertical edge), which detailed routing cleared with no violation, and sign-off's electrical, slack and routing checks
+pass on it (run t153-elec-1: 28 of 28, 69 of 69, 6 of 6). The flow's own path groups (``scripts/path_budgets.tcl``,
+slow corner, extracted wires) against the unmended grade's final layout:
+
+================================ ==================== ====================
+Path group                       t153-route-6         t153-route-8
+================================ ==================== ====================
+Result SRAM to ``report_data``   +0.359               +0.450
+Result SRAM, any end             +0.331               +0.438
+FFT SRAM read                    +0.346               +0.539
+Channel SRAM read                +0.520               +0.410
+``state[3]`` to ``coeff_im``     +0.991               +1.421
+FFT twiddle multiplier           +1.050               +1.003
+MBIST controller (March compare) +0.346               +0.410
+Tracking loop                    +0.664               +0.581
+Report and ``fcw`` ports         +0.924               +0.917
+Sample ports                     +1.093               +1.164
+Out of the partitions            +0.964               +0.797
+================================ ==================== ====================
+
+The channel SRAM's read now binds, into the March engine's read register (``read_data[48]``). The SRAM clock move
+(``flow/livorno_cs153/sram_clock.tcl``) put the result SRAM's clock pins two levels up and those of the channel and
+FFT SRAMs one level up, each onto the nearest net with room within the fanout limit; in t153-route-6 the channel
+SRAM went two levels up and the FFT SRAM stayed on its leaf. The mended units themselves are not on the worst paths: synthesis alone gave the channel
+estimate's group word +0.34 ns and pass 1's fraction test +0.87 ns.
+
+Early sign-off of the top on its synthesized netlist (``make t153-early``, run t153-early-1, commit 28ca25e): lock,
+constrained, exceptions and sdc pass (4 checks) in 79 s, after a synthesis of about one minute.
+
+Own checks and other runs
+-------------------------
+
+``make own-checks-153`` (run own-checks-153-3, commit ed6e04b) passed every check but the grid, whose inputs are the
+top's sign-off files and which ran after it (below): scan shift at both levels, with ``search_flush`` on chain 4 at
+place 1,047 of 1,193; reset values and MBIST over the eleven SRAMs and the TAP on both netlists; utilization 52.16%;
+channels 29.76 um; taps; the top's full equivalence proof of its synthesized and routed netlists with the RTL
+(EQUIVALENT, exit 0, for both); and the stricter antenna deck on the merged GDS, worst gate 199.9 (vias 0.59), none
+at 200 or more. Flat timing of both routed netlists with their parasitics:
+
+====== ====== ========= ======== ==============
+Mode   Corner Setup WNS Hold WNS Reset pins WNS
+====== ====== ========= ======== ==============
+func   slow   +0.275    +0.278   +4.643
+func   fast   +1.910    +0.102   +6.160
+shift  slow   +0.416    +0.278   +0.416
+shift  fast   +4.412    +0.102   +4.412
+mbist  slow   +0.275    +0.278   +4.643
+mbist  fast   +1.910    +0.102   +6.160
+====== ====== ========= ======== ==============
+
+The March engine's clock gate meets its enable check on the grade's partition, which is unchanged (run
+clock-gate-153-2): setup +4.594 / +5.608 ns and hold +1.076 / +0.418 ns at slow / fast. The GDS of releases 1.1 to
+1.4 rebuilt from this checkout equal their released checksums (run release-gds15-2).
+
+The grid check of both levels at 1.25 times the workload ran after the top's sign-off had written its supply files
+(``make check-grid`` with the grade's settings, part of own-checks-153-3): VDD 0.814% and VSS 0.662% (2% per
+rail), the east VDD tap at 84.9 mA, 33.2% of its DC limit, and no element above 48.6% (a Metal1 strap on VSS).
