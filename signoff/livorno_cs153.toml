@@ -150,7 +150,7 @@ fails = "bench:run/test=tap+track_loop,cycles_per_sample=40"
 [[fault]]
 patch = "tests/faults/slot_35_cycles.patch"
 build = "make rel15-src"
-fails = "bench:run/test=aligned,cycles_per_sample=40"
+fails = "bench:run/test=aligned+fraction,cycles_per_sample=40"
 
 # Channel estimate SRAM left out of MBIST
 [[fault]]
@@ -162,7 +162,7 @@ fails = "bench:run/test=track,cycles_per_sample=40"
 [[fault]]
 patch = "tests/faults/candidate_overwrite.patch"
 build = "make rel15-src"
-fails = "bench:run/test=aligned,cycles_per_sample=40"
+fails = "bench:run/test=aligned+fraction,cycles_per_sample=40"
 
 # Power enters only at the five VDD and five VSS taps on TopMetal2: [power] sources are written by the floorplan
 # (flow/livorno_cs/taps.tcl) of the grade's top into signoff/livorno_cs153.power.toml, and `make check-taps-153` compares them with the layout.
