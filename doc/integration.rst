@@ -304,7 +304,7 @@ arrive at 3.84 Msps in both, and the four valids of one period must lie within 1
      - ``make handoff-153``, with the constraints also written out flat for each mode
    * - Power at the peak workload
      - 128.97 mW, 20.97 mW a partition (signoff-top14-2)
-     - 136.9 mW, 21.85 mW a partition (signoff-top153-2, signoff-partition153-2)
+     - 135.3 mW, 21.55 mW a partition (signoff-top153-3, signoff-partition153-4)
 
 The port budgets are those of the section Port timing of the views in nanoseconds: samples 2.9 ns, reports and the
 control word 3.6 ns, APB 8.0 ns and the forward bus 4.0 ns outside the block. At 6.510 ns that leaves the block 3.4
@@ -314,9 +314,9 @@ their 7.2 ns bound in both grades, since they are not crossings. Each grade's ti
 routed layouts and constraints and must only be used with that grade's clock. A chip that clocks the 138.24 MHz
 grade faster is not covered by its views.
 
-For the grid the 153.6 MHz grade draws 136.9 mW at the peak workload (run signoff-top153-2), 6% more than release
-1.4. The drop inside the block at 1.25 times that is 0.823% of 1.2 V on VDD and 0.662% on VSS, and the east VDD tap
-carries the most current, 85.9 mA or 33.6% of its DC limit (run own-checks-153-2). The grid note above holds for
+For the grid the 153.6 MHz grade draws 135.3 mW at the peak workload (run signoff-top153-3), 5% more than release
+1.4. The drop inside the block at 1.25 times that is 0.814% of 1.2 V on VDD and 0.662% on VSS, and the east VDD tap
+carries the most current, 84.9 mA or 33.2% of its DC limit (run own-checks-153-3). The grid note above holds for
 both grades with the figures of each.
 
 Known margins

@@ -16,25 +16,45 @@ Release 1.5, the 153.6 MHz grade
 --------------------------------
 
 Release 1.5 is the same block closed at 153.6 MHz (6.510 ns), 40 core cycles a sample, for a chip that takes its
-core clock from the 153.6 MHz output of its reference PLL. Its RTL is release 1.4's, and both levels are implemented
-again from it at the new period, each by a flow of its own beside the released ones (``make p153-gds``, ``make
-t153-gds``), in the released outlines and with the pins on their released sides. The top is built from RTL that
-holds the fixes of releases 1.2 and 1.3, so the flush flop is an ordinary flop on scan chain 4 and the tracking fix
-is the shared enable, not an ECO. The 138.24 MHz grade stays as released, and ``make signoff-14`` still builds and
-signs it off.
+core clock from the 153.6 MHz output of its reference PLL. Its RTL is release 1.4's with five functional faults
+mended (``eco/rtl15.patch``), each at its cause:
 
-In the working build the partition passes the whole sign-off (run signoff-partition153-2, commit 81ed189, SIGNOFF
-PASS, 30 checks). The top passes 31 checks of its whole sign-off (run signoff-top153-2, commit 0887f9b), 5 of 5
-faults caught by the grade's runs among them, and fails only levels: the comment in the partition's RTL patch that
-states the first March gate's failure cause was corrected after the partition's run (`K1 record
-<../runs/k1_mbist_gate.rst>`__), so the partition's report no longer matches the RTL text, although the synthesized
-netlist and the layout are unchanged. The partition's run on the corrected text and the top's after it are still to
-come. The own checks pass (run own-checks-153-2), release 1.3's locked bench passes unchanged at 6.510 ns on the RTL
-and on both netlists of each level (runs locked-p153-1 and locked-t153-1), and the March engine's clock gate meets
-its enable check at both corners (run clock-gate-153-1). The sign-off with the release bars on the release commit,
-the release run from a clean clone, the hand-off and the tag ``v1.5`` are still to come, so release 1.5 is not
-released yet. The layouts and their closure are in the `grade's record <../runs/grade153.rst>`__ and the bench in
-`Testbench runs of the 153.6 MHz grade <../eco/bench_runs15.rst>`__.
+* The channel estimate is the mean over each group of eight adjacent subcarriers, so the PSS of the other cells of
+  a site, which send their bursts at the same time, no longer stands in the estimate and no longer makes the match
+  choose a wrong N_ID1 (three co-timed cells with PCIs 36, 148 and 260 gave 815 for 260).
+* Fine timing, on the candidate list and in pass 1 of the secondary step, takes the offset from the larger
+  neighbour against the peak with thresholds of a squared-sinc lobe, so ``frac`` is the offset rounded to the
+  nearest 1/16; the parabola through the squared correlation read 0 for offsets up to a third of a sample.
+* A TAP MBIST start made while the core is in reset is acknowledged after the reset and runs nothing.
+* A tracking request answered with a skip keeps the tracker's turn, so at most two bursts pass between two
+  measurements while candidates wait (design review row S5).
+* The APB crossing's held request fields and held response have no reset, so neither side's reset changes what the
+  other side reads.
+
+The specification, the interface specification and the model state the mended behaviour, the cases' expected
+results are written again from the model (the samples are unchanged), and the grade's bench has a test of each
+fault that fails on release 1.4's RTL (`Bench runs of the corrected RTL <../eco/bench_runs16.rst>`__); the APB
+crossing's check runs as its own target, ``make check-crossing-153``. The partition's RTL is unchanged, so its
+layout stands; the top is implemented again from synthesis in the released die (``make t153-gds``), with its port
+buffers now kept from the timing repair. The 138.24 MHz grade stays as released, with the five faults, and ``make
+signoff-14`` still builds and signs it off. The layouts of the unmended RTL at 6.510 ns and their closure are in the
+`grade's record <../runs/grade153.rst>`__, and those of the mended RTL in the `mended RTL's record
+<../runs/mend153.rst>`__.
+
+In the working build the partition passes the whole sign-off (run signoff-partition153-4, commit 38fdc1b, SIGNOFF
+PASS, 30 checks). The top's whole run signoff-top153-3 (commit 7156612) passes 30 of its 32 checks, and each of the
+five planted faults fails at least one of the grade's runs. Its faults check failed because two faults named the
+bench's run ``aligned``, which the grade's bench now runs as ``aligned+fraction`` (both faults fail that run), and its
+levels check because the pending row for it was still listed; both are mended in commit ec1fc31, whose whole run
+is still to come. The own checks pass (run own-checks-153-3, with its grid check after the top's
+sign-off), the March engine's clock gate meets its enable check at both corners (run clock-gate-153-2), and the GDS
+of releases 1.1 to 1.4 rebuilt from this checkout equal their released checksums (run release-gds15-2). Release
+1.3's locked bench alone, at 6.510 ns on the mended RTL, passes ten of its twelve runs (runs locked-p153-2 and
+locked-t153-2): ``skew+lanes`` and ``restart+restart_phases`` fail on the bench's own tables of three-point
+fractions, which the mended fine timing changes, and the locked files are not edited, so the locked bench is no
+longer an extra bench of the grade's sign-off. The sign-off with the release bars on the release commit, the
+release run from a clean clone, the hand-off and the tag ``v1.5`` are still to come, so release 1.5 is not
+released yet.
 
 .. list-table::
    :header-rows: 1
@@ -44,34 +64,34 @@ released yet. The layouts and their closure are in the `grade's record <../runs/
      - Run
    * - Partition setup / hold, every mode
      - +0.257 ns at slow / +0.076 ns at fast
-     - signoff-partition153-2
+     - signoff-partition153-4
    * - Top setup / hold, every mode
-     - +0.296 ns at slow / +0.073 ns at fast
-     - signoff-top153-2
+     - +0.341 ns at slow / +0.093 ns at fast
+     - signoff-top153-3
    * - Flat timing, setup func / shift / hold, reset pins in shift
-     - +0.275 / +0.347 / +0.103 ns, +0.347 ns against 7.2 ns
-     - own-checks-153-2
+     - +0.275 / +0.416 / +0.102 ns, +0.416 ns against 7.2 ns
+     - own-checks-153-3
    * - Partition utilization
      - 52.16% (band 51.5% to 52.5%)
-     - own-checks-153-2
+     - own-checks-153-3
    * - Power at the peak workload (40 cycles a sample)
-     - partition 21.85 mW, top 136.9 mW (estimate 23.3 and 143 mW)
-     - signoff-partition153-2, signoff-top153-2
+     - partition 21.55 mW, top 135.3 mW (estimate 23.3 and 143 mW)
+     - signoff-partition153-4, signoff-top153-3
    * - Static drop at the workload
-     - partition 0.036% / 0.041% (limit 0.6%), top 0.622% / 0.488% (limit 1.0%)
-     - signoff-partition153-2, signoff-top153-2
+     - partition 0.036% / 0.041% (limit 0.6%), top 0.615% / 0.489% (limit 1.0%)
+     - signoff-partition153-4, signoff-top153-3
    * - Both levels at 1.25 times the workload
-     - VDD 0.823%, VSS 0.662%, worst tap 33.6% of the DC limit
-     - own-checks-153-2
+     - VDD 0.814%, VSS 0.662%, worst tap 33.2% of the DC limit
+     - own-checks-153-3
    * - Stricter antenna deck, merged GDS
-     - worst 197.4, none at 200 or more
-     - own-checks-153-2
+     - worst 199.9, none at 200 or more
+     - own-checks-153-3
    * - Coverage, lines / branches
-     - partition 99.5% / 98.3%, top 98.6% / 97.2%
-     - signoff-partition153-2, signoff-top153-2
+     - partition 99.5% / 98.3%, top 98.7% / 97.4%
+     - signoff-partition153-4, signoff-top153-3
    * - Mutants, all / control
      - partition 27 of 30 / 17 of 20, top 26 of 30 / 19 of 20
-     - signoff-partition153-2, signoff-top153-2
+     - signoff-partition153-4, signoff-top153-3
 
 Release 1.4
 -----------

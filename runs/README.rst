@@ -1614,3 +1614,47 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - mend153.rst
+   * - signoff-partition153-4
+     - 38fdc1b
+     - partition (153.6 MHz)
+     - whole sign-off of the unchanged layout on the mended bench: SIGNOFF PASS, 30 checks
+     - +0.257
+     - 0.000
+     - +0.076
+     - n/a
+     - 0
+     - 571,645
+     - mend153.rst
+   * - own-checks-153-3
+     - ed6e04b
+     - both (153.6 MHz)
+     - make own-checks-153 on t153-route-8: all pass, the grid check after the top's sign-off files were written
+     - +0.275 (flat, func)
+     - 0.000
+     - +0.102 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - mend153.rst
+   * - signoff-top153-3
+     - 7156612
+     - top (153.6 MHz)
+     - whole sign-off of t153-route-8: 30 of 32 pass; faults fails on two faults naming the renamed run aligned, levels on a left-over pending row
+     - +0.341
+     - 0.000
+     - +0.093
+     - n/a
+     - 0
+     - 923,240
+     - mend153.rst
+   * - signoff-top153-4
+     - ec1fc31
+     - top (153.6 MHz)
+     - whole sign-off of t153-route-8 with the fault table and pending list mended: started, not ended when recorded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mend153.rst

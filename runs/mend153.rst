@@ -86,3 +86,51 @@ clock-gate-153-2): setup +4.594 / +5.608 ns and hold +1.076 / +0.418 ns at slow 
 The grid check of both levels at 1.25 times the workload ran after the top's sign-off had written its supply files
 (``make check-grid`` with the grade's settings, part of own-checks-153-3): VDD 0.814% and VSS 0.662% (2% per
 rail), the east VDD tap at 84.9 mA, 33.2% of its DC limit, and no element above 48.6% (a Metal1 strap on VSS).
+
+Sign-off
+--------
+
+Both levels' whole sign-off ran with ``--record``, which wrote their figures to ``runs/signoff.csv``.
+
+============================== ================================== ===========================================
+Figure                         Partition (signoff-partition153-4) Top (signoff-top153-3)
+============================== ================================== ===========================================
+Commit                         38fdc1b                            7156612
+Verdict                        SIGNOFF PASS, 30 checks            30 of 32 pass; faults and levels fail
+Setup, slow, every mode        +0.257 ns                          +0.341 ns
+Hold, fast, every mode         +0.076 ns                          +0.093 ns
+Power at the workload          21.55 mW                           135.3 mW
+Static drop at the workload    VDD 0.036%, VSS 0.041% (0.6%)      VDD 0.615%, VSS 0.489% (1.0%)
+Coverage, lines / branches     99.5% / 98.3%                      98.7% / 97.4%
+Mutants, all / control         27 of 30 / 17 of 20                26 of 30 / 19 of 20
+Cells                          19,459 synthesized                 45,518 synthesized, 43,345 logic
+============================== ================================== ===========================================
+
+The partition's layout is unchanged, so its timing, drop and layout figures are those of its earlier runs; its
+power moved from 21.85 to 21.55 mW with the top's mended logic in the bench's workload. The top's run failed two
+checks of its configuration, not of the design:
+
+.. code-block:: text
+
+   signoff-top153-3
+   PASS  bench        18 of 18 items passed
+   PASS  drc          3 of 3 items passed, 3078 s
+   PASS  gatesim      24 of 24 items passed, 3589 s
+   PASS  mutants      2 of 2 items passed, 4703 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row livorno_cs153:levels: remove the row
+   FAIL  faults       3 of 5 items passed, 654 s
+           fail candidate_overwrite: no item of bench:run/test=aligned,cycles_per_sample=40 went from pass to fail
+           fail slot_35_cycles: no item of bench:run/test=aligned,cycles_per_sample=40 went from pass to fail
+   SIGNOFF FAIL livorno_cs153 (not signed off): 30 passed; failed: levels, faults; not applicable: rebuilt, record
+
+The partition's report satisfied the levels check itself, and the row that had listed it as open was no longer
+needed. The grade's bench now runs ``aligned+fraction`` where it ran ``aligned``, so two faults named a run that no
+longer exists, although both failed ``aligned+fraction`` (and ``candidate_overwrite`` six more runs). Commit ec1fc31
+names the renamed run and empties the pending list. The top's whole run on that commit (signoff-top153-4) was
+started and had not ended when this record was written.
+
+The top's mutant figure sits at the bar, 26 of 30. Its four survivors over all modules are the MBIST controller's
+run counter (``run_cycles[10]`` inverted), the candidate list's insertion compare, the March engine's drain count
+and a ring's write valid stuck at 1; the one control survivor is in the mended pass 1 (``cs_readback``, the case
+match of ``S_P1B_READ`` inverted, in the logic of ``frac``). No test was added for them.
