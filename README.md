@@ -10,8 +10,8 @@ SRAMs.
 
 There are two speed grades. The 138.24 MHz grade (7.233 ns, 36 core cycles a sample) is release 1.4. The 153.6 MHz
 grade (6.510 ns, 40 core cycles a sample) is release 1.5, whose RTL is release 1.4's with five functional faults
-mended (`eco/rtl15.patch`, [release notes](doc/release.rst)); it is signed off in the working build and not yet
-released.
+mended (`eco/rtl15.patch`, [release notes](doc/release.rst)); its partition is signed off in the working build, its
+top not yet (see Status), and it is not released.
 
 ![Routed top level of the 153.6 MHz grade](doc/images/livorno_cs153_routed.png)
 
