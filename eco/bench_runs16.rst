@@ -116,8 +116,9 @@ cycles a sample. Each fails on the first and passes on the second. Lines from th
      - ``160 resets across APB transfers, 2080 requests and 2064 responses followed by the crossing checker``
 
 In the faulty RTL each item's own check fails, and ``cotimed``, ``fraction`` and ``sharing`` also fail the model's
-fracs, since those cases hold the corrected fine timing. The crossing checker also fails the faulty RTL in the
-``resets`` test, whose ``rst_n`` sweeps meet a held response.
+fracs, since those cases hold the corrected fine timing. These two runs had the crossing checker compiled into the
+bench, where it also failed the faulty RTL in the ``resets`` test, whose ``rst_n`` sweeps meet a held response. The
+checker now runs only in ``make check-crossing-153`` (What is not checked, below).
 
 The grade's runs
 ----------------
