@@ -42,11 +42,10 @@ signoff-14`` still builds and signs it off. The layouts of the unmended RTL at 6
 <../runs/mend153.rst>`__.
 
 In the working build the partition passes the whole sign-off (run signoff-partition153-4, commit 38fdc1b, SIGNOFF
-PASS, 30 checks). The top's whole run signoff-top153-3 (commit 7156612) passes 30 of its 32 checks, and each of the
-five planted faults fails at least one of the grade's runs. Its faults check failed because two faults named the
-bench's run ``aligned``, which the grade's bench now runs as ``aligned+fraction`` (both faults fail that run), and its
-levels check because the pending row for it was still listed; both are mended in commit ec1fc31, whose whole run
-is still to come. The own checks pass (run own-checks-153-3, with its grid check after the top's
+PASS, 30 checks). The top passes it in run signoff-top153-4 (commit ec1fc31, SIGNOFF PASS, 32 checks, 5 of 5 faults
+caught by the grade's runs). The run before it, signoff-top153-3 (commit 7156612), whose figures the table gives,
+failed only on its configuration: two faults named the bench's run ``aligned``, which the grade's bench now runs as
+``aligned+fraction``, and the pending list still held the levels row that the partition's run had cleared. The own checks pass (run own-checks-153-3, with its grid check after the top's
 sign-off), the March engine's clock gate meets its enable check at both corners (run clock-gate-153-2), and the GDS
 of releases 1.1 to 1.4 rebuilt from this checkout equal their released checksums (run release-gds15-2). Release
 1.3's locked bench alone, at 6.510 ns on the mended RTL, passes ten of its twelve runs (runs locked-p153-2 and

@@ -1650,10 +1650,10 @@ decided something is in the file named in the last column.
    * - signoff-top153-4
      - ec1fc31
      - top (153.6 MHz)
-     - whole sign-off of t153-route-8 with the fault table and pending list mended: started, not ended when recorded
-     - n/a
-     - n/a
-     - n/a
+     - whole sign-off of t153-route-8 with the fault table and pending list mended: SIGNOFF PASS, 32 checks, 5 of 5 faults
+     - +0.341
+     - 0.000
+     - +0.093
      - n/a
      - n/a
      - n/a

@@ -96,7 +96,8 @@ Both levels' whole sign-off ran with ``--record``, which wrote their figures to 
 Figure                         Partition (signoff-partition153-4) Top (signoff-top153-3)
 ============================== ================================== ===========================================
 Commit                         38fdc1b                            7156612
-Verdict                        SIGNOFF PASS, 30 checks            30 of 32 pass; faults and levels fail
+Verdict                        SIGNOFF PASS, 30 checks            30 of 32 pass; faults and levels fail (the
+                                                                  next run, signoff-top153-4: SIGNOFF PASS)
 Setup, slow, every mode        +0.257 ns                          +0.341 ns
 Hold, fast, every mode         +0.076 ns                          +0.093 ns
 Power at the workload          21.55 mW                           135.3 mW
@@ -127,8 +128,20 @@ checks of its configuration, not of the design:
 The partition's report satisfied the levels check itself, and the row that had listed it as open was no longer
 needed. The grade's bench now runs ``aligned+fraction`` where it ran ``aligned``, so two faults named a run that no
 longer exists, although both failed ``aligned+fraction`` (and ``candidate_overwrite`` six more runs). Commit ec1fc31
-names the renamed run and empties the pending list. The top's whole run on that commit (signoff-top153-4) was
-started and had not ended when this record was written.
+names the renamed run and empties the pending list. The top's whole run on that commit (signoff-top153-4) passes:
+
+.. code-block:: text
+
+   signoff-top153-4
+   PASS  mutants      2 of 2 items passed, 2978 s
+   PASS  drc          3 of 3 items passed, 3222 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 428 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS livorno_cs153: 32 passed; not applicable: rebuilt, record
+
+Its figures equal those of signoff-top153-3 in the table above (the same layout, bench and settings).
 
 The top's mutant figure sits at the bar, 26 of 30. Its four survivors over all modules are the MBIST controller's
 run counter (``run_cycles[10]`` inverted), the candidate list's insertion compare, the March engine's drain count

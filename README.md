@@ -10,8 +10,8 @@ SRAMs.
 
 There are two speed grades. The 138.24 MHz grade (7.233 ns, 36 core cycles a sample) is release 1.4. The 153.6 MHz
 grade (6.510 ns, 40 core cycles a sample) is release 1.5, whose RTL is release 1.4's with five functional faults
-mended (`eco/rtl15.patch`, [release notes](doc/release.rst)); its partition is signed off in the working build, its
-top not yet (see Status), and it is not released.
+mended (`eco/rtl15.patch`, [release notes](doc/release.rst)); both levels are signed off in the working build, and it
+is not released yet.
 
 ![Routed top level of the 153.6 MHz grade](doc/images/livorno_cs153_routed.png)
 
@@ -30,7 +30,7 @@ timing bars in the table. Its other targets are those of release 1.4.
 | Target | Specification | 138.24 MHz, release 1.4 | Run, commit | 153.6 MHz, release 1.5, mended RTL (run; partition on 38fdc1b, top on 7156612) |
 |---|---|---|---|---|
 | Partition sign-off, whole | SIGNOFF PASS | PASS, 30 checks, its frozen outline and pins and its power goal met | signoff-partition14-2, 772016c | PASS, 30 checks, outline held to 1.4's (signoff-partition153-4) |
-| Top sign-off, whole | SIGNOFF PASS | PASS, 32 checks, 5 of 5 faults caught, no change against 1.3's routed top | signoff-top14-2, 772016c | 30 of 32 checks pass, and each planted fault fails a run of the grade's bench; faults failed on two faults that named the renamed run `aligned`, and levels on a pending row left over, both mended in ec1fc31, whose whole run is still to come (signoff-top153-3) |
+| Top sign-off, whole | SIGNOFF PASS | PASS, 32 checks, 5 of 5 faults caught, no change against 1.3's routed top | signoff-top14-2, 772016c | PASS, 32 checks, 5 of 5 faults caught by the grade's runs (signoff-top153-4, ec1fc31; the run before it, signoff-top153-3, failed faults and levels on its configuration only) |
 | Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top and 15 of 15 at the partition, release 1.3's twelve runs | signoff-top14-2, signoff-partition14-2, 772016c | the grade's twelve runs at 40 cycles a sample, with a test of each mended fault, pass at both levels on RTL and both netlists (signoff-partition153-4, signoff-top153-3); 1.3's locked twelve alone at 6.510 ns pass 10 of 12, two failing on their own tables of three-point fractions (locked-p153-2, locked-t153-2) |
 | Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition14-2, signoff-top14-2, 772016c | partition 90% / 85%, top 86.7% / 95% (signoff-partition153-4, signoff-top153-3) |
 | Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition14-2, signoff-top14-2, 772016c | partition 99.5% / 98.3%, top 98.7% / 97.4% (signoff-partition153-4, signoff-top153-3) |
@@ -59,15 +59,13 @@ timing bars in the table. Its other targets are those of release 1.4.
 
 ## Status
 
-The 153.6 MHz grade carries the mended RTL. In the working build its partition is signed off and its top passes every
-check but two configuration slips. The partition's
+The 153.6 MHz grade carries the mended RTL and is signed off at both levels in the working build. The partition's
 RTL is unchanged and its layout stands; its whole sign-off on the mended bench passes (run signoff-partition153-4,
 commit 38fdc1b, SIGNOFF PASS, 30 checks). The top is implemented again from synthesis (run t153-route-8) and its
-whole sign-off passes 30 of its 32 checks (run signoff-top153-3, commit 7156612), and each of the five planted
-faults fails at least one run of the grade's bench. Its faults check failed because two faults named the grade bench's run `aligned`, which the bench now runs as
-`aligned+fraction` (both faults fail that run), and its levels check because the pending row for it was still
-listed after the partition's run had cleared it. Both are mended in commit ec1fc31, and the top's whole run on it
-(signoff-top153-4) is still to come, so the top is not signed off yet. The own checks pass (run own-checks-153-3),
+whole sign-off passes (run signoff-top153-4, commit ec1fc31, SIGNOFF PASS, 32 checks, 5 of 5 faults caught). The
+run before it (signoff-top153-3, commit 7156612, whose figures the table gives) passed the same 30 other checks and
+failed only on its configuration: two faults named the grade bench's run `aligned`, which the bench now runs as
+`aligned+fraction`, and the pending list still held the levels row that the partition's run had cleared. The own checks pass (run own-checks-153-3),
 and so do the APB crossing checker with its self-test (run crossing-153-1) and the GDS checksums of releases 1.1 to
 1.4 rebuilt from this checkout (run release-gds15-2). The sign-off with the release bars on a release commit, the
 release run from a clean clone, the hand-off on it and the tag `v1.5` are still to come, so release 1.5 is not
@@ -87,8 +85,6 @@ check-release-gds15` runs for the checksums.
 
 Open or weak:
 
-* The top's whole sign-off on commit ec1fc31 (signoff-top153-4), with the faults table and pending list mended, is
-  still to come; until it passes the top is not signed off.
 * Release 1.5 is not released: its `signoff run --release` on a release commit, the release run from a clean clone,
   the hand-off on it and the tag `v1.5` have not been run.
 * Release 1.4, the 138.24 MHz grade, keeps the five faults: the mended RTL is laid out only at 6.510 ns. Its
