@@ -1658,3 +1658,14 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - mend153.rst
+   * - bench16-faulty-1, bench16-corrected-1, bench16-corrected-36, bench16-sim-1, bench16-locked-1, bench16-bad-1
+     - ed6e04b
+     - both (153.6 MHz)
+     - the grade's bench with the five new tests: each new test fails on release 1.4's RTL and passes on the mended one; all twelve runs pass at 40 cycles a sample in Verilator and the simulator; new checks seen failing on bad inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ../eco/bench_runs16.rst
