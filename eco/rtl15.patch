@@ -310,20 +310,21 @@
            fft_men = (slot < 8'd128) && !first_antenna;
 --- rtl/cs_fine_timing.sv
 +++ rtl/cs_fine_timing.sv
-@@ -1,7 +1,8 @@
+@@ -1,7 +1,9 @@
 -// Fine timing: three-point interpolation of a listed peak.
 -// We form a = m_plus - m_minus and b = 2 metric - m_minus - m_plus and find
 -// min(floor(8|a| / |b|), 8) by restoring division, one quotient bit per
 -// cycle. The sign is applied last, which gives truncation toward zero.
 +// Fine timing: the offset of a listed peak in 1/16 sample from its two neighbours.
-+// For a main lobe close to sinc^2, the ratio of the larger neighbour (side) to the peak gives the offset.
-+// We find the largest q (0 to 8) with 1024 side >= C_q metric, one test per cycle in the order of a binary search
-+// that starts with the clamp at 8, and give it the side's sign. C_q is 1024 times the squared ratio halfway between
-+// steps q - 1 and q, rounded to at most two powers of two, which makes each test a shift-and-add.
++// For a main lobe close to sinc^2, the difference between the larger neighbour and the smaller one, taken against
++// the peak, gives the offset, and a floor that other cells lay under both neighbours cancels in it. We find the
++// largest q (0 to 8) with 1024 (side - other) >= C_q metric, one test per cycle in the order of a binary search that
++// starts with the clamp at 8, and give it the larger neighbour's sign. Each C_q (8, 24, 48, 80, 136, 256, 384, 640)
++// is a sum of at most two powers of two, which makes each test a shift-and-add.
  module cs_fine_timing
    import cs_pkg::*;
  (
-@@ -17,9 +18,7 @@
+@@ -17,9 +19,7 @@
    output logic [4:0]           frac
  );
  
@@ -334,7 +335,7 @@
  
    typedef enum logic [2:0] {
      IDLE,
-@@ -30,34 +29,71 @@
+@@ -30,34 +30,71 @@
  
    state_t state;
  
@@ -373,20 +374,20 @@
 +
 +  assign trial = quotient | (4'd1 << step);
 +
-+  // C_q metric for q = 1..8 (1, 10, 36, 80, 160, 288, 512, 768) as two shifted copies of the metric
++  // C_q metric for q = 1..8 (8, 24, 48, 80, 136, 256, 384, 640) as two shifted copies of the metric
 +  always_comb begin
 +    logic [SCALED_W-1:0] wide;
 +    wide = SCALED_W'(peak);
 +    scaled_second = '0;
 +    case (trial)
-+      4'd1: scaled_first = wide;
++      4'd1: scaled_first = wide << 3;
 +      4'd2: begin
-+        scaled_first = wide << 3;
-+        scaled_second = wide << 1;
++        scaled_first = wide << 4;
++        scaled_second = wide << 3;
 +      end
 +      4'd3: begin
 +        scaled_first = wide << 5;
-+        scaled_second = wide << 2;
++        scaled_second = wide << 4;
 +      end
 +      4'd4: begin
 +        scaled_first = wide << 6;
@@ -394,16 +395,16 @@
 +      end
 +      4'd5: begin
 +        scaled_first = wide << 7;
-+        scaled_second = wide << 5;
++        scaled_second = wide << 3;
 +      end
-+      4'd6: begin
++      4'd6: scaled_first = wide << 8;
++      4'd7: begin
 +        scaled_first = wide << 8;
-+        scaled_second = wide << 5;
++        scaled_second = wide << 7;
 +      end
-+      4'd7: scaled_first = wide << 9;
 +      default: begin
 +        scaled_first = wide << 9;
-+        scaled_second = wide << 8;
++        scaled_second = wide << 7;
 +      end
 +    endcase
 +  end
@@ -429,7 +430,7 @@
        quotient <= '0;
        step <= '0;
        done <= 1'b0;
-@@ -67,30 +103,28 @@
+@@ -67,30 +104,28 @@
        case (state)
          IDLE: begin
            if (start) begin
@@ -443,7 +444,7 @@
          end
  
 -        // Operands as magnitudes, divisor aligned for the clamp test
-+        // Larger neighbour and its sign
++        // Difference of the neighbours and the larger one's sign
          MAGNITUDE: begin
 -          negative <= slope[DIFF_W-1] ^ curvature[CURV_W-1];
 -          zero <= (curvature == '0);
@@ -451,7 +452,7 @@
 -          divisor <= REM_W'(curvature_size) << 3;
 +          negative <= minus > plus;
 +          equal <= (minus == plus);
-+          side <= (minus > plus) ? minus : plus;
++          side <= (minus > plus) ? minus - plus : plus - minus;
            quotient <= '0;
            step <= 2'd3;
            state <= DIVIDE;
@@ -469,7 +470,7 @@
            step <= step - 2'd1;
            if ((step == 2'd0) | ((step == 2'd3) & fits)) begin
              state <= FINISH;
-@@ -99,7 +133,7 @@
+@@ -99,7 +134,7 @@
  
          FINISH: begin
            done <= 1'b1;
@@ -562,7 +563,7 @@
 +  assign fraction_trial = fraction_magnitude | (4'd1 << (2'd3 - fraction_step));
    assign level_bits = 4'(leading_one({20'b0, level_max})) + 4'(level_max != 14'd0);
  
-+  // C_q M for q = 1..8 (1, 10, 36, 80, 160, 288, 512, 768) as two shifted copies of M
++  // C_q M for q = 1..8 (8, 24, 48, 80, 136, 256, 384, 640) as two shifted copies of M
 +  logic [43:0] scaled_first;
 +  logic [43:0] scaled_second;
 +  logic [45:0] fraction_margin;
@@ -572,14 +573,14 @@
 +    wide = 44'(best_metric);
 +    scaled_second = '0;
 +    case (fraction_trial)
-+      4'd1: scaled_first = wide;
++      4'd1: scaled_first = wide << 3;
 +      4'd2: begin
-+        scaled_first = wide << 3;
-+        scaled_second = wide << 1;
++        scaled_first = wide << 4;
++        scaled_second = wide << 3;
 +      end
 +      4'd3: begin
 +        scaled_first = wide << 5;
-+        scaled_second = wide << 2;
++        scaled_second = wide << 4;
 +      end
 +      4'd4: begin
 +        scaled_first = wide << 6;
@@ -587,22 +588,22 @@
 +      end
 +      4'd5: begin
 +        scaled_first = wide << 7;
-+        scaled_second = wide << 5;
++        scaled_second = wide << 3;
 +      end
-+      4'd6: begin
++      4'd6: scaled_first = wide << 8;
++      4'd7: begin
 +        scaled_first = wide << 8;
-+        scaled_second = wide << 5;
++        scaled_second = wide << 7;
 +      end
-+      4'd7: scaled_first = wide << 9;
 +      default: begin
 +        scaled_first = wide << 9;
-+        scaled_second = wide << 8;
++        scaled_second = wide << 7;
 +      end
 +    endcase
 +  end
 +
-+  // The test 1024 side >= C_q M is written as one three-operand difference, which synthesis maps to a carry-save
-+  // stage and a single carry chain rather than an adder followed by a comparator
++  // The test 1024 (side - other) >= C_q M is written as one three-operand difference, which synthesis maps to a
++  // carry-save stage and a single carry chain rather than an adder followed by a comparator
 +  assign fraction_margin = {2'b0, fraction_side, 10'b0} - {2'b0, scaled_first} - {2'b0, scaled_second};
 +  assign fraction_fits = !fraction_margin[45];
 +
@@ -633,7 +634,7 @@
                predicted <= pending_pos;
                state <= S_POSITION;
              end
-@@ -1238,9 +1282,9 @@
+@@ -1238,9 +1282,10 @@
          // One cycle more after the last offset, for its pick
          S_FRAC_SETUP: begin
            if (!pick_pending) begin
@@ -642,11 +643,12 @@
 -            fraction_denominator <= 37'({best_metric, 1'b0}) - 37'(minus_metric) - 37'(plus_metric);
 +            fraction_negative <= minus_metric > plus_metric;
 +            fraction_equal <= (minus_metric == plus_metric);
-+            fraction_side <= (minus_metric > plus_metric) ? minus_metric : plus_metric;
++            fraction_side <= (minus_metric > plus_metric) ? minus_metric - plus_metric
++                                                          : plus_metric - minus_metric;
              fraction_magnitude <= '0;
              fraction_step <= '0;
              found_pos <= predicted - 24'd4 + 24'(best_offset);
-@@ -1248,23 +1292,22 @@
+@@ -1248,23 +1293,22 @@
            end
          end
  

@@ -99,19 +99,24 @@ def best_hypothesis(values):
 
 # Fine timing
 
-# C_q for q = 1..8: 1024 ((2q - 1) / (33 - 2q))^2, the squared ratio of a sinc's neighbour to its peak halfway
-# between steps q - 1 and q, rounded to at most two powers of two
-FRACTION_STEPS = (1, 10, 36, 80, 160, 288, 512, 768)
+# C_q for q = 1..8: the test 1024 (side - other) >= C_q metric, where side and other are the larger and the smaller
+# neighbour. For a main lobe of sinc^2 at offset d, (side - other) / metric is 4 d^3 / (1 - d^2)^2. A floor that the
+# other cells of a site lay under both neighbours cancels in the difference, and only the part in which the two
+# floors differ remains. Each C_q lies inside two bounds: a cell alone reads within 1/16 of its offset, and a
+# difference between the floors of up to 1.5% of the metric moves the reading by no more than 2/16. Each is a sum of
+# at most two powers of two.
+FRACTION_STEPS = (8, 24, 48, 80, 136, 256, 384, 640)
 
 
 def fine_timing(metric, m_minus, m_plus):
-    """Peak offset in 1/16 sample, -8 to +8: the largest q with 1024 side >= C_q metric, with the side's sign."""
+    """Peak offset in 1/16 sample, -8 to +8: the largest q with 1024 (side - other) >= C_q metric, signed toward the
+    larger neighbour."""
     if m_minus == m_plus:
         return 0
-    side = max(m_minus, m_plus)
+    difference = abs(m_plus - m_minus)
     size = 0
     for q, step in enumerate(FRACTION_STEPS, 1):
-        if 1024 * side >= step * metric:
+        if 1024 * difference >= step * metric:
             size = q
     return size if m_plus > m_minus else -size
 

@@ -321,6 +321,15 @@ def build_cases(lanes):
                dict(pci=random_pci(rng, 2), pos=1140.0, freq_hz=11000.0, amplitude=130.0),
                dict(pci=random_pci(rng, 0), pos=1560.0, freq_hz=-12000.0, amplitude=110.0)])
 
+    # Three cells of one site, one on each N_ID2, with their PSS on the same whole sample, a random gain for each
+    # cell on each antenna and 30 LSB of noise. The other two cells' PSS lay a floor of a few percent of the peak
+    # under both neighbours of each cell's peak, which fine timing must not read as an offset.
+    cases["cosited"] = dict(
+        loop=2048, run=7 * 2048, window=2000, burst_period=2048, noise_db=None, noise_lsb=30.0, threshold=3000,
+        cells=[dict(pci=126, pos=1000.0, freq_hz=-14632.0, amplitude=150.0, spread=[0, 0, 0, 0]),
+               dict(pci=238, pos=1000.0, freq_hz=-14632.0, amplitude=130.0, spread=[0, 0, 0, 0]),
+               dict(pci=350, pos=1000.0, freq_hz=-14632.0, amplitude=110.0, spread=[0, 0, 0, 0])])
+
     for seed, (name, case) in enumerate(cases.items()):
         case["name"] = name
         case.setdefault("seed", 100 + seed)

@@ -56,7 +56,7 @@ Pass 1 derotates by the hypothesis frequency ``f_h`` and correlates with the sig
 
 A constant phase does not change ``M``, so the phase origin of each read does not matter here. Reading the ring 36 times costs about 5,000 cycles, but we need only one correlator instead of nine.
 
-The best offset ``j*`` is the largest ``M``, a tie going to the lower ``j``, and the measured position is ``P = Q - 4 + j*``. The fraction is found as in fine timing (search section), from ``M`` at ``j*`` and the larger of ``M-`` and ``M+``, the metrics at ``j* - 1`` and ``j* + 1``. It is 0 when ``j*`` is 0 or 8 or when ``M- = M+``. The four threshold tests run one a cycle, q = 8 first: when ``j*`` is 0 or 8, when ``M- = M+`` or when the q = 8 test passes (the clamp), the fraction is found after one step instead of four, and the result comes 3 cycles sooner (see Cycle count).
+The best offset ``j*`` is the largest ``M``, a tie going to the lower ``j``, and the measured position is ``P = Q - 4 + j*``. The fraction is found as in fine timing (search section), from ``M`` at ``j*`` and the difference of ``M-`` and ``M+``, the metrics at ``j* - 1`` and ``j* + 1``. It is 0 when ``j*`` is 0 or 8 or when ``M- = M+``. The four threshold tests run one a cycle, q = 8 first: when ``j*`` is 0 or 8, when ``M- = M+`` or when the q = 8 test passes (the clamp), the fraction is found after one step instead of four, and the result comes 3 cycles sooner (see Cycle count).
 
 A second read of 128 samples from ``P`` (phase origin at ``P``) gives the two half sums of each antenna at that one offset. ``A_a`` covers t = 0 to 63 and ``B_a`` covers t = 64 to 127 (23 bits each). With ``a = A >> 7`` and ``b = B >> 7`` (16 bits each part) we form
 
