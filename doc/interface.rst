@@ -509,7 +509,8 @@ The counters saturate at 0xFFFF. Every counter and sticky flag (MISS_COUNT, STAT
 BUSY_MAX, LIST_DROP_COUNT, BURST_SKIP_COUNT, REPORT_DROP_COUNT, CELL_COUNT) is cleared when a search starts, and by
 the core reset. A search starts when CTRL.search_en goes from 0 to 1, or when MBIST ends with it set. STATUS[6] is
 cleared by an accepted MBIST start. A busy run for BUSY_MAX is a run of cycles in which at least one partition
-reports its correlator busy. The search load is BUSY_MAX / (C LANES), with LANES from BUILD and C the clk cycles per
+reports its correlator busy. BUSY_MAX follows a run while it grows, so a read during a run can show its length so far,
+and a run under way when a search starts is counted from that start. The search load is BUSY_MAX / (C LANES), with LANES from BUILD and C the clk cycles per
 sample (36, or 40 in the 153.6 MHz grade).
 
 RESULT_BUF holds a report as two words: the low word (report bits 31:0) at 2k and the high word at 2k+1, for queue

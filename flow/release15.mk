@@ -1,5 +1,6 @@
-# Release 1.5: the 153.6 MHz grade (6.510 ns, 40 core cycles a sample). Both levels are implemented again from
-# release 1.4's RTL, each by a flow of its own beside the released ones, whose flows and databases stay as they are.
+# Release 1.5: the 153.6 MHz grade (6.510 ns, 40 core cycles a sample). The grade carries release 1.4's RTL with the
+# mends of its own patch (eco/rtl15.patch), and both levels are implemented by flows of their own beside the released
+# ones, whose flows and databases stay as they are.
 # Included by the Makefile after release14.mk, whose variables it uses.
 
 REL15 := $(BUILD)/rel15
@@ -93,7 +94,7 @@ p153-views: $(P153_VIEWS)/$(PARTITION).lef
 
 .PHONY: p153-views
 
-# The grade's top: synthesis of release 1.4's RTL at 6.510 ns against the grade's partition views
+# The grade's top: synthesis of the grade's RTL at 6.510 ns against the grade's partition views
 T153 := $(BUILD)/$(TOP)153
 T153_SYNTH := $(T153)/synth
 $(T153_SYNTH)/$(TOP).v: export SYNTH_BLACKBOXES = $(PARTITION)

@@ -1,5 +1,5 @@
-# Livorno-CS top level, 153.6 MHz grade: release 1.4's RTL laid out again at 6.510 ns in release 1.1's die, with the
-# grade's partition
+# Livorno-CS top level, 153.6 MHz grade: release 1.4's RTL with the grade's own patch of mends (eco/rtl15.patch), laid
+# out at 6.510 ns in release 1.1's die, with the grade's partition
 include = ["signoff/livorno_cs153.limits.toml", "signoff/livorno_cs153.power.toml"]
 design = "designs/livorno_cs153.json"
 
