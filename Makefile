@@ -188,8 +188,8 @@ bench-$(TOP)_eco13: eco13-src
 bench-$(PARTITION)14 bench-$(TOP)14: rel14-src
 bench-$(PARTITION)153 bench-$(TOP)153: rel15-src
 
-# The newest RTL at each level: release 1.4's, in the 153.6 MHz grade's configurations, whose bench runs at 40 cycles
-# a sample and whose extra bench is release 1.3's locked one at 6.510 ns
+# The newest RTL at each level: the 153.6 MHz grade's (release 1.4's with the grade's patch of mends), whose bench runs
+# at 40 cycles a sample, and whose top has release 1.3's locked bench at 6.510 ns as its extra bench
 bench-newest: bench-$(PARTITION)153 bench-$(TOP)153
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.bench

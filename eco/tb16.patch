@@ -38,27 +38,7 @@
          end
        end
      end
-@@ -1258,7 +1272,7 @@
-   localparam int MIRROR_POS [8] = '{66, 59, 14, 108, 25, 68, 91, 117};
-   localparam int MIRROR_SEQ [8] = '{0, 0, 1, 1, 1, 1, 2, 1};
-   localparam int MIRROR_HYP [8] = '{2, 4, 3, 3, 2, 1, 3, 2};
--  localparam int MIRROR_FRAC [8] = '{0, 0, 0, -2, 0, -2, -2, 2};
-+  localparam int MIRROR_FRAC [8] = '{-3, 0, -4, -6, 5, -7, -7, 7};
- 
-   // Antenna 0's signal on all four ports, scaled down so that the quantizer's low bits count. The
-   // four partitions then compute the same metrics, so every combined metric in the live list and
-@@ -2642,8 +2656,8 @@
-   localparam int RESTART_POS [5] = '{500, 503, 496, 503, 496};
-   localparam int RESTART_SEQ [5] = '{0, 1, 1, 2, 2};
-   localparam int RESTART_HYP [5] = '{2, 1, 4, 4, 4};
--  localparam int RESTART_FRAC [5] = '{0, -6, 2, 2, 2};
--  localparam logic [63:0] RESTART_REPORT = 64'h7690_009F_4000_4D13;
-+  localparam int RESTART_FRAC [5] = '{4, -8, 6, 7, 6};
-+  localparam logic [63:0] RESTART_REPORT = 64'h7690_009F_4200_4D13;
- 
-   // Core cycles since the valid of sample index was driven, negative before it
-   function automatic int cycles_since(input int index);
-@@ -3012,6 +3026,366 @@
+@@ -3020,6 +3034,366 @@
      end
    endtask
  
@@ -425,7 +405,7 @@
    // Watchdog
    initial begin
      real limit_ms;
-@@ -3112,6 +3486,11 @@
+@@ -3120,6 +3494,11 @@
          "track_off_wait": test_track_off_wait();
          "track_mbist_job": test_track_mbist_job();
          "track_loop": test_track_loop();

@@ -61,8 +61,5 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode routes rst_n straight to every flop reset, static while the chains shift"
 
-# Release 1.3's locked bench is not a bench of this level: two of its runs hold fine timing fractions of the
-# three-point formula in tables of its own (MIRROR_FRAC, RESTART_FRAC, RESTART_REPORT), which the mended fine timing
-# changes, and the locked files are not edited. The grade's bench is the locked bench with its patches, those
-# tables formed again with the model. make locked-bench-153 runs the locked bench alone, with those two runs as
-# listed misses.
+# Release 1.3's locked bench runs as an extra bench in the grade top's sign-off, and make locked-bench-153 runs it
+# on this level's netlists as well

@@ -127,11 +127,30 @@ scheme = "synchroniser"
 from = ["u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail", "u_mbist_ctrl.refused"]
 reason = "MBIST status into the tck domain, quasi-static: the fail bits settle 9 cycles before done rises"
 
-# Release 1.3's locked bench is not a bench of this level: two of its runs hold fine timing fractions of the
-# three-point formula in tables of its own (MIRROR_FRAC, RESTART_FRAC, RESTART_REPORT), which the mended fine timing
-# changes, and the locked files are not edited. The grade's bench is the locked bench with its patches, those
-# tables formed again with the model. make locked-bench-153 runs the locked bench alone, with those two runs as
-# listed misses.
+# Release 1.3's locked bench at the grade's 6.510 ns with its own twelve runs: 36 cycles a sample, so every cycle of a
+# run is as at 138.24 MHz. It reads its fine timing fractions and the restart run's report from files that the model
+# writes beside the lanes and restart cases.
+[[extra_bench]]
+top = "livorno_cs_tb"
+files = [
+  "build/eco13/src/tb/cs_tb_forward.sv",
+  "build/eco13/src/tb/cs_tb_report_sink.sv",
+  "build/eco13/src/tb/livorno_cs_tb.sv"
+]
+plusargs = [
+  "+test=workload",
+  "+test=multicell",
+  "+test=skew+lanes",
+  "+test=aligned",
+  "+test=track",
+  "+test=tap",
+  "+test=registers+resets",
+  "+test=track_off",
+  "+test=track_switch",
+  "+test=track_mbist",
+  "+test=restart+restart_phases",
+  "+test=track_off_wait+track_mbist_job"
+]
 
 # Faults planted in the RTL, each caught by the testbench run that covers its risk
 # Forward bus one stage too deep
