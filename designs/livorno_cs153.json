@@ -96,7 +96,7 @@
    "+test=aligned+fraction +cycles_per_sample=40",
    "+test=track +cycles_per_sample=40",
    "+test=tap+track_loop +cycles_per_sample=40",
-   "+test=mbist_reset+registers+resets+crossing +cycles_per_sample=40",
+   "+test=mbist_reset+registers+resets+crossing+cosited +cycles_per_sample=40",
    "+test=track_off +cycles_per_sample=40",
    "+test=track_switch +cycles_per_sample=40",
    "+test=track_mbist +cycles_per_sample=40",

@@ -3,8 +3,11 @@ Bench runs of the corrected RTL
 
 The corrected RTL is release 1.4's with the grade's patch ``eco/rtl15.patch``, which changes six files
 (``cs_apb_regs``, ``cs_chan_est``, ``cs_fine_timing``, ``cs_mbist_ctrl``, ``cs_peak`` and ``cs_readback``). The runs
-below used the patch text with SHA-256 ``0109a8e308ade41b28806ac4415771c76a6e7ac9d146fd67320c75a82e575caf``. It makes
-five corrections:
+up to the section Each test against the faulty RTL used the patch text with SHA-256
+``0109a8e308ade41b28806ac4415771c76a6e7ac9d146fd67320c75a82e575caf``, whose fine timing takes the larger neighbour
+over the peak. The runs from the section The cosited test on used the patch text with SHA-256
+``2eb432c1ab7bb83a12af012ec5645cb643c85ce6cffe1feba844752907e1833c``, whose fine timing takes the difference of the
+two neighbours, as item A gives it. The patch makes five corrections:
 
 .. list-table::
    :header-rows: 1
@@ -14,8 +17,8 @@ five corrections:
      - Correction
    * - A
      - ``cs_fine_timing``, pass 1 of ``cs_readback``
-     - the fraction is the largest q of 1 to 8 with 1024 side >= C_q m0, signed by the larger neighbour, in place
-       of the three-point quotient
+     - the fraction is the largest q of 1 to 8 with ``1024 |m_plus - m_minus| >= C_q m0``, signed by the larger
+       neighbour, in place of the three-point quotient
    * - B
      - ``cs_chan_est``
      - one channel value for each group of eight elements, the mean of Y d(n), written once per group
@@ -29,8 +32,9 @@ five corrections:
      - ``cs_apb_regs``
      - the held request fields and the held response have no reset from the other side's domain
 
-The grade's bench gains one test for each item in ``eco/tb16.patch``, which applies after ``eco/tb15.patch``. Its
-tests and their checks are listed in the testbench document (section Tests of the corrected RTL).
+The grade's bench gains one test for each item in ``eco/tb16.patch``, which applies after ``eco/tb15.patch``, and
+``cosited`` for item A with other cells of a site present. Its tests and their checks are listed in the testbench
+document (section Tests of the corrected RTL).
 
 The model and the cases
 -----------------------
@@ -73,6 +77,15 @@ report the PCI, position and frequency stayed as they were. The words that chang
    * - ``track``
      - CAND word 2, the frac of the three reports, the FFT and channel images, and in ``track_40`` the frac of the
        three tracking reports
+
+With fine timing taken from the difference of the two neighbours (search section of the specification, Fine
+timing), every case was written again with the same commands, and ``cosited`` was added. Again every ``samples.hex``
+stayed as it was, and the only words that changed are frac fields: CAND word 2 of one to four entries in every case
+but ``fraction`` and ``track``, and the frac of reports in ``workload`` (2), ``multicell`` (3, and 2 at 40 cycles),
+``aligned`` (1), ``cotimed`` (3), ``fraction`` (1) and ``sharing`` (14). No capture, PCI, position, frequency or
+buffer image moved. The three fine timing files that release 1.3's bench reads (``lanes/mirror_frac.hex``,
+``restart/restart_frac.hex`` and ``restart/restart_report.hex``) come from ``model/ssb_gen.py`` with the lanes and
+restart cases.
 
 Three new cases at each rate serve the new tests. The testbench document gives their cells (section Test signals).
 Seed 299 of ``cotimed`` is one for which the element-by-element estimate reports PCI 260 as 815, as the faulty RTL
@@ -120,66 +133,150 @@ fracs, since those cases hold the corrected fine timing. These two runs had the 
 bench, where it also failed the faulty RTL in the ``resets`` test, whose ``rst_n`` sweeps meet a held response. The
 checker now runs only in ``make check-crossing-153`` (What is not checked, below).
 
+The cosited test
+----------------
+
+Three cells of one site with their PSS on the same whole sample are the case that item A must read right with other
+cells present. The other two cells lay a floor of a few percent of the peak under both neighbours of each cell's
+peak. Fine timing from the larger neighbour reads that floor as an offset, while in the difference of the two
+neighbours the common part cancels and only the part in which the floors differ remains.
+
+The case ``cosited`` (``cosited_40`` at 40 cycles a sample) holds PCI 126, 238 and 350, one on each N_ID2, all at
+sample 1,000 and -14,632 Hz, with amplitudes 150, 130 and 110, a random gain for each cell on each antenna and noise
+of 30 LSB. It plays for seven burst periods with WINDOW 2,000 and THRESHOLD 3,000. The test makes the checks of every
+search run (the truth within one sample, the candidate list against the cells, and the first copy, the reports and the
+counters against the model), and then holds every report to its cell's timing within 2/16 of a sample
+(``FRACTION_TOLERANCE`` of ``fraction``), taken over the cell's repetition. The copy's fractions are held to the model
+only. The specification gives the list's fine timing a coarser accuracy with other cells of a site present, and the
+model reads 0, -3 and +4 there.
+
+Run bench16-cosited-1 built the grade's bench with the test against the RTL of each patch text and ran ``+test=cosited
++cycles_per_sample=40``. The test fails with the larger neighbour and passes with the difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Larger neighbour (``0109a8e3``)
+     - Difference (``2eb432c1``)
+   * - Result
+     - BENCH FAIL, 9 errors
+     - BENCH PASS
+   * - Report fracs (PCI 126, 238, 350, 126, 238)
+     - +1, -2, +3, +1, -2
+     - 0, 0, 0, 0, 0
+   * - Copy fracs (PCI 126, 238, 350)
+     - +2, -4, +5
+     - 0, -3, +4, the model's
+   * - CPU
+     - 25.4 s
+     - 26.4 s
+
+Lines from the run against the larger neighbour:
+
+.. code-block:: text
+
+   2175.723 us: report 2: kind 01 pci 350 pos 7144 frac 3 freq -14493 quality 16
+   ERROR at 4257.146 us: CAND_0: metric 5495 pos 1000 word2 80000044, model metric 5495 pos 1000 word2 80000004
+   ERROR at 4258.390 us: report 2 is 55e001be81e3b190, model 55e001be8063b190
+   ERROR at 4258.810 us: report 2: pci 350 at pos 7144 frac 3 is 3/16 from the cell, which lies at 16000/16
+   BENCH FAIL
+
+The three copy entries and the five reports differ from the model, and the report of PCI 350 lies 3/16 from its
+cell. The reports of PCI 126 and 238 (+1/16 and -2/16) stay within the tolerance. Against the difference every report
+gives frac 0:
+
+.. code-block:: text
+
+   2175.723 us: report 2: kind 01 pci 350 pos 7144 frac 0 freq -14493 quality 16
+   LIST_DROP_COUNT 5
+   CELL_COUNT 5
+   BENCH PASS
+
+The search lists the three cells in one copy, and the step takes them in the bursts at 3,048, 5,096 and 7,144 and then
+PCI 126 and 238 once more. The test also passed at 36 cycles a sample (``cosited``, 20.1 s), and the simulator
+(``tools/README.rst``) with seed 1 gave the same failing report line against the larger neighbour and passed
+``mbist_reset+registers+resets+crossing+cosited`` against the difference. With the third cell's truth set to PCI 351 in a scratch copy of ``cosited_40``
+(``+case_root``), the report check fails ``report 2: pci 350 is no cell of case cosited_40``, besides the truth checks.
+
+The test runs last in ``mbist_reset+registers+resets+crossing+cosited``, which was the shortest of the twelve runs
+(7.7 s in run bench16-corrected-1). With it the run takes 32.9 s of CPU, and 30.8 s in the simulator with its build.
+
 The grade's runs
 ----------------
 
 The twelve runs of ``designs/livorno_cs153.json`` and ``designs/cs_antenna153.json`` carry the new tests after
-those of four runs. Run bench16-corrected-1 built the grade's bench (``tb/`` with the four patches) with Verilator as
-the testbench document shows, against the corrected RTL, and ran the twelve with ``+period_ns=6.51``, three at a time.
+those of five runs. Run bench16-corrected-2 built the grade's bench (``tb/`` with the four patches) with Verilator as
+the testbench document shows, against the corrected RTL with the difference, and ran the twelve with
+``+period_ns=6.51``, two at a time, with the cases that ``model/ssb_gen.py`` writes for that fine timing. The earlier
+columns are those of run bench16-corrected-1 and of release 1.4's RTL (run bench16-faulty-1), before ``cosited``.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Corrected RTL
+     - bench16-corrected-2
      - CPU
+     - CPU, bench16-corrected-1
      - Faulty RTL
    * - ``test=workload``
      - PASS
+     - 10.5 s
      - 13.3 s
      - FAIL
    * - ``test=multicell``
      - PASS
+     - 21.3 s
      - 22.6 s
      - FAIL
    * - ``test=skew+lanes+cotimed``
      - PASS
+     - 21.7 s
      - 19.4 s
      - FAIL
    * - ``test=aligned+fraction``
      - PASS
+     - 20.6 s
      - 18.3 s
      - FAIL
    * - ``test=track``
      - PASS
+     - 22.1 s
      - 21.0 s
      - PASS
    * - ``test=tap+track_loop``
      - PASS
+     - 13.3 s
      - 16.0 s
      - FAIL
-   * - ``test=mbist_reset+registers+resets+crossing``
+   * - ``test=mbist_reset+registers+resets+crossing+cosited``
      - PASS
+     - 32.9 s
      - 7.7 s
      - FAIL
    * - ``test=track_off``
      - PASS
+     - 20.8 s
      - 17.7 s
      - FAIL
    * - ``test=track_switch``
      - PASS
+     - 12.1 s
      - 17.6 s
      - FAIL
    * - ``test=track_mbist``
      - PASS
+     - 12.2 s
      - 10.5 s
      - FAIL
    * - ``test=restart+restart_phases+sharing``
      - PASS
+     - 59.3 s
      - 61.3 s
      - FAIL
    * - ``test=track_off_wait+track_mbist_job``
      - PASS
+     - 12.9 s
      - 15.3 s
      - PASS
 
@@ -191,19 +288,22 @@ is e00efadf, 55555555 before the search: the step wrote outside the group words`
 
    test=skew+lanes+cotimed,cycles_per_sample=40
    case cotimed_40: 2048 loop samples, 8450 run, 3 cells, window 2000, threshold 3000
-   2865.666 us: report 1: kind 01 pci 260 pos 5096 frac 1 freq -173 quality 17
+   2865.666 us: report 1: kind 01 pci 260 pos 5096 frac 0 freq -173 quality 17
+   test=mbist_reset+registers+resets+crossing+cosited,cycles_per_sample=40
+   case cosited_40: 2048 loop samples, 14336 run, 3 cells, window 2000, threshold 3000
+   3543.162 us: report 2: kind 01 pci 350 pos 7144 frac 0 freq -14493 quality 16
    test=restart+restart_phases+sharing,cycles_per_sample=40
-   978.508 us: report 0: kind 01 pci 873 pos 2548 frac 4 freq 154 quality 19
+   978.508 us: report 0: kind 01 pci 873 pos 2548 frac 3 freq 154 quality 19
    8 fcw strobes in 36864 samples, 7 gaps with candidates waiting, the longest 2 bursts
    test=workload,cycles_per_sample=40
    MBIST before the search: done seen 5140 core cycles after the start
    FIGURE search_load_pct 78.57
 
 The CPU times come from the machine of these runs, which takes 2.0 to 2.8 times the figures that Testbench runs of the
-153.6 MHz grade gives for the same runs (``track`` 21.0 s against 10.3 s, ``workload`` 13.3 s against 4.8 s). The
+153.6 MHz grade gives for the same runs (``track`` 22.1 s against 10.3 s, ``workload`` 10.5 s against 4.8 s). The
 sharing test takes about 50 s of its run, since it plays 18 burst periods (36,864 samples). So
 ``restart+restart_phases+sharing`` is over 40 s on this machine, and at that record's rate it would take about 25 s.
-The twelve runs took 241 s of CPU together.
+The twelve runs took 260 s of CPU together in run bench16-corrected-2 and 241 s in run bench16-corrected-1.
 
 The team's simulator (``tools/README.rst``) ran the same twelve runs with seed 1 (run bench16-sim-1), and all twelve
 passed. The five new tests also failed there on the faulty RTL with the same first lines, apart from the random
@@ -215,34 +315,66 @@ on the corrected RTL there too (run bench16-corrected-36).
 The locked bench
 ----------------
 
-``make locked-bench-153`` runs release 1.3's bench alone (``tb/`` with ``eco/tb.patch`` and ``eco/tb13.patch``) as
-sign-off's bench on the mended RTL, with its twelve runs at 36 cycles a sample and 6.510 ns, and with the cases as
-written above. At the partition (run locked-p153-2) ten of its twelve runs pass, and two fail, each on a table of
-fractions that the locked bench holds itself and that the mended fine timing changes:
+Release 1.3's bench (``tb/`` with ``eco/tb.patch`` and ``eco/tb13.patch``) is the extra bench of the grade top's
+sign-off, with its twelve runs at 36 cycles a sample and 6.510 ns, and ``make locked-bench-153`` runs it alone on the
+RTL and the netlists. It reads the fine timing fractions of its mirrored search (``MIRROR_FRAC``) and of its restart
+(``RESTART_FRAC``), and the restart's first report (``RESTART_REPORT``), from the files that ``model/ssb_gen.py``
+writes beside the lanes and restart cases, so those runs follow the model's fine timing.
+
+Run bench16-locked-2 built it with Verilator from ``build/eco13/src/tb`` against the corrected RTL with the
+difference and ran the twelve runs of ``designs/livorno_cs153_locked.json`` with ``+period_ns=6.51``, four at a
+time. All twelve passed, 134 s of CPU together:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-     - Why
-   * - ``test=skew+lanes``
-     - FAIL
-     - the mirrored search's ``MIRROR_FRAC`` table: ``mirrored CAND_0: metric 212 pos 66 word2 800003a8, model metric
-       212 pos 66 seq 0 hyp 2 frac 0``
-   * - ``test=restart+restart_phases``
-     - FAIL
-     - the ``RESTART_FRAC`` table and ``RESTART_REPORT``: ``restart before the sequence-1 records: CAND_0 metric 7621
-       pos 500 word2 80000088, model ... frac 0``
-   * - the other ten
+     - CPU
+   * - ``test=workload``
      - PASS
-     -
+     - 9.8 s
+   * - ``test=multicell``
+     - PASS
+     - 22.5 s
+   * - ``test=skew+lanes``
+     - PASS
+     - 6.1 s
+   * - ``test=aligned``
+     - PASS
+     - 10.1 s
+   * - ``test=track``
+     - PASS
+     - 19.0 s
+   * - ``test=tap``
+     - PASS
+     - 0.4 s
+   * - ``test=registers+resets``
+     - PASS
+     - 3.7 s
+   * - ``test=track_off``
+     - PASS
+     - 17.5 s
+   * - ``test=track_switch``
+     - PASS
+     - 11.4 s
+   * - ``test=track_mbist``
+     - PASS
+     - 11.2 s
+   * - ``test=restart+restart_phases``
+     - PASS
+     - 8.8 s
+   * - ``test=track_off_wait+track_mbist_job``
+     - PASS
+     - 13.0 s
 
-The grade's bench holds these tables formed again with the model. The two failures stay in the locked bench, whose
-files are not changed, as listed misses, and the locked bench is no longer an extra bench of the grade's sign-off.
-An earlier run of the same bench (bench16-locked-1) also failed ``workload`` on CHAN_BUF words 16 to 63, which the
-step does not write and which the model then held at 0; the model now holds them at the March test's background,
-and ``workload`` passes.
+Run locked-p153-2 at the partition, with those fractions held as tables in the bench, failed ``skew+lanes``
+(``mirrored CAND_0: metric 212 pos 66 word2 800003a8, model metric 212 pos 66 seq 0 hyp 2 frac 0``) and
+``restart+restart_phases`` (``restart before the sequence-1 records: CAND_0 metric 7621 pos 500 word2 80000088, model
+... frac 0``). Both pass against the files above. An earlier run of the same bench (bench16-locked-1) also failed
+``workload`` on CHAN_BUF words 16 to 63, which the step does not write and which the model then held at 0. The model
+holds them at the March test's background, and ``workload`` passes. The netlist runs of ``make locked-bench-153``
+were not part of run bench16-locked-2.
 
 Each new check, seen failing
 ----------------------------
@@ -290,9 +422,10 @@ testbench document shows, with the RTL and bench files from there, and each run 
      $T/cs_tb_forward.sv $T/cs_tb_report_sink.sv $T/livorno_cs_tb.sv
    build/bench16/obj/Vlivorno_cs_tb +test=restart+restart_phases+sharing +cycles_per_sample=40 +period_ns=6.51
 
-The faulty runs take ``build/rel14/src/rtl`` in place of ``R``, and the locked bench takes ``build/eco13/src/tb`` in
-place of ``T`` with the runs of ``designs/livorno_cs153_locked.json``. The simulator runs use the same files through
-the ``simulate`` macro of ``tools/tools.mk`` with seed 1.
+The faulty runs take ``build/rel14/src/rtl`` in place of ``R``, and the runs against the larger neighbour the RTL
+that release 1.4's takes from the patch text with SHA-256 ``0109a8e3...``. The locked bench takes
+``build/eco13/src/tb`` in place of ``T`` with the runs of ``designs/livorno_cs153_locked.json``. The simulator runs
+use the same files through the ``simulate`` macro of ``tools/tools.mk`` with seed 1.
 
 What is not checked
 -------------------
@@ -307,8 +440,12 @@ What is not checked
   by them. The other seven rely on MBIST_RESULT, STATUS and the TAP's MBIST_STATUS.
 * ``sharing`` compares only its first copy with the model, which does not share bursts. Its gap check allows two
   bursts and needs at least four gaps with candidates waiting.
-* With item A a cell on a whole sample is reported a few sixteenths off, because the neighbours of its peak are not 0
-  as the rule assumes: the cells at 150.0 of ``workload`` and ``tie`` read +3/16 and -2/16, the cell at 500.0 of
-  ``restart`` +4/16, within the one-sample tolerance of the truth checks. ``fraction`` shows 0.24 of a sample
-  read within 1/100, and ``track``'s cell at 60.25, whose antennas add delays of up to 0.3 of a sample, reads 60.44.
-* ``restart+restart_phases+sharing`` takes 61 s of CPU on the machine of these runs, over sign-off's 40 s.
+* With item A a cell on a whole sample can read a few sixteenths off, because its two neighbours are not exactly
+  equal as they are for a lone ``sinc^2`` lobe: the cells at 150.0 of ``workload`` and ``tie`` read +2/16 and -1/16,
+  the cell at 500.0 of ``restart`` +2/16, within the one-sample tolerance of the truth checks. ``fraction`` reads its
+  cells at -0.24 and +0.24 of a sample as -3/16 and +4/16 in its reports, and ``track``'s cell at 60.25, whose
+  antennas add delays of up to 0.3 of a sample, reads 60.69.
+* ``cosited`` holds the copy's fractions to the model only, not to the cells' timing. Its cells lie on one whole
+  sample with floors that differ by a few percent of the peak. No case plays cells of a site between samples, or
+  floors that differ by more than the 1.5% for which the specification bounds the reading.
+* ``restart+restart_phases+sharing`` takes 59 s of CPU on the machine of these runs, over sign-off's 40 s.

@@ -38,7 +38,7 @@
          end
        end
      end
-@@ -3020,6 +3034,366 @@
+@@ -3020,6 +3034,403 @@
      end
    endtask
  
@@ -138,6 +138,43 @@
 +    check_reports(first);
 +    check_no_overrun();
 +    apb_write(CTRL, 32'h0);
++  endtask
++
++  // Three cells of one site on the same whole sample, one on each N_ID2, each with a gain of its own on every antenna
++  // and 30 LSB of noise. Under both neighbours of each cell's peak the other two cells lay a floor of a few percent of
++  // the peak. Every report must give its cell's timing within FRACTION_TOLERANCE, and the copy, the reports and the
++  // counters must be the model's. The copy's fractions are not held to the tolerance, because the specification
++  // gives the list's fine timing a coarser accuracy with other cells of the site present.
++  task automatic check_report_timing(input int first, input int last);
++    for (int k = first; k < last; k++) begin
++      logic [63:0] word;
++      int measured16;
++      int cell_index;
++      int error16;
++      word = sink.words[k];
++      measured16 = int'(word[51:28]) * 16 + int'($signed(word[27:23]));
++      cell_index = -1;
++      for (int c = 0; c < int'(case_words[CFG_CELLS]); c++) begin
++        if (report_pci(word) == case_words[TRUTH_BASE + 4 * c][9:0]) begin
++          cell_index = c;
++        end
++      end
++      if (cell_index < 0) begin
++        fail($sformatf("report %0d: pci %0d is no cell of case %s", k - first, report_pci(word), case_name));
++        continue;
++      end
++      error16 = timing_error16(measured16, cell_index);
++      if (error16 > FRACTION_TOLERANCE || error16 < -FRACTION_TOLERANCE) begin
++        fail($sformatf("report %0d: pci %0d at pos %0d frac %0d is %0d/16 from the cell, which lies at %0d/16",
++                       k - first, report_pci(word), word[51:28], $signed(word[27:23]), error16,
++                       case_words[TRUTH_BASE + 4 * cell_index + 1]));
++      end
++    end
++  endtask
++
++  task automatic test_cosited();
++    acquire("cosited", 100, 1'b0, 1'b0);
++    check_report_timing(acquired_first, sink.count);
 +  endtask
 +
 +  // Bursts shared by identification and tracking. The sharing case has four cells 420 samples apart, and the
@@ -405,12 +442,13 @@
    // Watchdog
    initial begin
      real limit_ms;
-@@ -3120,6 +3494,11 @@
+@@ -3120,6 +3531,12 @@
          "track_off_wait": test_track_off_wait();
          "track_mbist_job": test_track_mbist_job();
          "track_loop": test_track_loop();
 +        "cotimed": test_cotimed();
 +        "fraction": test_fraction();
++        "cosited": test_cosited();
 +        "sharing": test_sharing();
 +        "mbist_reset": test_mbist_reset();
 +        "crossing": test_crossing();
