@@ -189,7 +189,7 @@ bench-$(PARTITION)14 bench-$(TOP)14: rel14-src
 bench-$(PARTITION)153 bench-$(TOP)153: rel15-src
 
 # The newest RTL at each level: the 153.6 MHz grade's (release 1.4's with the grade's patch of mends), whose bench runs
-# at 40 cycles a sample, and whose top has release 1.3's locked bench at 6.510 ns as its extra bench
+# at 40 cycles a sample, and whose top counts release 1.3's locked bench at 6.510 ns in its coverage and mutants
 bench-newest: bench-$(PARTITION)153 bench-$(TOP)153
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.bench

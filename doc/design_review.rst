@@ -218,10 +218,11 @@ layouts. The findings T1 to T4 follow, each with the run or check that shows it 
      - Cycles a sample are a bench setting (``eco/tb15.patch``) and a model argument. The model derives the step's
        samples from its measured 29,961 cycles (749 samples at 40, 832 at 36). Eight cases are generated at 40,
        ``multicell_40`` among them with bursts that only the 40-cycle step captures. The locked bench runs unchanged
-       at 6.510 ns (``make locked-bench-153``); on the mended RTL two of its runs fail on its own tables of
-       fine timing fractions, which the mended fine timing changes.
-     - closed: the grade's twelve runs at both levels (signoff-partition153-4, signoff-top153-3); the locked
-       bench at 6.510 ns passes ten of twelve runs on the mended RTL (locked-p153-2, locked-t153-2)
+       at 6.510 ns and 36 cycles a sample as the bench of both levels (``make locked-bench-153``) and in the top's
+       coverage and mutant checks, with its fine timing fractions read from files that the model writes.
+     - closed: the grade's twelve runs at both levels (signoff-partition153-5, signoff-top153-5); the locked
+       bench at 6.510 ns passes its twelve runs on the RTL and both netlists of both levels (locked-p153-3,
+       locked-t153-3)
    * - T2
      - Both levels bounded the reset pins by one core period, and the shift-mode path from ``rst_n`` through a
        partition's reset bypass would miss the plan's 6.5 ns.

@@ -304,19 +304,24 @@ arrive at 3.84 Msps in both, and the four valids of one period must lie within 1
      - ``make handoff-153``, with the constraints also written out flat for each mode
    * - Power at the peak workload
      - 128.97 mW, 20.97 mW a partition (signoff-top14-2)
-     - 135.3 mW, 21.55 mW a partition (signoff-top153-3, signoff-partition153-4)
+     - 134.9 mW, 21.55 mW a partition (signoff-top153-5, signoff-partition153-5)
 
 The port budgets are those of the section Port timing of the views in nanoseconds: samples 2.9 ns, reports and the
 control word 3.6 ns, APB 8.0 ns and the forward bus 4.0 ns outside the block. At 6.510 ns that leaves the block 3.4
 ns from a sample port to its register and 2.7 ns from a report register to its port, with 0.2 ns of uncertainty.
 Crossings between the clocks are bounded by one core period (6.5 ns in the 153.6 MHz grade), and the reset pins keep
 their 7.2 ns bound in both grades, since they are not crossings. Each grade's timing views are written from its own
-routed layouts and constraints and must only be used with that grade's clock. A chip that clocks the 138.24 MHz
-grade faster is not covered by its views.
+routed layouts and constraints. A chip that clocks the 138.24 MHz grade faster is not covered by its views.
 
-For the grid the 153.6 MHz grade draws 135.3 mW at the peak workload (run signoff-top153-3), 5% more than release
-1.4. The drop inside the block at 1.25 times that is 0.814% of 1.2 V on VDD and 0.662% on VSS, and the east VDD tap
-carries the most current, 84.9 mA or 33.2% of its DC limit (run own-checks-153-3). The grid note above holds for
+The 153.6 MHz grade may also be clocked at 138.24 MHz (7.233 ns), 36 cycles a sample. Its port budgets are in
+nanoseconds, so its timing at 6.510 ns holds at 7.233 ns, and its views serve that clock too. Release 1.3's locked
+bench passes at 36 cycles a sample on the RTL and both netlists of both levels (runs locked-p153-3 and
+locked-t153-3), with a search load of 87.3%, and counts in the top sign-off's coverage and mutant checks (run
+signoff-top153-5). This gives a chip at 138.24 MHz the mended RTL, which release 1.4 does not have.
+
+For the grid the 153.6 MHz grade draws 134.9 mW at the peak workload (run signoff-top153-5), 5% more than release
+1.4. The drop inside the block at 1.25 times that is 0.812% of 1.2 V on VDD and 0.659% on VSS, and the east VDD tap
+carries the most current, 84.5 mA or 33.0% of its DC limit (run own-checks-153-4). The grid note above holds for
 both grades with the figures of each.
 
 Known margins

@@ -16,44 +16,49 @@ Release 1.5, the 153.6 MHz grade
 --------------------------------
 
 Release 1.5 is the same block closed at 153.6 MHz (6.510 ns), 40 core cycles a sample, for a chip that takes its
-core clock from the 153.6 MHz output of its reference PLL. Its RTL is release 1.4's with five functional faults
-mended (``eco/rtl15.patch``), each at its cause:
+core clock from the 153.6 MHz output of its reference PLL. It may also be clocked at 138.24 MHz, 36 cycles a sample
+(integration notes, Speed grades). Its RTL is release 1.4's with five functional faults mended (``eco/rtl15.patch``),
+each at its cause:
 
 * The channel estimate is the mean over each group of eight adjacent subcarriers, so the PSS of the other cells of
   a site, which send their bursts at the same time, no longer stands in the estimate and no longer makes the match
   choose a wrong N_ID1 (three co-timed cells with PCIs 36, 148 and 260 gave 815 for 260).
-* Fine timing, on the candidate list and in pass 1 of the secondary step, takes the offset from the larger
-  neighbour against the peak with thresholds of a squared-sinc lobe, so ``frac`` is the offset rounded to the
-  nearest 1/16; the parabola through the squared correlation read 0 for offsets up to a third of a sample.
+* Fine timing, on the candidate list and in pass 1 of the secondary step, takes the offset from the difference of
+  the two neighbours against the peak, with thresholds set on a squared-sinc lobe. A floor that the other cells of a
+  site lay under both neighbours cancels, and in the model's study every report of a site on a whole sample lay
+  within 2/16 of its timing (interface specification, Reports, gives the accuracy). The parabola through the squared
+  correlation read 0 for offsets up to a third of a sample.
 * A TAP MBIST start made while the core is in reset is acknowledged after the reset and runs nothing.
 * A tracking request answered with a skip keeps the tracker's turn, so at most two bursts pass between two
   measurements while candidates wait (design review row S5).
 * The APB crossing's held request fields and held response have no reset, so neither side's reset changes what the
   other side reads.
 
-The specification, the interface specification and the model state the mended behaviour, the cases' expected
-results are written again from the model (the samples are unchanged), and the grade's bench has a test of each
-fault that fails on release 1.4's RTL (`Bench runs of the corrected RTL <../eco/bench_runs16.rst>`__); the APB
-crossing's check runs as its own target, ``make check-crossing-153``. The partition's RTL is unchanged, so its
-layout stands; the top is implemented again from synthesis in the released die (``make t153-gds``), with its port
-buffers now kept from the timing repair. The 138.24 MHz grade stays as released, with the five faults, and ``make
-signoff-14`` still builds and signs it off. The layouts of the unmended RTL at 6.510 ns and their closure are in the
-`grade's record <../runs/grade153.rst>`__, and those of the mended RTL in the `mended RTL's record
-<../runs/mend153.rst>`__.
+The specification, the interface specification and the model state this behaviour, and the cases' expected results
+are written from the model (the samples are those of release 1.4). The grade's bench has a test of each fault that
+fails on release 1.4's RTL, and the test ``cosited`` of three cells of one site on a sample (`Bench runs of the
+corrected RTL <../eco/bench_runs16.rst>`__). The APB crossing's check runs as its own target, ``make
+check-crossing-153``. Release 1.3's locked bench runs at 6.510 ns and 36 cycles a sample as the bench of both levels
+on the RTL and both netlists (``make locked-bench-153``), and as the top's extra bench in its coverage and mutant
+checks. It reads its fine timing fractions from files that the model writes beside the cases. The
+partition's RTL is release 1.4's, and its layout is the grade's first. The top is implemented from synthesis in the
+released die (``make t153-gds``), with its port buffers kept from the timing repair. The layouts of the unmended RTL
+at 6.510 ns and their closure are in the `grade's record <../runs/grade153.rst>`__, the first layout of the mended
+RTL in the `mended RTL's record <../runs/mend153.rst>`__, and the final one in the `fine timing record
+<../runs/fine153.rst>`__.
 
-In the working build the partition passes the whole sign-off (run signoff-partition153-4, commit 38fdc1b, SIGNOFF
-PASS, 30 checks). The top passes it in run signoff-top153-4 (commit ec1fc31, SIGNOFF PASS, 32 checks, 5 of 5 faults
-caught by the grade's runs). The run before it, signoff-top153-3 (commit 7156612), whose figures the table gives,
-failed only on its configuration: two faults named the bench's run ``aligned``, which the grade's bench now runs as
-``aligned+fraction``, and the pending list still held the levels row that the partition's run had cleared. The own checks pass (run own-checks-153-3, with its grid check after the top's
-sign-off), the March engine's clock gate meets its enable check at both corners (run clock-gate-153-2), and the GDS
-of releases 1.1 to 1.4 rebuilt from this checkout equal their released checksums (run release-gds15-2). Release
-1.3's locked bench alone, at 6.510 ns on the mended RTL, passes ten of its twelve runs (runs locked-p153-2 and
-locked-t153-2): ``skew+lanes`` and ``restart+restart_phases`` fail on the bench's own tables of three-point
-fractions, which the mended fine timing changes, and the locked files are not edited, so the locked bench is no
-longer an extra bench of the grade's sign-off. The sign-off with the release bars on the release commit, the
-release run from a clean clone, the hand-off and the tag ``v1.5`` are still to come, so release 1.5 is not
-released yet.
+Release 1.4, the 138.24 MHz grade, is signed off at its tag ``v1.4`` (commit 294472d). Its bench reads
+``tests/cases``, whose expected results follow the mended arithmetic, so its sign-off passes from the tag and not
+from this checkout (section Building the releases).
+
+In the working build the partition passes the whole sign-off (run signoff-partition153-5, commit 6c35bdf, SIGNOFF
+PASS, 30 checks), and so does the top (run signoff-top153-5, commit 6c35bdf, SIGNOFF PASS, 32 checks, 5 of 5 faults caught). The own checks pass (run
+own-checks-153-4, with its grid check after the top's sign-off), release 1.3's locked bench passes all its twelve runs
+alone on both levels' RTL and netlists (runs locked-p153-3 and locked-t153-3), the APB crossing checker passes with
+its self-test (run crossing-153-2), the March engine's clock gate meets its enable check at both corners (run
+clock-gate-153-3), and the GDS of releases 1.1 to 1.4 in the build equal their released checksums (run
+release-gds15-3). The sign-off with the release bars on the release commit, the release run from a clean clone, the
+hand-off and the tag ``v1.5`` are still to come, so release 1.5 is not released yet.
 
 .. list-table::
    :header-rows: 1
@@ -63,34 +68,34 @@ released yet.
      - Run
    * - Partition setup / hold, every mode
      - +0.257 ns at slow / +0.076 ns at fast
-     - signoff-partition153-4
+     - signoff-partition153-5
    * - Top setup / hold, every mode
-     - +0.341 ns at slow / +0.093 ns at fast
-     - signoff-top153-3
+     - +0.276 ns at slow / +0.082 ns at fast
+     - signoff-top153-5
    * - Flat timing, setup func / shift / hold, reset pins in shift
-     - +0.275 / +0.416 / +0.102 ns, +0.416 ns against 7.2 ns
-     - own-checks-153-3
+     - +0.275 / +0.435 / +0.092 ns, +0.435 ns against 7.2 ns
+     - own-checks-153-4
    * - Partition utilization
      - 52.16% (band 51.5% to 52.5%)
-     - own-checks-153-3
+     - own-checks-153-4
    * - Power at the peak workload (40 cycles a sample)
-     - partition 21.55 mW, top 135.3 mW (estimate 23.3 and 143 mW)
-     - signoff-partition153-4, signoff-top153-3
+     - partition 21.55 mW, top 134.9 mW (estimate 23.3 and 143 mW)
+     - signoff-partition153-5, signoff-top153-5
    * - Static drop at the workload
-     - partition 0.036% / 0.041% (limit 0.6%), top 0.615% / 0.489% (limit 1.0%)
-     - signoff-partition153-4, signoff-top153-3
+     - partition 0.036% / 0.041% (limit 0.6%), top 0.614% / 0.487% (limit 1.0%)
+     - signoff-partition153-5, signoff-top153-5
    * - Both levels at 1.25 times the workload
-     - VDD 0.814%, VSS 0.662%, worst tap 33.2% of the DC limit
-     - own-checks-153-3
+     - VDD 0.812%, VSS 0.659%, worst tap 33.0% of the DC limit
+     - own-checks-153-4
    * - Stricter antenna deck, merged GDS
-     - worst 199.9, none at 200 or more
-     - own-checks-153-3
+     - worst 199.5, none at 200 or more
+     - own-checks-153-4
    * - Coverage, lines / branches
      - partition 99.5% / 98.3%, top 98.7% / 97.4%
-     - signoff-partition153-4, signoff-top153-3
+     - signoff-partition153-5, signoff-top153-5
    * - Mutants, all / control
      - partition 27 of 30 / 17 of 20, top 26 of 30 / 19 of 20
-     - signoff-partition153-4, signoff-top153-3
+     - signoff-partition153-5, signoff-top153-5
 
 Release 1.4
 -----------
@@ -778,9 +783,11 @@ the same slack (+0.680 and +0.089 ns, run rebuild-v1.0).
 Building the releases
 ---------------------
 
-Release 1.4 is built and signed off by ``make signoff-14`` (``make signoff`` until release 1.5's grade took that
-name). From a clean clone at ``THREADS=8`` that took 1 h 43 min 40 s (run release-6). The older releases build from this checkout by the
-targets below, and from their tags ``v1.0`` to ``v1.3``. The older releases' bench, coverage and mutant figures stand
+Release 1.4 is built and signed off from its tag ``v1.4`` by ``make signoff``. From a clean clone at ``THREADS=8``
+that took 1 h 43 min 40 s (run release-6). In this checkout ``make signoff-14`` builds the same layouts, but its bench
+compares release 1.4's RTL with the cases' expected results, which follow the mended arithmetic of release 1.5, so
+its sign-off fails here. The older releases build from this checkout by the targets below, and from their tags
+``v1.0`` to ``v1.3``. The older releases' bench, coverage and mutant figures stand
 as their runs recorded them (`run table <../runs/README.rst>`__), and ``make bench`` runs them all again.
 
 .. list-table::
@@ -793,14 +800,16 @@ as their runs recorded them (`run table <../runs/README.rst>`__), and ``make ben
    * - 1.4
      - ``make p14-gds`` (stages ``p14-synth``, ``p14-place``, ``p14-route``, ``p14-views``), ``make rel14-gds``,
        ``make image-p14`` for the partition's picture, ``make p14-lef-diff`` to compare its LEF with 1.1's
-     - ``make signoff``, ``make own-checks-rel14``, ``make check-formal-rel14`` with
-       ``check-formal-rel14-self-test``, ``make check-release-gds14``
+     - ``make signoff`` at the tag (``make signoff-14`` here, whose bench cannot pass on the present cases), ``make
+       own-checks-rel14``, ``make check-formal-rel14`` with ``check-formal-rel14-self-test``, ``make
+       check-release-gds14``
      - ``make handoff-rel14``
    * - 1.3
      - ``make eco13-gds`` on 1.2's routed top (``eco13-src`` and ``eco13-synth`` for the patched copies and their
        synthesis), ``eco13-masks`` for the layers that changed, ``eco13-paths`` for the timing of the touched
        paths, ``image-eco13`` for its picture
-     - ``make signoff-13`` signs off release 1.3 as it was released, ``make own-checks-eco13``
+     - ``make signoff`` at the tag (``make signoff-13`` here, whose bench cannot pass on the present cases, as 1.4's),
+       ``make own-checks-eco13``
      - ``make handoff-eco13``
    * - 1.2
      - ``make eco-gds`` on 1.1's top (stages ``eco-src``, ``eco-synth``, ``eco-patch``), ``make eco-frozen`` to

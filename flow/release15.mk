@@ -245,8 +245,8 @@ check-release-gds15-self-test: check-release-gds15
 .PHONY: check-release-gds15 check-release-gds15-self-test
 
 # The whole sign-off of release 1.5: the grade's partition first (the top's levels check reads it), then the grade's
-# top (whose extra bench is the locked bench at 6.510 ns), the own checks, the locked bench alone on both levels'
-# netlists, the APB crossing checker, the clock gate check, and the GDS of releases 1.1 to 1.4 against their
+# top (whose coverage and mutant checks also run the locked bench at 6.510 ns), the own checks, the locked bench as
+# the bench of both levels on the RTL and both netlists, the APB crossing checker, the clock gate check, and the GDS of releases 1.1 to 1.4 against their
 # checksums. A failing run does not stop the next, so one pass lists every miss, and the target still fails if any
 # failed. The routed DEF of release 1.4's partition and of release 1.1's top are the frozen checks' starting points.
 signoff-15: p153-gds p153-views t153-gds t153-synth rel15-src $(P14_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def

@@ -128,8 +128,9 @@ from = ["u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail", "u_mbist_
 reason = "MBIST status into the tck domain, quasi-static: the fail bits settle 9 cycles before done rises"
 
 # Release 1.3's locked bench at the grade's 6.510 ns with its own twelve runs: 36 cycles a sample, so every cycle of a
-# run is as at 138.24 MHz. It reads its fine timing fractions and the restart run's report from files that the model
-# writes beside the lanes and restart cases.
+# run is as at 138.24 MHz. It counts in the coverage and mutant checks, and make locked-bench-153 runs it as the bench
+# and gate-level bench of its own configurations. It reads its fine timing fractions and the restart run's report
+# from files that the model writes beside the lanes and restart cases.
 [[extra_bench]]
 top = "livorno_cs_tb"
 files = [
