@@ -1669,3 +1669,113 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ../eco/bench_runs16.rst
+   * - ft-study-1, ft-study-old-1
+     - 476a70b
+     - model
+     - model/fine_timing_study.py, 40 random scenes of each kind: reports within 2/16 for every cell alone and every site on a sample, 54 of 60 for sites between samples; with the larger-neighbour rule put back for the run, 56, 68 of 75 and 45 of 60
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fine153.rst
+   * - t153-route-9
+     - 476a70b
+     - top (153.6 MHz)
+     - fine timing by the difference of the neighbours, synthesis to GDS; the result SRAM's clock pins stayed one level up
+     - +0.176
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - n/a
+     - fine153.rst
+   * - t153-route-10
+     - 6394c54
+     - top (153.6 MHz)
+     - as t153-route-9 with A_CLK moved to the wanted level alone; final layout
+     - +0.335
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - n/a
+     - fine153.rst
+   * - t153-pre-2
+     - dd31061
+     - top (153.6 MHz)
+     - sign-off's layout and timing checks on t153-route-10: 13 pass (lock, design, structure, frozen, placement, macros, routing, antenna, electrical, slack, corners, parasitics, clocks)
+     - +0.276 (sign-off)
+     - 0.000
+     - +0.082 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - fine153.rst
+   * - bench16-cosited-1, bench16-corrected-2, bench16-locked-2
+     - 6c35bdf
+     - both (153.6 MHz)
+     - cosited fails on the larger-neighbour rule and passes on the difference; the grade's twelve runs pass at 40 cycles a sample and release 1.3's locked twelve at 36, reading the model's fine timing files
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ../eco/bench_runs16.rst
+   * - signoff-partition153-5
+     - 6c35bdf
+     - partition (153.6 MHz)
+     - whole sign-off of the unchanged layout on the bench with cosited: SIGNOFF PASS, 30 checks
+     - +0.257
+     - 0.000
+     - +0.076
+     - n/a
+     - 0
+     - 571,645
+     - fine153.rst
+   * - locked-p153-3, locked-t153-3
+     - 6c35bdf
+     - both (153.6 MHz)
+     - make locked-bench-153: release 1.3's locked bench passes at both levels on the RTL and both netlists (bench 15 of 15 and 18 of 18, gatesim 24 of 24 each)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fine153.rst
+   * - own-checks-153-4
+     - dd31061, grid 6c35bdf
+     - both (153.6 MHz)
+     - make own-checks-153 on t153-route-10: all pass, the grid check after the top's sign-off files were written
+     - +0.275 (flat, func)
+     - 0.000
+     - +0.092 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - fine153.rst
+   * - crossing-153-2, clock-gate-153-3, release-gds15-3
+     - 6c35bdf
+     - top, partition (153.6 MHz), tops 1.1 to 1.4
+     - APB crossing checker with its self-test passes; the March gate's enable check passes at both corners; the GDS of releases 1.1 to 1.4 in the build equal their released checksums
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fine153.rst
+   * - signoff-top153-5
+     - 6c35bdf
+     - top (153.6 MHz)
+     - whole sign-off of t153-route-10 with release 1.3's locked bench as the extra bench: SIGNOFF PASS, 32 checks, 5 of 5 faults
+     - +0.276
+     - 0.000
+     - +0.082
+     - n/a
+     - 0
+     - 925,199
+     - fine153.rst

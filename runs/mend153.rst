@@ -11,7 +11,9 @@ step, Channel estimate and Sharing bursts; search, Fine timing; interface, Reset
 
 The partition's RTL is not changed, so the grade's partition is not laid out again: rebuilt from the committed files
 it gives the same GDS as before (sha256 a44aa724...), and its whole sign-off runs again for the top's levels check,
-on the mended bench. The top is implemented again from synthesis in its released die.
+on the mended bench. The top is implemented again from synthesis in its released die. Fine timing was changed again
+after these runs, and the grade's present layout and sign-off are in `Fine timing of cells on a sample in the
+153.6 MHz grade <fine153.rst>`__.
 
 Top layouts
 -----------
@@ -28,7 +30,7 @@ outputs), but the timing repair after global routing removed 255 buffers, among 
 which then drove AOI gates of the sample stage directly. The flow now marks every buffer on a signal port net
 do-not-touch after detailed placement (``flow/livorno_cs153/port_buffers.tcl``, 633 buffers, clock ports aside).
 
-The second layout (run t153-route-8, commit f694c84) is the final one. Global routing left an overflow of 1 (one
+The second layout (run t153-route-8, commit f694c84) was the final one of these mends. Global routing left an overflow of 1 (one
 vertical edge), which detailed routing cleared with no violation, and sign-off's electrical, slack and routing checks
 pass on it (run t153-elec-1: 28 of 28, 69 of 69, 6 of 6). The flow's own path groups (``scripts/path_budgets.tcl``,
 slow corner, extracted wires) against the unmended grade's final layout:

@@ -10,12 +10,12 @@ SRAMs.
 
 There are two speed grades. The 138.24 MHz grade (7.233 ns, 36 core cycles a sample) is release 1.4. The 153.6 MHz
 grade (6.510 ns, 40 core cycles a sample) is release 1.5, whose RTL is release 1.4's with five functional faults
-mended (`eco/rtl15.patch`, [release notes](doc/release.rst)); both levels are signed off in the working build, and it
-is not released yet.
+mended (`eco/rtl15.patch`, [release notes](doc/release.rst)). It may also be clocked at 138.24 MHz, 36 cycles a
+sample. Both its levels are signed off in the working build, and it is not released yet.
 
 ![Routed top level of the 153.6 MHz grade](doc/images/livorno_cs153_routed.png)
 
-The picture is the routed top level of the 153.6 MHz grade (run t153-route-8, commit f694c84) without the supply
+The picture is the routed top level of the 153.6 MHz grade (run t153-route-10, commit 6394c54) without the supply
 nets. The four partitions sit two by two around the spine, which holds the top's logic, its three SRAMs and the
 spare cells. The 138.24 MHz grade has the same floorplan ([release notes](doc/release.rst)).
 
@@ -27,54 +27,54 @@ grade (levels `cs_antenna153` and `livorno_cs153`) is held to the locked limits 
 and `signoff/livorno_cs153.limits.toml`, which equal those of 138.24 MHz but for `clk` at 6.510 ns, and to the
 timing bars in the table. Its other targets are those of release 1.4.
 
-| Target | Specification | 138.24 MHz, release 1.4 | Run, commit | 153.6 MHz, release 1.5, mended RTL (run; partition on 38fdc1b, top on 7156612) |
+| Target | Specification | 138.24 MHz, release 1.4 | Run, commit | 153.6 MHz, release 1.5, mended RTL (run; sign-off of both levels on 6c35bdf) |
 |---|---|---|---|---|
-| Partition sign-off, whole | SIGNOFF PASS | PASS, 30 checks, its frozen outline and pins and its power goal met | signoff-partition14-2, 772016c | PASS, 30 checks, outline held to 1.4's (signoff-partition153-4) |
-| Top sign-off, whole | SIGNOFF PASS | PASS, 32 checks, 5 of 5 faults caught, no change against 1.3's routed top | signoff-top14-2, 772016c | PASS, 32 checks, 5 of 5 faults caught by the grade's runs (signoff-top153-4, ec1fc31; the run before it, signoff-top153-3, failed faults and levels on its configuration only) |
-| Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top and 15 of 15 at the partition, release 1.3's twelve runs | signoff-top14-2, signoff-partition14-2, 772016c | the grade's twelve runs at 40 cycles a sample, with a test of each mended fault, pass at both levels on RTL and both netlists (signoff-partition153-4, signoff-top153-3); 1.3's locked twelve alone at 6.510 ns pass 10 of 12, two failing on their own tables of three-point fractions (locked-p153-2, locked-t153-2) |
-| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition14-2, signoff-top14-2, 772016c | partition 90% / 85%, top 86.7% / 95% (signoff-partition153-4, signoff-top153-3) |
-| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition14-2, signoff-top14-2, 772016c | partition 99.5% / 98.3%, top 98.7% / 97.4% (signoff-partition153-4, signoff-top153-3) |
-| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-eco13-1, b919793 | 78.57 at 40 cycles a sample (signoff-partition153-4) |
+| Partition sign-off, whole | SIGNOFF PASS | PASS, 30 checks, its frozen outline and pins and its power goal met | signoff-partition14-2, 772016c | PASS, 30 checks, outline held to 1.4's (signoff-partition153-5) |
+| Top sign-off, whole | SIGNOFF PASS | PASS, 32 checks, 5 of 5 faults caught, no change against 1.3's routed top | signoff-top14-2, 772016c | PASS, 32 checks, 5 of 5 faults caught by the grade's runs (signoff-top153-5) |
+| Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top and 15 of 15 at the partition, release 1.3's twelve runs | signoff-top14-2, signoff-partition14-2, 772016c | the grade's twelve runs at 40 cycles a sample, with a test of each mended fault and of a site on a sample, pass at both levels on RTL and both netlists (signoff-partition153-5, signoff-top153-5); 1.3's locked twelve at 6.510 ns and 36 cycles a sample pass at both levels on RTL and both netlists (locked-p153-3, locked-t153-3) |
+| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition14-2, signoff-top14-2, 772016c | partition 90% / 85%, top 86.7% / 95% (signoff-partition153-5, signoff-top153-5) |
+| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition14-2, signoff-top14-2, 772016c | partition 99.5% / 98.3%, top 98.7% / 97.4% (signoff-partition153-5, signoff-top153-5) |
+| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-eco13-1, b919793 | 78.57 at 40 cycles a sample (signoff-partition153-5), 87.3 at 36 (locked-t153-3) |
 | Secondary step cycles, candidate / tracking | at most 66,355 (10% of 73,728 to spare) | 29,952 / 5,876 | step-timing-1, 0e19128 | the same 29,952 / 5,876 cycles (the mended units keep their cycle counts, 3 fewer when pass 1's fraction ends after one step), 36.6% of the 81,920 cycles of the shortest burst period (bench15-probe-1, unmended RTL) |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 | 14 (partition RTL unchanged) |
-| Partition size | 16,000 placed instances (estimate) | 19,522 cells synthesized, 24,633 placed and routed | signoff-partition14-2, 772016c | 19,459 cells synthesized, 24,508 placed and routed (signoff-partition153-4) |
-| Top's own size, logic cells | at most 45,000 (estimate 15,000, release aim 32,000) | 42,868 | signoff-top-6, 54d3048 | 43,345 (signoff-top153-3) |
-| Secondary step, logic cells | release aim 13,000 | 25,307 (missed) | step-cells-2, 647cc03 | not counted again; the step's units shrank (the top synthesized to 45,518 cells, 423 fewer) (missed) |
-| Partition routed setup / hold | no negative slack in every mode and corner, at least +0.36 ns / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.732 / +0.068 ns | signoff-partition14-2, 772016c | +0.257 / +0.076 ns (signoff-partition153-4) |
-| Top routed setup / hold | no negative slack, at least +0.680 ns (kept since 1.2) / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.695 / +0.070 ns | signoff-top14-2, 772016c | +0.341 / +0.093 ns (signoff-top153-3) |
-| Flat timing, both netlists with their SPEF | no negative slack, at least +0.065 ns / +20 ps (153.6 MHz) | setup +0.766 ns (func), +0.174 ns (shift), hold +0.091 ns | own-checks-rel14-1, 772016c | setup +0.275 ns (func), +0.416 ns (shift, also the reset pins against 7.2 ns), hold +0.102 ns (own-checks-153-3) |
-| Equivalence of the top's netlists with the RTL | full proof (own check) | the metal-only ECO's synthesized and routed netlists proven equal to the RTL of 1.3, which 1.4's top keeps | own-checks-rel14-1, 772016c | synthesized and routed netlists proven equal to the mended RTL (own-checks-153-3) |
-| Partition utilization | 52% routed (51.5% to 52.5%) | 52.24% inside 1.1's outline | signoff-partition14-2, own-checks-rel14-1, 772016c | 52.16% in 1.1's outline (signoff-partition153-4, own-checks-153-3) |
-| Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-6, 647cc03 | 1,139.04 x 1,171.80 um, as 1.4 (signoff-partition153-4) |
-| Top die | at most 8,350,000 um2 | 2,458.56 x 3,296.16 um, 8,103,807 um2 | signoff-top-6, 54d3048 | 2,458.56 x 3,296.16 um, as 1.4 (signoff-top153-3) |
-| Channels between partitions | at most 30 um | 29.76 um | own-checks-3, 54d3048 | 29.76 um (own-checks-153-3) |
-| Partition static IR drop at the workload | 0.6% | 0.032% (partition alone, from its own pins) | signoff-partition14-2, 772016c | VDD 0.036%, VSS 0.041% (signoff-partition153-4) |
-| Top static IR drop at the workload (taps only) | 1.0% | 0.591% | signoff-top14-2, 772016c | VDD 0.615%, VSS 0.489% (signoff-top153-3) |
-| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 0.774%, VSS 0.628% | own-checks-rel14-1, 772016c | VDD 0.814%, VSS 0.662% (own-checks-153-3) |
-| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 31.4% (east VDD tap), none above 50% | own-checks-rel14-1, 772016c | worst tap 33.2% (east VDD tap), none above 50% (own-checks-153-3) |
-| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass, with the flush flop of 1.3 and the partitions' spare flops on no chain | own-checks-rel14-1, 772016c | pass, with the flush flop on chain 4 (own-checks-153-3) |
-| DRC, LVS, antenna | clean | clean at both levels | signoff-partition14-2, signoff-top14-2, 772016c | clean at both levels (signoff-partition153-4, signoff-top153-3) |
-| Stricter antenna deck, top GDS | ratio at most 220 may stand, none at 200 or more (release 1.4) | worst 199.4, none at 200 or more | own-checks-rel14-1, 772016c | worst 199.9, none at 200 or more (own-checks-153-3) |
-| Power at the workload | partition at most 27.3 mW, top at most about 154 mW (release 1.4) | top 128.97 mW, with each partition at 20.97 mW | signoff-top14-2, signoff-partition14-2, 772016c | partition 21.55 mW, top 135.3 mW (estimate 23.3 and 143 mW) (signoff-partition153-4, signoff-top153-3) |
+| Partition size | 16,000 placed instances (estimate) | 19,522 cells synthesized, 24,633 placed and routed | signoff-partition14-2, 772016c | 19,459 cells synthesized, 24,508 placed and routed (signoff-partition153-5) |
+| Top's own size, logic cells | at most 45,000 (estimate 15,000, release aim 32,000) | 42,868 | signoff-top-6, 54d3048 | 43,668 (signoff-top153-5) |
+| Secondary step, logic cells | release aim 13,000 | 25,307 (missed) | step-cells-2, 647cc03 | not counted again; the top synthesized to 45,626 cells (signoff-top153-5) (missed) |
+| Partition routed setup / hold | no negative slack in every mode and corner, at least +0.36 ns / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.732 / +0.068 ns | signoff-partition14-2, 772016c | +0.257 / +0.076 ns (signoff-partition153-5) |
+| Top routed setup / hold | no negative slack, at least +0.680 ns (kept since 1.2) / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.695 / +0.070 ns | signoff-top14-2, 772016c | +0.276 / +0.082 ns (signoff-top153-5) |
+| Flat timing, both netlists with their SPEF | no negative slack, at least +0.065 ns / +20 ps (153.6 MHz) | setup +0.766 ns (func), +0.174 ns (shift), hold +0.091 ns | own-checks-rel14-1, 772016c | setup +0.275 ns (func), +0.435 ns (shift, also the reset pins against 7.2 ns), hold +0.092 ns (own-checks-153-4) |
+| Equivalence of the top's netlists with the RTL | full proof (own check) | the metal-only ECO's synthesized and routed netlists proven equal to the RTL of 1.3, which 1.4's top keeps | own-checks-rel14-1, 772016c | synthesized and routed netlists proven equal to the mended RTL (own-checks-153-4) |
+| Partition utilization | 52% routed (51.5% to 52.5%) | 52.24% inside 1.1's outline | signoff-partition14-2, own-checks-rel14-1, 772016c | 52.16% in 1.1's outline (signoff-partition153-5, own-checks-153-4) |
+| Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-6, 647cc03 | 1,139.04 x 1,171.80 um, as 1.4 (signoff-partition153-5) |
+| Top die | at most 8,350,000 um2 | 2,458.56 x 3,296.16 um, 8,103,807 um2 | signoff-top-6, 54d3048 | 2,458.56 x 3,296.16 um, as 1.4 (signoff-top153-5) |
+| Channels between partitions | at most 30 um | 29.76 um | own-checks-3, 54d3048 | 29.76 um (own-checks-153-4) |
+| Partition static IR drop at the workload | 0.6% | 0.032% (partition alone, from its own pins) | signoff-partition14-2, 772016c | VDD 0.036%, VSS 0.041% (signoff-partition153-5) |
+| Top static IR drop at the workload (taps only) | 1.0% | 0.591% | signoff-top14-2, 772016c | VDD 0.614%, VSS 0.487% (signoff-top153-5) |
+| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 0.774%, VSS 0.628% | own-checks-rel14-1, 772016c | VDD 0.812%, VSS 0.659% (own-checks-153-4) |
+| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 31.4% (east VDD tap), none above 50% | own-checks-rel14-1, 772016c | worst tap 33.0% (east VDD tap), no element above it (own-checks-153-4) |
+| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass, with the flush flop of 1.3 and the partitions' spare flops on no chain | own-checks-rel14-1, 772016c | pass, with the flush flop on chain 4 (own-checks-153-4) |
+| DRC, LVS, antenna | clean | clean at both levels | signoff-partition14-2, signoff-top14-2, 772016c | clean at both levels (signoff-partition153-5, signoff-top153-5) |
+| Stricter antenna deck, top GDS | ratio at most 220 may stand, none at 200 or more (release 1.4) | worst 199.4, none at 200 or more | own-checks-rel14-1, 772016c | worst 199.5, none at 200 or more (own-checks-153-4) |
+| Power at the workload | partition at most 27.3 mW, top at most about 154 mW (release 1.4) | top 128.97 mW, with each partition at 20.97 mW | signoff-top14-2, signoff-partition14-2, 772016c | partition 21.55 mW, top 134.9 mW (estimate 23.3 and 143 mW) (signoff-partition153-5, signoff-top153-5) |
 
 ## Status
 
-The 153.6 MHz grade carries the mended RTL and is signed off at both levels in the working build. The partition's
-RTL is unchanged and its layout stands; its whole sign-off on the mended bench passes (run signoff-partition153-4,
-commit 38fdc1b, SIGNOFF PASS, 30 checks). The top is implemented again from synthesis (run t153-route-8) and its
-whole sign-off passes (run signoff-top153-4, commit ec1fc31, SIGNOFF PASS, 32 checks, 5 of 5 faults caught). The
-run before it (signoff-top153-3, commit 7156612, whose figures the table gives) passed the same 30 other checks and
-failed only on its configuration: two faults named the grade bench's run `aligned`, which the bench now runs as
-`aligned+fraction`, and the pending list still held the levels row that the partition's run had cleared. The own checks pass (run own-checks-153-3),
-and so do the APB crossing checker with its self-test (run crossing-153-1) and the GDS checksums of releases 1.1 to
-1.4 rebuilt from this checkout (run release-gds15-2). The sign-off with the release bars on a release commit, the
-release run from a clean clone, the hand-off on it and the tag `v1.5` are still to come, so release 1.5 is not
-released. The mended RTL's layout and runs are in the [mended RTL's record](runs/mend153.rst), the unmended grade's
-closure in the [grade's record](runs/grade153.rst), and the bench in [Bench runs of the corrected
-RTL](eco/bench_runs16.rst).
+The 153.6 MHz grade carries the mended RTL and is signed off at both levels in the working build, on commit 6c35bdf.
+The partition's RTL is unchanged and its layout stands. Its whole sign-off passes on the bench with the test of a
+site on a sample (run signoff-partition153-5, SIGNOFF PASS, 30 checks). The top is implemented again from synthesis
+with fine timing from the difference of the neighbours (run t153-route-10), and its whole sign-off passes (run
+signoff-top153-5, SIGNOFF PASS, 32 checks, 5 of 5 faults caught). Release 1.3's locked bench passes its twelve runs at 6.510 ns and 36 cycles a sample
+on both levels' RTL and netlists (runs locked-p153-3 and locked-t153-3). The own checks pass (run own-checks-153-4),
+and so do the APB crossing checker with its self-test (run crossing-153-2), the March gate's enable check (run
+clock-gate-153-3) and the checksums of the GDS of releases 1.1 to 1.4 in the build (run release-gds15-3). The
+sign-off with the release bars on a release commit, the release run from a clean clone, the hand-off on it and the
+tag `v1.5` are still to come, so release 1.5 is not released. The fine timing and the final layout are in the [fine
+timing record](runs/fine153.rst), the first layout of the mended RTL in the [mended RTL's record](runs/mend153.rst),
+the unmended grade's closure in the [grade's record](runs/grade153.rst), and the bench in [Bench runs of the
+corrected RTL](eco/bench_runs16.rst).
 
-Release 1.4 (tag `v1.4`, commit 294472d) is signed off, with its figures from commit 772016c unless a row names
-another. Its release run release-6 passed from a clean clone in 1 h 43 min 40 s with GDS files equal to the working
+Release 1.4 (tag `v1.4`, commit 294472d) is signed off at its tag, with its figures from commit 772016c unless a row
+names another. Its release run release-6 passed from a clean clone in 1 h 43 min 40 s with GDS files equal to the working
 build's by sha256. The pending list is empty. The [release notes](doc/release.rst) hold the history of releases 1.0 to 1.5, the
 hand-off views, the modes and the known limitations.
 
@@ -87,28 +87,27 @@ Open or weak:
 
 * Release 1.5 is not released: its `signoff run --release` on a release commit, the release run from a clean clone,
   the hand-off on it and the tag `v1.5` have not been run.
-* Release 1.4, the 138.24 MHz grade, keeps the five faults: the mended RTL is laid out only at 6.510 ns. Its
-  bench runs at 36 cycles a sample pass on the mended RTL (run bench16-corrected-36), but no 7.233 ns layout of it
-  exists.
-* Release 1.3's locked bench alone fails two of its twelve runs on the mended RTL, `skew+lanes` and
-  `restart+restart_phases`, on its own tables of three-point fractions (runs locked-p153-2 and locked-t153-2). Its
-  files stay locked, so these are listed misses, and it is no longer an extra bench of the grade's sign-off; the
-  grade's bench holds the same tests with the tables formed again from the model. `make locked-bench-153` therefore
-  fails, and with it `make signoff`, which runs it.
+* Release 1.4, the 138.24 MHz grade, keeps the five faults. The mended RTL is laid out only at 6.510 ns, and a chip
+  at 138.24 MHz takes the 153.6 MHz grade instead (integration notes, Speed grades). Release 1.4's sign-off passes
+  from its tag, and not from this checkout, whose cases hold the mended arithmetic.
 * The APB crossing checker reads the register block from inside the design, so it runs only in its own target
   (`make check-crossing-153`, also in CI), not in sign-off's bench or on a netlist. A zero-delay simulation cannot
   show the mixed bits that the fault left, so the check is the held-fields rule, not the mix itself.
-* With the mended fine timing, a cell exactly on a sample reads 2 to 4 sixteenths off (`workload` +3/16, `tie`
-  -2/16, `restart` +4/16), because the neighbours of its peak are not 0 as the squared-sinc rule assumes; cells
-  0.24 of a sample off read within 1/100 (bench record, What is not checked).
-* The top's mutant figure sits at the bar (26 of 30, run signoff-top153-3). One control survivor is in the mended
+* Fine timing reads a cell alone low by up to 1/16: in the model's study 45 of 56 such reports lie within 1/16 and
+  all within 2/16 (53 within 1/16 with the earlier rule). For sites between samples 6 of 60 reports lie 2.2/16 to
+  3.2/16 off, where the other cells raise the far neighbour of a peak more than the near one, and the list's
+  fractions are looser, 63 of 82 within 2/16 and the worst 4.7/16 (run ft-study-1). An estimate from pass 1's
+  complex correlations was not tried.
+* The top's mutant figure sits at the bar (26 of 30, run signoff-top153-5), and release 1.3's locked bench, which
+  counts in it, catches no mutant more than the grade's bench. One control survivor is in the mended
   pass 1 (the case match of `S_P1B_READ` inverted, in the logic of `frac`); the others are the MBIST controller's run
   counter, the candidate list's insertion compare, the March engine's drain count and a ring's write valid. No test
   was added for them.
 * `sharing` compares only its first copy with the model, which does not share bursts, and `cotimed` shows the fault
-  only with its case seed 299. The run that holds `sharing` takes 61 s of CPU against sign-off's 40 s note.
-* The stricter antenna deck's worst gate is 199.9 on the mended top, 0.1 under the 200 that release 1.4 set as its
-  bar (own-checks-153-3).
+  only with its case seed 299. The run that holds `sharing` takes 59 s of CPU against sign-off's 40 s note (run
+  bench16-corrected-2).
+* The stricter antenna deck's worst gate is 199.5 on the top, 0.5 under the 200 that release 1.4 set as its bar
+  (own-checks-153-4).
 * The plan took the secondary step as 25,200 cycles (630 samples at 40 cycles a sample). The RTL takes its next job
   29,961 cycles after the freezing sample (run bench15-probe-1), 749 samples at 40, and the model and the grade's
   cases use that ([bench record](eco/bench_runs15.rst)). `multicell_40` has about 41 samples of margin either way.
@@ -139,7 +138,8 @@ with their versions and steps in [Team tools](tools/README.rst).
 
 CI runs `make ci` on every landing (`.ci/run`). It runs sign-off's lock, design, bench, coverage and mutant checks
 on the newest RTL at each level in the 153.6 MHz grade's configurations, with the grade's bench at 40 cycles a
-sample and release 1.3's locked bench at 6.510 ns. It takes the grade's partition through placement, which fails on
+sample and, in the top's coverage and mutant checks, release 1.3's locked bench at 6.510 ns. It takes the grade's
+partition through placement, which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, proves the
 placed netlist equal to the RTL, runs `signoff run --early` on it, and holds it to its floorplan and scan targets.
 It routes the grade's partition for its views and runs `signoff run --early` on the grade's synthesized top
@@ -147,12 +147,12 @@ It routes the grade's partition for its views and runs `signoff run --early` on 
 
 `make signoff` builds and signs off release 1.5 (`SIGNOFF_ARGS=--release` for the release bars): the grade's
 partition and top (`make p153-gds`, `p153-views`, `t153-gds`), their sign-off, the own checks
-(`make own-checks-153`), the locked bench on both levels (`make locked-bench-153`, with its two listed misses, so the
-target fails), the APB crossing checker (`make check-crossing-153`), the clock gate's enable check
+(`make own-checks-153`), release 1.3's locked bench as the bench of both levels (`make locked-bench-153`), the APB crossing checker (`make check-crossing-153`), the clock gate's enable check
 (`make check-clock-gate-153`), and the GDS of releases 1.1 to 1.4 rebuilt against their released checksums
 (`make check-release-gds15`, so the older releases are checked by checksum, not signed off again). `make
 handoff-153 HANDOFF_RUN=NAME` writes the grade's hand-off to `build/handoff153`. `make signoff-14` is release 1.4's
-sign-off, as it was released.
+sign-off as it was released, which passes from the tag `v1.4`. From this checkout its bench compares release 1.4's
+RTL with the cases' expected results of the mended arithmetic, so it cannot pass here.
 
 `make signoff-14` rebuilds release 1.1's partition, whose pin placement the 1.4 partition takes, and the tops of
 releases 1.1 to 1.3, then the 1.4 partition (`make p14-gds`, with `p14-synth`, `p14-place`, `p14-route` and `p14-views`) and release 1.3's top merged
