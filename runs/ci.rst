@@ -76,3 +76,7 @@ The fourteenth dry run (commit 67bad4e, after the release run's record) passed i
 as well as an empty HOME, stopped at synthesis because the flow's home folder is read from the machine's environment
 (``FLOW_HOME``); CI keeps that environment, so the attempt counts as no run of CI. The build still depends on that
 variable from outside.
+
+The fifteenth dry run (commit 0205aa8, the grade's fine timing from the difference of the neighbours, with release
+1.3's locked bench back in the top's coverage and mutant checks) passed in 51 min 30 s (3,090 s) at ``THREADS=5``
+with nothing else running. The top's mutant check took 3,084 s of it and the partition's 2,119 s.

@@ -87,6 +87,9 @@ Out of the partitions            +0.797               +1.000
 The result SRAM's clock sits one level lower than in t153-route-8, where its pair found room two levels up, and its
 read binds again. The fine timing units are on no worst path.
 
+Early sign-off of the top on its synthesized netlist (``make t153-early``, run t153-early-2, commit 0205aa8): lock,
+constrained, exceptions and sdc pass (4 checks) in 40 s.
+
 Sign-off's layout and timing checks on t153-route-10 before the whole run (run t153-pre-2, commit dd31061): lock,
 design, structure, frozen, placement, macros, routing, antenna, electrical, slack, corners, parasitics and clocks
 pass (13 checks), with setup +0.276 ns and hold +0.082 ns.
