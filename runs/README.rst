@@ -1779,3 +1779,14 @@ decided something is in the file named in the last column.
      - 0
      - 925,199
      - fine153.rst
+   * - t153-early-2
+     - 0205aa8
+     - top (153.6 MHz)
+     - make t153-early on the synthesized top with the difference rule: lock, constrained, exceptions and sdc pass (4 checks) in 40 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fine153.rst
