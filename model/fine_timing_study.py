@@ -4,7 +4,12 @@ Each scene is three bursts of one loop, played through the model with the fine t
 a cell alone between samples, the three cells of one site (one on each N_ID2, same timing and frequency, amplitudes
 110 to 150) on a whole sample, and such a site between samples. Gains are random for each cell on each antenna,
 antenna delays are 0 and noise is 30 LSB. For every report and every candidate-list entry whose sequence belongs to
-a cell, the error of pos + frac/16 against the cell's timing is taken in 1/16 sample."""
+a cell, the error of pos + frac/16 against the cell's timing is taken in 1/16 sample.
+
+Gains have unit magnitude and a random phase, or with --gains rayleigh a complex Gaussian value of unit mean power,
+so that the cells of a site differ in power as in a fading channel. The worst report of each kind is printed with its
+offset from a whole sample and its power against the strongest cell of its site (amplitude squared times the gains'
+power summed over the antennas)."""
 
 import argparse
 import multiprocessing
@@ -20,7 +25,7 @@ import ssb_gen  # noqa: E402
 KINDS = ("alone", "site on a sample", "site between samples")
 
 
-def scene(kind, rng):
+def scene(kind, rng, rayleigh=False):
     whole = float(rng.integers(200, 1800))
     offset = 0.0 if kind == "site on a sample" else float(rng.uniform(-0.5, 0.5))
     freq = float(rng.uniform(-20000, 20000))
@@ -30,7 +35,15 @@ def scene(kind, rng):
     else:
         cells = [dict(pci=3 * int(rng.integers(0, 336)) + nid2, pos=whole + offset, freq_hz=freq,
                       amplitude=float(rng.uniform(110, 150)), spread=[0, 0, 0, 0]) for nid2 in range(3)]
+    if rayleigh:
+        for cell in cells:
+            cell["gains"] = [complex(rng.standard_normal(), rng.standard_normal()) / np.sqrt(2) for _ in range(4)]
     return cells, int(rng.integers(1, 10000))
+
+
+def power(cell):
+    gains = cell.get("gains", [1, 1, 1, 1])
+    return cell["amplitude"] ** 2 * sum(abs(g) ** 2 for g in gains)
 
 
 def errors(job):
@@ -47,11 +60,16 @@ def errors(job):
         error = (pos % 2048) + frac / 16 - truth
         return abs(((error + 1024) % 2048 - 1024) * 16)
 
+    strongest = max(power(c) for c in cells)
+    by_seq = {cell["pci"] % 3: cell for cell in cells}
     reports = [error16(r["pos"], r["frac"], timing[r["pci"] % 3]) for r in expected["results"]
                if any(c["pci"] == r["pci"] for c in cells)]
+    details = [(error16(r["pos"], r["frac"], timing[r["pci"] % 3]), r["pci"], r["frac"],
+                by_seq[r["pci"] % 3]["pos"] % 1.0, 10 * np.log10(power(by_seq[r["pci"] % 3]) / strongest))
+               for r in expected["results"] if any(c["pci"] == r["pci"] for c in cells)]
     entries = [error16(e["pos"], e["frac"], timing[e["seq"]]) for copy in expected["copies"] for e in copy
                if e["seq"] in timing]
-    return kind, reports, entries
+    return kind, reports, entries, details
 
 
 def main():
@@ -59,16 +77,19 @@ def main():
     parser.add_argument("--scenes", type=int, default=40, help="scenes of each kind")
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--gains", choices=("phase", "rayleigh"), default="phase")
+    parser.add_argument("--kinds", nargs="+", choices=KINDS, default=list(KINDS), help="the kinds of scene to play")
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
-    jobs = [(kind,) + scene(kind, rng) for kind in KINDS for _ in range(args.scenes)]
+    kinds = [kind for kind in KINDS if kind in args.kinds]
+    jobs = [(kind,) + scene(kind, rng, args.gains == "rayleigh") for kind in kinds for _ in range(args.scenes)]
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(errors, jobs)
 
-    print(f"fine timing study: {args.scenes} scenes of each kind, seed {args.seed}")
+    print(f"fine timing study: {args.scenes} scenes of each kind, seed {args.seed}, gains {args.gains}")
     print(f"{'scene':22s} {'what':10s} {'count':>5s} {'<= 1/16':>8s} {'<= 2/16':>8s} {'worst':>6s}")
-    for kind in KINDS:
+    for kind in kinds:
         for what, index in (("reports", 1), ("CAND_i", 2)):
             values = [e for result in results if result[0] == kind for e in result[index]]
             if not values:
@@ -77,6 +98,13 @@ def main():
             within1 = sum(e <= 1.0001 for e in values)
             within2 = sum(e <= 2.0001 for e in values)
             print(f"{kind:22s} {what:10s} {len(values):5d} {within1:8d} {within2:8d} {max(values):6.2f}")
+    for kind in kinds:
+        details = [d for result in results if result[0] == kind for d in result[3]]
+        if details:
+            error, pci, frac, offset, db = max(details)
+            site = "" if kind == "alone" else f", {-db:.1f} dB below the strongest of its site"
+            print(f"worst report, {kind}: PCI {pci} frac {frac:+d}, {error:.2f}/16 off, cell {offset:.3f} of a sample "
+                  f"after a whole sample{site}")
 
 
 if __name__ == "__main__":
