@@ -265,14 +265,13 @@ A tracking report (kind 10) carries the tracked cell's PCI, the measured positio
 burst was derotated by plus the measured residual, and the leading-one index of the pass-1 metric.
 
 The fine timing of a report comes from pass 1 of the secondary step, by the rule of the specification's search
-section (Fine timing). On a main lobe of the shape ``sinc^2`` it reads within 1/16 of a sample, low by up to 1/16
-(an offset of 0.25 of a sample reads 3/16). The other cells of a site, whose PSS lie on the same samples, put a floor
-under both neighbours of the peak. Equal floors cancel, and floors that differ by up to 1.5% of the peak move the
-reading by at most 2/16. In the model's study of 40 random scenes of each kind (``model/fine_timing_study.py``, run
-ft-study-1), every report of a cell alone (45 of 56 within 1/16) and of a site on a whole sample lay within 2/16 of
-the true timing, and 54 of 60 reports of sites between samples did, the worst 3.2/16 off. The fraction in CAND_i
-word 2 comes from the search's coarser metrics. In the same study it lay within 2/16 for 55 of 56 entries of a cell
-alone, 114 of 118 of sites on a sample and 63 of 82 of sites between samples, the worst 4.7/16 off.
+section (Fine timing). On a main lobe of the shape ``sinc^2`` it reads within 2/16 of a sample, and offsets below
+0.124 of a sample read 0 (an offset of 0.25 of a sample reads 3/16). The other cells of a site, whose PSS lie on the
+same samples, put a floor under both neighbours of the peak. Equal floors cancel, and floors that differ by up to 1.5%
+of the peak move the reading by at most 2/16. Between samples, with other cells of a site present, the reading has no
+such bound: the other cells raise the two neighbours unequally, and a cell weaker than the others of its site can
+read more than a quarter of a sample off. The fraction in CAND_i word 2 comes from the search's coarser metrics, by
+the same rule, and with other cells of a site present it has no such bound either.
 
 With the queue empty, ``report_valid`` rises 6 clk cycles after an identification result and 8 after a tracking
 result, whose history words are written first. A tracking result comes 5,882 clk cycles after the strobe of the

@@ -25,9 +25,8 @@ each at its cause:
   choose a wrong N_ID1 (three co-timed cells with PCIs 36, 148 and 260 gave 815 for 260).
 * Fine timing, on the candidate list and in pass 1 of the secondary step, takes the offset from the difference of
   the two neighbours against the peak, with thresholds set on a squared-sinc lobe. A floor that the other cells of a
-  site lay under both neighbours cancels, and in the model's study every report of a site on a whole sample lay
-  within 2/16 of its timing (interface specification, Reports, gives the accuracy). The parabola through the squared
-  correlation read 0 for offsets up to a third of a sample.
+  site lay under both neighbours cancels (the interface specification, Reports, gives the accuracy that holds). The
+  parabola through the squared correlation read 0 for offsets up to a third of a sample.
 * A TAP MBIST start made while the core is in reset is acknowledged after the reset and runs nothing.
 * A tracking request answered with a skip keeps the tracker's turn, so at most two bursts pass between two
   measurements while candidates wait (design review row S5).

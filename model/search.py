@@ -102,9 +102,10 @@ def best_hypothesis(values):
 # C_q for q = 1..8: the test 1024 (side - other) >= C_q metric, where side and other are the larger and the smaller
 # neighbour. For a main lobe of sinc^2 at offset d, (side - other) / metric is 4 d^3 / (1 - d^2)^2. A floor that the
 # other cells of a site lay under both neighbours cancels in the difference, and only the part in which the two
-# floors differ remains. Each C_q lies inside two bounds: a cell alone reads within 1/16 of its offset, and a
-# difference between the floors of up to 1.5% of the metric moves the reading by no more than 2/16. Each is a sum of
-# at most two powers of two.
+# floors differ remains. Each C_q lies inside two bounds: a cell alone reads within 2/16 of its offset (offsets below
+# 0.124 of a sample read 0), and a difference between the floors of up to 1.5% of the metric moves the reading by no
+# more than 2/16. Between samples, with other cells of a site present, the reading has no such bound. Each C_q is a
+# sum of at most two powers of two.
 FRACTION_STEPS = (8, 24, 48, 80, 136, 256, 384, 640)
 
 

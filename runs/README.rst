@@ -1790,3 +1790,25 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - fine153.rst
+   * - ft-study-2
+     - acf418d
+     - model
+     - model/fine_timing_study.py, 100 random scenes of each kind, seed 2027: reports within 2/16 for every cell alone (worst 1.94/16) and every site on a sample; 148 of 163 for sites between samples, the worst 3.79/16; CAND_i between samples worst 6.23/16
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fine153.rst
+   * - ft-study-3, ft-study-4
+     - 57cf811
+     - model
+     - the same study with Rayleigh gains: 100 scenes of each kind (seed 2027), cells alone within 2/16, sites between samples worst 3.80/16; 400 scenes between samples (seed 2028), 560 of 592 reports within 2/16, the worst 6.42/16 for a cell 2.2 dB below the strongest of its site
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fine153.rst

@@ -13,8 +13,8 @@ two neighbours, ``1024 |m_plus - m_minus| >= C_q metric`` with ``C_q`` = 8, 24, 
 the same schedule and cycle counts. A floor common to both neighbours cancels. On a ``sinc^2`` lobe the difference is
 ``4 d^3 / (1 - d^2)^2`` of the peak, so near 0 it grows with ``d^3``, and a small difference between the two floors
 reads as an offset unless the first steps are high. Each ``C_q`` lies inside two bounds: a cell alone reads within
-1/16, and floors that differ by up to 1.5% of the peak move the reading by at most 2/16. The price is that a cell
-alone reads low by up to 1/16. Every run here is at 8 threads.
+2/16, and floors that differ by up to 1.5% of the peak move the reading by at most 2/16. The price is that offsets
+below 0.124 of a sample read 0 (section Accuracy on the lobe). Every run here is at 8 threads.
 
 Accuracy in the model
 ---------------------
@@ -49,6 +49,52 @@ their neighbours printed.
 The case ``cosited`` of the bench is the scene above, and its test holds every report to 2/16 (`Bench runs of the
 corrected RTL <../eco/bench_runs16.rst>`__, section The cosited test). The model gives frac 0 for all five reports,
 and 0, -3 and +4 for the copy's three entries.
+
+Accuracy on the lobe
+--------------------
+
+On the ``sinc^2`` lobe the first step, ``1024 diff >= 8 metric``, needs ``4 d^3 / (1 - d^2)^2 >= 8 / 1024``, which
+takes ``d >= 0.1237``. A cell alone therefore reads 0 for every offset below 0.124 of a sample, 1.98/16 off at
+0.1237; offsets from 0.124 to 0.176 read 1 (up to 1.8/16 off); 30% of all offsets read more than 1/16 off; and near
+half a sample the reading is high (0.46 of a sample reads 8, 0.64/16 beyond the offset). The worst over the lobe is
+1.98/16, so a cell alone reads within 2/16, not within 1/16, with the error low below about 0.44 of a sample. As a
+worked case, metric 1,000,000 with ``m_minus`` 8,264 and ``m_plus`` 12,346 (the lobe at ``d = 0.1``) gives 1024 x
+4,082 = 4,179,968 against 8,000,000 for q = 1, so frac = 0, 1.6/16 from the offset. An offset of 0.25 of a sample reads
+3/16, and the floor bound holds. The interface specification (Reports), the search specification (Fine timing), the
+README and the comment of ``FRACTION_STEPS`` in the model state these figures; they had said within 1/16 and low by up
+to 1/16, which is the bound at the steps' points, not between them. This is arithmetic on the lobe's formula, at
+offsets of 0.0005 of a sample from 0 to 0.5.
+
+Sites between samples
+---------------------
+
+ft-study-1's counts for sites between samples (54 of 60 reports within 2/16, the worst 3.2/16) are those of 40
+scenes and bound nothing. Between samples, the other cells of a site put their correlation under the two neighbours
+of a peak unequally, often the far one higher, and no estimate from the three powers can read that. The documents now
+say that the reading has no bound there, and that a cell weaker than the others of its site can read more than a
+quarter of a sample off, and the same of the list's fraction. Three more runs of ``model/fine_timing_study.py``, at
+commit 57cf811 (ft-study-2 at acf418d, whose script differs only in printing the worst report), show it:
+
+=========== ===================================== ================== ==================== ====================
+Run         Scenes                                Kind               Reports: within      CAND_i: within
+                                                                     2/16 of, worst       2/16 of, worst
+=========== ===================================== ================== ==================== ====================
+ft-study-2  100 of each kind, seed 2027, phase    cell alone         133 of 133, 1.94     126 of 133, 2.37
+                                                  site on a sample   188 of 188, 2.00     284 of 298, 3.00
+                                                  between samples    148 of 163, 3.79     194 of 238, 6.23
+ft-study-3  100 of each kind, seed 2027, Rayleigh cell alone         135 of 135, 1.80     130 of 136, 2.35
+                                                  site on a sample   185 of 185, 2.00     220 of 224, 3.00
+                                                  between samples    131 of 146, 3.80     134 of 165, 5.51
+ft-study-4  400 between samples, seed 2028,       between samples    560 of 592, 6.42     587 of 674, 7.42
+            Rayleigh
+=========== ===================================== ================== ==================== ====================
+
+"Phase" gains have unit magnitude and a random phase; "Rayleigh" gains are complex Gaussian with unit mean power, for
+each cell on each antenna, so that the cells of a site differ in power. The worst report of ft-study-4 is a cell
+0.276 of a sample after a whole sample and 2.2 dB below the strongest of its site, which read frac -2: 6.42/16 off,
+on the wrong side of ``pos``. The worst report of ft-study-3 between samples is 3.80/16 off (a cell 0.113 of a sample
+before a whole sample, 0.9 dB below the strongest). Every cell alone read within 2/16 in all three runs, the worst
+1.94/16, as the lobe's arithmetic gives.
 
 Top layouts
 -----------

@@ -243,11 +243,11 @@ For each entry of a new copy, ``cs_fine_timing`` computes the offset of the true
    C_q    = 8, 24, 48, 80, 136, 256, 384, 640                      (q = 1..8)
    frac   = +|frac| when m_plus > m_minus, -|frac| when m_minus > m_plus, 0 when they are equal
 
-The metric is a squared correlation, and for a PSS that fills the band its main lobe is close to ``sinc^2(d)``, about one sample wide, with ``d`` the offset of the true peak. The neighbours are then ``(d / (1 - d))^2`` and ``(d / (1 + d))^2`` of the peak, so ``diff / metric = 4 d^3 / (1 - d^2)^2``. The other cells of a site, whose PSS lie on the same samples, put a floor of a few percent of the peak under both neighbours. That floor cancels in the difference, and only the part in which the two floors differ remains. Near ``d = 0`` the difference grows with ``d^3``, so a small difference between the floors reads as a sizeable offset unless the first steps are set high. Each ``C_q`` therefore lies inside two bounds on the ``sinc^2`` lobe: a cell alone reads within 1/16 of its offset, and floors that differ by up to 1.5% of the peak move the reading by no more than 2/16. Every ``C_q`` is a sum of at most two powers of two. A cell alone reads low by up to 1/16 (0.25 of a sample reads 3/16).
+The metric is a squared correlation, and for a PSS that fills the band its main lobe is close to ``sinc^2(d)``, about one sample wide, with ``d`` the offset of the true peak. The neighbours are then ``(d / (1 - d))^2`` and ``(d / (1 + d))^2`` of the peak, so ``diff / metric = 4 d^3 / (1 - d^2)^2``. The other cells of a site, whose PSS lie on the same samples, put a floor of a few percent of the peak under both neighbours. That floor cancels in the difference, and only the part in which the two floors differ remains. Near ``d = 0`` the difference grows with ``d^3``, so a small difference between the floors reads as a sizeable offset unless the first steps are set high. Each ``C_q`` therefore lies inside two bounds on the ``sinc^2`` lobe: a cell alone reads within 2/16 of its offset, and floors that differ by up to 1.5% of the peak move the reading by no more than 2/16. Every ``C_q`` is a sum of at most two powers of two. Offsets below 0.124 of a sample read 0, and 0.25 of a sample reads 3/16. Between samples, with other cells of a site present, the reading has no such bound, since the other cells can raise the far neighbour more than the near one.
 
 ``frac`` is a signed 5-bit number. A positive value means the peak lies after ``pos``. For example, metric 1000 with ``m_minus`` 30 and ``m_plus`` 160 gives 133,120 against 80,000 for q = 4 and 136,000 for q = 5, so ``frac`` = +4. Metric 1000 with ``m_minus`` 60 and ``m_plus`` 65, a floor from other cells, gives 5,120 against 8,000 for q = 1, so ``frac`` = 0. Metric 100 with ``m_minus`` 0 and ``m_plus`` 100 gives +8, the clamp.
 
-The metric of a listed entry comes from the partitions' quantized correlation against each frequency hypothesis, which is coarser than pass 1's. With other cells of a site present the floors under its neighbours differ by several percent, and the entry's fraction can be 3/16 or 4/16 off, while the report's fraction from pass 1 holds 2/16 (see the interface specification, Results). The secondary step searches four samples each side of the entry's position, so the entry's fraction does not steer it.
+The metric of a listed entry comes from the partitions' quantized correlation against each frequency hypothesis, which is coarser than pass 1's. With other cells of a site present the floors under its neighbours differ by several percent, so the entry's fraction is coarser than the report's from pass 1, and between samples neither has a bound (see the interface specification, Reports). The secondary step searches four samples each side of the entry's position, so the entry's fraction does not steer it.
 
 The unit makes the tests serially, one a cycle: q = 8 first, which ends the search when it passes, and then the bits 2, 1 and 0 of ``|frac|``, each by the test of the bits found so far with that bit set. It needs at most seven cycles per entry from its start to its result. The entries run in list order, so ``cand_ready`` rises at most 70 cycles after the copy.
 

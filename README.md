@@ -93,11 +93,11 @@ Open or weak:
 * The APB crossing checker reads the register block from inside the design, so it runs only in its own target
   (`make check-crossing-153`, also in CI), not in sign-off's bench or on a netlist. A zero-delay simulation cannot
   show the mixed bits that the fault left, so the check is the held-fields rule, not the mix itself.
-* Fine timing reads a cell alone low by up to 1/16: in the model's study 45 of 56 such reports lie within 1/16 and
-  all within 2/16 (53 within 1/16 with the earlier rule). For sites between samples 6 of 60 reports lie 2.2/16 to
-  3.2/16 off, where the other cells raise the far neighbour of a peak more than the near one, and the list's
-  fractions are looser, 63 of 82 within 2/16 and the worst 4.7/16 (run ft-study-1). An estimate from pass 1's
-  complex correlations was not tried.
+* Fine timing reads a cell alone within 2/16 of a sample, and offsets below 0.124 of a sample read 0. Between
+  samples, with other cells of a site present, the reading has no such bound: the other cells raise the two
+  neighbours of a peak unequally, and a cell weaker than the others of its site can read more than a quarter of a
+  sample off (run ft-study-4). The same holds of the list's fraction in CAND_i. An estimate from pass 1's complex
+  correlations was not tried.
 * The top's mutant figure sits at the bar (26 of 30, run signoff-top153-5), and release 1.3's locked bench, which
   counts in it, catches no mutant more than the grade's bench. One control survivor is in the mended
   pass 1 (the case match of `S_P1B_READ` inverted, in the logic of `frac`); the others are the MBIST controller's run
