@@ -24,17 +24,17 @@ Accuracy in the model
 ft-study-1 used the difference rule (commit 476a70b). Run ft-study-old-1 ran the same scenes with the
 larger-neighbour rule put back into ``search.fine_timing`` for the run only.
 
-======================== ======== ===== ================== ==================
-Scene                    Field    Count Larger neighbour   Difference
+======================== ======== ===== ==================== ====================
+Scene                    Field    Count Larger neighbour     Difference
                                         (within 2/16, worst) (within 2/16, worst)
-======================== ======== ===== ================== ==================
-Cell alone               report   56    56, 1.12           56, 1.71
-Cell alone               CAND_i   56    53, 2.78           55, 2.24
-Site on a sample         report   75    68, 3.00           75, 2.00
-Site on a sample         CAND_i   118   32, 4.00           114, 3.00
-Site between samples     report   60    45, 3.72           54, 3.15
-Site between samples     CAND_i   82    45, 5.74           63, 4.74
-======================== ======== ===== ================== ==================
+======================== ======== ===== ==================== ====================
+Cell alone               report   56    56, 1.12             56, 1.71
+Cell alone               CAND_i   56    53, 2.78             55, 2.24
+Site on a sample         report   75    68, 3.00             75, 2.00
+Site on a sample         CAND_i   118   32, 4.00             114, 3.00
+Site between samples     report   60    45, 3.72             54, 3.15
+Site between samples     CAND_i   82    45, 5.74             63, 4.74
+======================== ======== ===== ==================== ====================
 
 Within 1/16, a cell alone's reports fell from 53 to 45 of 56, and a site on a sample's rose from 24 to 73 of 75.
 In each of the six reports of sites between samples that stay more than 2/16 off, the other cells raised the
@@ -73,21 +73,52 @@ scenes and bound nothing. Between samples, the other cells of a site put their c
 of a peak unequally, often the far one higher, and no estimate from the three powers can read that. The documents now
 say that the reading has no bound there, and that a cell weaker than the others of its site can read more than a
 quarter of a sample off, and the same of the list's fraction. Three more runs of ``model/fine_timing_study.py``, at
-commit 57cf811 (ft-study-2 at acf418d, whose script differs only in printing the worst report), show it:
+commit 57cf811 (ft-study-2 at acf418d, whose script plays the same default scenes without the new options and the
+worst report line), show it:
 
-=========== ===================================== ================== ==================== ====================
-Run         Scenes                                Kind               Reports: within      CAND_i: within
-                                                                     2/16 of, worst       2/16 of, worst
-=========== ===================================== ================== ==================== ====================
-ft-study-2  100 of each kind, seed 2027, phase    cell alone         133 of 133, 1.94     126 of 133, 2.37
-                                                  site on a sample   188 of 188, 2.00     284 of 298, 3.00
-                                                  between samples    148 of 163, 3.79     194 of 238, 6.23
-ft-study-3  100 of each kind, seed 2027, Rayleigh cell alone         135 of 135, 1.80     130 of 136, 2.35
-                                                  site on a sample   185 of 185, 2.00     220 of 224, 3.00
-                                                  between samples    131 of 146, 3.80     134 of 165, 5.51
-ft-study-4  400 between samples, seed 2028,       between samples    560 of 592, 6.42     587 of 674, 7.42
-            Rayleigh
-=========== ===================================== ================== ==================== ====================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Scenes
+     - Kind
+     - Reports within 2/16, worst (1/16)
+     - CAND_i within 2/16, worst (1/16)
+   * - ft-study-2
+     - 100 of each kind, seed 2027, phase gains
+     - cell alone
+     - 133 of 133, 1.94
+     - 126 of 133, 2.37
+   * - ft-study-2
+     - same scenes
+     - site on a sample
+     - 188 of 188, 2.00
+     - 284 of 298, 3.00
+   * - ft-study-2
+     - same scenes
+     - site between samples
+     - 148 of 163, 3.79
+     - 194 of 238, 6.23
+   * - ft-study-3
+     - 100 of each kind, seed 2027, Rayleigh gains
+     - cell alone
+     - 135 of 135, 1.80
+     - 130 of 136, 2.35
+   * - ft-study-3
+     - same scenes
+     - site on a sample
+     - 185 of 185, 2.00
+     - 220 of 224, 3.00
+   * - ft-study-3
+     - same scenes
+     - site between samples
+     - 131 of 146, 3.80
+     - 134 of 165, 5.51
+   * - ft-study-4
+     - 400 of sites between samples, seed 2028, Rayleigh gains
+     - site between samples
+     - 560 of 592, 6.42
+     - 587 of 674, 7.42
 
 "Phase" gains have unit magnitude and a random phase; "Rayleigh" gains are complex Gaussian with unit mean power, for
 each cell on each antenna, so that the cells of a site differ in power. The worst report of ft-study-4 is a cell
