@@ -208,73 +208,102 @@ The grade's runs
 The twelve runs of ``designs/livorno_cs153.json`` and ``designs/cs_antenna153.json`` carry the new tests after
 those of five runs. Run bench16-corrected-2 built the grade's bench (``tb/`` with the four patches) with Verilator as
 the testbench document shows, against the corrected RTL with the difference, and ran the twelve with
-``+period_ns=6.51``, two at a time, with the cases that ``model/ssb_gen.py`` writes for that fine timing. The earlier
-columns are those of run bench16-corrected-1 and of release 1.4's RTL (run bench16-faulty-1), before ``cosited``.
+``+period_ns=6.51``, two at a time, with the cases that ``model/ssb_gen.py`` writes for that fine timing. Run
+bench16-mutants-1 built the same bench against ``build/rel15/src`` and ran the twelve exactly as the plusargs of
+``designs/livorno_cs153.json`` give them, four at a time, so the clock took the 6.510 ns that 40 cycles a sample
+implies. All twelve passed in both. The last columns are those of run bench16-corrected-1 and of release 1.4's RTL
+(run bench16-faulty-1), before ``cosited``.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - bench16-mutants-1
+     - CPU
      - bench16-corrected-2
      - CPU
      - CPU, bench16-corrected-1
      - Faulty RTL
    * - ``test=workload``
      - PASS
+     - 11.5 s
+     - PASS
      - 10.5 s
      - 13.3 s
      - FAIL
    * - ``test=multicell``
+     - PASS
+     - 19.3 s
      - PASS
      - 21.3 s
      - 22.6 s
      - FAIL
    * - ``test=skew+lanes+cotimed``
      - PASS
+     - 27.4 s
+     - PASS
      - 21.7 s
      - 19.4 s
      - FAIL
    * - ``test=aligned+fraction``
+     - PASS
+     - 22.5 s
      - PASS
      - 20.6 s
      - 18.3 s
      - FAIL
    * - ``test=track``
      - PASS
+     - 23.9 s
+     - PASS
      - 22.1 s
      - 21.0 s
      - PASS
    * - ``test=tap+track_loop``
+     - PASS
+     - 14.5 s
      - PASS
      - 13.3 s
      - 16.0 s
      - FAIL
    * - ``test=mbist_reset+registers+resets+crossing+cosited``
      - PASS
+     - 32.6 s
+     - PASS
      - 32.9 s
      - 7.7 s
      - FAIL
    * - ``test=track_off``
+     - PASS
+     - 18.8 s
      - PASS
      - 20.8 s
      - 17.7 s
      - FAIL
    * - ``test=track_switch``
      - PASS
+     - 16.9 s
+     - PASS
      - 12.1 s
      - 17.6 s
      - FAIL
    * - ``test=track_mbist``
+     - PASS
+     - 15.0 s
      - PASS
      - 12.2 s
      - 10.5 s
      - FAIL
    * - ``test=restart+restart_phases+sharing``
      - PASS
+     - 82.5 s
+     - PASS
      - 59.3 s
      - 61.3 s
      - FAIL
    * - ``test=track_off_wait+track_mbist_job``
+     - PASS
+     - 17.2 s
      - PASS
      - 12.9 s
      - 15.3 s
@@ -303,7 +332,9 @@ The CPU times come from the machine of these runs, which takes 2.0 to 2.8 times 
 153.6 MHz grade gives for the same runs (``track`` 22.1 s against 10.3 s, ``workload`` 10.5 s against 4.8 s). The
 sharing test takes about 50 s of its run, since it plays 18 burst periods (36,864 samples). So
 ``restart+restart_phases+sharing`` is over 40 s on this machine, and at that record's rate it would take about 25 s.
-The twelve runs took 260 s of CPU together in run bench16-corrected-2 and 241 s in run bench16-corrected-1.
+The twelve runs took 302 s of CPU together in run bench16-mutants-1, 260 s in run bench16-corrected-2 and 241 s
+in run bench16-corrected-1. ``restart+restart_phases+sharing`` took 82.5 s in run bench16-mutants-1, and the
+other eleven stayed within 33 s.
 
 The team's simulator (``tools/README.rst``) ran the same twelve runs with seed 1 (run bench16-sim-1), and all twelve
 passed. The five new tests also failed there on the faulty RTL with the same first lines, apart from the random
@@ -402,6 +433,93 @@ Run bench16-bad-1 gave bad inputs to the new and changed checks, on the correcte
      - ``presetn at core cycle 5 of a write of 024: 028 reads 0000000b, held 003ba5df``, and for reads ``read
        000000c8, expected 00003481``
 
+Survivors of the top's mutant check
+-----------------------------------
+
+Sign-off's mutant check of the grade's top, with the twelve runs above, caught 26 of 30 mutants. We read the four
+that survived against the RTL and the specification, and none of them can be caught by a check of what the
+specification states, so the bench has no new test for them and the runs stay as they are. For each one we looked at
+every port that the bench sees: the report port, ``fcw_word`` and ``fcw_strobe``, the registers over APB (STATUS,
+MBIST_RESULT, the counters, the CAND_i words, FFT_BUF, CHAN_BUF and RESULT_BUF), the TAP with MBIST_STATUS and the
+``bsr_`` controls, and the forward bus. Line numbers are those of ``build/rel15/src/rtl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Verdict
+     - Reason
+   * - A, bit 10 of ``run_cycles`` inverted at the flop (``cs_mbist_ctrl``, line 145)
+     - equivalent
+     - The counter is read only by the compare with the 8,191-cycle limit. From the start's 0, the value seen in cycle
+       k of a run is k for odd k and k with bit 10 flipped for even k, because adding 1 to an even value carries
+       nothing into bit 10. The compare therefore holds in cycle 8,191, as in the RTL, and in no other cycle. A model
+       of the counter over two wraps of its 13 bits found no cycle in which the compare differs.
+   * - B, bit 9 of the new metric set in ``above_insert`` (``cs_peak``, line 544)
+     - equivalent
+     - The compare is used only when positions are listed in two consecutive cycles. Records of one sequence come in
+       consecutive cycles, but a listed position exceeds the two before it and is not below the two after it, so
+       listed positions of one sequence lie at least three apart. The last record of one sequence and the first of
+       the next are 129 cycles apart, and the records of two batches at least 145 (specification, section Metric
+       stream).
+   * - C, bit 1 of ``drain_count`` inverted after the last element, in the top engine (``cs_mbist``, line 108)
+     - no port shows it with working SRAMs
+     - The top engine starts its drain at 2 and raises done 5,121 cycles after the start instead of 5,123. The
+       partitions' done comes through the pin and status registers, so it still ends the run and MBIST busy stays
+       5,137 cycles. The controller then stores the top engine's fail bits before the compares of the last two reads
+       (words 254 and 255 in the last element of the checkerboard pass), so a fault that only those two reads see
+       passes. The bench cannot make an SRAM fail from the ports.
+   * - D, ``write_valid`` stuck at 1 in antenna 2's ring (``cs_ring``, line 35)
+     - no check of the specification shows it
+     - While it is not frozen, the ring writes the last strobed sample again at its own index. That changes a word
+       only after a release or an MBIST run whose last sample came while writes were off, and the word then holds
+       the true sample where the RTL keeps an older one. The step reads samples Q - 4 to Q + 405, and Q lies at
+       least 64 samples after the count at the take, less the drift correction. So the step reads that word only
+       when the correction reaches 60 samples, which needs ``E |h|`` of at least 5,950 times CARRIER (E and h as in
+       the specification's burst prediction). The RTL's ring then also holds older words in that range, so neither
+       ring holds the samples that the specification gives. A correction of 520 samples or more brings the arm after
+       its sample, which freezes the mutant's ring at once, but the step still waits for the other three rings, which
+       freeze only when the count comes round, 2^24 samples later.
+
+Run bench16-mutants-probe-1 built the bench against a scratch copy of the RTL with counters beside ``above_insert``,
+each ring and the MBIST controller, which drive nothing in the design, and ran the twelve runs. All twelve passed.
+Of 2,418 listed positions none followed another in the next cycle, although bit 9 would have turned the compare in
+2,081 cycles of an insertion. Every ring wrote 5 to 180 words again in a run, after releases and MBIST runs, the
+step read none of them before a new sample replaced it, and no arm came after its sample. In all 13 MBIST runs the
+top engine finished three cycles before the last partition, which the mutant's two cycles only widen:
+
+.. code-block:: text
+
+   PROBE_B livorno_cs_tb.dut.u_peak: 2012 listings, 0 in consecutive cycles, 1912 insertion cycles where bit 9 flips the compare
+   PROBE_D livorno_cs_tb.dut.u_antenna2.u_ring: 180 words written again, 0 reads of them, 0 late freezes
+   PROBE_C at 33875000: top engine ended at run cycle 5124, last partition at 5127, fail 000
+
+The first line is from ``restart+restart_phases+sharing``, the second from
+``mbist_reset+registers+resets+crossing+cosited`` and the third from ``workload``.
+
+Run bench16-mutants-engine-1 ran ``cs_mbist`` with three SRAMs in a scratch unit bench that stores the fail bits as
+the controller does, and read one bit wrong in one of the last three of the 2,560 reads. The RTL stores the fail bit
+in every case. With C applied the store misses the last two reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrong read
+     - RTL: done, stored fail bits
+     - C applied: done, stored fail bits
+   * - 2,558 (word 253)
+     - 5,123, ``010``
+     - 5,121, ``010``
+   * - 2,559 (word 254)
+     - 5,123, ``010``
+     - 5,121, ``000``
+   * - 2,560 (word 255)
+     - 5,123, ``010``
+     - 5,121, ``000``
+
+Run bench16-mutants-hand-1 applied all four mutants by hand to another scratch copy of the RTL (D only in
+``u_antenna2``, through a parameter of the copy) and ran the twelve runs. All twelve passed, as in sign-off.
+
 Commands
 --------
 
@@ -448,4 +566,7 @@ What is not checked
 * ``cosited`` holds the copy's fractions to the model only, not to the cells' timing. Its cells lie on one whole
   sample with floors that differ by a few percent of the peak. No case plays cells of a site between samples, or
   floors that differ by more than the 1.5% for which the specification bounds the reading.
-* ``restart+restart_phases+sharing`` takes 59 s of CPU on the machine of these runs, over sign-off's 40 s.
+* No run makes an SRAM fail, so the top engine's last two compares (mutant C) are not checked. A test would need
+  a fault inside an SRAM, which the ports cannot set.
+* ``restart+restart_phases+sharing`` takes 59 s to 83 s of CPU on the machine of these runs (bench16-corrected-2,
+  bench16-mutants-1), over sign-off's 40 s.

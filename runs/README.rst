@@ -1812,3 +1812,14 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - fine153.rst
+   * - bench16-mutants-1, bench16-mutants-probe-1, bench16-mutants-engine-1, bench16-mutants-hand-1
+     - 0a30725
+     - top (153.6 MHz)
+     - the top's four mutant survivors read against the RTL: the grade's twelve runs pass (302 s of CPU); counters in a scratch copy show no listing in consecutive cycles and no rewritten ring word read; with the four mutants applied by hand all twelve still pass; the March engine with its drain count changed misses a wrong read in the last two of 2,560
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ../eco/bench_runs16.rst

@@ -99,10 +99,17 @@ Open or weak:
   sample off (run ft-study-4). The same holds of the list's fraction in CAND_i. An estimate from pass 1's complex
   correlations was not tried.
 * The top's mutant figure sits at the bar (26 of 30, run signoff-top153-5), and release 1.3's locked bench, which
-  counts in it, catches no mutant more than the grade's bench. One control survivor is in the mended
-  pass 1 (the case match of `S_P1B_READ` inverted, in the logic of `frac`); the others are the MBIST controller's run
-  counter, the candidate list's insertion compare, the March engine's drain count and a ring's write valid. No test
-  was added for them.
+  counts in it, catches no mutant more than the grade's bench. Read against the RTL, three of the five survivors
+  cannot change a port (the MBIST controller's run counter, the candidate list's insertion compare, and the case
+  match of `S_P1B_READ` in the logic of `frac`), and two change nothing that a test of the specification can see
+  (the testbench document, Mutants that no port shows). These readings are arguments, not proofs. One of the two is
+  a real gap: with bit 1 of the March engine's drain count inverted, the top engine stores its fail bits before the
+  compares of its last two reads, and no run makes an SRAM fail, so those two compares are not checked (run
+  bench16-mutants-engine-1, in a unit testbench).
+* A drift correction of 60 samples or more (`E |h|` of at least 5,950 times CARRIER, which needs a carrier far
+  below any NR band) leaves words in the range that the secondary step reads which the ring has not written since
+  an earlier capture, so the rings then do not hold the samples that the secondary step section states. This was
+  found by reading the RTL for a mutant, and no run checks it.
 * `sharing` compares only its first copy with the model, which does not share bursts, and `cotimed` shows the fault
   only with its case seed 299. The run that holds `sharing` takes 59 s of CPU against sign-off's 40 s note (run
   bench16-corrected-2).
