@@ -566,7 +566,8 @@ What is not checked
 * ``cosited`` holds the copy's fractions to the model only, not to the cells' timing. Its cells lie on one whole
   sample with floors that differ by a few percent of the peak. No case plays cells of a site between samples, or
   floors that differ by more than the 1.5% for which the specification bounds the reading.
-* No run makes an SRAM fail, so the top engine's last two compares (mutant C) are not checked. A test would need
-  a fault inside an SRAM, which the ports cannot set.
+* No bench run makes an SRAM fail, so the top engine's last two compares (mutant C) are not checked. A test would
+  need a fault inside an SRAM, which the ports cannot set. The own MBIST check's self-test holds one output bit of
+  one SRAM for the whole run, which the first reads already catch.
 * ``restart+restart_phases+sharing`` takes 59 s to 83 s of CPU on the machine of these runs (bench16-corrected-2,
   bench16-mutants-1), over sign-off's 40 s.

@@ -104,7 +104,8 @@ Open or weak:
   match of `S_P1B_READ` in the logic of `frac`), and two change nothing that a test of the specification can see
   (the testbench document, Mutants that no port shows). These readings are arguments, not proofs. One of the two is
   a real gap: with bit 1 of the March engine's drain count inverted, the top engine stores its fail bits before the
-  compares of its last two reads, and no run makes an SRAM fail, so those two compares are not checked (run
+  compares of its last two reads. No bench run makes an SRAM fail, and the MBIST check's self-test holds one output
+  bit of one SRAM for the whole run, which earlier reads catch, so those two compares are not checked (run
   bench16-mutants-engine-1, in a unit testbench).
 * A drift correction of 60 samples or more (`E |h|` of at least 5,950 times CARRIER, which needs a carrier far
   below any NR band) leaves words in the range that the secondary step reads which the ring has not written since
