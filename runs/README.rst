@@ -1823,3 +1823,14 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ../eco/bench_runs16.rst
+   * - ci-16
+     - 0a30725
+     - both
+     - CI dry run (bash .ci/run from a clean clone, empty HOME), passed in 65 min 52 s at THREADS=5 beside release-7: the newest RTL's bench, coverage and mutants at both levels, the grade's partition through placement, equivalence, early sign-off at both levels, floorplan check, APB crossing checker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci.rst

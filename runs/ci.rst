@@ -80,3 +80,8 @@ variable from outside.
 The fifteenth dry run (commit 0205aa8, the grade's fine timing from the difference of the neighbours, with release
 1.3's locked bench back in the top's coverage and mutant checks) passed in 51 min 30 s (3,090 s) at ``THREADS=5``
 with nothing else running. The top's mutant check took 3,084 s of it and the partition's 2,119 s.
+
+The sixteenth dry run (commit 0a30725, the release commit of 1.5 with the fine timing accuracy stated again) passed
+in 65 min 52 s (3,952 s) at ``THREADS=5``, beside the release run release-7 at eight threads and a bench run of four
+processes, so about 16 processes shared the 15 cores. The top's mutant check took 3,946 s of it and the partition's
+2,966 s.
