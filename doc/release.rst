@@ -1,6 +1,9 @@
 Livorno-CS releases
 ===================
 
+Release 1.5 is the newest release: the same block closed at 153.6 MHz with five functional faults mended, signed
+off with the release bars in the release run from a clean clone of its tag ``v1.5`` (section Release 1.5).
+
 Release 1.4 is the NR network-listen cell searcher as one hard block, ``livorno_cs``, in IHP SG13G2 at 138.24 MHz.
 It holds four copies of the hardened antenna partition ``cs_antenna`` and eleven 256x32 SRAMs. It is release 1.3
 with the partition hardened again for power, inside the abstract that release 1.1 released: the outline, the pins
@@ -50,14 +53,23 @@ Release 1.4, the 138.24 MHz grade, is signed off at its tag ``v1.4`` (commit 294
 ``tests/cases``, whose expected results follow the mended arithmetic, so its sign-off passes from the tag and not
 from this checkout (section Building the releases).
 
-In the working build the partition passes the whole sign-off (run signoff-partition153-5, commit 6c35bdf, SIGNOFF
-PASS, 30 checks), and so does the top (run signoff-top153-5, commit 6c35bdf, SIGNOFF PASS, 32 checks, 5 of 5 faults caught). The own checks pass (run
+Release 1.5 is tagged ``v1.5`` at commit 0a30725 and is signed off. In the working build the partition passes the
+whole sign-off (run signoff-partition153-5, commit 6c35bdf, SIGNOFF PASS, 30 checks), and so does the top (run
+signoff-top153-5, commit 6c35bdf, SIGNOFF PASS, 32 checks, 5 of 5 faults caught). The own checks pass (run
 own-checks-153-4, with its grid check after the top's sign-off), release 1.3's locked bench passes all its twelve runs
 alone on both levels' RTL and netlists (runs locked-p153-3 and locked-t153-3), the APB crossing checker passes with
 its self-test (run crossing-153-2), the March engine's clock gate meets its enable check at both corners (run
 clock-gate-153-3), and the GDS of releases 1.1 to 1.4 in the build equal their released checksums (run
-release-gds15-3). The sign-off with the release bars on the release commit, the release run from a clean clone, the
-hand-off and the tag ``v1.5`` are still to come, so release 1.5 is not released yet.
+release-gds15-3).
+
+The release run release-7 was ``make signoff SIGNOFF_ARGS=--release THREADS=8`` from a clean clone of ``v1.5`` with
+an empty build folder, and it passed in 3 h 30 min 1 s. It gave SIGNOFF PASS for the partition (31 checks) and for
+the top (33 checks, 5 of 5 faults caught), each with its record compared, and every own check, the locked bench on
+both levels, the crossing checker, the clock gate check and the GDS checksums of releases 1.1 to 1.4 passed. Its
+figures equal the working build's, its GDS files equal the working build's by sha256, and its hand-off equals
+handoff-153-2 of the working build in every view (`Releases <../runs/release.rst>`__, section Release 1.5). CI
+passed on the release commit in a dry run of 65 min 52 s beside the release run (run ci-16). The pending list was
+empty at release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -782,8 +794,9 @@ the same slack (+0.680 and +0.089 ns, run rebuild-v1.0).
 Building the releases
 ---------------------
 
-Release 1.4 is built and signed off from its tag ``v1.4`` by ``make signoff``. From a clean clone at ``THREADS=8``
-that took 1 h 43 min 40 s (run release-6). In this checkout ``make signoff-14`` builds the same layouts, but its bench
+Release 1.5 is built and signed off by ``make signoff``, from its tag ``v1.5`` or from this checkout. From a clean
+clone at ``THREADS=8`` that took 3 h 30 min 1 s (run release-7). Release 1.4 is built and signed off from its tag
+``v1.4`` by ``make signoff``. From a clean clone at ``THREADS=8`` that took 1 h 43 min 40 s (run release-6). In this checkout ``make signoff-14`` builds the same layouts, but its bench
 compares release 1.4's RTL with the cases' expected results, which follow the mended arithmetic of release 1.5, so
 its sign-off fails here. The older releases build from this checkout by the targets below, and from their tags
 ``v1.0`` to ``v1.3``. The older releases' bench, coverage and mutant figures stand
@@ -796,6 +809,13 @@ as their runs recorded them (`run table <../runs/README.rst>`__), and ``make ben
      - Layout
      - Sign-off and checks
      - Hand-off
+   * - 1.5
+     - ``make p153-gds`` (stages ``p153-synth``, ``p153-place``, ``p153-route``), ``make p153-views``, ``make
+       t153-gds`` and ``make t153-synth``
+     - ``make signoff`` (``make signoff-15``): both levels' sign-off, ``make own-checks-153``, ``make
+       locked-bench-153``, ``make check-crossing-153-self-test``, ``make check-clock-gate-153``, ``make
+       check-release-gds15``
+     - ``make handoff-153``
    * - 1.4
      - ``make p14-gds`` (stages ``p14-synth``, ``p14-place``, ``p14-route``, ``p14-views``), ``make rel14-gds``,
        ``make image-p14`` for the partition's picture, ``make p14-lef-diff`` to compare its LEF with 1.1's

@@ -1834,3 +1834,25 @@ decided something is in the file named in the last column.
      - n/a
      - n/a
      - ci.rst
+   * - handoff-153-2
+     - 0a30725
+     - both (153.6 MHz)
+     - make handoff-153 in the working build after signoff-partition153-5 and signoff-top153-5: 26 files and MANIFEST.txt, signed off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release.rst
+   * - release-7
+     - 0a30725
+     - both (153.6 MHz), tops 1.1 to 1.4
+     - make signoff --release from a clean clone: SIGNOFF PASS for the partition (31, record compared) and the top (33, record compared, 5 of 5 faults), own checks PASS, locked bench PASS at both levels, crossing checker and clock gate check PASS, GDS of releases 1.1 to 1.4 equal their checksums; 3 h 30 min 1 s; GDS equal to the working build's; hand-off release-7 equal to handoff-153-2
+     - +0.276
+     - 0.000
+     - +0.082
+     - n/a
+     - 0
+     - 925,199
+     - release.rst

@@ -1,6 +1,67 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is the 153.6 MHz grade (6.510 ns, 40 core cycles a sample) with release 1.4's RTL and the mends of
+``eco/rtl15.patch``. The release run builds the grade's partition and top from synthesis, with the layouts of
+releases 1.1 and 1.4 that the frozen checks start from, signs off both levels with the release bars, runs the own
+checks, release 1.3's locked bench as the bench of both levels on the RTL and both netlists, the APB crossing checker
+with its self-test and the March gate's enable check, and rebuilds the GDS of releases 1.1 to 1.4 to compare their
+checksums (``make check-release-gds15``) instead of signing them off again.
+
+Release commit 0a30725, tagged ``v1.5``. Its RTL, bench, constraints and flow are those of 6c35bdf, on which the
+working build's sign-off runs were made, and the commits between change only documents, ``runs/``, comments and the
+model's study script. The commits after it change only ``runs/``, the README, the documents and the record of these
+runs.
+
+Release run, run release-7
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a clean clone of 0a30725 with an empty build folder and an
+empty HOME, started at 13:44:29. It ended at 17:14:30, exit 0: wall time 3 h 30 min 1 s (12,601 s). For its first
+71 minutes a CI dry run (ci-16, five threads) and a bench run of four processes ran beside it. Synthesis and layout
+of both levels and of the older releases' layouts took 10 min, the partition's sign-off 64 min (13:54:18 to
+14:58:00), the top's 68 min (to 16:06:26), the own checks 33 min (to 16:39:34), the locked bench on both levels 32
+min (to 17:11:00), and the crossing checker, the clock gate check and the GDS checksums the last 3.5 min.
+
+Both verdicts are SIGNOFF PASS with the figures of signoff-partition153-5 and signoff-top153-5 (partition 21.554 mW,
+setup +0.257 ns, hold +0.076 ns; top 134.88 mW, setup +0.276 ns, hold +0.082 ns, 5 of 5 faults caught), and the
+record check compared 18 of 18 recorded figures with ``runs/signoff.csv`` at each level. The mutant figures are those
+of the working build (partition 27 of 30 and 17 of 20, top 26 of 30 and 19 of 20, the same survivors). Every own
+check passed with own-checks-153-4's figures (scan shift on 6 and 33 chains, reset values, MBIST and TAP on the
+netlists, grid 0.812% / 0.659% with the worst tap at 33.0% of its limit, utilization 52.16%, channels, flat timing,
+stricter antenna deck worst 199.5, both equivalence proofs EQUIVALENT). Release 1.3's locked bench passed 15 of 15
+and 18 of 18 bench items and 24 of 24 gatesim items at each level, the crossing checker and its self-test passed, the
+March gate's enable check passed at both corners, and the GDS of releases 1.1 to 1.4 kept their released checksums.
+The GDS files equal the working build's by sha256: partition a44aa72439989935..., top 8ae31f70b09a457d....
+Verdicts and check lines::
+
+   PASS  gatesim      24 of 24 items passed, 3012 s
+   PASS  mutants      2 of 2 items passed, 3822 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cs_antenna153: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1133 s
+   PASS  gatesim      24 of 24 items passed, 2410 s
+   PASS  mutants      2 of 2 items passed, 3532 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 568 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS livorno_cs153: 33 passed; not applicable: rebuilt
+   crossing: self-test PASS, release 1.4's RTL fails the check
+   release GDS: releases 1.1 to 1.4 rebuilt with their released checksums
+
+The partition's 31 checks are the 30 of signoff-partition153-5 and the record check, which applies only with
+``--release``; likewise the top's 33.
+
+``make handoff-153 HANDOFF_RUN=release-7`` in the same clone, with the tracked files clean at 0a30725: 26 files and
+``MANIFEST.txt`` in 41 s. Every view equals that of handoff-153-2, made in the working build on the same commit;
+only the MBIST and TAP logs differ, by the folder named in their first line. The TAP log carries the simulator's
+warning that ``tests/cases/lanes/mirror_frac.hex`` could not be opened from the run's folder; the TAP test reads no
+fine timing table, and the warning is the same in handoff-153-2.
+
 Release 1.4
 -----------
 

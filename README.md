@@ -11,7 +11,8 @@ SRAMs.
 There are two speed grades. The 138.24 MHz grade (7.233 ns, 36 core cycles a sample) is release 1.4. The 153.6 MHz
 grade (6.510 ns, 40 core cycles a sample) is release 1.5, whose RTL is release 1.4's with five functional faults
 mended (`eco/rtl15.patch`, [release notes](doc/release.rst)). It may also be clocked at 138.24 MHz, 36 cycles a
-sample. Both its levels are signed off in the working build, and it is not released yet.
+sample. Release 1.5 is tagged `v1.5` (commit 0a30725) and signed off: its release run from a clean clone passed
+with the release bars (run release-7).
 
 ![Routed top level of the 153.6 MHz grade](doc/images/livorno_cs153_routed.png)
 
@@ -59,7 +60,8 @@ timing bars in the table. Its other targets are those of release 1.4.
 
 ## Status
 
-The 153.6 MHz grade carries the mended RTL and is signed off at both levels in the working build, on commit 6c35bdf.
+Release 1.5, the 153.6 MHz grade with the mended RTL, is tagged `v1.5` at commit 0a30725 and signed off. Its figures
+come from the working build on commit 6c35bdf, whose RTL, bench, constraints and flow the release commit carries.
 The partition's RTL is unchanged and its layout stands. Its whole sign-off passes on the bench with the test of a
 site on a sample (run signoff-partition153-5, SIGNOFF PASS, 30 checks). The top is implemented again from synthesis
 with fine timing from the difference of the neighbours (run t153-route-10), and its whole sign-off passes (run
@@ -67,8 +69,11 @@ signoff-top153-5, SIGNOFF PASS, 32 checks, 5 of 5 faults caught). Release 1.3's 
 on both levels' RTL and netlists (runs locked-p153-3 and locked-t153-3). The own checks pass (run own-checks-153-4),
 and so do the APB crossing checker with its self-test (run crossing-153-2), the March gate's enable check (run
 clock-gate-153-3) and the checksums of the GDS of releases 1.1 to 1.4 in the build (run release-gds15-3). The
-sign-off with the release bars on a release commit, the release run from a clean clone, the hand-off on it and the
-tag `v1.5` are still to come, so release 1.5 is not released. The fine timing and the final layout are in the [fine
+release run release-7, `make signoff SIGNOFF_ARGS=--release THREADS=8` from a clean clone of 0a30725 with an empty
+build folder, passed in 3 h 30 min 1 s: SIGNOFF PASS for the partition (31 checks) and the top (33 checks), each
+with its record compared, with every own check, the locked bench, the crossing checker, the clock gate check and the
+older releases' GDS checksums passing, GDS files equal to the working build's by sha256, and its hand-off equal to
+the working build's (handoff-153-2) in every view ([release record](runs/release.rst)). The fine timing and the final layout are in the [fine
 timing record](runs/fine153.rst), the first layout of the mended RTL in the [mended RTL's record](runs/mend153.rst),
 the unmended grade's closure in the [grade's record](runs/grade153.rst), and the bench in [Bench runs of the
 corrected RTL](eco/bench_runs16.rst).
@@ -85,8 +90,6 @@ check-release-gds15` runs for the checksums.
 
 Open or weak:
 
-* Release 1.5 is not released: its `signoff run --release` on a release commit, the release run from a clean clone,
-  the hand-off on it and the tag `v1.5` have not been run.
 * Release 1.4, the 138.24 MHz grade, keeps the five faults. The mended RTL is laid out only at 6.510 ns, and a chip
   at 138.24 MHz takes the 153.6 MHz grade instead (integration notes, Speed grades). Release 1.4's sign-off passes
   from its tag, and not from this checkout, whose cases hold the mended arithmetic.
