@@ -115,8 +115,10 @@ Open or weak:
   an earlier capture, so the rings then do not hold the samples that the secondary step section states. This was
   found by reading the RTL for a mutant, and no run checks it.
 * `sharing` compares only its first copy with the model, which does not share bursts, and `cotimed` shows the fault
-  only with its case seed 299. The run that holds `sharing` takes 59 s of CPU against sign-off's 40 s note (run
-  bench16-corrected-2).
+  only with its case seed 299. The run that holds `sharing` takes 59 s to 83 s of CPU against sign-off's 40 s note
+  (runs bench16-corrected-2 and bench16-mutants-1).
+* The own checks' TAP run, whose log the hand-off carries as `reports/tap.log`, warns that it cannot open the lanes
+  case's fine timing table from its folder. The TAP test reads no such table, and the run passes (release-7).
 * The stricter antenna deck's worst gate is 199.5 on the top, 0.5 under the 200 that release 1.4 set as its bar
   (own-checks-153-4).
 * The plan took the secondary step as 25,200 cycles (630 samples at 40 cycles a sample). The RTL takes its next job
