@@ -13,6 +13,9 @@ export PRE_FLOORPLAN_TCL =
 export DIE_AREA = 0 0 2458.56 3296.16
 export CORE_AREA = 35.04 37.8 2423.52 3258.36
 
+# Power grid: the released top's, with the ring's TopMetal2 segments 5.0 um apart (pdn.tcl)
+export PDN_TCL = $(GRADE_DIR)/pdn.tcl
+
 # Spare cells on the spine after detailed placement, as release 1.2's ECO placed them: 8 columns by 6 rows of groups
 export POST_DETAIL_PLACE_TCL = $(GRADE_DIR)/place_spares.tcl
 export SPARE_COLUMNS = 8
