@@ -44,13 +44,13 @@ CHECK_TOP_RTL ?= $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load
   check-utilization check-channels check-timing check-scan-self-test check-reset-self-test \
   check-mbist-self-test check-grid-self-test check-utilization-self-test check-channels-self-test \
   check-timing-self-test check-taps check-taps-self-test check-antenna-strict check-antenna-strict-self-test \
-  check-equiv-top check-equiv-top-self-test check-equiv-top-damaged
+  check-equiv-top check-equiv-top-self-test check-equiv-top-damaged check-wide-space check-wide-space-self-test
 
 own-checks: check-scan check-reset check-mbist check-grid check-utilization check-channels check-timing check-taps \
-  check-antenna-strict check-equiv-top
+  check-antenna-strict check-equiv-top check-wide-space
 own-checks-self-test: check-scan-self-test check-reset-self-test check-mbist-self-test check-grid-self-test \
   check-utilization-self-test check-channels-self-test check-timing-self-test check-taps-self-test \
-  check-antenna-strict-self-test check-equiv-top-self-test
+  check-antenna-strict-self-test check-equiv-top-self-test check-wide-space-self-test
 
 # Equivalence of the top's synthesized and routed netlists with its RTL, a full proof with the partitions and SRAMs
 # at their pins: sign-off's own check leaves some points to random simulation. The self-test proves a netlist with
@@ -179,6 +179,25 @@ check-antenna-strict-self-test:
 	! $(PYTHON) scripts/antenna_report.py $(ANTENNA_STRICT)/antenna.lyrdb --floor $(ANTENNA_FLOOR) --limit $(ANTENNA_FLOOR) \
 	  --allowed $(ANTENNA_FLOOR) > $(ANTENNA_STRICT)/self_test.rpt
 	@grep -q 'gates at a metal ratio' $(ANTENNA_STRICT)/self_test.rpt && echo "antenna: self-test PASS: the lowered limit failed"
+
+# Space beside a wide line on TopMetal2 (the kit's rule TM2.bR, one of its recommended rules) in the top's merged
+# GDS, with the rule's values from the kit's rule table. The kit's deck measures from the layer to a copy of its own
+# wide parts, which shields a gap between two wide lines, so it does not show this rule's gaps between the ring's
+# segments; this check measures without that shield. The self-test runs it on a small layout of two wide lines 3 um
+# apart and must fail with one gap.
+WIDE_SPACE := $(OWN_CHECKS)/wide_space
+WIDE_SPACE_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+WIDE_SPACE_CHECKS := --check TM2.bR:TM2_bR:134/0 --exclude 27/0
+check-wide-space:
+	mkdir -p $(WIDE_SPACE)
+	$(PYTHON) scripts/check_wide_space.py $(CHECK_TOP_GDS) --cell livorno_cs --rules $(WIDE_SPACE_RULES) \
+	  $(WIDE_SPACE_CHECKS) | tee $(WIDE_SPACE)/wide_space.rpt; test $${PIPESTATUS[0]} -eq 0
+check-wide-space-self-test:
+	mkdir -p $(WIDE_SPACE)
+	$(PYTHON) scripts/wide_space_sample.py $(WIDE_SPACE)/sample.gds --cell wide_space_sample
+	! $(PYTHON) scripts/check_wide_space.py $(WIDE_SPACE)/sample.gds --cell wide_space_sample \
+	  --rules $(WIDE_SPACE_RULES) $(WIDE_SPACE_CHECKS) > $(WIDE_SPACE)/self_test.rpt
+	@grep -q 'TM2.bR: .*: 1 gaps' $(WIDE_SPACE)/self_test.rpt && echo "wide space: self-test PASS: the sample's gap failed"
 
 # Utilization of the partition and the channels between the top's partitions
 CHECK_FILL := --fill 'sg13g2_fill_*' --fill 'sg13g2_decap_*'
