@@ -19,7 +19,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 # The ring's TopMetal2 segments (north and south) lie 5.0 um apart, the space that the kit's rule TM2.bR asks
 # beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um, and are 13.0 um wide, so that the
-# outer one keeps 3.8 um from the die edge and the inner one 5.0 um from the first and last mesh straps. The
+# outer one keeps 3.8 um from the die edge and the inner one at least 5.0 um from the mesh straps. The
 # TopMetal1 segments (west and east) keep 14.0 um widths 3.0 um apart, as TopMetal1 has no such rule.
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {14.0 13.0} -spacings {3.0 5.0} -core_offsets 3.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
