@@ -63,8 +63,9 @@ Power
 
 The block takes VDD and VSS only at its ten taps on TopMetal2, five of each net, which the floorplan places and
 writes into the sign-off configuration (``signoff/livorno_cs.power.toml``). None is on the west edge. Each tap is a
-20 um long shape on the core ring or on the east end of a mesh strap, 14 um wide on the ring and 16 um on the strap,
-and the chip's grid must land on it with its full width. Tap centres, in um from the block's origin:
+20 um long shape on the core ring or on the east end of a mesh strap, 14 um wide on the ring (13 um in the 153.6 MHz
+grade, section Speed grades) and 16 um on the strap, and the chip's grid must land on it with its full width. Tap
+centres of the 138.24 MHz grade, in um from the block's origin:
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +278,8 @@ Speed grades
 The block comes in two grades. The 153.6 MHz grade's RTL is release 1.4's with five functional faults mended (release
 notes, Release 1.5), so its reports differ from the 138.24 MHz grade's in ``frac`` and, where cells of one site
 meet, in the PCI, and its channel SRAM window holds one word per subcarrier group. The grades share the outline, the
-pins, the tap plan, the modes and every port budget in nanoseconds, and differ in the core clock and therefore in the
-core cycles of a sample period. The samples
+pins, the places of the taps along the edges, the modes and every port budget in nanoseconds, and differ in the core
+clock and therefore in the core cycles of a sample period, and in the ring's TopMetal2 segments. The samples
 arrive at 3.84 Msps in both, and the four valids of one period must lie within 17 core cycles of the first in both.
 
 .. list-table::
@@ -302,9 +303,15 @@ arrive at 3.84 Msps in both, and the four valids of one period must lie within 1
    * - Hand-off
      - ``make handoff-rel14``
      - ``make handoff-153``, with the constraints also written out flat for each mode
+   * - Ring on TopMetal2 (north and south), and its taps
+     - 14 um segments 3 um apart, which break the kit's rule TM2.bR (release notes, Known limitations); taps as the
+       section Power lists
+     - 13 um segments 5 um apart; the taps 13 um wide, VDD at y = 3285.86 and 10.30, VSS at y = 3267.86 and 28.30,
+       at the same x, and the east taps unchanged (``signoff/livorno_cs153.power.toml``). Release 1.5 as tagged has
+       the 138.24 MHz grade's ring and taps.
    * - Power at the peak workload
      - 128.97 mW, 20.97 mW a partition (signoff-top14-2)
-     - 134.9 mW, 21.55 mW a partition (signoff-top153-5, signoff-partition153-5)
+     - 134.9 mW, 21.55 mW a partition (signoff-top153-6, signoff-partition153-6)
 
 The port budgets are those of the section Port timing of the views in nanoseconds: samples 2.9 ns, reports and the
 control word 3.6 ns, APB 8.0 ns and the forward bus 4.0 ns outside the block. At 6.510 ns that leaves the block 3.4
@@ -319,9 +326,10 @@ bench passes at 36 cycles a sample on the RTL and both netlists of both levels (
 locked-t153-3), with a search load of 87.3%, and counts in the top sign-off's coverage and mutant checks (run
 signoff-top153-5). This gives a chip at 138.24 MHz the mended RTL, which release 1.4 does not have.
 
-For the grid the 153.6 MHz grade draws 134.9 mW at the peak workload (run signoff-top153-5), 5% more than release
-1.4. The drop inside the block at 1.25 times that is 0.812% of 1.2 V on VDD and 0.659% on VSS, and the east VDD tap
-carries the most current, 84.5 mA or 33.0% of its DC limit (run own-checks-153-4). The grid note above holds for
+For the grid the 153.6 MHz grade draws 134.9 mW at the peak workload (run signoff-top153-6), 5% more than release
+1.4. With its spaced ring the drop inside the block at 1.25 times that is 0.830% of 1.2 V on VDD and 0.665% on VSS,
+and the east VDD tap carries the most current, 86.0 mA or 33.6% of its DC limit (run own-checks-153-5). Release 1.5
+as tagged, with the 14 um ring, had 0.812%, 0.659% and 84.5 mA (run own-checks-153-4). The grid note above holds for
 both grades with the figures of each.
 
 Known margins

@@ -2,7 +2,9 @@ Livorno-CS releases
 ===================
 
 Release 1.5 is the newest release: the same block closed at 153.6 MHz with five functional faults mended, signed
-off with the release bars in the release run from a clean clone of its tag ``v1.5`` (section Release 1.5).
+off with the release bars in the release run from a clean clone of its tag ``v1.5`` (section Release 1.5). Its top,
+like those of releases 1.1 to 1.4, breaks the kit's recommended rule TM2.bR at its core ring (Known limitations).
+This checkout's 153.6 MHz grade spaces the ring and meets it, in no release yet (section After release 1.5).
 
 Release 1.4 is the NR network-listen cell searcher as one hard block, ``livorno_cs``, in IHP SG13G2 at 138.24 MHz.
 It holds four copies of the hardened antenna partition ``cs_antenna`` and eleven 256x32 SRAMs. It is release 1.3
@@ -107,6 +109,24 @@ empty at release 1.5.
    * - Mutants, all / control
      - partition 27 of 30 / 17 of 20, top 26 of 30 / 19 of 20
      - signoff-partition153-5, signoff-top153-5
+
+After release 1.5
+~~~~~~~~~~~~~~~~~
+
+The 153.6 MHz grade's top in this checkout differs from release 1.5 in its core ring only: the two TopMetal2 segments
+of the south and the north edge are 13.0 um wide and 5.0 um apart instead of 14.0 um and 3.0 um, so the top meets
+the kit's rule TM2.bR (``flow/livorno_cs153/pdn.tcl``). The north and south taps move by 0.5 um with their segments
+and are 13 um wide (integration notes, Speed grades). The RTL, the routed netlist and the signal wiring are release
+1.5's. ``make check-wide-space``, one of the own checks, holds the rule on the top's GDS. The runs are in the
+`ring's record <../runs/ring153.rst>`__.
+
+Both levels' whole sign-off passes on commit 834528c (runs signoff-partition153-6, SIGNOFF PASS, 30 checks, and
+signoff-top153-6, SIGNOFF PASS, 32 checks, 5 of 5 faults caught), with the figures of release 1.5 but for the top's
+static drop at the workload, VDD 0.628% and VSS 0.491% (release 1.5: 0.614% and 0.487%). The own checks pass (run
+own-checks-153-5), with the drop of both levels at 1.25 times the workload at 0.830% on VDD and 0.665% on VSS and the
+east VDD tap at 33.6% of its DC limit. Release 1.3's locked bench, the crossing checker, the clock gate check and the
+older releases' GDS checksums pass on the same netlists (runs locked-p153-4, locked-t153-4, crossing-153-3,
+clock-gate-153-4 and release-gds15-4). No release run was made of this layout.
 
 Release 1.4
 -----------
@@ -337,9 +357,17 @@ For chip-level timing, read the netlists and SPEF of both levels flat (``read_sp
 Known limitations
 -----------------
 
-These are the limitations of release 1.4. The first five are new in it, and the others stand from releases 1.1 to
-1.3.
+These are the limitations of release 1.4. The first holds for every release from 1.1 to 1.5, the next five are new
+in 1.4, and the others stand from releases 1.1 to 1.3.
 
+* The top's GDS of every release from 1.1 to 1.5 breaks the kit's recommended rule TM2.bR (5.0 um of space beside a
+  TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um) at two places, named
+  ``livorno_cs153:drc:rule/TM2.bR`` in release 1.5: the core ring's two TopMetal2 segments, 14 um wide, lie 3.0 um
+  apart along the south and the north edge, with the gaps' centres at (1229.28, 19.30) and (1229.28, 3276.86) um
+  (runs wide-space-1 and wide-space-rel-1). Sign-off passed on these layouts, and the kit's deck, whose check of
+  this rule does not report a gap between two wide lines, shows no marker (run kit-drc-rec-1). The 153.6 MHz
+  grade's layout in this checkout spaces the segments 5.0 um apart and passes the rule (section After release 1.5).
+  No release carries that layout yet.
 * The partition's hold slack fell from +0.081 to +0.068 ns and its setup slack from +0.821 to +0.732 ns in the new
   layout (runs signoff-partition-7 and signoff-partition14-2). Both stay above the release's bars (+20 ps and
   +0.36 ns). The worst paths were not compared one by one with 1.1's.
@@ -794,8 +822,9 @@ the same slack (+0.680 and +0.089 ns, run rebuild-v1.0).
 Building the releases
 ---------------------
 
-Release 1.5 is built and signed off by ``make signoff``, from its tag ``v1.5`` or from this checkout. From a clean
-clone at ``THREADS=8`` that took 3 h 30 min 1 s (run release-7). Release 1.4 is built and signed off from its tag
+Release 1.5 is built and signed off by ``make signoff`` from its tag ``v1.5``. From a clean clone at ``THREADS=8``
+that took 3 h 30 min 1 s (run release-7). In this checkout ``make signoff`` builds and signs off the 153.6 MHz grade
+with the ring spaced (section After release 1.5), whose partition GDS is release 1.5's and whose top GDS is not. Release 1.4 is built and signed off from its tag
 ``v1.4`` by ``make signoff``. From a clean clone at ``THREADS=8`` that took 1 h 43 min 40 s (run release-6). In this checkout ``make signoff-14`` builds the same layouts, but its bench
 compares release 1.4's RTL with the cases' expected results, which follow the mended arithmetic of release 1.5, so
 its sign-off fails here. The older releases build from this checkout by the targets below, and from their tags

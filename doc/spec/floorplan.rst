@@ -282,7 +282,9 @@ The top is fed only at ten taps on TopMetal2. A core ring on TopMetal1 (east and
      - Reaches
    * - core ring, VDD and VSS
      - TopMetal1, TopMetal2
-     - 14 um each, 3 um apart, 3 um off the core
+     - 3 um off the core; on TopMetal1 14 um each, 3 um apart; on TopMetal2 13 um each, 5 um apart in the 153.6 MHz
+       grade, and 14 um each, 3 um apart in the 138.24 MHz grade, which breaks the kit's rule TM2.bR (release
+       notes, Known limitations)
      - the taps
    * - mesh
      - TopMetal2
@@ -337,7 +339,12 @@ The drop of the two levels adds up. The specification allows 2% per rail at 1.25
 1.6% at the peak workload itself, and sign-off simulates that workload. We give the top 1.0% and the partition
 0.6% at peak. Every strap, via and tap must stay within 70% of the technology LEF's DC current limit at
 1.25 times peak power. On TopMetal2 (16 mA per um) that is 11.2 mA per um, so a 14 um ring segment at a tap
-carries up to 157 mA, and the 16 um strap of the east tap 179 mA.
+carries up to 157 mA (a 13 um one, in the 153.6 MHz grade, 146 mA), and the 16 um strap of the east tap 179 mA.
+
+The kit's recommended rule TM2.bR asks 5.0 um of space beside a TopMetal2 line wider than 5.0 um over a parallel
+run of more than 50 um. The two TopMetal2 ring segments of each edge run side by side over the die's whole width,
+so in the 153.6 MHz grade they lie 5.0 um apart, and the inner one keeps at least 5.0 um from the mesh straps.
+``make check-wide-space`` checks the rule on the top's GDS.
 
 A first estimate on the placed top (``make grid-top``) charged each partition 47.6 mW (its placed netlist at an
 activity of 0.2) and gave the top's cells the same activity, 257 mW in all. The worst static drop was 0.97% on

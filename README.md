@@ -12,7 +12,9 @@ There are two speed grades. The 138.24 MHz grade (7.233 ns, 36 core cycles a sam
 grade (6.510 ns, 40 core cycles a sample) is release 1.5, whose RTL is release 1.4's with five functional faults
 mended (`eco/rtl15.patch`, [release notes](doc/release.rst)). It may also be clocked at 138.24 MHz, 36 cycles a
 sample. Release 1.5 is tagged `v1.5` (commit 0a30725) and signed off: its release run from a clean clone passed
-with the release bars (run release-7).
+with the release bars (run release-7). Its top GDS, like those of releases 1.1 to 1.4, breaks the kit's recommended
+rule TM2.bR at two places of the core ring, which sign-off does not show. The grade's top in this checkout spaces
+the ring and meets the rule; no release carries it yet (Open or weak).
 
 ![Routed top level of the 153.6 MHz grade](doc/images/livorno_cs153_routed.png)
 
@@ -28,55 +30,61 @@ grade (levels `cs_antenna153` and `livorno_cs153`) is held to the locked limits 
 and `signoff/livorno_cs153.limits.toml`, which equal those of 138.24 MHz but for `clk` at 6.510 ns, and to the
 timing bars in the table. Its other targets are those of release 1.4.
 
-| Target | Specification | 138.24 MHz, release 1.4 | Run, commit | 153.6 MHz, release 1.5, mended RTL (run; sign-off of both levels on 6c35bdf) |
+| Target | Specification | 138.24 MHz, release 1.4 | Run, commit | 153.6 MHz, this checkout: release 1.5's RTL and layouts with the ring spaced (run; sign-off of both levels on 834528c) |
 |---|---|---|---|---|
-| Partition sign-off, whole | SIGNOFF PASS | PASS, 30 checks, its frozen outline and pins and its power goal met | signoff-partition14-2, 772016c | PASS, 30 checks, outline held to 1.4's (signoff-partition153-5) |
-| Top sign-off, whole | SIGNOFF PASS | PASS, 32 checks, 5 of 5 faults caught, no change against 1.3's routed top | signoff-top14-2, 772016c | PASS, 32 checks, 5 of 5 faults caught by the grade's runs (signoff-top153-5) |
-| Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top and 15 of 15 at the partition, release 1.3's twelve runs | signoff-top14-2, signoff-partition14-2, 772016c | the grade's twelve runs at 40 cycles a sample, with a test of each mended fault and of a site on a sample, pass at both levels on RTL and both netlists (signoff-partition153-5, signoff-top153-5); 1.3's locked twelve at 6.510 ns and 36 cycles a sample pass at both levels on RTL and both netlists (locked-p153-3, locked-t153-3) |
-| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition14-2, signoff-top14-2, 772016c | partition 90% / 85%, top 86.7% / 95% (signoff-partition153-5, signoff-top153-5) |
-| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition14-2, signoff-top14-2, 772016c | partition 99.5% / 98.3%, top 98.7% / 97.4% (signoff-partition153-5, signoff-top153-5) |
-| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-eco13-1, b919793 | 78.57 at 40 cycles a sample (signoff-partition153-5), 87.3 at 36 (locked-t153-3) |
+| Partition sign-off, whole | SIGNOFF PASS | PASS, 30 checks, its frozen outline and pins and its power goal met | signoff-partition14-2, 772016c | PASS, 30 checks, outline held to 1.4's (signoff-partition153-6) |
+| Top sign-off, whole | SIGNOFF PASS | PASS, 32 checks, 5 of 5 faults caught, no change against 1.3's routed top | signoff-top14-2, 772016c | PASS, 32 checks, 5 of 5 faults caught by the grade's runs (signoff-top153-6) |
+| Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top and 15 of 15 at the partition, release 1.3's twelve runs | signoff-top14-2, signoff-partition14-2, 772016c | the grade's twelve runs at 40 cycles a sample, with a test of each mended fault and of a site on a sample, pass at both levels on RTL and both netlists (signoff-partition153-6, signoff-top153-6); 1.3's locked twelve at 6.510 ns and 36 cycles a sample pass at both levels on RTL and both netlists (locked-p153-4, locked-t153-4) |
+| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition14-2, signoff-top14-2, 772016c | partition 90% / 85%, top 86.7% / 95% (signoff-partition153-6, signoff-top153-6) |
+| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition14-2, signoff-top14-2, 772016c | partition 99.5% / 98.3%, top 98.7% / 97.4% (signoff-partition153-6, signoff-top153-6) |
+| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-eco13-1, b919793 | 78.57 at 40 cycles a sample (signoff-partition153-6), 87.3 at 36 (locked-t153-4) |
 | Secondary step cycles, candidate / tracking | at most 66,355 (10% of 73,728 to spare) | 29,952 / 5,876 | step-timing-1, 0e19128 | the same 29,952 / 5,876 cycles (the mended units keep their cycle counts, 3 fewer when pass 1's fraction ends after one step), 36.6% of the 81,920 cycles of the shortest burst period (bench15-probe-1, unmended RTL) |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 | 14 (partition RTL unchanged) |
-| Partition size | 16,000 placed instances (estimate) | 19,522 cells synthesized, 24,633 placed and routed | signoff-partition14-2, 772016c | 19,459 cells synthesized, 24,508 placed and routed (signoff-partition153-5) |
-| Top's own size, logic cells | at most 45,000 (estimate 15,000, release aim 32,000) | 42,868 | signoff-top-6, 54d3048 | 43,668 (signoff-top153-5) |
-| Secondary step, logic cells | release aim 13,000 | 25,307 (missed) | step-cells-2, 647cc03 | not counted again; the top synthesized to 45,626 cells (signoff-top153-5) (missed) |
-| Partition routed setup / hold | no negative slack in every mode and corner, at least +0.36 ns / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.732 / +0.068 ns | signoff-partition14-2, 772016c | +0.257 / +0.076 ns (signoff-partition153-5) |
-| Top routed setup / hold | no negative slack, at least +0.680 ns (kept since 1.2) / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.695 / +0.070 ns | signoff-top14-2, 772016c | +0.276 / +0.082 ns (signoff-top153-5) |
-| Flat timing, both netlists with their SPEF | no negative slack, at least +0.065 ns / +20 ps (153.6 MHz) | setup +0.766 ns (func), +0.174 ns (shift), hold +0.091 ns | own-checks-rel14-1, 772016c | setup +0.275 ns (func), +0.435 ns (shift, also the reset pins against 7.2 ns), hold +0.092 ns (own-checks-153-4) |
-| Equivalence of the top's netlists with the RTL | full proof (own check) | the metal-only ECO's synthesized and routed netlists proven equal to the RTL of 1.3, which 1.4's top keeps | own-checks-rel14-1, 772016c | synthesized and routed netlists proven equal to the mended RTL (own-checks-153-4) |
-| Partition utilization | 52% routed (51.5% to 52.5%) | 52.24% inside 1.1's outline | signoff-partition14-2, own-checks-rel14-1, 772016c | 52.16% in 1.1's outline (signoff-partition153-5, own-checks-153-4) |
-| Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-6, 647cc03 | 1,139.04 x 1,171.80 um, as 1.4 (signoff-partition153-5) |
-| Top die | at most 8,350,000 um2 | 2,458.56 x 3,296.16 um, 8,103,807 um2 | signoff-top-6, 54d3048 | 2,458.56 x 3,296.16 um, as 1.4 (signoff-top153-5) |
-| Channels between partitions | at most 30 um | 29.76 um | own-checks-3, 54d3048 | 29.76 um (own-checks-153-4) |
-| Partition static IR drop at the workload | 0.6% | 0.032% (partition alone, from its own pins) | signoff-partition14-2, 772016c | VDD 0.036%, VSS 0.041% (signoff-partition153-5) |
-| Top static IR drop at the workload (taps only) | 1.0% | 0.591% | signoff-top14-2, 772016c | VDD 0.614%, VSS 0.487% (signoff-top153-5) |
-| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 0.774%, VSS 0.628% | own-checks-rel14-1, 772016c | VDD 0.812%, VSS 0.659% (own-checks-153-4) |
-| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 31.4% (east VDD tap), none above 50% | own-checks-rel14-1, 772016c | worst tap 33.0% (east VDD tap), no element above it (own-checks-153-4) |
-| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass, with the flush flop of 1.3 and the partitions' spare flops on no chain | own-checks-rel14-1, 772016c | pass, with the flush flop on chain 4 (own-checks-153-4) |
-| DRC, LVS, antenna | clean | clean at both levels | signoff-partition14-2, signoff-top14-2, 772016c | clean at both levels (signoff-partition153-5, signoff-top153-5) |
-| Stricter antenna deck, top GDS | ratio at most 220 may stand, none at 200 or more (release 1.4) | worst 199.4, none at 200 or more | own-checks-rel14-1, 772016c | worst 199.5, none at 200 or more (own-checks-153-4) |
-| Power at the workload | partition at most 27.3 mW, top at most about 154 mW (release 1.4) | top 128.97 mW, with each partition at 20.97 mW | signoff-top14-2, signoff-partition14-2, 772016c | partition 21.55 mW, top 134.9 mW (estimate 23.3 and 143 mW) (signoff-partition153-5, signoff-top153-5) |
+| Partition size | 16,000 placed instances (estimate) | 19,522 cells synthesized, 24,633 placed and routed | signoff-partition14-2, 772016c | 19,459 cells synthesized, 24,508 placed and routed (signoff-partition153-6) |
+| Top's own size, logic cells | at most 45,000 (estimate 15,000, release aim 32,000) | 42,868 | signoff-top-6, 54d3048 | 43,668 (signoff-top153-6) |
+| Secondary step, logic cells | release aim 13,000 | 25,307 (missed) | step-cells-2, 647cc03 | not counted again; the top synthesized to 45,626 cells (signoff-top153-6) (missed) |
+| Partition routed setup / hold | no negative slack in every mode and corner, at least +0.36 ns / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.732 / +0.068 ns | signoff-partition14-2, 772016c | +0.257 / +0.076 ns (signoff-partition153-6) |
+| Top routed setup / hold | no negative slack, at least +0.680 ns (kept since 1.2) / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.695 / +0.070 ns | signoff-top14-2, 772016c | +0.276 / +0.082 ns (signoff-top153-6) |
+| Flat timing, both netlists with their SPEF | no negative slack, at least +0.065 ns / +20 ps (153.6 MHz) | setup +0.766 ns (func), +0.174 ns (shift), hold +0.091 ns | own-checks-rel14-1, 772016c | setup +0.275 ns (func), +0.435 ns (shift, also the reset pins against 7.2 ns), hold +0.092 ns (own-checks-153-5) |
+| Equivalence of the top's netlists with the RTL | full proof (own check) | the metal-only ECO's synthesized and routed netlists proven equal to the RTL of 1.3, which 1.4's top keeps | own-checks-rel14-1, 772016c | synthesized and routed netlists proven equal to the mended RTL (own-checks-153-5) |
+| Partition utilization | 52% routed (51.5% to 52.5%) | 52.24% inside 1.1's outline | signoff-partition14-2, own-checks-rel14-1, 772016c | 52.16% in 1.1's outline (signoff-partition153-6, own-checks-153-5) |
+| Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-6, 647cc03 | 1,139.04 x 1,171.80 um, as 1.4 (signoff-partition153-6) |
+| Top die | at most 8,350,000 um2 | 2,458.56 x 3,296.16 um, 8,103,807 um2 | signoff-top-6, 54d3048 | 2,458.56 x 3,296.16 um, as 1.4 (signoff-top153-6) |
+| Channels between partitions | at most 30 um | 29.76 um | own-checks-3, 54d3048 | 29.76 um (own-checks-153-5) |
+| Partition static IR drop at the workload | 0.6% | 0.032% (partition alone, from its own pins) | signoff-partition14-2, 772016c | VDD 0.036%, VSS 0.041% (signoff-partition153-6) |
+| Top static IR drop at the workload (taps only) | 1.0% | 0.591% | signoff-top14-2, 772016c | VDD 0.628%, VSS 0.491% (signoff-top153-6) |
+| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 0.774%, VSS 0.628% | own-checks-rel14-1, 772016c | VDD 0.830%, VSS 0.665% (own-checks-153-5) |
+| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 31.4% (east VDD tap), none above 50% | own-checks-rel14-1, 772016c | worst tap 33.6% (east VDD tap), no element above it (own-checks-153-5) |
+| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass, with the flush flop of 1.3 and the partitions' spare flops on no chain | own-checks-rel14-1, 772016c | pass, with the flush flop on chain 4 (own-checks-153-5) |
+| DRC, LVS, antenna | clean | clean at both levels by sign-off; the top breaks the kit's recommended rule TM2.bR at 2 places of its ring (wide-space-rel-1, 834528c) | signoff-partition14-2, signoff-top14-2, 772016c | clean at both levels (signoff-partition153-6, signoff-top153-6); TM2.bR on the top, 0 gaps (wide-space-2), against 2 in release 1.5 as tagged (wide-space-1) |
+| Stricter antenna deck, top GDS | ratio at most 220 may stand, none at 200 or more (release 1.4) | worst 199.4, none at 200 or more | own-checks-rel14-1, 772016c | worst 199.5, none at 200 or more (own-checks-153-5) |
+| Power at the workload | partition at most 27.3 mW, top at most about 154 mW (release 1.4) | top 128.97 mW, with each partition at 20.97 mW | signoff-top14-2, signoff-partition14-2, 772016c | partition 21.55 mW, top 134.9 mW (estimate 23.3 and 143 mW) (signoff-partition153-6, signoff-top153-6) |
 
 ## Status
 
-Release 1.5, the 153.6 MHz grade with the mended RTL, is tagged `v1.5` at commit 0a30725 and signed off. Its figures
-come from the working build on commit 6c35bdf, whose RTL, bench, constraints and flow the release commit carries.
-The partition's RTL is unchanged and its layout stands. Its whole sign-off passes on the bench with the test of a
-site on a sample (run signoff-partition153-5, SIGNOFF PASS, 30 checks). The top is implemented again from synthesis
-with fine timing from the difference of the neighbours (run t153-route-10), and its whole sign-off passes (run
-signoff-top153-5, SIGNOFF PASS, 32 checks, 5 of 5 faults caught). Release 1.3's locked bench passes its twelve runs at 6.510 ns and 36 cycles a sample
-on both levels' RTL and netlists (runs locked-p153-3 and locked-t153-3). The own checks pass (run own-checks-153-4),
-and so do the APB crossing checker with its self-test (run crossing-153-2), the March gate's enable check (run
-clock-gate-153-3) and the checksums of the GDS of releases 1.1 to 1.4 in the build (run release-gds15-3). The
-release run release-7, `make signoff SIGNOFF_ARGS=--release THREADS=8` from a clean clone of 0a30725 with an empty
-build folder, passed in 3 h 30 min 1 s: SIGNOFF PASS for the partition (31 checks) and the top (33 checks), each
-with its record compared, with every own check, the locked bench, the crossing checker, the clock gate check and the
-older releases' GDS checksums passing, GDS files equal to the working build's by sha256, and its hand-off equal to
-the working build's (handoff-153-2) in every view ([release record](runs/release.rst)). The fine timing and the final layout are in the [fine
-timing record](runs/fine153.rst), the first layout of the mended RTL in the [mended RTL's record](runs/mend153.rst),
-the unmended grade's closure in the [grade's record](runs/grade153.rst), and the bench in [Bench runs of the
-corrected RTL](eco/bench_runs16.rst).
+The 153.6 MHz grade in this checkout is release 1.5 with the core ring's TopMetal2 segments 13 um wide and 5.0 um
+apart instead of 14 um and 3.0 um, so that the top meets the kit's recommended rule TM2.bR ([ring record](runs/ring153.rst)).
+Its RTL, routed netlist and signal wiring are release 1.5's, and the column of the table gives its figures, from
+commit 834528c. The layout from scratch (run t153-route-12) has the routed netlist of release 1.5 byte for byte. Both
+levels' whole sign-off passes (runs signoff-partition153-6, SIGNOFF PASS, 30 checks, and signoff-top153-6, SIGNOFF
+PASS, 32 checks, 5 of 5 faults caught), and so do the own checks (run own-checks-153-5), with the new check of
+TM2.bR on the top's GDS (run wide-space-2). Release 1.3's locked bench passes its twelve runs at 6.510 ns and 36
+cycles a sample on both levels' RTL and netlists (runs locked-p153-4 and locked-t153-4), as do the APB crossing
+checker with its self-test (run crossing-153-3), the March gate's enable check (run clock-gate-153-4) and the
+checksums of the GDS of releases 1.1 to 1.4 in the build (run release-gds15-4); these ran on commit bcbc062 on the
+same netlists. The hand-off of this build is handoff-153-3. No release run was made of it, and it is not tagged.
+
+Release 1.5, the 153.6 MHz grade with the mended RTL, is tagged `v1.5` at commit 0a30725 and signed off, with its
+figures from the working build on commit 6c35bdf (runs signoff-partition153-5 and signoff-top153-5, own-checks-153-4,
+locked-p153-3 and locked-t153-3). The release run release-7, `make signoff SIGNOFF_ARGS=--release THREADS=8` from a
+clean clone of 0a30725 with an empty build folder, passed in 3 h 30 min 1 s: SIGNOFF PASS for the partition (31
+checks) and the top (33 checks), each with its record compared, with every own check, the locked bench, the crossing
+checker, the clock gate check and the older releases' GDS checksums passing, GDS files equal to the working build's
+by sha256, and its hand-off equal to the working build's (handoff-153-2) in every view ([release record](runs/release.rst)).
+Its top GDS breaks TM2.bR at two places (run wide-space-1), which sign-off does not show (Open or weak). The fine
+timing and the final layout are in the [fine timing record](runs/fine153.rst), the first layout of the mended RTL in
+the [mended RTL's record](runs/mend153.rst), the unmended grade's closure in the [grade's record](runs/grade153.rst),
+and the bench in [Bench runs of the corrected RTL](eco/bench_runs16.rst).
 
 Release 1.4 (tag `v1.4`, commit 294472d) is signed off at its tag, with its figures from commit 772016c unless a row
 names another. Its release run release-6 passed from a clean clone in 1 h 43 min 40 s with GDS files equal to the working
@@ -90,6 +98,21 @@ check-release-gds15` runs for the checksums.
 
 Open or weak:
 
+* The top's GDS of every release from 1.1 to 1.5 breaks the kit's recommended rule TM2.bR (5.0 um of space beside a
+  TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um) at two places, named
+  `livorno_cs153:drc:rule/TM2.bR` in release 1.5: the core ring's two 14 um TopMetal2 segments lie 3.0 um apart
+  along the south and the north edge, gaps centred at (1229.28, 19.30) and (1229.28, 3276.86) um (runs wide-space-1
+  on release 1.5's GDS and wide-space-rel-1 on those of 1.1 to 1.4). The grade's top in this checkout has them
+  13 um wide and 5.0 um apart and passes (run wide-space-2), but no release carries that layout yet, and the
+  138.24 MHz grade keeps its ring.
+* Sign-off does not show that rule, and the kit's deck reports no marker for it on release 1.5's GDS (run
+  kit-drc-rec-1): it measures from the layer to a copy of the layer's own wide parts, which shields the gap between
+  two wide lines. The own check `make check-wide-space` measures without that shield, for TopMetal2 only. The kit
+  codes its rules of space beside a wide line on Metal1 to Metal5 in the same way. A one-off run of the own check's
+  script with those rules found no gap on the grade's top (run probe-wide-metal-1); no standing check holds them.
+* From an empty build folder, `make t153-gds` alone stops in the partition's synthesis: the top's synthesis exports
+  the partition's views as target-specific variables, which make passes on to that prerequisite, and those views do
+  not exist yet (run t153-rebuild-1). `make p153-views` first, or `make signoff`, builds it.
 * Release 1.4, the 138.24 MHz grade, keeps the five faults. The mended RTL is laid out only at 6.510 ns, and a chip
   at 138.24 MHz takes the 153.6 MHz grade instead (integration notes, Speed grades). Release 1.4's sign-off passes
   from its tag, and not from this checkout, whose cases hold the mended arithmetic.
@@ -101,7 +124,7 @@ Open or weak:
   neighbours of a peak unequally, and a cell weaker than the others of its site can read more than a quarter of a
   sample off (run ft-study-4). The same holds of the list's fraction in CAND_i. An estimate from pass 1's complex
   correlations was not tried.
-* The top's mutant figure sits at the bar (26 of 30, run signoff-top153-5), and release 1.3's locked bench, which
+* The top's mutant figure sits at the bar (26 of 30, runs signoff-top153-5 and signoff-top153-6), and release 1.3's locked bench, which
   counts in it, catches no mutant more than the grade's bench. Read against the RTL, three of the five survivors
   cannot change a port (the MBIST controller's run counter, the candidate list's insertion compare, and the case
   match of `S_P1B_READ` in the logic of `frac`), and two change nothing that a test of the specification can see
@@ -118,9 +141,9 @@ Open or weak:
   only with its case seed 299. The run that holds `sharing` takes 59 s to 83 s of CPU against sign-off's 40 s note
   (runs bench16-corrected-2 and bench16-mutants-1).
 * The own checks' TAP run, whose log the hand-off carries as `reports/tap.log`, warns that it cannot open the lanes
-  case's fine timing table from its folder. The TAP test reads no such table, and the run passes (release-7).
+  case's fine timing table from its folder. The TAP test reads no such table, and the run passes (release-7, own-checks-153-5).
 * The stricter antenna deck's worst gate is 199.5 on the top, 0.5 under the 200 that release 1.4 set as its bar
-  (own-checks-153-4).
+  (own-checks-153-4 and own-checks-153-5).
 * The plan took the secondary step as 25,200 cycles (630 samples at 40 cycles a sample). The RTL takes its next job
   29,961 cycles after the freezing sample (run bench15-probe-1), 749 samples at 40, and the model and the grade's
   cases use that ([bench record](eco/bench_runs15.rst)). `multicell_40` has about 41 samples of margin either way.
@@ -158,7 +181,8 @@ placed netlist equal to the RTL, runs `signoff run --early` on it, and holds it 
 It routes the grade's partition for its views and runs `signoff run --early` on the grade's synthesized top
 (`make t153-early`), so a change to the top's constraints or supply taps is checked on landing.
 
-`make signoff` builds and signs off release 1.5 (`SIGNOFF_ARGS=--release` for the release bars): the grade's
+`make signoff` builds and signs off the 153.6 MHz grade as this checkout holds it, release 1.5 with the ring
+spaced (`SIGNOFF_ARGS=--release` for the release bars; the tag `v1.5` builds release 1.5 itself): the grade's
 partition and top (`make p153-gds`, `p153-views`, `t153-gds`), their sign-off, the own checks
 (`make own-checks-153`), release 1.3's locked bench as the bench of both levels (`make locked-bench-153`), the APB crossing checker (`make check-crossing-153`), the clock gate's enable check
 (`make check-clock-gate-153`), and the GDS of releases 1.1 to 1.4 rebuilt against their released checksums
