@@ -85,3 +85,8 @@ The sixteenth dry run (commit 0a30725, the release commit of 1.5 with the fine t
 in 65 min 52 s (3,952 s) at ``THREADS=5``, beside the release run release-7 at eight threads and a bench run of four
 processes, so about 16 processes shared the 15 cores. The top's mutant check took 3,946 s of it and the partition's
 2,966 s.
+
+The seventeenth dry run (commit 4b1c2c6, the grade's top with its TopMetal2 ring segments spaced for the kit's rule
+TM2.bR and the record of it) passed in 61 min 46 s (3,706 s) at ``THREADS=5`` with nothing else running, in a clean
+clone with an empty HOME and an environment holding only ``PATH``, ``PDK_ROOT``, ``PDK``, ``FLOW_HOME``,
+``PYTHON_EXE`` and ``TERM``. The top's mutant check took 3,701 s of it and the partition's 2,508 s.
