@@ -19,7 +19,8 @@ the ring and meets the rule; no release carries it yet (Open or weak).
 ![Routed top level of the 153.6 MHz grade](doc/images/livorno_cs153_routed.png)
 
 The picture is the routed top level of the 153.6 MHz grade (run t153-route-10, commit 6394c54) without the supply
-nets. The four partitions sit two by two around the spine, which holds the top's logic, its three SRAMs and the
+nets. `make image-t153` on run t153-route-12 (commit 834528c), whose ring differs, writes the same file byte for
+byte. The four partitions sit two by two around the spine, which holds the top's logic, its three SRAMs and the
 spare cells. The 138.24 MHz grade has the same floorplan ([release notes](doc/release.rst)).
 
 ## Targets and results
