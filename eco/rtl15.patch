@@ -533,7 +533,15 @@
    metric_t    timing_plus;
 --- rtl/cs_readback.sv
 +++ rtl/cs_readback.sv
-@@ -822,8 +822,8 @@
+@@ -561,6 +561,7 @@
+   logic [23:0] period;
+   logic [23:0] distance;
+   logic [23:0] lead_distance;
++  logic        lead_short;
+   logic [27:0] dividend;
+   logic [23:0] divisor;
+   logic [23:0] remainder;
+@@ -822,8 +823,8 @@
    logic        need_plus;
    logic        pick_pending;
    logic [3:0]  pick_offset;
@@ -544,7 +552,7 @@
    logic        fraction_negative;
    logic [3:0]  fraction_magnitude;
    logic [1:0]  fraction_step;
-@@ -858,18 +858,61 @@
+@@ -858,18 +859,61 @@
    logic [23:0]        carrier_hundred;
    logic [24:0]        divide_trial;
    logic [33:0]        metric_total;
@@ -610,7 +618,15 @@
    // Sequencer
    logic [3:0]  offset_index;
    logic [7:0]  step_count;
-@@ -1026,8 +1069,8 @@
+@@ -994,6 +1038,7 @@
+       cand_done <= 1'b0;
+       elapsed <= '0;
+       lead_distance <= '0;
++      lead_short <= 1'b0;
+       dividend <= '0;
+       divisor <= '0;
+       remainder <= '0;
+@@ -1026,8 +1071,8 @@
        pick_pending <= 1'b0;
        pick_offset <= '0;
        step_count <= '0;
@@ -621,7 +637,7 @@
        fraction_negative <= 1'b0;
        fraction_magnitude <= '0;
        fraction_step <= '0;
-@@ -1096,10 +1139,11 @@
+@@ -1096,10 +1141,11 @@
              job_hyp <= 3'd2;
              job_pci <= pending_pci;
              job_freq <= pending_freq;
@@ -634,7 +650,41 @@
                predicted <= pending_pos;
                state <= S_POSITION;
              end
-@@ -1238,9 +1282,10 @@
+@@ -1169,18 +1215,29 @@
+           end
+         end
+ 
++        // A correction that moves the burst earlier must leave the corrected position itself the lead ahead of
++        // the take, so that the rings write every sample that the step reads after the take
+         S_POSITION: begin
+           if (!job_track && !hyp_zero && (cfg_carrier_mhz != 16'd0)) begin
+             predicted <= hyp_negative ? (position_base + dividend[23:0]) : (position_base - dividend[23:0]);
+           end
++          lead_short <= !hyp_zero && !hyp_negative && (cfg_carrier_mhz != 16'd0)
++                        && (signed'(lead_distance - dividend[23:0]) < signed'(LEAD));
+           state <= S_ARM;
+         end
+ 
++        // A short lead moves on to the next burst and computes its correction again
+         S_ARM: begin
+-          cap_arm <= 1'b1;
+-          cap_count <= predicted + 24'd456;
+-          step_count <= '0;
+-          state <= S_FROZEN;
++          if (lead_short) begin
++            lead_distance <= lead_distance + period;
++            elapsed <= elapsed + {2'b0, period};
++            state <= S_DIVIDE_SETUP;
++          end else begin
++            cap_arm <= 1'b1;
++            cap_count <= predicted + 24'd456;
++            step_count <= '0;
++            state <= S_FROZEN;
++          end
+         end
+ 
+         S_FROZEN: begin
+@@ -1238,9 +1295,10 @@
          // One cycle more after the last offset, for its pick
          S_FRAC_SETUP: begin
            if (!pick_pending) begin
@@ -648,7 +698,7 @@
              fraction_magnitude <= '0;
              fraction_step <= '0;
              found_pos <= predicted - 24'd4 + 24'(best_offset);
-@@ -1248,23 +1293,22 @@
+@@ -1248,23 +1306,22 @@
            end
          end
  

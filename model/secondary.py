@@ -146,20 +146,28 @@ def ring_sample(rings, antenna, count):
 
 # Burst prediction
 
+def drift_correction(elapsed, hyp, carrier_mhz):
+    """Samples by which the burst E = elapsed nominal samples on comes earlier, negative when it comes later."""
+    h = hyp - 2
+    if h == 0 or carrier_mhz == 0:
+        return 0
+    numerator = elapsed * abs(h)
+    denominator = 100 * carrier_mhz
+    correction = (2 * numerator + denominator) // (2 * denominator)
+    return correction if h > 0 else -correction
+
+
 def predict(pos, hyp, now, period, carrier_mhz):
+    """The first burst E = kT on for which pos + E lies at least LEAD samples after now and, where the correction
+    moves the burst earlier, the corrected position Q does too. Returns (Q, E)."""
     period = max(period, MIN_PERIOD)
     elapsed = period
     while signed(pos + elapsed - now, 24) < LEAD:
         elapsed += period
-    h = hyp - 2
-    correction = 0
-    if h != 0 and carrier_mhz != 0:
-        numerator = elapsed * abs(h)
-        denominator = 100 * carrier_mhz
-        correction = (2 * numerator + denominator) // (2 * denominator)
-        if h < 0:
-            correction = -correction
-    return (pos + elapsed - correction) & COUNT_MASK, elapsed
+    while (drift_correction(elapsed, hyp, carrier_mhz) > 0
+           and signed(pos + elapsed - drift_correction(elapsed, hyp, carrier_mhz) - now, 24) < LEAD):
+        elapsed += period
+    return (pos + elapsed - drift_correction(elapsed, hyp, carrier_mhz)) & COUNT_MASK, elapsed
 
 
 # Pass 1

@@ -8,7 +8,7 @@ The units are ``cs_readback`` (sequencer, burst prediction, capture and read-bac
 Burst prediction and capture
 ----------------------------
 
-A candidate at position ``pos`` repeats every burst period ``T`` (the BURST_PERIOD register, 2,048 or more). When the unit takes a candidate it samples the sample count ``now``, the count of the last sample strobed before the cycle that follows the take, and looks for the first whole multiple ``E = kT`` (k of 1 or more) for which ``pos + E - now``, taken as a signed 24-bit number, is at least 64 samples. This lead leaves time to arm the capture before the burst arrives.
+A candidate at position ``pos`` repeats every burst period ``T`` (the BURST_PERIOD register, 2,048 or more). When the unit takes a candidate it samples the sample count ``now``, the count of the last sample strobed before the cycle that follows the take, and looks for the first whole multiple ``E = kT`` (k of 1 or more) for which ``pos + E - now`` and the corrected position ``Q - now`` (below), each taken as a signed 24-bit number, are at least 64 samples. This lead leaves time to arm the capture before the burst arrives, and it keeps every sample from ``Q - 55`` on after the take, so the rings write all of them after their last release.
 
 The reference clock of the repeater is off by the same fraction as the carrier, so the sample clock drifts with the frequency offset. A cell seen at ``+f`` Hz means our clock runs slow by ``f / f_c``, and ``E`` nominal samples are counted as ``E (1 - f / f_c)``. We correct the predicted position by the hypothesis frequency ``f_h = (hyp - 2) 10`` kHz and the carrier ``C`` in MHz (CARRIER register):
 
@@ -18,6 +18,8 @@ The reference clock of the repeater is off by the same fraction as the carrier, 
    Q    = pos + E - sign(h) corr                 (mod 2^24)
 
 For example, at 3,500 MHz, hypothesis 4 (+20 kHz) and ``E`` = 76,800 the correction is ``floor((307,200 + 350,000) / 700,000) = 0``, while at 700 MHz it is 2 samples. The division runs as a 28-step restoring division.
+
+For hypotheses 0 to 2, ``Q`` is never earlier than ``pos + E``, so the first condition decides. For hypotheses 3 and 4 the correction moves ``Q`` earlier, and it can exceed the spare lead when ``E`` is large against the carrier: at 463 MHz and hypothesis 4 it is 86 samples for ``E`` = 2,000,000. The unit therefore finds the first ``E`` by ``pos + E - now`` alone, computes the correction, and while ``Q - now`` is below 64 it takes the next ``E`` and divides again. Each such step moves ``Q`` on by ``T`` less a correction that grows by at most ``T / 50 + 1``, so the search ends.
 
 The capture is then armed with ``cap_count = Q + 456``, the same for all four partitions. When all four report ``cap_frozen``, each ring holds the samples ``Q - 55`` to ``Q + 456``. The step uses only ``Q - 4`` to ``Q + 405``.
 
