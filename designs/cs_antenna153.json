@@ -70,7 +70,7 @@
    "+test=track_switch +cycles_per_sample=40",
    "+test=track_mbist +cycles_per_sample=40",
    "+test=restart+restart_phases+sharing +cycles_per_sample=40",
-   "+test=track_off_wait+track_mbist_job +cycles_per_sample=40"
+   "+test=track_off_wait+track_mbist_job+drift_lead +cycles_per_sample=40"
   ]
  },
  "spec": "doc/specification.rst",

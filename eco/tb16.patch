@@ -38,7 +38,7 @@
          end
        end
      end
-@@ -3020,6 +3034,403 @@
+@@ -3020,6 +3034,448 @@
      end
    endtask
  
@@ -175,6 +175,51 @@
 +  task automatic test_cosited();
 +    acquire("cosited", 100, 1'b0, 1'b0);
 +    check_report_timing(acquired_first, sink.count);
++  endtask
++
++  // Burst prediction with a large drift correction. In the drift_lead case the clock drifts at a 1 MHz carrier, and
++  // the +20 kHz cell is the second entry of the copy. At 40 cycles a sample it is taken so soon after the first
++  // entry's result that the correction leaves its next burst less than 64 samples ahead, and the step must wait for
++  // the burst after it. The reports and counters must be the model's, and every report must give its cell's timing
++  // within FRACTION_TOLERANCE of the burst that the drifting clock places nearest.
++  function automatic int drifted_error16(input int measured16, input int c);
++    real position;
++    real spacing;
++    int bursts;
++    position = real'(case_words[TRUTH_BASE + 4 * c + 1]) / 16.0;
++    spacing = real'(case_words[TRUTH_BASE + 4 * c + 3])
++              * (1.0 - real'(int'(case_words[TRUTH_BASE + 4 * c + 2])) / (real'(case_words[CFG_CARRIER]) * 1.0e6));
++    bursts = int'((real'(measured16) / 16.0 - position) / spacing);
++    return measured16 - int'(16.0 * (position + real'(bursts) * spacing));
++  endfunction
++
++  task automatic test_drift_lead();
++    acquire("drift_lead", 100, 1'b0, 1'b0);
++    for (int k = acquired_first; k < sink.count; k++) begin
++      logic [63:0] word;
++      int measured16;
++      int cell_index;
++      int error16;
++      word = sink.words[k];
++      measured16 = int'(word[51:28]) * 16 + int'($signed(word[27:23]));
++      cell_index = -1;
++      for (int c = 0; c < int'(case_words[CFG_CELLS]); c++) begin
++        if (report_pci(word) == case_words[TRUTH_BASE + 4 * c][9:0]) begin
++          cell_index = c;
++        end
++      end
++      $display("report %0d: pci %0d pos %0d frac %0d freq %0d quality %0d", k - acquired_first, report_pci(word),
++               word[51:28], $signed(word[27:23]), $signed(word[22:7]), word[6:0]);
++      if (cell_index < 0) begin
++        fail($sformatf("report %0d: pci %0d is no cell of case %s", k - acquired_first, report_pci(word), case_name));
++        continue;
++      end
++      error16 = drifted_error16(measured16, cell_index);
++      if (error16 > FRACTION_TOLERANCE || error16 < -FRACTION_TOLERANCE) begin
++        fail($sformatf("report %0d: pci %0d at pos %0d frac %0d is %0d/16 from the cell's nearest burst",
++                       k - acquired_first, report_pci(word), word[51:28], $signed(word[27:23]), error16));
++      end
++    end
 +  endtask
 +
 +  // Bursts shared by identification and tracking. The sharing case has four cells 420 samples apart, and the
@@ -442,13 +487,14 @@
    // Watchdog
    initial begin
      real limit_ms;
-@@ -3120,6 +3531,12 @@
+@@ -3120,6 +3576,13 @@
          "track_off_wait": test_track_off_wait();
          "track_mbist_job": test_track_mbist_job();
          "track_loop": test_track_loop();
 +        "cotimed": test_cotimed();
 +        "fraction": test_fraction();
 +        "cosited": test_cosited();
++        "drift_lead": test_drift_lead();
 +        "sharing": test_sharing();
 +        "mbist_reset": test_mbist_reset();
 +        "crossing": test_crossing();

@@ -132,16 +132,16 @@ def burst_positions(cell, case):
 
 
 def drifting_waveform(cell, case, bins, delay):
-    """One cell with its bursts drawn at any real time, stretched by the clock rate. Nothing wraps
-    around the loop's end, so the loop is played once."""
+    """One cell with its bursts drawn at any real time, stretched by the clock rate, or at the nominal rate when the
+    case's drift is "bursts". Nothing wraps around the loop's end, so the loop is played once."""
     loop = case["loop"]
-    rate = clock_rate(cell, case)
+    stretch = 1.0 if case["drift"] == "bursts" else clock_rate(cell, case)
     scale = np.sqrt(np.mean(np.abs(np.concatenate([ofdm_symbol(b) for b in bins])) ** 2))
     offsets = np.arange(SYMBOL) - 64
     n = np.arange(loop)
     x = np.zeros(loop, dtype=complex)
     for start in burst_positions(cell, case):
-        elapsed = (n - start - delay) / rate
+        elapsed = (n - start - delay) / stretch
         for symbol, spectrum in enumerate(bins):
             t = elapsed - symbol * (SYMBOL + CP)
             inside = (t >= -CP) & (t < SYMBOL)
@@ -330,6 +330,18 @@ def build_cases(lanes):
                dict(pci=238, pos=1000.0, freq_hz=-14632.0, amplitude=130.0, spread=[0, 0, 0, 0]),
                dict(pci=350, pos=1000.0, freq_hz=-14632.0, amplitude=110.0, spread=[0, 0, 0, 0])])
 
+    # The sample clock drifts at a 1 MHz carrier, so the +20 kHz cell's bursts come 41 samples early per period. At
+    # 40 cycles a sample that cell is taken right after the first entry's result, 105 samples ahead of the burst two
+    # periods on before the correction and 23 samples ahead of it after the correction of 82, less than the 64-sample
+    # lead, so the step waits for the burst after it. A take up to 40 samples earlier or 41 samples later still falls
+    # in that gap. The bursts are placed by the clock model but drawn at the nominal rate, because a 2% stretch smears
+    # the PSS below THRESHOLD.
+    cases["drift_lead"] = dict(
+        loop=7300, run=7300, window=2000, burst_period=2048, noise_db=None, noise_lsb=30.0, threshold=3000,
+        carrier_mhz=1, drift="bursts",
+        cells=[dict(pci=417, pos=1500.0, freq_hz=-10000.0, every=2048, amplitude=150.0, spread=[0, 0, 0, 0]),
+               dict(pci=689, pos=781.0, freq_hz=20000.0, every=2048, amplitude=120.0, spread=[0, 0, 0, 0])])
+
     for seed, (name, case) in enumerate(cases.items()):
         case["name"] = name
         case.setdefault("seed", 100 + seed)
@@ -483,7 +495,7 @@ def write_case(case, lanes, command, out_root):
                   burst_period=case["burst_period"], threshold=case["threshold"], qshift=case["qshift"],
                   carrier_mhz=case["carrier_mhz"], drops=len(case["drop"]), cells=len(case["cells"]),
                   model=0 if expected is None else 1, seed=case["seed"], reset_end=case.get("reset_end", 0),
-                  drift=int(case.get("drift", False)),
+                  drift=int(bool(case.get("drift", False))),
                   cycles=0 if case["cycles"] == CYCLES_PER_SAMPLE else case["cycles"])
     for a in range(4):
         config[f"skew{a}"] = case["skew"][a]
