@@ -273,6 +273,16 @@ such bound: the other cells raise the two neighbours unequally, and a cell weake
 read more than a quarter of a sample off. The fraction in CAND_i word 2 comes from the search's coarser metrics, by
 the same rule, and with other cells of a site present it has no such bound either.
 
+The freq_hz of an identification report is the hypothesis frequency plus the residual of pass 1 (see the
+specification's secondary step section, Timing and residual frequency). In random scenes a cell alone read within
+350 Hz of its offset, or 150 Hz at 30 LSB of noise. With other cells of a site present there is no such bound. They share the
+wanted cell's offset and enter both half sums of pass 1, so they bias the residual by an amount that is fixed for a
+given channel. In random scenes of a site, 16 of 484 reports read more than 1 kHz off and one more than 1.5 kHz, the
+worst 1.64 kHz. The cells that read furthest off are mostly weaker than the others of their site, but the strongest
+can also read 1 kHz off. These figures come from the whole-chain model at amplitudes of 110 to 150 before the
+scaling to 600 LSB rms, 150 LSB rms of noise, a complex Gaussian gain of unit mean power for each cell on each
+antenna, CARRIER 3500, offsets within 15 kHz and the PSS on a whole sample.
+
 With the queue empty, ``report_valid`` rises 6 clk cycles after an identification result and 8 after a tracking
 result, whose history words are written first. A tracking result comes 5,882 clk cycles after the strobe of the
 sample that froze the rings, or 5,879 when pass 1 ends its fraction after one step (see the specification's secondary
@@ -326,6 +336,13 @@ STATUS[1] is set. A candidate copy that is already waiting then takes one more b
 
 Example: with f = 1,000 Hz, r = -200, ki = 6, kp = 4 and FCW_INIT = 0x800000, the first measured burst gives f =
 800, I = 204,800 >>> 6 = 3,200, and fcw = 0x800000 + 12 + 50 = 0x80003E.
+
+Every residual is measured on a burst derotated by f, so f reaches the cell's measured offset within the first few
+measured bursts and then moves only with the noise. Under the conditions given for freq_hz (Reports), the tracking
+reports' frequency averaged over 20 bursts settles within 30 Hz of the offset for a cell alone. A cell of a site
+keeps the bias of its reports, because the other cells are derotated with it, so no bound holds there either. Locked
+on the weakest cell of its site that the search identified, the loop settled up to 1.8 kHz off in those scenes, and
+more than 300 Hz off in 15 of 24.
 
 Registers
 ---------
