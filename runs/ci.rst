@@ -90,3 +90,8 @@ The seventeenth dry run (commit 4b1c2c6, the grade's top with its TopMetal2 ring
 TM2.bR and the record of it) passed in 61 min 46 s (3,706 s) at ``THREADS=5`` with nothing else running, in a clean
 clone with an empty HOME and an environment holding only ``PATH``, ``PDK_ROOT``, ``PDK``, ``FLOW_HOME``,
 ``PYTHON_EXE`` and ``TERM``. The top's mutant check took 3,701 s of it and the partition's 2,508 s.
+
+The eighteenth dry run (commit 19e63ba, the burst prediction's lead held for the corrected position, the test
+``drift_lead`` in the grade's twelfth run, and the frequency study) passed in 69 min 59 s (4,199 s) at
+``THREADS=5``, in the same clean clone setting as ci-17, beside the top's sign-off run signoff-top153-7 at 8 jobs. The
+top's mutant check took 4,190 s of it and the partition's 3,308 s.

@@ -82,19 +82,19 @@ livorno_cs14,wire_length_um,4.20406e+06
 livorno_cs153,bench_peak_end_ns,1.15617e+06
 livorno_cs153,bench_peak_start_ns,536130
 livorno_cs153,bench_search_load_pct,78.57
-livorno_cs153,cell_area_um2,925199
+livorno_cs153,cell_area_um2,929336
 livorno_cs153,core_area_um2,1.95015e+06
 livorno_cs153,die_area_um2,8.10381e+06
-livorno_cs153,excepted_endpoints,16226
+livorno_cs153,excepted_endpoints,16216
 livorno_cs153,exceptions,15
-livorno_cs153,hold_slack_ns,0.081886
+livorno_cs153,hold_slack_ns,0.091653
 livorno_cs153,max_delays_ns,13.7
 livorno_cs153,period_ns,6.51
-livorno_cs153,power_mw,134.876
-livorno_cs153,setup_slack_ns,0.275572
-livorno_cs153,synth_cells,45626
-livorno_cs153,timed_endpoints,70776
-livorno_cs153,wire_length_um,4.1278e+06
+livorno_cs153,power_mw,135.337
+livorno_cs153,setup_slack_ns,0.281593
+livorno_cs153,synth_cells,46000
+livorno_cs153,timed_endpoints,70779
+livorno_cs153,wire_length_um,4.10249e+06
 livorno_cs_eco,bench_peak_end_ns,1.12007e+06
 livorno_cs_eco,bench_peak_start_ns,499950
 livorno_cs_eco,bench_search_load_pct,87.3
