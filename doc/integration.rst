@@ -311,7 +311,7 @@ arrive at 3.84 Msps in both, and the four valids of one period must lie within 1
        the 138.24 MHz grade's ring and taps.
    * - Power at the peak workload
      - 128.97 mW, 20.97 mW a partition (signoff-top14-2)
-     - 134.9 mW, 21.55 mW a partition (signoff-top153-6, signoff-partition153-6)
+     - 135.3 mW, 21.55 mW a partition (signoff-top153-7, signoff-partition153-7)
 
 The port budgets are those of the section Port timing of the views in nanoseconds: samples 2.9 ns, reports and the
 control word 3.6 ns, APB 8.0 ns and the forward bus 4.0 ns outside the block. At 6.510 ns that leaves the block 3.4
@@ -326,9 +326,9 @@ bench passes at 36 cycles a sample on the RTL and both netlists of both levels (
 locked-t153-3), with a search load of 87.3%, and counts in the top sign-off's coverage and mutant checks (run
 signoff-top153-5). This gives a chip at 138.24 MHz the mended RTL, which release 1.4 does not have.
 
-For the grid the 153.6 MHz grade draws 134.9 mW at the peak workload (run signoff-top153-6), 5% more than release
-1.4. With its spaced ring the drop inside the block at 1.25 times that is 0.830% of 1.2 V on VDD and 0.665% on VSS,
-and the east VDD tap carries the most current, 86.0 mA or 33.6% of its DC limit (run own-checks-153-5). Release 1.5
+For the grid the 153.6 MHz grade draws 135.3 mW at the peak workload (run signoff-top153-7), 5% more than release
+1.4. With its spaced ring the drop inside the block at 1.25 times that is 0.832% of 1.2 V on VDD and 0.659% on VSS,
+and the east VDD tap carries the most current, 86.4 mA or 33.8% of its DC limit (run own-checks-153-6). Release 1.5
 as tagged, with the 14 um ring, had 0.812%, 0.659% and 84.5 mA (run own-checks-153-4). The grid note above holds for
 both grades with the figures of each.
 

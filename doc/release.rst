@@ -128,6 +128,25 @@ east VDD tap at 33.6% of its DC limit. Release 1.3's locked bench, the crossing 
 older releases' GDS checksums pass on the same netlists (runs locked-p153-4, locked-t153-4, crossing-153-3,
 clock-gate-153-4 and release-gds15-4). No release run was made of this layout.
 
+The grade's RTL in this checkout also holds the burst prediction's 64-sample lead for the position after the drift
+correction (secondary step specification, Burst prediction and capture). Releases 1.1 to 1.5 test the lead before
+the correction, so a candidate at hypothesis 3 or 4 whose correction exceeds the spare lead is captured less than 64
+samples after the take (Known limitations). The read-back unit now steps to the next burst and divides again while
+the corrected position is short of the lead (``eco/rtl15.patch``), and the model follows it. Every case's expected
+results are unchanged, and the new test ``drift_lead`` fails on the earlier RTL and passes on the mended one. The top
+was laid out again from its synthesis (run t153-route-13, commit cef6dba), with no ECO. The partition's netlist and
+GDS are unchanged. The runs are in the `lead record <../runs/lead153.rst>`__.
+
+Both levels' whole sign-off passes on the mended RTL with the new test (runs signoff-partition153-7 on commit 0ae7bba,
+SIGNOFF PASS, 30 checks, and signoff-top153-7 on commit 19e63ba, the same design, SIGNOFF PASS, 32 checks, 5 of 5 faults caught). The top's routed
+setup and hold slack are +0.282 ns and +0.092 ns, its power 135.3 mW and its static drop VDD 0.629% and VSS 0.487%. The own checks pass (run
+own-checks-153-6): the drop of both levels at 1.25 times the workload is VDD 0.832% and VSS 0.659%, the east VDD tap
+carries 33.8% of its DC limit, the flat timing's worst setup slack is +0.275 ns (func) and +0.300 ns (shift) with
++0.098 ns of hold, the antenna deck's worst gate is 199.5, and both equivalence proofs are EQUIVALENT. Release 1.3's
+locked bench, the crossing checker, the clock gate check and the older releases' GDS checksums pass (runs
+locked-p153-5, locked-t153-5, crossing-153-4, clock-gate-153-5 and release-gds15-5). No release run was made of this
+layout.
+
 Release 1.4
 -----------
 
@@ -357,8 +376,8 @@ For chip-level timing, read the netlists and SPEF of both levels flat (``read_sp
 Known limitations
 -----------------
 
-These are the limitations of release 1.4. The first holds for every release from 1.1 to 1.5, the next five are new
-in 1.4, and the others stand from releases 1.1 to 1.3.
+These are the limitations of release 1.4. The first two hold for every release from 1.1 to 1.5, the next five are
+new in 1.4, and the others stand from releases 1.1 to 1.3.
 
 * The top's GDS of every release from 1.1 to 1.5 breaks the kit's recommended rule TM2.bR (5.0 um of space beside a
   TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um) at two places, named
@@ -368,6 +387,13 @@ in 1.4, and the others stand from releases 1.1 to 1.3.
   this rule does not report a gap between two wide lines, shows no marker (run kit-drc-rec-1). The 153.6 MHz
   grade's layout in this checkout spaces the segments 5.0 um apart and passes the rule (section After release 1.5).
   No release carries that layout yet.
+* The burst prediction of every release from 1.1 to 1.5 tests its 64-sample lead before the drift correction. A
+  candidate at hypothesis 3 or 4 whose correction exceeds the spare lead (at 463 MHz and hypothesis 4 the correction
+  is 86 samples for ``E`` = 2,000,000) is captured less than 64 samples after the take. Taken right after a tracking
+  job, whose rings are released a few cycles before its result, the step then reads ring words not written since
+  that capture, and the report's frequency, quality or fraction is wrong. A correction more than 456 samples over
+  the lead arms the capture after its count, and the rings freeze 2^24 samples later. The grade in this checkout
+  holds the lead for the corrected position (section After release 1.5). No release carries it yet.
 * The partition's hold slack fell from +0.081 to +0.068 ns and its setup slack from +0.821 to +0.732 ns in the new
   layout (runs signoff-partition-7 and signoff-partition14-2). Both stay above the release's bars (+20 ps and
   +0.36 ns). The worst paths were not compared one by one with 1.1's.
@@ -824,7 +850,8 @@ Building the releases
 
 Release 1.5 is built and signed off by ``make signoff`` from its tag ``v1.5``. From a clean clone at ``THREADS=8``
 that took 3 h 30 min 1 s (run release-7). In this checkout ``make signoff`` builds and signs off the 153.6 MHz grade
-with the ring spaced (section After release 1.5), whose partition GDS is release 1.5's and whose top GDS is not. Release 1.4 is built and signed off from its tag
+with the lead mended and the ring spaced (section After release 1.5), whose partition GDS is release 1.5's and
+whose top GDS is not. Release 1.4 is built and signed off from its tag
 ``v1.4`` by ``make signoff``. From a clean clone at ``THREADS=8`` that took 1 h 43 min 40 s (run release-6). In this checkout ``make signoff-14`` builds the same layouts, but its bench
 compares release 1.4's RTL with the cases' expected results, which follow the mended arithmetic of release 1.5, so
 its sign-off fails here. The older releases build from this checkout by the targets below, and from their tags

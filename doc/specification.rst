@@ -245,10 +245,11 @@ cycles a sample the count has then moved 749 samples past the freezing sample, w
 measurement ends 147 samples after the freeze (163 at 36). The shortest burst period of 2,048 samples is 81,920
 cycles at 40 cycles a sample, so a candidate's step takes 36.6% of it, within the budget of 90% (73,728 cycles).
 
-Burst capture. The step samples the count when it takes a candidate and captures the first burst at least 64 samples
-ahead. After an entry whose burst came at sample B, the next entry therefore captures a burst at B + D only when D is
-at least 456 + 749 + 64 = 1,269 samples at 40 cycles a sample, against 1,352 at 36, and otherwise the same cell's
-burst one period later. A list can thus report other bursts of its cells at 40 cycles than at 36, each one still
+Burst capture. The step samples the count when it takes a candidate and captures the first burst whose position,
+after the drift correction, is at least 64 samples ahead. After an entry whose burst came at sample B, the next entry
+therefore captures a burst at B + D only when D is at least 456 + 749 + 64 = 1,269 samples at 40 cycles a sample,
+against 1,352 at 36 (plus the correction for hypotheses 3 and 4), and otherwise the same cell's burst one period
+later. A list can thus report other bursts of its cells at 40 cycles than at 36, each one still
 correct. The model takes the step's length in cycles and derives the samples from it. The grade's case
 ``multicell_40`` places two entries about 1,310 samples after the one before, so that they capture at 40 cycles a
 sample the bursts that they would miss at 36 (Testbench runs of the 153.6 MHz grade). For tracking the 64-sample

@@ -13,15 +13,16 @@ grade (6.510 ns, 40 core cycles a sample) is release 1.5, whose RTL is release 1
 mended (`eco/rtl15.patch`, [release notes](doc/release.rst)). It may also be clocked at 138.24 MHz, 36 cycles a
 sample. Release 1.5 is tagged `v1.5` (commit 0a30725) and signed off: its release run from a clean clone passed
 with the release bars (run release-7). Its top GDS, like those of releases 1.1 to 1.4, breaks the kit's recommended
-rule TM2.bR at two places of the core ring, which sign-off does not show. The grade's top in this checkout spaces
-the ring and meets the rule; no release carries it yet (Open or weak).
+rule TM2.bR at two places of the core ring, which sign-off does not show, and its burst prediction can capture a
+burst inside its 64-sample lead after a large drift correction. The grade in this checkout mends both: its top
+spaces the ring and meets the rule, and its RTL holds the lead for the corrected position, laid out again. No release
+carries them yet (Open or weak).
 
 ![Routed top level of the 153.6 MHz grade](doc/images/livorno_cs153_routed.png)
 
-The picture is the routed top level of the 153.6 MHz grade (run t153-route-10, commit 6394c54) without the supply
-nets. `make image-t153` on run t153-route-12 (commit 834528c), whose ring differs, writes the same file byte for
-byte. The four partitions sit two by two around the spine, which holds the top's logic, its three SRAMs and the
-spare cells. The 138.24 MHz grade has the same floorplan ([release notes](doc/release.rst)).
+The picture is the routed top level of the 153.6 MHz grade in this checkout (run t153-route-13, commit cef6dba,
+`make image-t153`) without the supply nets. The four partitions sit two by two around the spine, which holds the
+top's logic, its three SRAMs and the spare cells. The 138.24 MHz grade has the same floorplan ([release notes](doc/release.rst)).
 
 ## Targets and results
 
@@ -31,49 +32,52 @@ grade (levels `cs_antenna153` and `livorno_cs153`) is held to the locked limits 
 and `signoff/livorno_cs153.limits.toml`, which equal those of 138.24 MHz but for `clk` at 6.510 ns, and to the
 timing bars in the table. Its other targets are those of release 1.4.
 
-| Target | Specification | 138.24 MHz, release 1.4 | Run, commit | 153.6 MHz, this checkout: release 1.5's RTL and layouts with the ring spaced (run; sign-off of both levels on 834528c) |
+| Target | Specification | 138.24 MHz, release 1.4 | Run, commit | 153.6 MHz, this checkout: release 1.5's RTL with the burst prediction's lead mended, the top laid out again with the ring spaced (run; sign-off of the partition on 0ae7bba and of the top on 19e63ba, the same design) |
 |---|---|---|---|---|
-| Partition sign-off, whole | SIGNOFF PASS | PASS, 30 checks, its frozen outline and pins and its power goal met | signoff-partition14-2, 772016c | PASS, 30 checks, outline held to 1.4's (signoff-partition153-6) |
-| Top sign-off, whole | SIGNOFF PASS | PASS, 32 checks, 5 of 5 faults caught, no change against 1.3's routed top | signoff-top14-2, 772016c | PASS, 32 checks, 5 of 5 faults caught by the grade's runs (signoff-top153-6) |
-| Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top and 15 of 15 at the partition, release 1.3's twelve runs | signoff-top14-2, signoff-partition14-2, 772016c | the grade's twelve runs at 40 cycles a sample, with a test of each mended fault and of a site on a sample, pass at both levels on RTL and both netlists (signoff-partition153-6, signoff-top153-6); 1.3's locked twelve at 6.510 ns and 36 cycles a sample pass at both levels on RTL and both netlists (locked-p153-4, locked-t153-4) |
-| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition14-2, signoff-top14-2, 772016c | partition 90% / 85%, top 86.7% / 95% (signoff-partition153-6, signoff-top153-6) |
-| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition14-2, signoff-top14-2, 772016c | partition 99.5% / 98.3%, top 98.7% / 97.4% (signoff-partition153-6, signoff-top153-6) |
-| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-eco13-1, b919793 | 78.57 at 40 cycles a sample (signoff-partition153-6), 87.3 at 36 (locked-t153-4) |
-| Secondary step cycles, candidate / tracking | at most 66,355 (10% of 73,728 to spare) | 29,952 / 5,876 | step-timing-1, 0e19128 | the same 29,952 / 5,876 cycles (the mended units keep their cycle counts, 3 fewer when pass 1's fraction ends after one step), 36.6% of the 81,920 cycles of the shortest burst period (bench15-probe-1, unmended RTL) |
+| Partition sign-off, whole | SIGNOFF PASS | PASS, 30 checks, its frozen outline and pins and its power goal met | signoff-partition14-2, 772016c | PASS, 30 checks, outline held to 1.4's (signoff-partition153-7) |
+| Top sign-off, whole | SIGNOFF PASS | PASS, 32 checks, 5 of 5 faults caught, no change against 1.3's routed top | signoff-top14-2, 772016c | PASS, 32 checks, 5 of 5 faults caught by the grade's runs (signoff-top153-7) |
+| Testbench at both levels | BENCH PASS in every run | 18 of 18 bench items pass at the top and 15 of 15 at the partition, release 1.3's twelve runs | signoff-top14-2, signoff-partition14-2, 772016c | the grade's twelve runs at 40 cycles a sample, with a test of each mended fault, of a site on a sample and of the lead after a large drift correction (`drift_lead`), pass at both levels on RTL and both netlists (signoff-partition153-7, signoff-top153-7); 1.3's locked twelve at 6.510 ns and 36 cycles a sample pass at both levels on RTL and both netlists (locked-p153-5, locked-t153-5) |
+| Mutants caught, all modules / control | 85% / 70% | partition 90% / 85%, top 86.7% / 95% | signoff-partition14-2, signoff-top14-2, 772016c | partition 90% / 85%, top 86.7% / 95% (signoff-partition153-7, signoff-top153-7) |
+| Coverage of lines / branches | 90% | partition 99.5% / 98.3%, top 98.6% / 97.3% | signoff-partition14-2, signoff-top14-2, 772016c | partition 99.5% / 98.3%, top 98.8% / 97.5% (signoff-partition153-7, signoff-top153-7) |
+| Search load (`search_load_pct`) | at most 100 | 87.3 | signoff-eco13-1, b919793 | 78.57 at 40 cycles a sample (signoff-partition153-7), 87.3 at 36 (locked-t153-5) |
+| Secondary step cycles, candidate / tracking | at most 66,355 (10% of 73,728 to spare) | 29,952 / 5,876 | step-timing-1, 0e19128 | the same 29,952 / 5,876 cycles (the mended units keep their cycle counts, 3 fewer when pass 1's fraction ends after one step; a lead short after the drift correction adds 31 cycles a period before the arm), 36.6% of the 81,920 cycles of the shortest burst period (bench15-probe-1, unmended RTL) |
 | LANES | 14 to 20, nearest 16,000 placed instances | 14 | synth-1, 398cb48 | 14 (partition RTL unchanged) |
-| Partition size | 16,000 placed instances (estimate) | 19,522 cells synthesized, 24,633 placed and routed | signoff-partition14-2, 772016c | 19,459 cells synthesized, 24,508 placed and routed (signoff-partition153-6) |
-| Top's own size, logic cells | at most 45,000 (estimate 15,000, release aim 32,000) | 42,868 | signoff-top-6, 54d3048 | 43,668 (signoff-top153-6) |
-| Secondary step, logic cells | release aim 13,000 | 25,307 (missed) | step-cells-2, 647cc03 | not counted again; the top synthesized to 45,626 cells (signoff-top153-6) (missed) |
-| Partition routed setup / hold | no negative slack in every mode and corner, at least +0.36 ns / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.732 / +0.068 ns | signoff-partition14-2, 772016c | +0.257 / +0.076 ns (signoff-partition153-6) |
-| Top routed setup / hold | no negative slack, at least +0.680 ns (kept since 1.2) / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.695 / +0.070 ns | signoff-top14-2, 772016c | +0.276 / +0.082 ns (signoff-top153-6) |
-| Flat timing, both netlists with their SPEF | no negative slack, at least +0.065 ns / +20 ps (153.6 MHz) | setup +0.766 ns (func), +0.174 ns (shift), hold +0.091 ns | own-checks-rel14-1, 772016c | setup +0.275 ns (func), +0.435 ns (shift, also the reset pins against 7.2 ns), hold +0.092 ns (own-checks-153-5) |
-| Equivalence of the top's netlists with the RTL | full proof (own check) | the metal-only ECO's synthesized and routed netlists proven equal to the RTL of 1.3, which 1.4's top keeps | own-checks-rel14-1, 772016c | synthesized and routed netlists proven equal to the mended RTL (own-checks-153-5) |
-| Partition utilization | 52% routed (51.5% to 52.5%) | 52.24% inside 1.1's outline | signoff-partition14-2, own-checks-rel14-1, 772016c | 52.16% in 1.1's outline (signoff-partition153-6, own-checks-153-5) |
-| Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-6, 647cc03 | 1,139.04 x 1,171.80 um, as 1.4 (signoff-partition153-6) |
-| Top die | at most 8,350,000 um2 | 2,458.56 x 3,296.16 um, 8,103,807 um2 | signoff-top-6, 54d3048 | 2,458.56 x 3,296.16 um, as 1.4 (signoff-top153-6) |
-| Channels between partitions | at most 30 um | 29.76 um | own-checks-3, 54d3048 | 29.76 um (own-checks-153-5) |
-| Partition static IR drop at the workload | 0.6% | 0.032% (partition alone, from its own pins) | signoff-partition14-2, 772016c | VDD 0.036%, VSS 0.041% (signoff-partition153-6) |
-| Top static IR drop at the workload (taps only) | 1.0% | 0.591% | signoff-top14-2, 772016c | VDD 0.628%, VSS 0.491% (signoff-top153-6) |
-| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 0.774%, VSS 0.628% | own-checks-rel14-1, 772016c | VDD 0.830%, VSS 0.665% (own-checks-153-5) |
-| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 31.4% (east VDD tap), none above 50% | own-checks-rel14-1, 772016c | worst tap 33.6% (east VDD tap), no element above it (own-checks-153-5) |
-| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass, with the flush flop of 1.3 and the partitions' spare flops on no chain | own-checks-rel14-1, 772016c | pass, with the flush flop on chain 4 (own-checks-153-5) |
-| DRC, LVS, antenna | clean | clean at both levels by sign-off; the top breaks the kit's recommended rule TM2.bR at 2 places of its ring (wide-space-rel-1, 834528c) | signoff-partition14-2, signoff-top14-2, 772016c | clean at both levels (signoff-partition153-6, signoff-top153-6); TM2.bR on the top, 0 gaps (wide-space-2), against 2 in release 1.5 as tagged (wide-space-1) |
-| Stricter antenna deck, top GDS | ratio at most 220 may stand, none at 200 or more (release 1.4) | worst 199.4, none at 200 or more | own-checks-rel14-1, 772016c | worst 199.5, none at 200 or more (own-checks-153-5) |
-| Power at the workload | partition at most 27.3 mW, top at most about 154 mW (release 1.4) | top 128.97 mW, with each partition at 20.97 mW | signoff-top14-2, signoff-partition14-2, 772016c | partition 21.55 mW, top 134.9 mW (estimate 23.3 and 143 mW) (signoff-partition153-6, signoff-top153-6) |
+| Partition size | 16,000 placed instances (estimate) | 19,522 cells synthesized, 24,633 placed and routed | signoff-partition14-2, 772016c | 19,459 cells synthesized, 24,508 placed and routed (signoff-partition153-7) |
+| Top's own size, logic cells | at most 45,000 (estimate 15,000, release aim 32,000) | 42,868 | signoff-top-6, 54d3048 | 44,096 (signoff-top153-7) |
+| Secondary step, logic cells | release aim 13,000 | 25,307 (missed) | step-cells-2, 647cc03 | not counted again; the top synthesized to 46,000 cells (signoff-top153-7) (missed) |
+| Partition routed setup / hold | no negative slack in every mode and corner, at least +0.36 ns / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.732 / +0.068 ns | signoff-partition14-2, 772016c | +0.257 / +0.076 ns (signoff-partition153-7) |
+| Top routed setup / hold | no negative slack, at least +0.680 ns (kept since 1.2) / +20 ps (138.24 MHz), +0.065 ns / +20 ps (153.6 MHz) | +0.695 / +0.070 ns | signoff-top14-2, 772016c | +0.282 / +0.092 ns (signoff-top153-7) |
+| Flat timing, both netlists with their SPEF | no negative slack, at least +0.065 ns / +20 ps (153.6 MHz) | setup +0.766 ns (func), +0.174 ns (shift), hold +0.091 ns | own-checks-rel14-1, 772016c | setup +0.275 ns (func), +0.300 ns (shift, also the reset pins against 7.2 ns), hold +0.098 ns (own-checks-153-6) |
+| Equivalence of the top's netlists with the RTL | full proof (own check) | the metal-only ECO's synthesized and routed netlists proven equal to the RTL of 1.3, which 1.4's top keeps | own-checks-rel14-1, 772016c | synthesized and routed netlists proven equal to the mended RTL (own-checks-153-6) |
+| Partition utilization | 52% routed (51.5% to 52.5%) | 52.24% inside 1.1's outline | signoff-partition14-2, own-checks-rel14-1, 772016c | 52.16% in 1.1's outline (signoff-partition153-7, own-checks-153-6) |
+| Partition die | at most 1,345,000 um2 | 1,139.04 x 1,171.80 um, 1,334,727 um2 | signoff-partition-6, 647cc03 | 1,139.04 x 1,171.80 um, as 1.4 (signoff-partition153-7) |
+| Top die | at most 8,350,000 um2 | 2,458.56 x 3,296.16 um, 8,103,807 um2 | signoff-top-6, 54d3048 | 2,458.56 x 3,296.16 um, as 1.4 (signoff-top153-7) |
+| Channels between partitions | at most 30 um | 29.76 um | own-checks-3, 54d3048 | 29.76 um (own-checks-153-6) |
+| Partition static IR drop at the workload | 0.6% | 0.032% (partition alone, from its own pins) | signoff-partition14-2, 772016c | VDD 0.036%, VSS 0.041% (signoff-partition153-7) |
+| Top static IR drop at the workload (taps only) | 1.0% | 0.591% | signoff-top14-2, 772016c | VDD 0.629%, VSS 0.487% (signoff-top153-7) |
+| Drop of both levels at 1.25 times the workload | 2% per rail | VDD 0.774%, VSS 0.628% | own-checks-rel14-1, 772016c | VDD 0.832%, VSS 0.659% (own-checks-153-6) |
+| Current density, both levels | 70% of the LEF's DC limit at 1.25 times the workload | worst 31.4% (east VDD tap), none above 50% | own-checks-rel14-1, 772016c | worst tap 33.8% (east VDD tap), no element above it (own-checks-153-6) |
+| Scan shift, reset values, MBIST over 11 SRAMs and the TAP on the netlists | pass | pass, with the flush flop of 1.3 and the partitions' spare flops on no chain | own-checks-rel14-1, 772016c | pass, with the flush flop on chain 4 (own-checks-153-6) |
+| DRC, LVS, antenna | clean | clean at both levels by sign-off; the top breaks the kit's recommended rule TM2.bR at 2 places of its ring (wide-space-rel-1, 834528c) | signoff-partition14-2, signoff-top14-2, 772016c | clean at both levels (signoff-partition153-7, signoff-top153-7); TM2.bR on the top, 0 gaps (own-checks-153-6), against 2 in release 1.5 as tagged (wide-space-1) |
+| Stricter antenna deck, top GDS | ratio at most 220 may stand, none at 200 or more (release 1.4) | worst 199.4, none at 200 or more | own-checks-rel14-1, 772016c | worst 199.5, none at 200 or more (own-checks-153-6) |
+| Power at the workload | partition at most 27.3 mW, top at most about 154 mW (release 1.4) | top 128.97 mW, with each partition at 20.97 mW | signoff-top14-2, signoff-partition14-2, 772016c | partition 21.55 mW, top 135.3 mW (estimate 23.3 and 143 mW) (signoff-partition153-7, signoff-top153-7) |
 
 ## Status
 
-The 153.6 MHz grade in this checkout is release 1.5 with the core ring's TopMetal2 segments 13 um wide and 5.0 um
-apart instead of 14 um and 3.0 um, so that the top meets the kit's recommended rule TM2.bR ([ring record](runs/ring153.rst)).
-Its RTL, routed netlist and signal wiring are release 1.5's, and the column of the table gives its figures, from
-commit 834528c. The layout from scratch (run t153-route-12) has the routed netlist of release 1.5 byte for byte. Both
-levels' whole sign-off passes (runs signoff-partition153-6, SIGNOFF PASS, 30 checks, and signoff-top153-6, SIGNOFF
-PASS, 32 checks, 5 of 5 faults caught), and so do the own checks (run own-checks-153-5), with the new check of
-TM2.bR on the top's GDS (run wide-space-2). Release 1.3's locked bench passes its twelve runs at 6.510 ns and 36
-cycles a sample on both levels' RTL and netlists (runs locked-p153-4 and locked-t153-4), as do the APB crossing
-checker with its self-test (run crossing-153-3), the March gate's enable check (run clock-gate-153-4) and the
-checksums of the GDS of releases 1.1 to 1.4 in the build (run release-gds15-4); these ran on commit bcbc062 on the
-same netlists. The hand-off of this build is handoff-153-3. No release run was made of it, and it is not tagged.
+The 153.6 MHz grade in this checkout is release 1.5 with two changes. Its burst prediction holds the 64-sample lead
+for the position after the drift correction (secondary step specification, Burst prediction and capture), where
+releases 1.1 to 1.5 test it before the correction ([lead record](runs/lead153.rst)); the change is in
+`eco/rtl15.patch`, and the test `drift_lead` fails on the earlier RTL and passes on the mended one. Its top's core
+ring has TopMetal2 segments 13 um wide and 5.0 um apart instead of 14 um and 3.0 um, so that the top meets the kit's
+recommended rule TM2.bR ([ring record](runs/ring153.rst)). The top was laid out again from its synthesis with both
+(run t153-route-13, commit cef6dba), with no ECO. The partition's netlist and GDS are release 1.5's. The column of
+the table gives the figures of this build. Both levels' whole sign-off passes (runs signoff-partition153-7 on
+commit 0ae7bba, SIGNOFF PASS, 30 checks, and signoff-top153-7 on commit 19e63ba, the same design, SIGNOFF PASS, 32
+checks, 5 of 5 faults caught), and so do the own checks with the check of TM2.bR (run own-checks-153-6), release
+1.3's locked bench at 6.510 ns and 36 cycles a sample on both levels' RTL and netlists (runs locked-p153-5 and
+locked-t153-5), the APB crossing checker with its self-test (run crossing-153-4), the March gate's enable check (run
+clock-gate-153-5) and the checksums of the GDS of releases 1.1 to 1.4 in the build (run release-gds15-5). The
+hand-off of this build is handoff-153-4. No release run was made of it, and it is not tagged.
 
 Release 1.5, the 153.6 MHz grade with the mended RTL, is tagged `v1.5` at commit 0a30725 and signed off, with its
 figures from the working build on commit 6c35bdf (runs signoff-partition153-5 and signoff-top153-5, own-checks-153-4,
@@ -82,7 +86,8 @@ clean clone of 0a30725 with an empty build folder, passed in 3 h 30 min 1 s: SIG
 checks) and the top (33 checks), each with its record compared, with every own check, the locked bench, the crossing
 checker, the clock gate check and the older releases' GDS checksums passing, GDS files equal to the working build's
 by sha256, and its hand-off equal to the working build's (handoff-153-2) in every view ([release record](runs/release.rst)).
-Its top GDS breaks TM2.bR at two places (run wide-space-1), which sign-off does not show (Open or weak). The fine
+Its top GDS breaks TM2.bR at two places (run wide-space-1), which sign-off does not show, and its burst prediction
+tests the lead before the drift correction (Open or weak). The fine
 timing and the final layout are in the [fine timing record](runs/fine153.rst), the first layout of the mended RTL in
 the [mended RTL's record](runs/mend153.rst), the unmended grade's closure in the [grade's record](runs/grade153.rst),
 and the bench in [Bench runs of the corrected RTL](eco/bench_runs16.rst).
@@ -104,13 +109,14 @@ Open or weak:
   `livorno_cs153:drc:rule/TM2.bR` in release 1.5: the core ring's two 14 um TopMetal2 segments lie 3.0 um apart
   along the south and the north edge, gaps centred at (1229.28, 19.30) and (1229.28, 3276.86) um (runs wide-space-1
   on release 1.5's GDS and wide-space-rel-1 on those of 1.1 to 1.4). The grade's top in this checkout has them
-  13 um wide and 5.0 um apart and passes (run wide-space-2), but no release carries that layout yet, and the
-  138.24 MHz grade keeps its ring.
+  13 um wide and 5.0 um apart and passes (runs wide-space-2 and own-checks-153-6), but no release carries that
+  layout yet, and the 138.24 MHz grade keeps its ring.
 * Sign-off does not show that rule, and the kit's deck reports no marker for it on release 1.5's GDS (run
   kit-drc-rec-1): it measures from the layer to a copy of the layer's own wide parts, which shields the gap between
   two wide lines. The own check `make check-wide-space` measures without that shield, for TopMetal2 only. The kit
   codes its rules of space beside a wide line on Metal1 to Metal5 in the same way. A one-off run of the own check's
-  script with those rules found no gap on the grade's top (run probe-wide-metal-1); no standing check holds them.
+  script with those rules found no gap on the grade's top of run t153-route-12 (run probe-wide-metal-1); it was not
+  run again on t153-route-13, and no standing check holds them.
 * From an empty build folder, `make t153-gds` alone stops in the partition's synthesis: the top's synthesis exports
   the partition's views as target-specific variables, which make passes on to that prerequisite, and those views do
   not exist yet (run t153-rebuild-1). `make p153-views` first, or `make signoff`, builds it.
@@ -125,7 +131,12 @@ Open or weak:
   neighbours of a peak unequally, and a cell weaker than the others of its site can read more than a quarter of a
   sample off (run ft-study-4). The same holds of the list's fraction in CAND_i. An estimate from pass 1's complex
   correlations was not tried.
-* The top's mutant figure sits at the bar (26 of 30, runs signoff-top153-5 and signoff-top153-6), and release 1.3's locked bench, which
+* The frequency of a report has no bound either with other cells of a site present: they bias pass 1's residual by
+  an amount fixed by the channel. In the model's random scenes a cell alone read within 350 Hz, while 16 of 484
+  reports of a site's cells read more than 1 kHz off (the worst 1.64 kHz), and tracking such a cell settled up to
+  1.8 kHz off (run freq-study-1, interface specification, Reports and Frequency control word). No scene was run on
+  the RTL.
+* The top's mutant figure sits at the bar (26 of 30, runs signoff-top153-5 to signoff-top153-7), and release 1.3's locked bench, which
   counts in it, catches no mutant more than the grade's bench. Read against the RTL, three of the five survivors
   cannot change a port (the MBIST controller's run counter, the candidate list's insertion compare, and the case
   match of `S_P1B_READ` in the logic of `frac`), and two change nothing that a test of the specification can see
@@ -134,17 +145,21 @@ Open or weak:
   compares of its last two reads. No bench run makes an SRAM fail, and the MBIST check's self-test holds one output
   bit of one SRAM for the whole run, which earlier reads catch, so those two compares are not checked (run
   bench16-mutants-engine-1, in a unit testbench).
-* A drift correction of 60 samples or more (`E |h|` of at least 5,950 times CARRIER, which needs a carrier far
-  below any NR band) leaves words in the range that the secondary step reads which the ring has not written since
-  an earlier capture, so the rings then do not hold the samples that the secondary step section states. This was
-  found by reading the RTL for a mutant, and no run checks it.
+* Releases 1.1 to 1.5 as tagged test the burst prediction's 64-sample lead before the drift correction. A candidate
+  at hypothesis 3 or 4 whose correction exceeds the spare lead is captured less than 64 samples after the take, and
+  after a tracking job the step then reads ring words not written since the previous capture, so that report's
+  frequency, quality or fraction is wrong; a correction more than 456 samples over the lead delays the capture by
+  2^24 samples ([lead record](runs/lead153.rst)). This checkout's grade holds the lead for the corrected position.
+  Its test, `drift_lead`, fails the earlier rule by the burst it captures at a 1 MHz carrier with unstretched
+  bursts. No run takes such a candidate right after a tracking job, where old words would be read, since the model
+  does not sequence the two kinds of job together.
 * `sharing` compares only its first copy with the model, which does not share bursts, and `cotimed` shows the fault
   only with its case seed 299. The run that holds `sharing` takes 59 s to 83 s of CPU against sign-off's 40 s note
   (runs bench16-corrected-2 and bench16-mutants-1).
 * The own checks' TAP run, whose log the hand-off carries as `reports/tap.log`, warns that it cannot open the lanes
-  case's fine timing table from its folder. The TAP test reads no such table, and the run passes (release-7, own-checks-153-5).
+  case's fine timing table from its folder. The TAP test reads no such table, and the run passes (release-7, own-checks-153-5, own-checks-153-6).
 * The stricter antenna deck's worst gate is 199.5 on the top, 0.5 under the 200 that release 1.4 set as its bar
-  (own-checks-153-4 and own-checks-153-5).
+  (own-checks-153-4 to own-checks-153-6).
 * The plan took the secondary step as 25,200 cycles (630 samples at 40 cycles a sample). The RTL takes its next job
   29,961 cycles after the freezing sample (run bench15-probe-1), 749 samples at 40, and the model and the grade's
   cases use that ([bench record](eco/bench_runs15.rst)). `multicell_40` has about 41 samples of margin either way.
@@ -182,8 +197,8 @@ placed netlist equal to the RTL, runs `signoff run --early` on it, and holds it 
 It routes the grade's partition for its views and runs `signoff run --early` on the grade's synthesized top
 (`make t153-early`), so a change to the top's constraints or supply taps is checked on landing.
 
-`make signoff` builds and signs off the 153.6 MHz grade as this checkout holds it, release 1.5 with the ring
-spaced (`SIGNOFF_ARGS=--release` for the release bars; the tag `v1.5` builds release 1.5 itself): the grade's
+`make signoff` builds and signs off the 153.6 MHz grade as this checkout holds it, release 1.5 with the lead
+mended and the ring spaced (`SIGNOFF_ARGS=--release` for the release bars; the tag `v1.5` builds release 1.5 itself): the grade's
 partition and top (`make p153-gds`, `p153-views`, `t153-gds`), their sign-off, the own checks
 (`make own-checks-153`), release 1.3's locked bench as the bench of both levels (`make locked-bench-153`), the APB crossing checker (`make check-crossing-153`), the clock gate's enable check
 (`make check-clock-gate-153`), and the GDS of releases 1.1 to 1.4 rebuilt against their released checksums
