@@ -87,10 +87,10 @@ checks) and the top (33 checks), each with its record compared, with every own c
 checker, the clock gate check and the older releases' GDS checksums passing, GDS files equal to the working build's
 by sha256, and its hand-off equal to the working build's (handoff-153-2) in every view ([release record](runs/release.rst)).
 Its top GDS breaks TM2.bR at two places (run wide-space-1), which sign-off does not show, and its burst prediction
-tests the lead before the drift correction (Open or weak). The fine
-timing and the final layout are in the [fine timing record](runs/fine153.rst), the first layout of the mended RTL in
-the [mended RTL's record](runs/mend153.rst), the unmended grade's closure in the [grade's record](runs/grade153.rst),
-and the bench in [Bench runs of the corrected RTL](eco/bench_runs16.rst).
+tests the lead before the drift correction (Open or weak). The fine timing and the final layout are in the [fine
+timing record](runs/fine153.rst), the first layout of the mended RTL in the [mended RTL's record](runs/mend153.rst),
+the unmended grade's closure in the [grade's record](runs/grade153.rst), and the bench in [Bench runs of the corrected
+RTL](eco/bench_runs16.rst).
 
 Release 1.4 (tag `v1.4`, commit 294472d) is signed off at its tag, with its figures from commit 772016c unless a row
 names another. Its release run release-6 passed from a clean clone in 1 h 43 min 40 s with GDS files equal to the working
