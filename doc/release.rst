@@ -135,7 +135,7 @@ samples after the take (Known limitations). The read-back unit now steps to the 
 the corrected position is short of the lead (``eco/rtl15.patch``), and the model follows it. Every case's expected
 results are unchanged, and the new test ``drift_lead`` fails on the earlier RTL and passes on the mended one. The top
 was laid out again from its synthesis (run t153-route-13, commit cef6dba), with no ECO. The partition's netlist and
-GDS are unchanged. The runs are in the `lead record <../runs/lead153.rst>`__.
+GDS are unchanged. The runs are in the `capture record <../runs/capture153.rst>`__.
 
 Both levels' whole sign-off passes on the mended RTL with the new test (runs signoff-partition153-7 on commit 0ae7bba,
 SIGNOFF PASS, 30 checks, and signoff-top153-7 on commit 19e63ba, the same design, SIGNOFF PASS, 32 checks, 5 of 5 faults caught). The top's routed

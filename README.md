@@ -66,7 +66,7 @@ timing bars in the table. Its other targets are those of release 1.4.
 
 The 153.6 MHz grade in this checkout is release 1.5 with two changes. Its burst prediction holds the 64-sample lead
 for the position after the drift correction (secondary step specification, Burst prediction and capture), where
-releases 1.1 to 1.5 test it before the correction ([lead record](runs/lead153.rst)); the change is in
+releases 1.1 to 1.5 test it before the correction ([capture record](runs/capture153.rst)); the change is in
 `eco/rtl15.patch`, and the test `drift_lead` fails on the earlier RTL and passes on the mended one. Its top's core
 ring has TopMetal2 segments 13 um wide and 5.0 um apart instead of 14 um and 3.0 um, so that the top meets the kit's
 recommended rule TM2.bR ([ring record](runs/ring153.rst)). The top was laid out again from its synthesis with both
@@ -149,7 +149,7 @@ Open or weak:
   at hypothesis 3 or 4 whose correction exceeds the spare lead is captured less than 64 samples after the take, and
   after a tracking job the step then reads ring words not written since the previous capture, so that report's
   frequency, quality or fraction is wrong; a correction more than 456 samples over the lead delays the capture by
-  2^24 samples ([lead record](runs/lead153.rst)). This checkout's grade holds the lead for the corrected position.
+  2^24 samples ([capture record](runs/capture153.rst)). This checkout's grade holds the lead for the corrected position.
   Its test, `drift_lead`, fails the earlier rule by the burst it captures at a 1 MHz carrier with unstretched
   bursts. No run takes such a candidate right after a tracking job, where old words would be read, since the model
   does not sequence the two kinds of job together.
